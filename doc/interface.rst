@@ -1,0 +1,556 @@
+.. ===========================================================================
+.. interface.rst  Ports, registers, formats and ordering rules
+.. ===========================================================================
+
+==========================================
+Cranbrook-REQ requester: interface
+==========================================
+
+1. Overview
+===========
+
+The requester runs scripts of PCIe memory, I/O and configuration requests
+held in a descriptor memory. Up to ``THREADS`` script threads (8 in this
+block) walk linked lists of descriptors and offer requests. Requests leave on
+the ``rq_*`` interface at one 256-bit beat per cycle. Every completion beat
+that arrives on ``rc_*`` is checked against the request that its tag names
+and against a data pattern regenerated from the request's seed and byte
+address. Faults are written as 128-bit events to a FIFO that is read on the
+trace clock through ``ev_*``. Software programs the block through a 32-bit
+AXI4-Lite slave on ``cfg_clk``.
+
+All multi-bit fields are little-endian: bit 0 is the least significant bit,
+and dword lane ``i`` of a 256-bit bus is bits ``32*i+31`` to ``32*i``.
+
+2. Ports
+========
+
+2.1 Port list
+-------------
+
+The ports are listed below by interface. Directions are seen from the
+requester.
+
+=================== ===== ======= ========= ==============================================
+Port                Dir   Width   Clock     Description
+=================== ===== ======= ========= ==============================================
+``core_clk``        in    1       .         Main clock, 1.0 GHz
+``core_rst_n``      in    1       async     Core reset, active low
+``cfg_clk``         in    1       .         Configuration clock, ``core_clk`` / 2, rising
+                                            edges aligned
+``cfg_rst_n``       in    1       async     Configuration reset, active low
+``trc_clk``         in    1       .         Trace clock, 800 MHz, asynchronous
+``trc_rst_n``       in    1       async     Trace reset, active low
+``rq_valid``        out   1       core_clk  Request beat valid
+``rq_ready``        in    1       core_clk  Controller accepts the beat
+``rq_sop``          out   1       core_clk  First beat of a request
+``rq_eop``          out   1       core_clk  Last beat of a request
+``rq_hdr``          out   128     core_clk  Request header, valid with ``rq_sop``
+``rq_data``         out   256     core_clk  Write data, address-aligned
+``rq_dw_en``        out   8       core_clk  Valid dword lanes of ``rq_data``
+``rq_credit_ph``    in    4       core_clk  Posted header credits returned
+``rq_credit_pd``    in    4       core_clk  Posted data credits returned
+``rq_credit_nph``   in    4       core_clk  Non-posted header credits returned
+``rq_credit_npd``   in    4       core_clk  Non-posted data credits returned
+``rc_valid``        in    1       core_clk  Completion beat valid
+``rc_sop``          in    1       core_clk  First beat of a completion
+``rc_eop``          in    1       core_clk  Last beat of a completion
+``rc_hdr``          in    96      core_clk  Completion header, valid with ``rc_sop``
+``rc_data``         in    256     core_clk  Completion data, address-aligned
+``rc_dw_en``        in    8       core_clk  Valid dword lanes of ``rc_data``
+``s_axil_awvalid``  in    1       cfg_clk   AXI4-Lite write address channel
+``s_axil_awready``  out   1       cfg_clk
+``s_axil_awaddr``   in    16      cfg_clk
+``s_axil_awprot``   in    3       cfg_clk   Ignored
+``s_axil_wvalid``   in    1       cfg_clk   AXI4-Lite write data channel
+``s_axil_wready``   out   1       cfg_clk
+``s_axil_wdata``    in    32      cfg_clk
+``s_axil_wstrb``    in    4       cfg_clk
+``s_axil_bvalid``   out   1       cfg_clk   AXI4-Lite write response channel
+``s_axil_bready``   in    1       cfg_clk
+``s_axil_bresp``    out   2       cfg_clk
+``s_axil_arvalid``  in    1       cfg_clk   AXI4-Lite read address channel
+``s_axil_arready``  out   1       cfg_clk
+``s_axil_araddr``   in    16      cfg_clk
+``s_axil_arprot``   in    3       cfg_clk   Ignored
+``s_axil_rvalid``   out   1       cfg_clk   AXI4-Lite read data channel
+``s_axil_rready``   in    1       cfg_clk
+``s_axil_rdata``    out   32      cfg_clk
+``s_axil_rresp``    out   2       cfg_clk
+``ev_valid``        out   1       trc_clk   Event valid
+``ev_ready``        in    1       trc_clk   Event accepted
+``ev_data``         out   128     trc_clk   Event record
+``scan_clk``        in    1       .         Scan shift clock, 100 MHz
+``test_mode``       in    1       static    Selects ``scan_clk`` for every register
+``scan_en``         in    1       scan_clk  Scan shift enable
+``scan_in``         in    16      scan_clk  Scan chain inputs
+``scan_out``        out   16      scan_clk  Scan chain outputs
+=================== ===== ======= ========= ==============================================
+
+In functional operation ``test_mode`` and ``scan_en`` are held low. The scan
+chains are inserted after synthesis, so ``scan_out`` is driven low in the RTL.
+
+2.2 Handshakes
+--------------
+
+A beat moves on ``rq_*`` at a rising edge of ``core_clk`` where ``rq_valid``
+and ``rq_ready`` are both high. The requester never makes ``rq_valid`` depend
+on ``rq_ready`` in the same cycle, and it holds every ``rq_*`` output
+unchanged while ``rq_valid`` is high and ``rq_ready`` is low. Beats of one
+request are never interleaved with those of another, but ``rq_valid`` can be
+low between them. ``rq_hdr`` is meaningful only on a beat with ``rq_sop``
+high, and ``rq_data`` and ``rq_dw_en`` are zero on a request that carries no
+data.
+
+``rc_*`` has no back-pressure. A beat arrives at each rising edge of
+``core_clk`` where ``rc_valid`` is high. The beats of one completion arrive in
+order from ``rc_sop`` to ``rc_eop`` and are never interleaved with those of
+another completion, but ``rc_valid`` can be low between them.
+
+``ev_*`` and the AXI4-Lite channels follow the usual valid and ready rules.
+Once ``ev_valid`` is high it stays high, with ``ev_data`` unchanged, until
+``ev_ready`` is sampled high, unless ``trc_rst_n`` is asserted.
+
+2.3 Credits
+-----------
+
+Credits are counted as in PCIe flow control. A header credit is one request
+and a data credit is 16 bytes (four dwords) of payload. The four credit
+counters start at zero when core logic leaves reset, and each cycle the
+values on ``rq_credit_ph``, ``rq_credit_pd``, ``rq_credit_nph`` and
+``rq_credit_npd`` (0 to 15) are added to them. The controller therefore
+returns its advertised credits after reset as ordinary returns. The counters
+hold 8 bits for headers and 12 bits for data, and the controller must never
+return more credits than it advertised.
+
+The table below gives the credits that each request type consumes when its
+first beat is accepted into the output stage.
+
+========== ========== ================================
+Type       Header     Data
+========== ========== ================================
+MWr        1 PH       ceil(dword count / 4) PD
+MRd        1 NPH      none
+IORd       1 NPH      none
+IOWr       1 NPH      1 NPD
+CfgRd0     1 NPH      none
+CfgWr0     1 NPH      1 NPD
+========== ========== ================================
+
+When the round-robin pointer reaches a thread that lacks only credits, that
+credit type is reserved for the thread until its need is met, so no other
+thread takes credits of that type first. A request whose data credit need
+exceeds 4095 can't occur, because a request carries at most 4096 bytes.
+
+3. Request format
+=================
+
+3.1 Header
+----------
+
+``rq_hdr`` carries the fields below. Reserved bits are zero.
+
+========== ========= =============================================================
+Bits       Field     Description
+========== ========= =============================================================
+63:0       address   Byte address with bits 1:0 zero (the dword address)
+74:64      dwords    Dword count, 1 to 1024 (0 is not used)
+78:75      type      0 MRd, 1 MWr, 2 IORd, 3 IOWr, 4 CfgRd0, 5 CfgWr0
+79         .         Reserved
+95:80      req_id    Requester ID, from register ``REQUESTER_ID``
+103:96     tag       Tag of a non-posted request, zero for MWr
+107:104    first_be  Byte enables of the first dword
+111:108    last_be   Byte enables of the last dword, zero when dwords is 1
+115:112    thread    Number of the thread that issued the request
+127:116    .         Reserved
+========== ========= =============================================================
+
+For configuration requests the address field holds the target's bus, device
+and function number in bits 31:16 and the register's dword number in bits
+11:2, as taken from the descriptor. For I/O and configuration requests
+``dwords`` is 1.
+
+3.2 Data
+--------
+
+Data is address-aligned. Dword lane ``i`` of a beat carries the dword whose
+address has bits 4:2 equal to ``i``, and ``rq_dw_en[i]`` is high for the
+lanes that belong to the request. A write of ``n`` dwords at dword address
+``A`` therefore takes one beat for each 32-byte aligned block that the range
+``A`` to ``A + 4n - 1`` touches. I/O and configuration writes are one beat
+with one lane enabled. Read requests are one beat with ``rq_sop`` and
+``rq_eop`` high and ``rq_dw_en`` zero.
+
+Every enabled lane carries the pattern dword (section 5) of the request's
+seed at that dword's byte address, whatever its byte enables.
+
+3.3 Splitting
+-------------
+
+A descriptor asks for ``length`` bytes at byte address ``addr``. The block
+issues it as one or more requests. Each memory request ends at the end of
+the range or at the next address that is a multiple of the maximum size,
+whichever comes first. The maximum size is ``MAX_PAYLOAD`` for MWr and
+``MAX_READ`` for MRd. Both divide 4096, so no request crosses a 4 KB
+boundary. The requests of one descriptor repeat leave in address order, and
+all carry the same seed.
+
+Within a request that starts at byte address ``s`` and ends before byte
+address ``e``, ``first_be`` enables the bytes of the first dword at or above
+``s``, and ``last_be`` the bytes of the last dword below ``e``. I/O and
+configuration requests use one dword. Their byte enables come from
+``addr[1:0]`` and ``length``, and bytes past the first dword are dropped.
+
+4. Completion format
+====================
+
+4.1 Header
+----------
+
+``rc_hdr`` carries the fields below. Reserved bits are ignored.
+
+========== =========== ==========================================================
+Bits       Field       Description
+========== =========== ==========================================================
+6:0        lower_addr  Bits 6:0 of the byte address of the first byte returned
+7          .           Reserved
+20:8       byte_count  Bytes still to be returned for the request, this
+                       completion included (4096 is coded as 0)
+31:21      dwords      Dword count of this completion's payload, 0 to 1024
+34:32      status      0 SC, 1 UR, 2 CRS, 4 CA
+35         .           Reserved
+51:36      req_id      Requester ID
+59:52      tag         Tag of the request
+75:60      cpl_id      Completer ID, not checked
+95:76      .           Reserved
+========== =========== ==========================================================
+
+4.2 Data
+--------
+
+Completion data is address-aligned in the same way as request data. The
+first beat's lowest enabled lane is bits 4:2 of the completion's start
+address. A completion without data is one beat with ``rc_sop`` and
+``rc_eop`` high and ``rc_dw_en`` zero.
+
+4.3 Order of completions
+------------------------
+
+Completions of different tags can arrive in any order and can be split at
+any 64-byte aligned boundary. The completions of one request arrive in
+address order.
+
+5. Data pattern
+===============
+
+The payload dword at byte address ``a`` (64 bits, a multiple of 4) for seed
+``s`` (32 bits) is ``pattern(s, a)``, computed in 32-bit arithmetic modulo
+2^32. ``rotl(x, n)`` rotates left by ``n`` bits.
+
+::
+
+   x0 = s ^ a[31:0] ^ rotl(a[63:32], 16)
+   x1 = x0 + rotl(x0, 11) + 0x9E3779B9
+   pattern(s, a) = x1 ^ rotl(x1, 13) ^ rotl(x1, 27)
+
+Three examples, for checking a model, are given below.
+
+============ ====================== ============
+Seed         Address                Pattern
+============ ====================== ============
+0x00000000   0x0000000000000000     0xBDF1F1B2
+0x12345678   0x0000000100001000     0x586DCF90
+0xDEADBEEF   0x00000000FFFFFFFC     0xA9640B7A
+============ ====================== ============
+
+6. Checking
+===========
+
+6.1 Tags and the static entry
+-----------------------------
+
+Every non-posted request takes a tag from 0 to 255 that no other
+outstanding request holds. When a tag is handed out, the request's address,
+length in bytes, type, thread, seed and byte enables are stored for it. The
+order in which free tags are handed out is not specified. A tag is not
+handed out again until its request has ended (6.3).
+
+6.2 Running state
+-----------------
+
+Each busy tag has a running state: the bytes still expected and the byte
+address of the next byte expected. For MRd they start at the request's
+length in bytes and start address. IORd, IOWr, CfgRd0 and CfgWr0 expect
+exactly one completion with byte count 4 and lower address 0.
+
+On each completion header the block checks the fields below against the
+running state of the tag, in this order, and records every failure.
+
+================ =========================================================
+Check            Passes when
+================ =========================================================
+unexpected       the tag is busy
+req_id           ``req_id`` equals register ``REQUESTER_ID``
+status           ``status`` is SC
+byte_count       ``byte_count`` equals the bytes still expected
+lower_addr       ``lower_addr`` equals bits 6:0 of the next byte address
+================ =========================================================
+
+A completion then returns ``4 * dwords - lower_addr[1:0]`` bytes for MRd,
+limited to the bytes still expected. The bytes still expected fall by that
+number and the next address rises by it. For MRd, more payload dwords than
+the bytes still expected need is an overrun.
+
+6.3 End of a request
+--------------------
+
+A request ends, and its tag becomes free, at the first of these events:
+
+* an MRd completion after which no bytes are expected,
+* any completion of an IORd, IOWr, CfgRd0 or CfgWr0,
+* any completion whose status is not SC,
+* the end of the quarantine that follows a timeout (6.5).
+
+6.4 Payload
+-----------
+
+The payload of MRd and IORd completions with status SC is compared byte by
+byte with ``pattern(seed, address)`` of the tag's static entry. A byte is
+compared only if its dword lane is enabled in ``rc_dw_en`` and its byte
+address lies in the request's range, so bytes outside the first and last
+byte enables are ignored. A completion beat that is compared counts as one
+checked beat (register ``CPL_BEATS``), whether it matched or not. CfgRd0
+payload is not compared and is not counted.
+
+6.5 Timeout
+-----------
+
+A timeout scan visits one tag each step and makes one step every
+``TIMEOUT.divider + 1`` cycles, so it visits each tag once every
+``256 * (divider + 1)`` cycles. Each busy or quarantined tag has an age,
+cleared when it is handed out or quarantined, and raised by one at each
+visit. At the visit that brings a busy tag's age to ``TIMEOUT.limit``, the
+tag times out: a timeout event is written and the tag is quarantined. At the
+visit that brings a quarantined tag's age to ``TIMEOUT.limit``, the tag
+becomes free. A completion to a quarantined tag is unexpected.
+
+A completion whose header has been captured when the scan visits its tag
+holds the tag. The scan skips the tag in that step, so such a completion is
+checked normally and can end the request. A completion captured after the
+visit that timed its tag out is unexpected.
+
+7. Events
+=========
+
+7.1 Event record
+----------------
+
+Each event is a 128-bit record with the fields below.
+
+========== =========== ==========================================================
+Bits       Field       Description
+========== =========== ==========================================================
+3:0        kind        1 completion fault, 2 timeout, 3 unexpected completion
+11:4       tag         Tag concerned
+15:12      thread      Thread of the tag's request (0 for an unexpected one)
+16         req_id      Completion fault: requester ID mismatch
+17         status      Completion fault: status not SC
+18         byte_count  Completion fault: byte count mismatch
+19         lower_addr  Completion fault: lower address mismatch
+20         payload     Completion fault: payload mismatch in this beat
+21         overrun     Completion fault: more payload than expected
+31:22      .           Zero
+63:32      time        Core cycle counter when the event was made
+95:64      byte_mask   Payload: one bit a byte lane, set where a byte differed
+127:96     address     Bits 31:0 of the byte address of lane 0 of the beat (a
+                       multiple of 32) for a payload fault, else of the
+                       request's start address
+========== =========== ==========================================================
+
+A completion fault event is made for each beat in which any check of 6.2 or
+6.4 failed. Header failures are reported on the first beat only. The core
+cycle counter starts at zero when core logic leaves reset.
+
+7.2 Event path
+--------------
+
+Events from the checker and the timeout scan are merged, the checker's
+first. A timeout event that meets a checker event in the same cycle is
+written one cycle later, and the scan waits for it. The merged events enter
+a 64-entry FIFO that is read on ``trc_clk``. The checker is never stalled:
+when the FIFO is full or in reset, an event is dropped and counted in
+``EVENT_DROPS``. Every event made is counted in ``EVENT_COUNT``.
+
+8. Descriptors
+==============
+
+A descriptor is 256 bits, eight dwords. The descriptor memory holds 256 of
+them, numbered 0 to 255.
+
+====== ======= ========= ===================================================
+Dword  Bits    Field     Description
+====== ======= ========= ===================================================
+0      3:0     type      Request type, coded as in ``rq_hdr``; 6 to 15 issue
+                         nothing
+0      15:8    next      Number of the next descriptor in the list
+0      16      stop      The thread stops after this descriptor
+1      12:0    length    Bytes a request, 1 to 4095, and 0 for 4096
+1      31:16   repeat    Requests made from this descriptor, minus one
+2      31:0    addr_lo   Start byte address, bits 31:0
+3      31:0    addr_hi   Start byte address, bits 63:32
+4      31:0    stride    Added to the address after each repeat (modulo 2^64,
+                         not sign-extended)
+5      31:0    seed      Seed of repeat 0; repeat ``i`` uses ``seed + i``
+6..7   .       .         Reserved
+====== ======= ========= ===================================================
+
+Repeat ``i`` (0 to ``repeat``) of a descriptor asks for ``length`` bytes at
+``addr + i * stride`` with seed ``seed + i``, split as in 3.3. A memory
+request range must not cross a 4 KB boundary when ``length`` plus
+``addr[11:0]`` exceeds 4096; such a range is cut at the boundary and the
+rest is not issued. After the last repeat, the thread moves to descriptor
+``next``, or stops if ``stop`` is set. A list that links back on itself runs
+until its thread is disabled.
+
+9. Threads
+==========
+
+Setting bit ``t`` of ``THREAD_ENABLE`` while it is clear starts thread ``t``
+at descriptor ``THREAD_START[t]``, repeat 0. The thread offers at most one
+request every second cycle. When the thread stops at a descriptor with
+``stop`` set, hardware clears its ``THREAD_ENABLE`` bit and sets its
+``THREAD_DONE`` bit. When software clears the bit, the thread stops before
+its next request. A request already granted is always issued whole.
+
+The issue arbiter grants one request each cycle, round robin among threads
+that have a request, a free tag if the request is non-posted, and the
+credits it needs. A write keeps the grant for all of its beats. With two or
+more runnable threads and enough credits and tags, a request beat is
+offered every cycle.
+
+A descriptor written through the staging registers and ``DESC_COMMIT`` is
+seen by a thread whole, either as it was before the commit or as it is
+after it.
+
+10. Registers
+=============
+
+10.1 Access
+-----------
+
+The block answers one AXI4-Lite access at a time. Both channels of a write
+must be presented before it is accepted. Registers are 32 bits wide, and
+writes honour ``s_axil_wstrb``. An address that is not listed reads as zero
+and ignores writes, with response OKAY. ``s_axil_awready``, ``s_axil_wready``
+and ``s_axil_arready`` are low while configuration or core logic is in
+reset.
+
+10.2 Register map
+----------------
+
+The registers are listed below. RW registers reset to zero unless a reset
+value is given. RO counters are 32 bits, wrap, and are cleared by the core
+reset.
+
+========= =================== ==== =================================================
+Address   Name                Type Description
+========= =================== ==== =================================================
+0x0000    ID                  RO   0x52455131
+0x0004    THREADS             RO   Number of threads
+0x0008    THREAD_ENABLE       RW   Bit ``t`` runs thread ``t`` (9)
+0x000C    THREAD_DONE         W1C  Bit ``t`` set when thread ``t`` stopped at ``stop``
+0x0010    REQUESTER_ID        RW   Bits 15:0, sent in ``req_id``
+0x0014    SIZES               RW   Bits 2:0 ``MAX_PAYLOAD = 128 << n`` and bits 6:4
+                                   ``MAX_READ = 128 << n``, each n 0 to 5 (6 and 7
+                                   read as 5); reset value 0x00000020
+0x0018    TIMEOUT             RW   Bits 15:0 ``divider``, bits 18:16 ``limit``
+                                   (0 is taken as 1); reset value 0x00070FFF
+0x001C    EVENT_DROPS         RO   Events dropped (7.2)
+0x0020    REQ_COUNT           RO   Requests issued (first beats accepted)
+0x0024    CPL_BEATS           RO   Completion beats checked (6.4)
+0x0028    READS_DONE          RO   Requests ended by their last completion
+0x002C    EVENT_COUNT         RO   Events made (7.2)
+0x0030    TAGS_BUSY           RO   Tags busy or quarantined, 0 to 256
+0x0034    CYCLES              RO   Core cycle counter (7.1)
+0x0040    THREAD_START[t]     RW   At 0x0040 + 4t, bits 7:0: first descriptor
+0x0100    DESC_INDEX          RW   Bits 7:0: descriptor that ``DESC_COMMIT`` writes
+0x0120    DESC_STAGE[d]       RW   At 0x0120 + 4d, d 0 to 7: staging dword ``d``
+0x0140    DESC_COMMIT         WO   Any write stores the staging register at
+                                   descriptor ``DESC_INDEX``
+0x2000    DESC_MEM            RO   At 0x2000 + 32i + 4d: dword ``d`` of descriptor
+                                   ``i``, read from the descriptor memory
+========= =================== ==== =================================================
+
+``THREAD_DONE`` bits are cleared by writing ones. A read of ``DESC_MEM``
+returns the memory's contents at the time of the read, so it follows the
+last commit to that descriptor.
+
+11. Resets
+==========
+
+11.1 Reset of one domain
+------------------------
+
+Each reset input is asserted asynchronously and released synchronously to
+its own clock. Each domain also learns of the others' resets through
+synchronizers, for assertion as well as release. The table below gives what
+each reset does alone.
+
+============== ================================================================
+Reset          Effect
+============== ================================================================
+core_rst_n     Every core register returns to its reset value: threads stop,
+               ``THREAD_ENABLE`` and counters clear, all tags become free,
+               credits return to zero, and the event FIFO is emptied.
+               ``rq_valid`` is low and ``rc_*`` beats are ignored while core
+               logic is in reset. Descriptor memory contents are kept. An
+               AXI4-Lite access accepted before the reset and not yet answered
+               is answered with SLVERR. ``ev_*`` keeps an offered event until
+               it is accepted.
+cfg_rst_n      The AXI4-Lite slave returns to idle and drops any response
+               not yet given. Core registers and traffic are unchanged.
+trc_rst_n      ``ev_valid`` goes low and the event FIFO is emptied. Events
+               that the core side can't write while the FIFO is in reset are
+               dropped and counted. Requests and checks go on.
+============== ================================================================
+
+Events that were in the FIFO, or in the ``ev_*`` output register, when a
+reset emptied them are lost without being counted as dropped. Without a
+reset, events made equal events delivered on ``ev_*`` plus events dropped.
+
+11.2 Minimum reset length
+-------------------------
+
+Each reset must be held low for at least 40 ns, which is 40 ``core_clk``,
+20 ``cfg_clk`` and 32 ``trc_clk`` cycles. That covers two synchronizer
+stages and the reset pipeline in every domain that the reset must clear.
+Each port accepts transfers again from the first cycle after its logic has
+left reset, and at most 8 cycles of its own clock after its reset input
+rises.
+
+12. Ordering where requests meet
+================================
+
+The cases in which two operations meet on one address or resource, and
+their outcome, are listed below.
+
+===================================== ===========================================
+Case                                  Outcome
+===================================== ===========================================
+Two requests of one thread            Issued in the thread's order
+Requests of different threads         Order is free (round robin)
+Completions to one tag on             Checked in arrival order; each sees the
+consecutive cycles                    state left by the one before
+Completions to different tags         Checked in arrival order, independently
+Last completion and timeout of one    The completion wins if its header was
+tag                                   captured by the time the scan visits the
+                                      tag (6.5); otherwise it is unexpected
+``DESC_COMMIT`` and a fetch of the    The fetch sees the whole old or the whole
+same descriptor                       new descriptor
+``DESC_MEM`` read and a fetch         Both complete; the order is free
+Software write of ``THREAD_ENABLE``   A set bit wins over a stop in the same
+and the thread's own stop             cycle only if the bit was clear before
+Events in the same cycle              Checker event first, then timeout event
+Tag release and tag allocation        A tag released in a cycle may be handed
+                                      out from the next cycle on
+===================================== ===========================================
