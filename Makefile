@@ -1,0 +1,95 @@
+# ===========================================================================
+# Makefile  Requester build from RTL to sign-off and hand-off views
+# ===========================================================================
+
+SHELL  := /bin/bash
+PYTHON ?= python3
+STAMP   = $(PYTHON) scripts/stamp.py
+
+RTL_FILES   := $(sort $(wildcard rtl/*.sv))
+TB_FILES    := $(sort $(wildcard tb/*.sv))
+MODEL_FILES := $(sort $(wildcard model/*.sv))
+
+SIGNOFF_CONFIG := signoff/requester.toml
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE all synth cells equiv equiv-place ci-flow signoff signoff-run scan-check xcheck views model
+
+all: synth
+
+FORCE:
+
+include tools/tools.mk
+-include flow/flow.mk
+-include formal/model.mk
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+synth: $(SYNTH_NETLIST) build/synth/cells.txt
+
+build/synth/cells.txt: $(SYNTH_NETLIST) scripts/cell_count.py
+	@$(PYTHON) scripts/cell_count.py $(SYNTH_NETLIST) $(addprefix --lib ,$(call slow_libs,$(SYNTH_FLAVOURS))) > $@.part \
+	  || { cat $@.part; exit 1; }
+	@mv $@.part $@
+	@cat $@
+
+# Count by unit, from a second synthesis that keeps the modules apart
+cells: build/synth/cells_by_unit.txt
+
+build/synth/cells_by_unit.txt: $(SYNTH_NETLIST) $(SYNTH_UNITS) scripts/cell_count.py
+	@$(PYTHON) scripts/cell_count.py $(SYNTH_NETLIST) --units $(SYNTH_UNITS) \
+	    $(addprefix --lib ,$(call slow_libs,$(SYNTH_FLAVOURS))) > $@.part || { cat $@.part; exit 1; }
+	@mv $@.part $@
+	@cat $@
+
+# ---------------------------------------------------------------------------
+# Equivalence
+# ---------------------------------------------------------------------------
+
+equiv: build/equiv/synth/pass
+
+equiv-place: build/equiv/place/pass
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+
+# The stage rules from the synthesized netlist onwards come from flow/flow.mk.
+ci-flow: $(PLACED_DEF)
+
+views: $(VIEW_FILES)
+
+# ---------------------------------------------------------------------------
+# Own checks
+# ---------------------------------------------------------------------------
+
+scan-check: $(FINAL_NETLIST) $(SIM_CELLS)
+	@$(PYTHON) scripts/scan_shift.py --netlist $(FINAL_NETLIST) --cells $(SIM_CELLS) \
+	    --models "$(MODEL_FILES)" --simulator $(SIM_RUN) --chains 16 --work build/checks/scan
+
+xcheck: $(SYNTH_NETLIST) $(SIM_CELLS)
+	@$(PYTHON) scripts/xcheck.py --rtl "$(RTL_FILES)" --netlist $(SYNTH_NETLIST) --cells $(SIM_CELLS) \
+	    --models "$(MODEL_FILES)" --simulator $(SIM_RUN) --work build/checks/xcheck
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+# Every stage to GDS and the views, ECOs included, then the sign-off command
+# and the project's own checks. Each part runs even if one before it failed,
+# and the target fails if any did.
+signoff:
+	@failed=0; \
+	for target in synth equiv $(SIGNOFF_BUILD) equiv-place views; do \
+	  $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; failed=1; }; \
+	done; \
+	$(MAKE) --no-print-directory signoff-run || failed=1; \
+	for target in scan-check xcheck $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; failed=1; }; \
+	done; \
+	exit $$failed
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG)

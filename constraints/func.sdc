@@ -1,0 +1,127 @@
+# ===========================================================================
+# func.sdc  Functional mode constraints of the requester
+# ===========================================================================
+
+# Times in ps, capacitance in fF.
+source /opt/signoff/sdc.tcl
+
+# ---------------------------------------------------------------------------
+# Clocks
+# ---------------------------------------------------------------------------
+
+create_clock -name core_clk -period 1000 -waveform {0 500}  [get_ports core_clk]
+create_clock -name cfg_clk  -period 2000 -waveform {0 1000} [get_ports cfg_clk]
+create_clock -name trc_clk  -period 1250 -waveform {0 625}  [get_ports trc_clk]
+
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold  8  [get_clocks core_clk]
+set_clock_uncertainty -setup 60 [get_clocks cfg_clk]
+set_clock_uncertainty -hold  8  [get_clocks cfg_clk]
+set_clock_uncertainty -setup 35 [get_clocks trc_clk]
+set_clock_uncertainty -hold  8  [get_clocks trc_clk]
+
+# ---------------------------------------------------------------------------
+# Mode
+# ---------------------------------------------------------------------------
+
+# Functional mode holds the test clock select and the scan enable low.
+set_case_analysis 0 [get_ports test_mode]
+# Scan enable low selects the functional data pin of every scan flop.
+set_case_analysis 0 [get_ports scan_en]
+
+# ---------------------------------------------------------------------------
+# Drive and load
+# ---------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# ---------------------------------------------------------------------------
+# Derates
+# ---------------------------------------------------------------------------
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -late  -net_delay  1.05
+
+# The SRAM macros have a typical view only, so they take twice the derate.
+foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
+  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
+  set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */$macro]
+}
+
+# ---------------------------------------------------------------------------
+# core_clk: request, credit and completion ports
+# ---------------------------------------------------------------------------
+
+set core_outside [at_mean_arrival core_clk]
+
+set request_outputs [get_ports {rq_valid rq_sop rq_eop rq_hdr[*] rq_data[*] rq_dw_en[*]}]
+set request_inputs  [get_ports {rq_ready rq_credit_ph[*] rq_credit_pd[*] rq_credit_nph[*] rq_credit_npd[*]}]
+set completion      [get_ports {rc_valid rc_sop rc_eop rc_hdr[*] rc_data[*] rc_dw_en[*]}]
+
+set_input_delay  {*}$core_outside -max 450 $request_inputs
+set_input_delay  {*}$core_outside -min 30  $request_inputs
+set_input_delay  {*}$core_outside -max 450 $completion
+set_input_delay  {*}$core_outside -min 30  $completion
+set_output_delay {*}$core_outside -max 400 $request_outputs
+set_output_delay {*}$core_outside -min -20 $request_outputs
+
+# ---------------------------------------------------------------------------
+# cfg_clk: AXI4-Lite slave
+# ---------------------------------------------------------------------------
+
+set cfg_outside [at_mean_arrival cfg_clk]
+
+set axil_inputs  [get_ports {s_axil_awvalid s_axil_awaddr[*] s_axil_awprot[*] s_axil_wvalid s_axil_wdata[*]
+                             s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_arprot[*]
+                             s_axil_rready}]
+set axil_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready
+                             s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
+
+set_input_delay  {*}$cfg_outside -max 1000 $axil_inputs
+set_input_delay  {*}$cfg_outside -min 0    $axil_inputs
+set_output_delay {*}$cfg_outside -max 1000 $axil_outputs
+set_output_delay {*}$cfg_outside -min 0    $axil_outputs
+
+# ---------------------------------------------------------------------------
+# trc_clk: event stream
+# ---------------------------------------------------------------------------
+
+set trc_outside [at_mean_arrival trc_clk]
+
+set event_inputs  [get_ports ev_ready]
+set event_outputs [get_ports {ev_valid ev_data[*]}]
+
+set_input_delay  {*}$trc_outside -max 560 $event_inputs
+set_input_delay  {*}$trc_outside -min 0   $event_inputs
+set_output_delay {*}$trc_outside -max 560 $event_outputs
+set_output_delay {*}$trc_outside -min 0   $event_outputs
+
+# ---------------------------------------------------------------------------
+# Resets
+# ---------------------------------------------------------------------------
+
+set reset_inputs [get_ports {core_rst_n cfg_rst_n trc_rst_n}]
+
+# The reset inputs are asserted asynchronously and reach only the set pins of
+# the reset synchronizers. A bound replaces recovery, and removal is not
+# checked because the second stage releases the reset on the domain's clock.
+set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
+
+# ---------------------------------------------------------------------------
+# Scan ports
+# ---------------------------------------------------------------------------
+
+# Scan ports are timed in shift mode. Here they carry only a nominal delay so
+# that no port is left without one, and the paths are cut below.
+set_input_delay  {*}$core_outside 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside 0 [get_ports {scan_out[*]}]
+
+# With scan_en held low no scan flop samples its scan input, so the paths from
+# the scan inputs carry no data in this mode.
+set_false_path -from [get_ports {scan_in[*]}]
+# The chain outputs only change in scan shift, which shift.sdc times.
+set_false_path -to [get_ports {scan_out[*]}]

@@ -1,0 +1,87 @@
+{
+  "top": "requester",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/dword_rotator.sv",
+    "rtl/pattern_gen.sv",
+    "rtl/ram_256x128.sv",
+    "rtl/regfile_128x64.sv",
+    "rtl/regfile_64x64.sv",
+    "rtl/requester.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sync_bit.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "trc_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trc_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "requester_tb",
+    "files": [],
+    "inc": [],
+    "data": [],
+    "plusargs": []
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/reference.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_request_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "An Introduction to Parameterized Design With VHDL"
+    ]
+  }
+}

@@ -1,0 +1,80 @@
+# ===========================================================================
+# requester.toml  Sign-off configuration of the requester block
+# ===========================================================================
+
+include = "signoff/requester.limits.toml"
+design = "design.json"
+
+# cfg_clk is core_clk divided by two from the same PLL outside the block, with
+# rising edges aligned, so paths between the two are timed as synchronous.
+related_clocks = [["core_clk", "cfg_clk"]]
+
+# ---------------------------------------------------------------------------
+# Files
+# ---------------------------------------------------------------------------
+
+[files]
+synth = "build/synth/requester.v"
+def   = "build/pnr/final.def"
+gds   = "build/pnr/final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["model/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["model/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["model/fakeregfile_64x64.sv"]
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and the 16 chains are inserted after global placement; the RTL ties scan_out low"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "cfg_rst_n", "trc_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset inputs, released through a two-stage reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "cfg_rst_n", "trc_rst_n"]
+modes  = ["shift"]
+reason = "shift mode bypasses the reset synchronizers, so every register sees the reset input on scan_clk"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
