@@ -1,0 +1,97 @@
+# ===========================================================================
+# settings.tcl  Layout settings of the requester, by stage
+# ===========================================================================
+
+# Each value stands on one line: make hashes the lines of a stage's array
+# (flow, floorplan, place, cts, route, eco, finish) to decide what to redo.
+
+# ---------------------------------------------------------------------------
+# Every stage
+# ---------------------------------------------------------------------------
+
+set flow(design)            requester
+set flow(vts)               {R L SL}
+set flow(primary_vt)        R
+set flow(cell_libraries)    {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+set flow(macros)            {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64}
+set flow(site)              asap7sc7p5t
+set flow(signal_layers)     M2-M7
+set flow(clock_layers)      M4-M7
+set flow(dont_use)          {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG* DFFASRHQN*}
+set flow(scan_flop)         SDFHx1
+set flow(scan_enable_port)  scan_en
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+set floorplan(die_width)            304.0
+set floorplan(die_height)           76.0
+set floorplan(core_margin)          1.0
+set floorplan(target_utilization)   53.0
+set floorplan(utilization_window)   1.0
+set floorplan(min_channel)          14.0
+set floorplan(tap_cell)             TAPCELL_ASAP7_75t_R
+set floorplan(tap_distance)         25.0
+set floorplan(tap_reach)            28.0
+set floorplan(macro_halo)           0.5
+set floorplan(pin_depth)            0.4
+set floorplan(pin_layer_vertical)   M5
+set floorplan(pin_layer_horizontal) M4
+set floorplan(rq_span)              {60.0 170.0}
+set floorplan(rc_span)              {180.0 280.0}
+set floorplan(clock_pin_window)     4.0
+set floorplan(axil_span)            {8.0 120.0}
+set floorplan(event_span)           {236.0 300.0}
+set floorplan(scan_span)            {4.0 54.0}
+
+# power grid: width, pitch and offset in microns
+set floorplan(pdn_m5)               {0.120 10.80 2.00}
+set floorplan(pdn_m6)               {0.288 10.80 5.40}
+set floorplan(pdn_m7)               {0.544 21.60 4.00}
+set floorplan(pdn_regfile_m5)       {0.120 2.40 1.20}
+set floorplan(pdn_ram_m6)           {0.288 2.88 1.44}
+set floorplan(pdn_m6_m7_cut_pitch)  {0.34 0.08}
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+set place(density)                  0.62
+set place(port_buffer)              BUFx4_ASAP7_75t_R
+set place(scan_chains_core)         14
+set place(sync_first_stage)         {*sync*stage1* *sync*_meta*}
+set place(macro_input_reach)        12.0
+set place(max_slew_margin)          20
+set place(max_cap_margin)           20
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+set cts(buffers)                    {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set cts(root_buffer)                BUFx12_ASAP7_75t_L
+set cts(macro_buffer)               BUFx6f_ASAP7_75t_L
+set cts(wire_layer)                 M5
+set cts(max_skew)                   40
+set cts(offset_tolerance)           5
+set cts(setup_margin)               10
+set cts(hold_margin)                10
+set cts(hold_buffer)                BUFx2_ASAP7_75t_R
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+set route(layer_adjustment)         {M2 0.50 M3 0.35 M4 0.25 M5 0.20 M6 0.20 M7 0.20}
+set route(setup_margin)             5
+set route(hold_margin)              5
+set route(detail_iterations)        64
+set route(max_overflow)             0
+
+# ---------------------------------------------------------------------------
+# Finish
+# ---------------------------------------------------------------------------
+
+set finish(fill_cells)              {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+set finish(picture_width)           1600
