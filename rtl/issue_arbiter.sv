@@ -1,0 +1,280 @@
+// ===========================================================================
+// issue_arbiter.sv  Round-robin request grant with credit reservation
+// ===========================================================================
+
+module issue_arbiter #(
+  parameter int THREADS = 8
+) (
+  input  logic                      core_clock,
+  input  logic                      core_reset_n,
+
+  // credit returns
+  input  logic [3:0]                rq_credit_ph,
+  input  logic [3:0]                rq_credit_pd,
+  input  logic [3:0]                rq_credit_nph,
+  input  logic [3:0]                rq_credit_npd,
+
+  // offers
+  input  logic [THREADS-1:0]        offer_valid,
+  input  logic [THREADS-1:0][2:0]   offer_type,
+  input  logic [THREADS-1:0][7:0]   offer_data_need_m1,
+  input  logic [THREADS-1:0][6:0]   offer_beats_m1,
+
+  // tags
+  input  logic                      alloc_valid,
+  input  logic [7:0]                alloc_tag,
+  output logic                      alloc_take,
+
+  // grant
+  input  logic                      advance,
+  output logic [THREADS-1:0]        grant,
+  output logic [7:0]                grant_tag
+);
+
+  localparam logic [2:0] KIND_MWR   = 3'd1;
+  localparam logic [2:0] KIND_IOWR  = 3'd3;
+  localparam logic [2:0] KIND_CFGWR = 3'd5;
+  localparam int         POSTED     = 0;
+  localparam int         NONPOSTED  = 1;
+  localparam int         HEADER     = 0;
+  localparam int         DATA       = 1;
+
+  function automatic logic [THREADS-1:0] lowest_set(input logic [THREADS-1:0] value);
+    lowest_set = value & (~value + THREADS'(1));
+  endfunction
+
+  // first request at or after the one-hot position, wrapping around
+  function automatic logic [THREADS-1:0] round_robin(input logic [THREADS-1:0] request,
+                                                     input logic [THREADS-1:0] position);
+    logic [THREADS-1:0] upper;
+    upper = request & ~(position - THREADS'(1));
+    if (upper != '0) begin
+      round_robin = lowest_set(upper);
+    end else begin
+      round_robin = lowest_set(request);
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Offer attributes
+  // ---------------------------------------------------------------------------
+
+  logic [THREADS-1:0] posted;
+  logic [THREADS-1:0] nonposted_data;
+  logic [THREADS-1:0] needs_data;
+  logic [THREADS-1:0] multi_beat;
+  logic [THREADS-1:0] one_data_credit;
+  logic [THREADS-1:0] two_data_credits;
+
+  always_comb begin
+    for (int t = 0; t < THREADS; t++) begin
+      posted[t]           = (offer_type[t] == KIND_MWR);
+      nonposted_data[t]   = (offer_type[t] == KIND_IOWR) || (offer_type[t] == KIND_CFGWR);
+      needs_data[t]       = posted[t] || nonposted_data[t];
+      multi_beat[t]       = posted[t] && (offer_beats_m1[t] != 7'h0);
+      one_data_credit[t]  = posted[t] && (offer_data_need_m1[t] == 8'h0);
+      two_data_credits[t] = posted[t] && (offer_data_need_m1[t] == 8'h1);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Credit counters
+  // ---------------------------------------------------------------------------
+
+  // A grant's credits leave the counters when the request is taken into
+  // req_build, the cycle after the grant. A grant in that cycle checks
+  // against the counters less the pending grant's credits. Only a one-beat
+  // write can be pending then, because a longer write holds the grant, so
+  // pending data credits are 0, 1 or 2 and the counter is kept with those
+  // three offsets.
+  logic [3:0]         return_ph_q;
+  logic [3:0]         return_pd_q;
+  logic [3:0]         return_nph_q;
+  logic [3:0]         return_npd_q;
+  logic [7:0]         ph_q;
+  logic [7:0]         nph_q;
+  logic [11:0]        npd_q;
+  logic [12:0]        pd_q;
+  logic [12:0]        pd_less_one_q;
+  logic [12:0]        pd_less_two_q;
+
+  logic               take;
+  logic               pending_posted;
+  logic               pending_nonposted;
+  logic               pending_nonposted_data;
+  logic               pending_one;
+  logic               pending_two;
+  logic [8:0]         taken_data;
+  logic [12:0]        pd_spent;
+  logic [12:0]        pd_available;
+  logic               ph_ok;
+  logic               nph_ok;
+  logic               npd_ok;
+  logic [THREADS-1:0] pd_ok;
+
+  assign take                   = advance && (grant != '0);
+  assign pending_posted         = (grant & posted) != '0;
+  assign pending_nonposted      = (grant & ~posted) != '0;
+  assign pending_nonposted_data = (grant & nonposted_data) != '0;
+  assign pending_one            = (grant & one_data_credit) != '0;
+  assign pending_two            = (grant & two_data_credits) != '0;
+
+  always_comb begin
+    taken_data = 9'h0;
+    for (int t = 0; t < THREADS; t++) begin
+      taken_data = taken_data | ((grant[t] && posted[t]) ? ({1'b0, offer_data_need_m1[t]} + 9'd1) : 9'h0);
+    end
+  end
+
+  assign pd_spent     = take ? {4'h0, taken_data} : 13'h0;
+  assign pd_available = pending_two ? pd_less_two_q : (pending_one ? pd_less_one_q : pd_q);
+  assign ph_ok        = pending_posted ? (ph_q >= 8'd2) : (ph_q != 8'd0);
+  assign nph_ok       = pending_nonposted ? (nph_q >= 8'd2) : (nph_q != 8'd0);
+  assign npd_ok       = pending_nonposted_data ? (npd_q >= 12'd2) : (npd_q != 12'd0);
+
+  always_comb begin
+    for (int t = 0; t < THREADS; t++) begin
+      pd_ok[t] = !pd_available[12] && (pd_available[11:0] > {4'h0, offer_data_need_m1[t]});
+    end
+  end
+
+  always_ff @(posedge core_clock) begin
+    if (!core_reset_n) begin
+      return_ph_q   <= '0;
+      return_pd_q   <= '0;
+      return_nph_q  <= '0;
+      return_npd_q  <= '0;
+      ph_q          <= '0;
+      nph_q         <= '0;
+      npd_q         <= '0;
+      pd_q          <= '0;
+      pd_less_one_q <= -13'sd1;
+      pd_less_two_q <= -13'sd2;
+    end else begin
+      return_ph_q   <= rq_credit_ph;
+      return_pd_q   <= rq_credit_pd;
+      return_nph_q  <= rq_credit_nph;
+      return_npd_q  <= rq_credit_npd;
+      ph_q          <= ph_q + 8'(return_ph_q) - 8'(take && pending_posted);
+      nph_q         <= nph_q + 8'(return_nph_q) - 8'(take && pending_nonposted);
+      npd_q         <= npd_q + 12'(return_npd_q) - 12'(take && pending_nonposted_data);
+      pd_q          <= pd_q + 13'(return_pd_q) - pd_spent;
+      pd_less_one_q <= pd_less_one_q + 13'(return_pd_q) - pd_spent;
+      pd_less_two_q <= pd_less_two_q + 13'(return_pd_q) - pd_spent;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reservation
+  // ---------------------------------------------------------------------------
+
+  // One thread at a time of each class (posted, non-posted) may reserve the
+  // credit types it lacks. Other threads of that class then leave those
+  // types alone. A single owner for each class keeps two threads from each
+  // holding a type the other one needs.
+  logic [1:0]                reserve_valid_q;
+  logic [1:0][THREADS-1:0]   reserve_owner_q;
+  logic [1:0][1:0]           reserve_types_q;
+  logic [THREADS-1:0]        credit_ok;
+  logic [THREADS-1:0]        tag_ok;
+  logic [THREADS-1:0]        reserved_away;
+  logic [THREADS-1:0][1:0]   lacking;
+
+  always_comb begin
+    for (int t = 0; t < THREADS; t++) begin
+      int c;
+      c = posted[t] ? POSTED : NONPOSTED;
+      tag_ok[t]        = posted[t] || alloc_valid;
+      lacking[t][HEADER] = posted[t] ? !ph_ok : !nph_ok;
+      lacking[t][DATA]   = posted[t] ? !pd_ok[t] : (nonposted_data[t] && !npd_ok);
+      credit_ok[t]     = (lacking[t] == 2'b00);
+      reserved_away[t] = reserve_valid_q[c] && !reserve_owner_q[c][t] &&
+                         (reserve_types_q[c][HEADER] || (reserve_types_q[c][DATA] && needs_data[t]));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Grant
+  // ---------------------------------------------------------------------------
+
+  // A write of several beats holds off every other grant until its last
+  // beat has been taken.
+  logic [6:0]         hold_q;
+  logic               hold;
+  logic [THREADS-1:0] eligible;
+  logic [THREADS-1:0] winner;
+  logic [THREADS-1:0] position_q;
+  logic               open;
+  logic [6:0]         taken_beats;
+
+  assign hold = (hold_q != 7'h0) || ((grant & multi_beat) != '0);
+  assign open = advance && !hold;
+
+  always_comb begin
+    for (int t = 0; t < THREADS; t++) begin
+      eligible[t] = offer_valid[t] && !grant[t] && tag_ok[t] && credit_ok[t] && !reserved_away[t];
+    end
+  end
+
+  assign winner     = open ? round_robin(eligible, position_q) : '0;
+  assign alloc_take = (winner & ~posted) != '0;
+
+  always_comb begin
+    taken_beats = 7'h0;
+    for (int t = 0; t < THREADS; t++) begin
+      taken_beats = taken_beats | (grant[t] ? offer_beats_m1[t] : 7'h0);
+    end
+  end
+
+  always_ff @(posedge core_clock) begin
+    if (!core_reset_n) begin
+      grant      <= '0;
+      grant_tag  <= '0;
+      position_q <= THREADS'(1);
+      hold_q     <= '0;
+    end else if (advance) begin
+      grant     <= winner;
+      grant_tag <= alloc_tag;
+      if (winner != '0) begin
+        position_q <= {winner[THREADS-2:0], winner[THREADS-1]};
+      end
+      if ((grant & multi_beat) != '0) begin
+        hold_q <= taken_beats - 7'd1;
+      end else if (hold_q != 7'h0) begin
+        hold_q <= hold_q - 7'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reservation update
+  // ---------------------------------------------------------------------------
+
+  logic [THREADS-1:0] at_head;
+
+  assign at_head = position_q & offer_valid & ~grant & tag_ok & ~credit_ok & ~reserved_away;
+
+  always_ff @(posedge core_clock) begin
+    if (!core_reset_n) begin
+      reserve_valid_q <= '0;
+      reserve_owner_q <= '0;
+      reserve_types_q <= '0;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        if (reserve_valid_q[c] && ((reserve_owner_q[c] & (grant | ~offer_valid)) != '0)) begin
+          reserve_valid_q[c] <= 1'b0;
+          reserve_types_q[c] <= 2'b00;
+        end else if (advance) begin
+          for (int t = 0; t < THREADS; t++) begin
+            if (at_head[t] && (posted[t] == (c == POSTED)) && (!reserve_valid_q[c] || reserve_owner_q[c][t])) begin
+              reserve_valid_q[c]    <= 1'b1;
+              reserve_owner_q[c]    <= position_q;
+              reserve_types_q[c]    <= reserve_types_q[c] | lacking[t];
+            end
+          end
+        end
+      end
+    end
+  end
+
+endmodule
