@@ -41,7 +41,7 @@ stage_settings = $(shell grep -E '^set (flow|$(1))[[:punct:]]' flow/settings.tcl
 
 FLOORPLAN_INPUTS = $(NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(FLOW_COMMON)
 PLACE_INPUTS     = $(PNR_DIR)/1_floorplan.odb $(FUNC_SDC) flow/place.tcl flow/scan.tcl $(FLOW_COMMON)
-CTS_INPUTS       = $(PNR_DIR)/2_place.odb $(FUNC_SDC) $(SKEW_SCHEDULE) flow/cts.tcl $(FLOW_COMMON)
+CTS_INPUTS       = $(PNR_DIR)/2_place.odb $(FUNC_SDC) $(SKEW_SCHEDULE) flow/cts.tcl flow/clock.tcl $(FLOW_COMMON)
 GROUTE_INPUTS    = $(PNR_DIR)/3_cts.odb $(FUNC_SDC) flow/groute.tcl $(FLOW_COMMON)
 ROUTE_INPUTS     = $(PNR_DIR)/4_groute.odb $(FUNC_SDC) flow/route.tcl $(FLOW_COMMON)
 ECO_INPUTS       = $(PNR_DIR)/5_route.odb $(FUNC_SDC) flow/eco.tcl $(FLOW_COMMON)

@@ -20,6 +20,8 @@ set flow(clock_layers)      M4-M7
 set flow(dont_use)          {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG* DFFASRHQN*}
 set flow(scan_flop)         SDFHx1
 set flow(scan_enable_port)  scan_en
+set flow(slew_margin)       20
+set flow(cap_margin)        20
 
 # ---------------------------------------------------------------------------
 # Floorplan
@@ -62,8 +64,6 @@ set place(port_buffer)              BUFx4_ASAP7_75t_R
 set place(scan_chains_core)         14
 set place(sync_first_stage)         {*sync*stage1* *sync*_meta*}
 set place(macro_input_reach)        12.0
-set place(max_slew_margin)          20
-set place(max_cap_margin)           20
 
 # ---------------------------------------------------------------------------
 # Clock tree
@@ -71,13 +71,21 @@ set place(max_cap_margin)           20
 
 set cts(buffers)                    {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set cts(root_buffer)                BUFx12_ASAP7_75t_L
-set cts(macro_buffer)               BUFx6f_ASAP7_75t_L
 set cts(wire_layer)                 M5
 set cts(max_skew)                   40
-set cts(offset_tolerance)           5
+set cts(balance_buffer)             BUFx4_ASAP7_75t_L
+set cts(balance_tolerance)          5
+set cts(macro_buffer)               BUFx12_ASAP7_75t_L
+set cts(macro_buffer_delay)         22
+set cts(hang_repeater_distance)     60
+set cts(wire_delay_per_um)          0.10
+set cts(hang_trials)                8
+set cts(hang_passes)                3
+set cts(trim_buffers)               {BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set cts(offset_tolerance)           4
 set cts(setup_margin)               10
 set cts(hold_margin)                10
-set cts(hold_buffer)                BUFx2_ASAP7_75t_R
+set cts(hold_buffer_percent)        20
 
 # ---------------------------------------------------------------------------
 # Routing

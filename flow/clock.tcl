@@ -1,0 +1,155 @@
+# ===========================================================================
+# clock.tcl  Skew schedule and clock arrival measurements
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Schedule
+# ---------------------------------------------------------------------------
+
+proc read_skew_schedule {path} {
+  set file [open $path]
+  set lines [split [read $file] "\n"]
+  close $file
+  set header {}
+  set groups {}
+  foreach line $lines {
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set fields [split $line ,]
+    if {$header eq {}} {
+      set header $fields
+      continue
+    }
+    if {[llength $fields] < [llength $header]} {
+      error "skew schedule: short line: $line"
+    }
+    set row [dict create]
+    foreach key [lrange $header 0 end-1] value [lrange $fields 0 [expr {[llength $header] - 2}]] {
+      dict set row $key $value
+    }
+    dict set row reason [join [lrange $fields [expr {[llength $header] - 1}] end] ,]
+    foreach key {offset_ss_ps offset_ff_ps} {
+      if {![string is double -strict [dict get $row $key]]} {
+        error "skew schedule: $key of [dict get $row group] is not a number"
+      }
+    }
+    lappend groups $row
+  }
+  if {$groups eq {}} {
+    error "skew schedule $path holds no group"
+  }
+  return $groups
+}
+
+# Macro clock pins of each group, as {group instance pin}, found by query.
+proc scheduled_pins {schedule} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach row $schedule {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne [dict get $row macro]} {
+        continue
+      }
+      if {![string match [dict get $row instances] [$inst getName]]} {
+        continue
+      }
+      if {[is_null [$inst findITerm [dict get $row pin]]]} {
+        error "skew schedule: [$inst getName] has no pin [dict get $row pin]"
+      }
+      lappend pins [list [dict get $row group] [$inst getName] [dict get $row pin]]
+      incr found
+    }
+    if {$found == 0} {
+      error "skew schedule: group [dict get $row group] matches no macro"
+    }
+  }
+  return $pins
+}
+
+# ---------------------------------------------------------------------------
+# Arrivals
+# ---------------------------------------------------------------------------
+
+proc pin_of_iterm {iterm} {
+  return [sta::find_pin [$iterm getName]]
+}
+
+# Late rising arrival at a pin; with one corner loaded, that corner's.
+proc clock_arrival {iterm} {
+  set value [get_property [pin_of_iterm $iterm] arrival_max_rise]
+  if {![string is double -strict $value]} {
+    error "no clock arrival at [$iterm getName]"
+  }
+  return $value
+}
+
+# Clock pins of the flops that a clock reaches, leaving out macros.
+proc register_clock_iterms {clock_name} {
+  set block [ord::get_db_block]
+  set iterms {}
+  foreach pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    lappend iterms [$inst findITerm [get_property $pin lib_pin_name]]
+  }
+  return $iterms
+}
+
+proc arrival_summary {iterms} {
+  set count 0
+  set sum 0.0
+  set low ""
+  set high ""
+  foreach iterm $iterms {
+    set value [clock_arrival $iterm]
+    set sum [expr {$sum + $value}]
+    if {$low eq "" || $value < $low} { set low $value }
+    if {$high eq "" || $value > $high} { set high $value }
+    incr count
+  }
+  if {$count == 0} {
+    error "no clock pins to measure"
+  }
+  return [dict create count $count mean [expr {$sum / $count}] min $low max $high]
+}
+
+# ---------------------------------------------------------------------------
+# Tree
+# ---------------------------------------------------------------------------
+
+# Nets of a clock network from its port, through buffers, inverters, muxes
+# and clock gates, with the arrival at each net's driver.
+proc clock_tree_nets {port_name} {
+  set block [ord::get_db_block]
+  set start [[$block findBTerm $port_name] getNet]
+  set queue [list $start]
+  set seen [dict create [$start getName] 1]
+  set nets {}
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        set next [$output getNet]
+        if {[$output isOutputSignal] && ![is_null $next] && ![dict exists $seen [$next getName]]} {
+          dict set seen [$next getName] 1
+          lappend queue $next
+        }
+      }
+    }
+  }
+  return $nets
+}
