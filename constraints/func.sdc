@@ -104,12 +104,40 @@ set_output_delay {*}$trc_outside -min 0   $event_outputs
 # ---------------------------------------------------------------------------
 
 set reset_inputs [get_ports {core_rst_n cfg_rst_n trc_rst_n}]
+set reset_sets   [get_pins {u_reset_sync_*.u_stage*/SETN}]
 
 # The reset inputs are asserted asynchronously and reach only the set pins of
 # the reset synchronizers. A bound replaces recovery, and removal is not
 # checked because the second stage releases the reset on the domain's clock.
-set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
-set_false_path -hold -from $reset_inputs
+set_max_delay 1000 -ignore_clock_latency -from $reset_inputs -to $reset_sets
+set_false_path -hold -from $reset_inputs -to $reset_sets
+
+# ---------------------------------------------------------------------------
+# Crossings between trc_clk and core_clk
+# ---------------------------------------------------------------------------
+
+set fifo u_cpl_path.u_event_fifo
+
+set write_gray_sync  [get_pins $fifo.g_sync_write_gray*.u_sync.stage1*/D]
+set read_gray_sync   [get_pins $fifo.g_sync_read_gray*.u_sync.stage1*/D]
+set core_reset_sync  [get_pins $fifo.u_sync_core_reset.stage1*/D]
+set trace_reset_sync [get_pins $fifo.u_sync_trace_reset.stage1*/D]
+
+# Gray pointers of the event FIFO enter two-stage synchronizers. The bound
+# keeps the bits of one pointer within a fraction of the faster period of
+# each other, so no more than one bit changes within a sampling window.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to $write_gray_sync
+set_false_path -hold -from [get_clocks core_clk] -to $write_gray_sync
+set_max_delay 800 -ignore_clock_latency -from [get_clocks trc_clk] -to $read_gray_sync
+set_false_path -hold -from [get_clocks trc_clk] -to $read_gray_sync
+
+# Each side of the event FIFO learns the other domain's reset through a
+# two-stage synchronizer, for assertion and release. One bit crosses, so the
+# same bound serves to keep its delay short and known.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to $core_reset_sync
+set_false_path -hold -from [get_clocks core_clk] -to $core_reset_sync
+set_max_delay 800 -ignore_clock_latency -from [get_clocks trc_clk] -to $trace_reset_sync
+set_false_path -hold -from [get_clocks trc_clk] -to $trace_reset_sync
 
 # ---------------------------------------------------------------------------
 # Scan ports
