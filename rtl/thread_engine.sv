@@ -317,7 +317,7 @@ module thread_engine (
       offer_last_be      <= single_word ? 4'h0 : last_mask;
       offer_seed         <= cur_seed;
       offer_data_need_m1 <= word_span[9:2];
-      offer_beats_m1     <= x_last[11:5] - cur_offset[11:5];
+      offer_beats_m1     <= (cur_kind == KIND_MWR) ? (x_last[11:5] - cur_offset[11:5]) : 7'h0;
     end
   end
 
