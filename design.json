@@ -1,16 +1,28 @@
 {
   "top": "requester",
   "files": [
+    "rtl/cfg_axil.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
+    "rtl/cpl_check.sv",
+    "rtl/cpl_path.sv",
+    "rtl/desc_fetch.sv",
     "rtl/dword_rotator.sv",
+    "rtl/event_fifo.sv",
+    "rtl/event_log.sv",
+    "rtl/issue_arbiter.sv",
     "rtl/pattern_gen.sv",
+    "rtl/payload_compare.sv",
     "rtl/ram_256x128.sv",
     "rtl/regfile_128x64.sv",
     "rtl/regfile_64x64.sv",
+    "rtl/req_build.sv",
     "rtl/requester.sv",
     "rtl/reset_sync.sv",
-    "rtl/sync_bit.sv"
+    "rtl/sync_bit.sv",
+    "rtl/tag_alloc.sv",
+    "rtl/thread_engine.sv",
+    "rtl/timeout_scan.sv"
   ],
   "inc": [],
   "clocks": [
@@ -54,10 +66,26 @@
   ],
   "bench": {
     "top": "requester_tb",
-    "files": [],
+    "files": [
+      "tb/requester_tb_pkg.sv",
+      "tb/requester_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=ready_toggle",
+      "+test=two_threads",
+      "+test=forwarding",
+      "+test=io_cfg",
+      "+test=byte_enables",
+      "+test=timeout",
+      "+test=descriptors",
+      "+test=credits",
+      "+test=resets_core",
+      "+test=resets_domains",
+      "+test=faults_events"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/reference.py",
