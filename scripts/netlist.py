@@ -112,8 +112,10 @@ class Netlist:
         for pin in re.finditer(r"\.\s*(\w+)\s*\(\s*((?:\\\S+\s)|[^()]*?)\s*\)", body):
             net = pin.group(2).strip()
             if net.startswith("{"):
-                raise ValueError(f"concatenation on {name}/{pin.group(1)} is not read")
-            pins[pin.group(1)] = clean(net) if net else None
+                # a bus pin of a macro: kept as a tuple of nets, most significant first
+                pins[pin.group(1)] = tuple(clean(part) for part in net.strip("{} ").split(","))
+            else:
+                pins[pin.group(1)] = clean(net) if net else None
         self.instances.append(Instance(master, name, pins))
 
     def port_bits(self, table):
