@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module requester #(
-  parameter int THREADS = 8
+  parameter int THREADS = 4
 ) (
   // clocks and resets
   input  logic          core_clk,
