@@ -226,11 +226,15 @@ module cfg_axil #(
 
   logic                    op_start;
   logic                    op_active;
+  logic                    op_register_read;
+  logic [13:0]             op_word;
   logic                    op_port_read;
   logic [2:0]              op_dword;
   logic                    hit_thread_first;
   logic                    hit_stage;
   logic                    hit_memory;
+  logic                    read_first;
+  logic                    read_stage;
   logic [3:0]              thread_select;
   logic [2:0]              stage_select;
   logic                    write_now;
@@ -267,15 +271,18 @@ module cfg_axil #(
   assign hit_memory       = (access_word[13:11] == 3'b001);
   assign thread_select    = access_word[3:0];
   assign stage_select     = access_word[2:0];
+  assign read_first       = (op_word[13:4] == 10'h001) && (op_word[3:0] < 4'(THREADS));
+  assign read_stage       = (op_word[13:3] == 11'h009);
   assign write_now        = op_start && access_write;
 
   // ---------------------------------------------------------------------------
   // Read multiplexer
   // ---------------------------------------------------------------------------
 
+  // decoded from a copy of the address taken at the start, a cycle early
   always_comb begin
     read_value = 32'h0;
-    case (access_word)
+    case (op_word)
       WORD_ID:           read_value = ID_VALUE;
       WORD_THREADS:      read_value = 32'(THREADS);
       WORD_ENABLE:       read_value = 32'(enable_q);
@@ -292,10 +299,10 @@ module cfg_axil #(
       WORD_CYCLES:       read_value = cycles_q;
       WORD_DESC_INDEX:   read_value = {24'h0, desc_index_q};
       default: begin
-        if (hit_thread_first) begin
-          read_value = {24'h0, first_q[thread_select]};
-        end else if (hit_stage) begin
-          read_value = stage_q[stage_select];
+        if (read_first) begin
+          read_value = {24'h0, first_q[op_word[3:0]]};
+        end else if (read_stage) begin
+          read_value = stage_q[op_word[2:0]];
         end
       end
     endcase
@@ -305,21 +312,25 @@ module cfg_axil #(
   // Access sequencing and answer
   // ---------------------------------------------------------------------------
 
-  // Register accesses answer in the cycle after they start. A commit answers
+  // Register writes answer in the cycle after they start, reads a cycle
+  // later. A commit answers
   // once the memory port has taken it, a memory read once its data is back.
   always_ff @(posedge core_clock) begin
     if (!core_reset_n) begin
-      op_active    <= 1'b0;
-      op_port_read <= 1'b0;
-      op_dword     <= '0;
+      op_active        <= 1'b0;
+      op_register_read <= 1'b0;
+      op_word          <= '0;
+      op_port_read     <= 1'b0;
+      op_dword         <= '0;
       port_request <= 1'b0;
       port_write   <= 1'b0;
       port_index   <= '0;
       core_ack     <= 1'b0;
       core_rdata   <= '0;
     end else if (!cfg_alive) begin
-      op_active    <= 1'b0;
-      op_port_read <= 1'b0;
+      op_active        <= 1'b0;
+      op_register_read <= 1'b0;
+      op_port_read     <= 1'b0;
       port_request <= 1'b0;
       core_ack     <= 1'b0;
     end else begin
@@ -339,10 +350,20 @@ module cfg_axil #(
           port_request <= 1'b1;
           port_write   <= 1'b0;
           port_index   <= access_word[10:3];
-        end else begin
+        end else if (access_write) begin
           core_ack   <= 1'b1;
-          core_rdata <= access_write ? 32'h0 : read_value;
+          core_rdata <= 32'h0;
+        end else begin
+          op_active        <= 1'b1;
+          op_register_read <= 1'b1;
+          op_word          <= access_word;
         end
+      end
+      if (op_register_read) begin
+        op_register_read <= 1'b0;
+        op_active        <= 1'b0;
+        core_ack         <= 1'b1;
+        core_rdata       <= read_value;
       end
       if (port_request && port_write && port_accept) begin
         port_request <= 1'b0;

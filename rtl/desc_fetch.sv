@@ -220,11 +220,24 @@ module desc_fetch #(
     end
   end
 
-  // The read register loads only when a read comes out of the memory.
-  logic read_clock;
+  // ---------------------------------------------------------------------------
+  // Read register
+  // ---------------------------------------------------------------------------
 
-  assign b_any = (b_thread != '0) || b_port_read;
+  // The range of one repeat ends at addr + length or at the 4 KB boundary.
+  // Its last byte is added up on the way into the read register, so the
+  // threads can load it straight into their working registers.
+  logic [11:0] first_offset;
+  logic [12:0] length_bytes;
+  logic [13:0] last_byte;
+  logic        read_clock;
 
+  assign first_offset = ram_read_data[75:64];
+  assign length_bytes = (ram_read_data[44:32] == 13'h0) ? 13'h1000 : ram_read_data[44:32];
+  assign last_byte    = {2'b00, first_offset} + {1'b0, length_bytes} - 14'd1;
+  assign b_any        = (b_thread != '0) || b_port_read;
+
+  // loads only when a read comes out of the memory
   clock_gate u_read_gate (
     .clk       (core_clock),
     .enable    (b_any),
@@ -233,21 +246,8 @@ module desc_fetch #(
   );
 
   always_ff @(posedge read_clock) begin
-    fetch_data <= ram_read_data;
+    fetch_data       <= ram_read_data;
+    fetch_range_last <= (last_byte > 14'h0FFF) ? 12'hFFF : last_byte[11:0];
   end
-
-  // ---------------------------------------------------------------------------
-  // Last byte of the first range
-  // ---------------------------------------------------------------------------
-
-  // The range of one repeat ends at addr + length or at the 4 KB boundary.
-  logic [11:0] first_offset;
-  logic [12:0] length_bytes;
-  logic [13:0] last_byte;
-
-  assign first_offset     = fetch_data[75:64];
-  assign length_bytes     = (fetch_data[44:32] == 13'h0) ? 13'h1000 : fetch_data[44:32];
-  assign last_byte        = {2'b00, first_offset} + {1'b0, length_bytes} - 14'd1;
-  assign fetch_range_last = (last_byte > 14'h0FFF) ? 12'hFFF : last_byte[11:0];
 
 endmodule
