@@ -250,4 +250,15 @@ module desc_fetch #(
     fetch_range_last <= (last_byte > 14'h0FFF) ? 12'hFFF : last_byte[11:0];
   end
 
+  // ---------------------------------------------------------------------------
+  // Invariants
+  // ---------------------------------------------------------------------------
+
+  assert property (@(posedge core_clock) disable iff (!core_reset_n) $onehot0(issue_thread));
+  // a thread never has more than its three slots in use or on their way
+  for (genvar t = 0; t < THREADS; t++) begin : g_check
+    assert property (@(posedge core_clock) disable iff (!core_reset_n)
+                     (2'd3 - credit_q[t]) >= 2'(entry_release[t]));
+  end
+
 endmodule

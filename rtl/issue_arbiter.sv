@@ -277,4 +277,12 @@ module issue_arbiter #(
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Invariants
+  // ---------------------------------------------------------------------------
+
+  assert property (@(posedge core_clock) disable iff (!core_reset_n) $onehot0(winner));
+  assert property (@(posedge core_clock) disable iff (!core_reset_n) alloc_take |-> alloc_valid);
+  assert property (@(posedge core_clock) disable iff (!core_reset_n) (winner != '0) |-> !hold);
+
 endmodule

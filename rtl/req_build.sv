@@ -399,4 +399,13 @@ module req_build #(
                      out_q.header.tag, out_q.requester_id, 2'b00, out_q.header.kind,
                      out_q.header.dwords, out_q.header.address, 2'b00};
 
+  // ---------------------------------------------------------------------------
+  // Invariants
+  // ---------------------------------------------------------------------------
+
+  // the arbiter's write hold frees the request register in time
+  assert property (@(posedge core_clock) disable iff (!core_reset_n) take |-> (!r_valid || emit_last));
+  // the stall on the registered fill level leaves room for every push
+  assert property (@(posedge core_clock) disable iff (!core_reset_n) push |-> !skid_valid_q);
+
 endmodule

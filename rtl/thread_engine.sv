@@ -336,4 +336,12 @@ module thread_engine (
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Invariants
+  // ---------------------------------------------------------------------------
+
+  // desc_fetch issues a read only for a free slot
+  assert property (@(posedge core_clock) disable iff (!core_reset_n) buffer_write |-> (held_q != 2'd2));
+  assert property (@(posedge core_clock) disable iff (!core_reset_n) deliver |-> (cur_valid || held_q == 2'd0 || !enable));
+
 endmodule
