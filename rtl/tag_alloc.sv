@@ -46,11 +46,18 @@ module tag_alloc (
   assign take            = alloc_take & alloc_valid;
   assign release_request = commit_valid & commit_end;
 
-  assign take_hit       = {255'd0, take} << alloc_tag;
-  assign commit_hit     = {255'd0, commit_valid} << commit_tag;
-  assign release_hit    = {255'd0, release_request} << commit_tag;
-  assign quarantine_hit = {255'd0, quarantine_valid} << quarantine_tag;
-  assign expire_hit     = {255'd0, expire_valid} << expire_tag;
+  // the compare form keeps an idle request with an unknown tag inert
+  function automatic logic [255:0] decode(input logic valid, input logic [7:0] tag);
+    for (int index = 0; index < 256; index++) begin
+      decode[index] = valid && (tag == 8'(index));
+    end
+  endfunction
+
+  assign take_hit       = decode(take, alloc_tag);
+  assign commit_hit     = decode(commit_valid, commit_tag);
+  assign release_hit    = decode(release_request, commit_tag);
+  assign quarantine_hit = decode(quarantine_valid, quarantine_tag);
+  assign expire_hit     = decode(expire_valid, expire_tag);
 
   // ---------------------------------------------------------------------------
   // Per-tag state
@@ -100,7 +107,7 @@ module tag_alloc (
   logic [3:0]   group_index [16];
 
   assign free      = ~busy & ~quarantined;
-  assign offer_hit = {255'd0, alloc_valid} << alloc_tag;
+  assign offer_hit = decode(alloc_valid, alloc_tag);
 
   always_comb begin
     for (int group = 0; group < 16; group++) begin
