@@ -57,6 +57,7 @@ def main():
     stamp.parent.mkdir(parents=True, exist_ok=True)
     with tempfile.NamedTemporaryFile("w", dir=stamp.parent, delete=False) as handle:
         handle.write(content)
+    os.chmod(handle.name, 0o644)
     os.replace(handle.name, stamp)
     print(f"stamp: {stamp} changed")
     return 0
