@@ -346,14 +346,10 @@ module cpl_path (
   // Assertions
   // ---------------------------------------------------------------------------
 
-  // no tag is handed out again while a commit to it can still be forwarded
-  no_alloc_in_flight: assert property (@(posedge core_clock) disable iff (!core_reset_n)
-    alloc_take_valid |-> (held_valid[5:1] & {
-      held_tag[47:40] == alloc_tag,
-      held_tag[39:32] == alloc_tag,
-      held_tag[31:24] == alloc_tag,
-      held_tag[23:16] == alloc_tag,
-      held_tag[15:8] == alloc_tag
-    }) == 5'd0);
+  // no tag is handed out while a commit to it can still be forwarded
+  no_alloc_in_forward: assert property (@(posedge core_clock) disable iff (!core_reset_n)
+    alloc_take_valid |->
+      !(u_cpl_check.s3_forward && u_cpl_check.s3_tag == alloc_tag) &&
+      !(u_cpl_check.w_forward && u_cpl_check.w_tag == alloc_tag));
 
 endmodule
