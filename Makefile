@@ -57,7 +57,29 @@ equiv-place: build/equiv/place/pass
 # ---------------------------------------------------------------------------
 
 # The stage rules from the synthesized netlist onwards come from flow/flow.mk.
-ci-flow: $(PLACED_DEF)
+# The placed design must have every supply pin connected, legal macros and
+# cells, and constraints whose every query matches; an endpoint that no mode
+# constrains fails too.
+GATE_DIR := build/checks/gate
+
+ci-flow: $(PLACED_DEF) $(PLACED_NETLIST) scripts/placed_gate.tcl
+	@mkdir -p $(GATE_DIR)
+	@failed=0; \
+	for mode in func shift; do \
+	  GATE_DEF=$(PLACED_DEF) GATE_SDC=constraints/$$mode.sdc GATE_MODE=$$mode GATE_OUT=$(GATE_DIR) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(PNR_RUN) scripts/placed_gate.tcl > $(GATE_DIR)/$$mode.log 2>&1 \
+	    || { grep '^GATE' $(GATE_DIR)/$$mode.log || tail -n 20 $(GATE_DIR)/$$mode.log; failed=1; continue; }; \
+	  grep '^GATE' $(GATE_DIR)/$$mode.log; \
+	done; \
+	[ $$failed = 0 ] || exit 1; \
+	sort $(GATE_DIR)/func.endpoints > $(GATE_DIR)/func.sorted; \
+	sort $(GATE_DIR)/shift.endpoints > $(GATE_DIR)/shift.sorted; \
+	comm -12 $(GATE_DIR)/func.sorted $(GATE_DIR)/shift.sorted > $(GATE_DIR)/unconstrained.txt; \
+	if [ -s $(GATE_DIR)/unconstrained.txt ]; then \
+	  echo "placed design: $$(wc -l < $(GATE_DIR)/unconstrained.txt) endpoints are unconstrained in every mode:"; \
+	  head -n 10 $(GATE_DIR)/unconstrained.txt; exit 1; \
+	fi; \
+	echo "placed design: PASS"
 
 views: $(VIEW_FILES)
 
