@@ -16,9 +16,13 @@ module issue_arbiter #(
 
   // offers
   input  logic [THREADS-1:0]        offer_valid,
-  input  logic [THREADS-1:0][2:0]   offer_type,
   input  logic [THREADS-1:0][7:0]   offer_data_need_m1,
   input  logic [THREADS-1:0][6:0]   offer_beats_m1,
+  input  logic [THREADS-1:0]        offer_posted,
+  input  logic [THREADS-1:0]        offer_nonposted_data,
+  input  logic [THREADS-1:0]        offer_multi_beat,
+  input  logic [THREADS-1:0]        offer_data_one,
+  input  logic [THREADS-1:0]        offer_data_two,
 
   // tags
   input  logic                      alloc_valid,
@@ -31,9 +35,6 @@ module issue_arbiter #(
   output logic [7:0]                grant_tag
 );
 
-  localparam logic [2:0] KIND_MWR   = 3'd1;
-  localparam logic [2:0] KIND_IOWR  = 3'd3;
-  localparam logic [2:0] KIND_CFGWR = 3'd5;
   localparam int         POSTED     = 0;
   localparam int         NONPOSTED  = 1;
   localparam int         HEADER     = 0;
@@ -43,11 +44,11 @@ module issue_arbiter #(
     lowest_set = value & (~value + THREADS'(1));
   endfunction
 
-  // first request at or after the one-hot position, wrapping around
+  // first request at or above the pointer, wrapping around
   function automatic logic [THREADS-1:0] round_robin(input logic [THREADS-1:0] request,
-                                                     input logic [THREADS-1:0] position);
+                                                     input logic [THREADS-1:0] at_or_above);
     logic [THREADS-1:0] upper;
-    upper = request & ~(position - THREADS'(1));
+    upper = request & at_or_above;
     if (upper != '0) begin
       round_robin = lowest_set(upper);
     end else begin
@@ -66,16 +67,12 @@ module issue_arbiter #(
   logic [THREADS-1:0] one_data_credit;
   logic [THREADS-1:0] two_data_credits;
 
-  always_comb begin
-    for (int t = 0; t < THREADS; t++) begin
-      posted[t]           = (offer_type[t] == KIND_MWR);
-      nonposted_data[t]   = (offer_type[t] == KIND_IOWR) || (offer_type[t] == KIND_CFGWR);
-      needs_data[t]       = posted[t] || nonposted_data[t];
-      multi_beat[t]       = posted[t] && (offer_beats_m1[t] != 7'h0);
-      one_data_credit[t]  = posted[t] && (offer_data_need_m1[t] == 8'h0);
-      two_data_credits[t] = posted[t] && (offer_data_need_m1[t] == 8'h1);
-    end
-  end
+  assign posted           = offer_posted;
+  assign nonposted_data   = offer_nonposted_data;
+  assign needs_data       = offer_posted | offer_nonposted_data;
+  assign multi_beat       = offer_multi_beat;
+  assign one_data_credit  = offer_data_one;
+  assign two_data_credits = offer_data_two;
 
   // ---------------------------------------------------------------------------
   // Credit counters
@@ -105,8 +102,9 @@ module issue_arbiter #(
   logic               pending_one;
   logic               pending_two;
   logic [8:0]         taken_data;
-  logic [12:0]        pd_spent;
-  logic [12:0]        pd_available;
+  logic [12:0]        pd_plus;
+  logic [12:0]        pd_less_one_plus;
+  logic [12:0]        pd_less_two_plus;
   logic               ph_ok;
   logic               nph_ok;
   logic               npd_ok;
@@ -126,17 +124,31 @@ module issue_arbiter #(
     end
   end
 
-  assign pd_spent     = take ? {4'h0, taken_data} : 13'h0;
-  assign pd_available = pending_two ? pd_less_two_q : (pending_one ? pd_less_one_q : pd_q);
   assign ph_ok        = pending_posted ? (ph_q >= 8'd2) : (ph_q != 8'd0);
   assign nph_ok       = pending_nonposted ? (nph_q >= 8'd2) : (nph_q != 8'd0);
   assign npd_ok       = pending_nonposted_data ? (npd_q >= 12'd2) : (npd_q != 12'd0);
 
+  // The three compares run beside the pending flags, which pick one late.
+  function automatic logic covers(input logic [12:0] count, input logic [7:0] need_m1);
+    covers = !count[12] && (count[11:0] > {4'h0, need_m1});
+  endfunction
+
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
-      pd_ok[t] = !pd_available[12] && (pd_available[11:0] > {4'h0, offer_data_need_m1[t]});
+      if (pending_two) begin
+        pd_ok[t] = covers(pd_less_two_q, offer_data_need_m1[t]);
+      end else if (pending_one) begin
+        pd_ok[t] = covers(pd_less_one_q, offer_data_need_m1[t]);
+      end else begin
+        pd_ok[t] = covers(pd_q, offer_data_need_m1[t]);
+      end
     end
   end
+
+  // the take selects between sums made beforehand
+  assign pd_plus          = pd_q + 13'(return_pd_q);
+  assign pd_less_one_plus = pd_less_one_q + 13'(return_pd_q);
+  assign pd_less_two_plus = pd_less_two_q + 13'(return_pd_q);
 
   always_ff @(posedge core_clock) begin
     if (!core_reset_n) begin
@@ -158,9 +170,9 @@ module issue_arbiter #(
       ph_q          <= ph_q + 8'(return_ph_q) - 8'(take && pending_posted);
       nph_q         <= nph_q + 8'(return_nph_q) - 8'(take && pending_nonposted);
       npd_q         <= npd_q + 12'(return_npd_q) - 12'(take && pending_nonposted_data);
-      pd_q          <= pd_q + 13'(return_pd_q) - pd_spent;
-      pd_less_one_q <= pd_less_one_q + 13'(return_pd_q) - pd_spent;
-      pd_less_two_q <= pd_less_two_q + 13'(return_pd_q) - pd_spent;
+      pd_q          <= take ? (pd_plus - {4'h0, taken_data}) : pd_plus;
+      pd_less_one_q <= take ? (pd_less_one_plus - {4'h0, taken_data}) : pd_less_one_plus;
+      pd_less_two_q <= take ? (pd_less_two_plus - {4'h0, taken_data}) : pd_less_two_plus;
     end
   end
 
@@ -204,6 +216,7 @@ module issue_arbiter #(
   logic [THREADS-1:0] eligible;
   logic [THREADS-1:0] winner;
   logic [THREADS-1:0] position_q;
+  logic [THREADS-1:0] at_or_above_q;
   logic               open;
   logic [6:0]         taken_beats;
 
@@ -216,7 +229,7 @@ module issue_arbiter #(
     end
   end
 
-  assign winner     = open ? round_robin(eligible, position_q) : '0;
+  assign winner     = open ? round_robin(eligible, at_or_above_q) : '0;
   assign alloc_take = (winner & ~posted) != '0;
 
   always_comb begin
@@ -230,13 +243,16 @@ module issue_arbiter #(
     if (!core_reset_n) begin
       grant      <= '0;
       grant_tag  <= '0;
-      position_q <= THREADS'(1);
-      hold_q     <= '0;
+      position_q    <= THREADS'(1);
+      at_or_above_q <= '1;
+      hold_q        <= '0;
     end else if (advance) begin
       grant     <= winner;
       grant_tag <= alloc_tag;
+      // the pointer moves past the winner, and its mask is kept beside it
       if (winner != '0) begin
-        position_q <= {winner[THREADS-2:0], winner[THREADS-1]};
+        position_q    <= {winner[THREADS-2:0], winner[THREADS-1]};
+        at_or_above_q <= (winner[THREADS-1]) ? '1 : ~((winner << 1) - THREADS'(1));
       end
       if ((grant & multi_beat) != '0) begin
         hold_q <= taken_beats - 7'd1;

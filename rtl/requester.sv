@@ -281,32 +281,42 @@ module requester #(
   logic [THREADS-1:0][31:0]  offer_seed;
   logic [THREADS-1:0][7:0]   offer_data_need_m1;
   logic [THREADS-1:0][6:0]   offer_beats_m1;
+  logic [THREADS-1:0]        offer_posted;
+  logic [THREADS-1:0]        offer_nonposted_data;
+  logic [THREADS-1:0]        offer_multi_beat;
+  logic [THREADS-1:0]        offer_data_one;
+  logic [THREADS-1:0]        offer_data_two;
 
   for (genvar t = 0; t < THREADS; t++) begin : g_thread
     thread_engine u_thread_engine (
-      .core_clock         (core_clock),
-      .core_reset_n       (core_reset_n),
-      .scan_en            (scan_en),
-      .enable             (thread_enable[t]),
-      .max_payload_code   (max_payload_code),
-      .max_read_code      (max_read_code),
-      .stop               (thread_stop[t]),
-      .deliver            (fetch_deliver[t]),
-      .fetch_data         (fetch_data),
-      .fetch_range_last   (fetch_range_last),
-      .entry_release      (entry_release[t]),
-      .grant              (grant[t]),
-      .advance            (advance),
-      .offer_valid        (offer_valid[t]),
-      .offer_type         (offer_type[t]),
-      .offer_address      (offer_address[t]),
-      .offer_bytes        (offer_bytes[t]),
-      .offer_dwords       (offer_dwords[t]),
-      .offer_first_be     (offer_first_be[t]),
-      .offer_last_be      (offer_last_be[t]),
-      .offer_seed         (offer_seed[t]),
-      .offer_data_need_m1 (offer_data_need_m1[t]),
-      .offer_beats_m1     (offer_beats_m1[t])
+      .core_clock           (core_clock),
+      .core_reset_n         (core_reset_n),
+      .scan_en              (scan_en),
+      .enable               (thread_enable[t]),
+      .max_payload_code     (max_payload_code),
+      .max_read_code        (max_read_code),
+      .stop                 (thread_stop[t]),
+      .deliver              (fetch_deliver[t]),
+      .fetch_data           (fetch_data),
+      .fetch_range_last     (fetch_range_last),
+      .entry_release        (entry_release[t]),
+      .grant                (grant[t]),
+      .advance              (advance),
+      .offer_valid          (offer_valid[t]),
+      .offer_type           (offer_type[t]),
+      .offer_address        (offer_address[t]),
+      .offer_bytes          (offer_bytes[t]),
+      .offer_dwords         (offer_dwords[t]),
+      .offer_first_be       (offer_first_be[t]),
+      .offer_last_be        (offer_last_be[t]),
+      .offer_seed           (offer_seed[t]),
+      .offer_data_need_m1   (offer_data_need_m1[t]),
+      .offer_beats_m1       (offer_beats_m1[t]),
+      .offer_posted         (offer_posted[t]),
+      .offer_nonposted_data (offer_nonposted_data[t]),
+      .offer_multi_beat     (offer_multi_beat[t]),
+      .offer_data_one       (offer_data_one[t]),
+      .offer_data_two       (offer_data_two[t])
     );
   end
 
@@ -321,22 +331,26 @@ module requester #(
   issue_arbiter #(
     .THREADS (THREADS)
   ) u_issue_arbiter (
-    .core_clock         (core_clock),
-    .core_reset_n       (core_reset_n),
-    .rq_credit_ph       (rq_credit_ph),
-    .rq_credit_pd       (rq_credit_pd),
-    .rq_credit_nph      (rq_credit_nph),
-    .rq_credit_npd      (rq_credit_npd),
-    .offer_valid        (offer_valid),
-    .offer_type         (offer_type),
-    .offer_data_need_m1 (offer_data_need_m1),
-    .offer_beats_m1     (offer_beats_m1),
-    .alloc_valid        (alloc_valid),
-    .alloc_tag          (alloc_tag),
-    .alloc_take         (alloc_take),
-    .advance            (advance),
-    .grant              (grant),
-    .grant_tag          (grant_tag)
+    .core_clock           (core_clock),
+    .core_reset_n         (core_reset_n),
+    .rq_credit_ph         (rq_credit_ph),
+    .rq_credit_pd         (rq_credit_pd),
+    .rq_credit_nph        (rq_credit_nph),
+    .rq_credit_npd        (rq_credit_npd),
+    .offer_valid          (offer_valid),
+    .offer_data_need_m1   (offer_data_need_m1),
+    .offer_beats_m1       (offer_beats_m1),
+    .offer_posted         (offer_posted),
+    .offer_nonposted_data (offer_nonposted_data),
+    .offer_multi_beat     (offer_multi_beat),
+    .offer_data_one       (offer_data_one),
+    .offer_data_two       (offer_data_two),
+    .alloc_valid          (alloc_valid),
+    .alloc_tag            (alloc_tag),
+    .alloc_take           (alloc_take),
+    .advance              (advance),
+    .grant                (grant),
+    .grant_tag            (grant_tag)
   );
 
   // ---------------------------------------------------------------------------

@@ -31,7 +31,12 @@ module thread_engine (
   output logic [3:0]    offer_last_be,
   output logic [31:0]   offer_seed,
   output logic [7:0]    offer_data_need_m1,
-  output logic [6:0]    offer_beats_m1
+  output logic [6:0]    offer_beats_m1,
+  output logic          offer_posted,
+  output logic          offer_nonposted_data,
+  output logic          offer_multi_beat,
+  output logic          offer_data_one,
+  output logic          offer_data_two
 );
 
   typedef struct packed {
@@ -46,8 +51,10 @@ module thread_engine (
     logic [11:0] range_last;
   } descriptor_t;
 
-  localparam logic [2:0] KIND_MRD = 3'd0;
-  localparam logic [2:0] KIND_MWR = 3'd1;
+  localparam logic [2:0] KIND_MRD   = 3'd0;
+  localparam logic [2:0] KIND_MWR   = 3'd1;
+  localparam logic [2:0] KIND_IOWR  = 3'd3;
+  localparam logic [2:0] KIND_CFGWR = 3'd5;
 
   // ---------------------------------------------------------------------------
   // Incoming descriptor
@@ -318,6 +325,18 @@ module thread_engine (
       offer_seed         <= cur_seed;
       offer_data_need_m1 <= word_span[9:2];
       offer_beats_m1     <= (cur_kind == KIND_MWR) ? (x_last[11:5] - cur_offset[11:5]) : 7'h0;
+    end
+  end
+
+  // Class bits for the arbiter, registered here because a new offer can be
+  // granted in its first cycle.
+  always_ff @(posedge core_clock) begin
+    if (load_offer) begin
+      offer_posted         <= (cur_kind == KIND_MWR);
+      offer_nonposted_data <= (cur_kind == KIND_IOWR) || (cur_kind == KIND_CFGWR);
+      offer_multi_beat     <= (cur_kind == KIND_MWR) && (x_last[11:5] != cur_offset[11:5]);
+      offer_data_one       <= (cur_kind == KIND_MWR) && (word_span[9:2] == 8'h00);
+      offer_data_two       <= (cur_kind == KIND_MWR) && (word_span[9:2] == 8'h01);
     end
   end
 
