@@ -174,12 +174,15 @@ module desc_fetch #(
           credit_q[t]    <= 2'd3;
         end else begin
           credit_q[t] <= credit_q[t] + 2'(entry_release[t]) - 2'(issue_thread[t]);
-          if (b_thread[t] && !issue_thread[t]) begin
-            in_flight_q[t] <= 1'b0;
-            pointer_q[t]   <= read_next;
-            list_end_q[t]  <= read_stop;
-          end else if (issue_thread[t]) begin
+          // a chained read leaves the pointer unused, so it loads regardless
+          if (b_thread[t]) begin
+            pointer_q[t]  <= read_next;
+            list_end_q[t] <= read_stop;
+          end
+          if (issue_thread[t]) begin
             in_flight_q[t] <= 1'b1;
+          end else if (b_thread[t]) begin
+            in_flight_q[t] <= 1'b0;
           end
         end
       end

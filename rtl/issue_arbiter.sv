@@ -102,6 +102,9 @@ module issue_arbiter #(
   logic               pending_one;
   logic               pending_two;
   logic [8:0]         taken_data;
+  logic [7:0]         ph_plus;
+  logic [7:0]         nph_plus;
+  logic [11:0]        npd_plus;
   logic [12:0]        pd_plus;
   logic [12:0]        pd_less_one_plus;
   logic [12:0]        pd_less_two_plus;
@@ -146,6 +149,9 @@ module issue_arbiter #(
   end
 
   // the take selects between sums made beforehand
+  assign ph_plus          = ph_q + 8'(return_ph_q);
+  assign nph_plus         = nph_q + 8'(return_nph_q);
+  assign npd_plus         = npd_q + 12'(return_npd_q);
   assign pd_plus          = pd_q + 13'(return_pd_q);
   assign pd_less_one_plus = pd_less_one_q + 13'(return_pd_q);
   assign pd_less_two_plus = pd_less_two_q + 13'(return_pd_q);
@@ -167,9 +173,9 @@ module issue_arbiter #(
       return_pd_q   <= rq_credit_pd;
       return_nph_q  <= rq_credit_nph;
       return_npd_q  <= rq_credit_npd;
-      ph_q          <= ph_q + 8'(return_ph_q) - 8'(take && pending_posted);
-      nph_q         <= nph_q + 8'(return_nph_q) - 8'(take && pending_nonposted);
-      npd_q         <= npd_q + 12'(return_npd_q) - 12'(take && pending_nonposted_data);
+      ph_q          <= (take && pending_posted) ? ph_plus - 8'd1 : ph_plus;
+      nph_q         <= (take && pending_nonposted) ? nph_plus - 8'd1 : nph_plus;
+      npd_q         <= (take && pending_nonposted_data) ? npd_plus - 12'd1 : npd_plus;
       pd_q          <= take ? (pd_plus - {4'h0, taken_data}) : pd_plus;
       pd_less_one_q <= take ? (pd_less_one_plus - {4'h0, taken_data}) : pd_less_one_plus;
       pd_less_two_q <= take ? (pd_less_two_plus - {4'h0, taken_data}) : pd_less_two_plus;

@@ -12,7 +12,7 @@ module req_build #(
   // grant
   input  logic [THREADS-1:0]        grant,
   input  logic [7:0]                grant_tag,
-  output logic                      advance,
+  output logic                      issue_advance,
 
   // offers
   input  logic [THREADS-1:0][2:0]   offer_type,
@@ -69,6 +69,7 @@ module req_build #(
   // Granted offer
   // ---------------------------------------------------------------------------
 
+  logic        advance;
   logic        take;
   logic [2:0]  pick_type;
   logic [63:0] pick_address;
@@ -323,6 +324,8 @@ module req_build #(
   // Two entries: out drives the ports and skid catches the beat that was
   // already on its way when rq_ready fell. rq_ready moves out directly, and
   // everything upstream stalls on the registered fill level in advance.
+  // issue_advance is the same register for the arbiter and the threads,
+  // kept apart from the wide data enables to spare its path their buffers.
   typedef struct packed {
     logic         sop;
     logic         eop;
@@ -356,9 +359,10 @@ module req_build #(
 
   always_ff @(posedge core_clock) begin
     if (!core_reset_n) begin
-      out_valid_q  <= 1'b0;
-      skid_valid_q <= 1'b0;
-      advance      <= 1'b1;
+      out_valid_q   <= 1'b0;
+      skid_valid_q  <= 1'b0;
+      advance       <= 1'b1;
+      issue_advance <= 1'b1;
     end else begin
       if (load_out) begin
         out_valid_q <= skid_valid_q || push;
@@ -368,7 +372,8 @@ module req_build #(
       end else if (pop) begin
         skid_valid_q <= 1'b0;
       end
-      advance <= (fill_next != 2'd2);
+      advance       <= (fill_next != 2'd2);
+      issue_advance <= (fill_next != 2'd2);
     end
   end
 

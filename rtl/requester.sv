@@ -268,7 +268,7 @@ module requester #(
   // Threads
   // ---------------------------------------------------------------------------
 
-  logic                      advance;
+  logic                      issue_advance;
   logic [THREADS-1:0]        grant;
   logic [7:0]                grant_tag;
   logic [THREADS-1:0]        offer_valid;
@@ -301,7 +301,7 @@ module requester #(
       .fetch_range_last     (fetch_range_last),
       .entry_release        (entry_release[t]),
       .grant                (grant[t]),
-      .advance              (advance),
+      .advance              (issue_advance),
       .offer_valid          (offer_valid[t]),
       .offer_type           (offer_type[t]),
       .offer_address        (offer_address[t]),
@@ -348,7 +348,7 @@ module requester #(
     .alloc_valid          (alloc_valid),
     .alloc_tag            (alloc_tag),
     .alloc_take           (alloc_take),
-    .advance              (advance),
+    .advance              (issue_advance),
     .grant                (grant),
     .grant_tag            (grant_tag)
   );
@@ -375,7 +375,7 @@ module requester #(
     .scan_en             (scan_en),
     .grant               (grant),
     .grant_tag           (grant_tag),
-    .advance             (advance),
+    .issue_advance       (issue_advance),
     .offer_type          (offer_type),
     .offer_address       (offer_address),
     .offer_bytes         (offer_bytes),

@@ -129,6 +129,8 @@ module thread_engine (
   logic [31:0] cur_seed;
   logic [31:0] next_low_q;
   logic        next_carry_q;
+  logic [31:0] next_high_q;
+  logic [31:0] next_seed_q;
   logic        halt_q;
 
   // ---------------------------------------------------------------------------
@@ -212,8 +214,13 @@ module thread_engine (
   assign repeat_last       = {2'b00, next_low_q[11:0]} + {1'b0, length_bytes} - 14'd1;
   assign repeat_range_last = (repeat_last > 14'h0FFF) ? 12'hFFF : repeat_last[11:0];
 
+  // The next repeat's address, seed and range are prepared here. The
+  // working registers stand for at least two cycles between changes, so
+  // these are ready whenever the next repeat is taken.
   always_ff @(posedge core_clock) begin
     {next_carry_q, next_low_q} <= {1'b0, cur_address[31:0]} + {1'b0, cur_stride};
+    next_high_q                <= cur_address[63:32] + 32'd1;
+    next_seed_q                <= cur_seed + 32'd1;
   end
 
   always_ff @(posedge core_clock) begin
@@ -237,11 +244,11 @@ module thread_engine (
       if (load_offer && !x_repeat_done) begin
         cur_offset <= x_last + 12'd1;
       end else if (load_offer && !x_descriptor_done) begin
-        // next repeat: the low half was added last cycle, the carry goes up now
-        cur_address      <= {cur_address[63:32] + 32'(next_carry_q), next_low_q};
+        // next repeat: the high half takes the carry of the low half
+        cur_address      <= {next_carry_q ? next_high_q : cur_address[63:32], next_low_q};
         cur_offset       <= next_low_q[11:0];
         cur_range_last   <= repeat_range_last;
-        cur_seed         <= cur_seed + 32'd1;
+        cur_seed         <= next_seed_q;
         cur_repeats_left <= cur_repeats_left - 16'd1;
       end
       if (finish_descriptor) begin
