@@ -101,7 +101,9 @@ module issue_arbiter #(
   logic               pending_nonposted_data;
   logic               pending_one;
   logic               pending_two;
-  logic [8:0]         taken_data;
+  logic [7:0]         taken_need_m1;
+  logic [12:0]        taken_data;
+  logic               pd_spend;
   logic [7:0]         ph_plus;
   logic [7:0]         nph_plus;
   logic [11:0]        npd_plus;
@@ -121,11 +123,15 @@ module issue_arbiter #(
   assign pending_two            = (grant & two_data_credits) != '0;
 
   always_comb begin
-    taken_data = 9'h0;
+    taken_need_m1 = 8'h0;
     for (int t = 0; t < THREADS; t++) begin
-      taken_data = taken_data | ((grant[t] && posted[t]) ? ({1'b0, offer_data_need_m1[t]} + 9'd1) : 9'h0);
+      taken_need_m1 = taken_need_m1 | (grant[t] ? offer_data_need_m1[t] : 8'h0);
     end
   end
+
+  // subtracting need_m1 + 1 is adding its complement
+  assign taken_data = {5'h1F, ~taken_need_m1};
+  assign pd_spend   = take && pending_posted;
 
   assign ph_ok        = pending_posted ? (ph_q >= 8'd2) : (ph_q != 8'd0);
   assign nph_ok       = pending_nonposted ? (nph_q >= 8'd2) : (nph_q != 8'd0);
@@ -176,9 +182,9 @@ module issue_arbiter #(
       ph_q          <= (take && pending_posted) ? ph_plus - 8'd1 : ph_plus;
       nph_q         <= (take && pending_nonposted) ? nph_plus - 8'd1 : nph_plus;
       npd_q         <= (take && pending_nonposted_data) ? npd_plus - 12'd1 : npd_plus;
-      pd_q          <= take ? (pd_plus - {4'h0, taken_data}) : pd_plus;
-      pd_less_one_q <= take ? (pd_less_one_plus - {4'h0, taken_data}) : pd_less_one_plus;
-      pd_less_two_q <= take ? (pd_less_two_plus - {4'h0, taken_data}) : pd_less_two_plus;
+      pd_q          <= pd_spend ? (pd_plus + taken_data) : pd_plus;
+      pd_less_one_q <= pd_spend ? (pd_less_one_plus + taken_data) : pd_less_one_plus;
+      pd_less_two_q <= pd_spend ? (pd_less_two_plus + taken_data) : pd_less_two_plus;
     end
   end
 
