@@ -69,14 +69,11 @@ swap_scan_flops
 # Macro row
 # ---------------------------------------------------------------------------
 
-# West to east in data-flow order along the north edge of the core. Each
-# group is found by macro and instance name and sorted by index.
-set macro_groups {
-  descriptor  fakeram_256x128     *desc_ram*        side_by_side
-  tag_table   fakeregfile_128x64  *tag_table_ram*   pairs
-  tag_state   fakeregfile_128x64  *tag_state_ram*   pairs
-  event_fifo  fakeregfile_64x64   *event_fifo_ram*  pairs
-}
+# West to east in data-flow order along the north edge of the core, as
+# floorplan(macro_row) lists the groups: name, macro, instance pattern and
+# arrangement, either turned side by side or in mirrored pairs. Each group
+# is found by macro and instance name and sorted by index.
+set macro_groups $floorplan(macro_row)
 
 proc macros_of {master_name pattern} {
   set found {}
@@ -96,7 +93,7 @@ foreach {group master pattern arrangement} $macro_groups {
   set lef [[ord::get_db] findMaster $master]
   set width  [dbu [$lef getWidth]]
   set height [dbu [$lef getHeight]]
-  if {$arrangement eq "side_by_side"} {
+  if {$arrangement eq "turned"} {
     lassign [list $height $width] width height
   } elseif {[llength $names] % 2} {
     error "$group needs pairs of macros, found [llength $names]"
@@ -123,9 +120,12 @@ if {$placed_count != $macro_count} {
   error "$macro_count macros in the netlist, [expr {$placed_count}] in the macro row"
 }
 
-# Pairs abut back to back, so all the width left over goes to the pin
-# channels, which must stay wide enough for rows with their own taps.
-set channel [expr {floor(($core_urx - $core_llx - $fixed_width) / $channel_count / 0.048) * 0.048}]
+# Macros stand back to back a small gap apart, which keeps their
+# obstructions at spacing and holds no row, so the width left over goes to
+# the pin channels, which must stay wide enough for rows with their own taps.
+set macro_count_in_row [expr {$placed_count}]
+set spare [expr {$core_urx - $core_llx - $fixed_width - $macro_count_in_row * ($floorplan(macro_gap) + 0.1)}]
+set channel [expr {floor($spare / $channel_count / 0.048) * 0.048}]
 if {$channel < $floorplan(min_channel)} {
   error [format "pin channels of %.2f um are under %.1f um" $channel $floorplan(min_channel)]
 }
@@ -138,30 +138,53 @@ proc put_macro {name x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
-# Macro pins are M4 stripes at the 48 nm track pitch from the macro origin,
-# so origins are snapped to keep them on the routing tracks.
+# Macro pins lie on the 48 nm M4 track pitch from the macro origin, so
+# origins are snapped to keep them on the routing tracks.
+
+# The origin at or next to x, in the given direction, that puts the pin at
+# offset from it 12 nm clear of the M5 tracks on either side.
+proc pin_between_tracks {x offset direction} {
+  set pitch 0.048
+  set wanted [expr {fmod(0.024 - $offset, $pitch)}]
+  if {$wanted < 0} {
+    set wanted [expr {$wanted + $pitch}]
+  }
+  set base [expr {floor($x / $pitch) * $pitch + $wanted}]
+  if {$direction > 0 && $base < $x - 1e-6} {
+    set base [expr {$base + $pitch}]
+  } elseif {$direction < 0 && $base > $x + 1e-6} {
+    set base [expr {$base - $pitch}]
+  }
+  return [format %.3f $base]
+}
+
 set snap 0.048
 set x $core_llx
 set channels {}
 foreach group $row_groups {
   lassign $group name names arrangement width height
   set y [expr {floor(($core_ury - $height) / $snap) * $snap}]
-  if {$arrangement eq "side_by_side"} {
+  if {$arrangement eq "turned"} {
     # R90 turns the west pin edge south, toward the logic.
     foreach macro $names {
-      set macro_x [expr {round(($x - 0.024) / $snap) * $snap + 0.024}]
+      set macro_x [expr {ceil(($x - 0.024) / $snap) * $snap + 0.024}]
       put_macro $macro $macro_x $y R90
-      set x [expr {$macro_x + $width}]
+      set x [expr {$macro_x + $width + $floorplan(macro_gap)}]
     }
   } else {
-    # MY faces its pins east and R0 west, into the channel of the pair.
+    # MY faces its pins east and R0 west, into the channel of the pair. The
+    # pins are 24 nm squares at the macro edge: each is set midway between
+    # two M5 tracks, because a via dropped onto it from a track above cannot
+    # keep its spacing to the supply stripe beside it, while a wire along M4
+    # can.
     foreach {west east} $names {
-      put_macro $west $x $y MY
-      set channel_west [expr {$x + $width}]
-      set x [expr {$channel_west + $channel}]
-      put_macro $east $x $y R0
-      lappend channels [list $channel_west $y $x $core_ury]
-      set x [expr {$x + $width}]
+      set west_x [pin_between_tracks $x [expr {$width - 0.024}] 1]
+      put_macro $west $west_x $y MY
+      set channel_west [expr {$west_x + $width}]
+      set east_x [pin_between_tracks [expr {$channel_west + $channel}] 0.0 -1]
+      put_macro $east $east_x $y R0
+      lappend channels [list $channel_west $y $east_x $core_ury]
+      set x [expr {$east_x + $width + $floorplan(macro_gap)}]
     }
   }
 }

@@ -31,22 +31,22 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $floorplan(pdn_m6_m7_cut_p
 # Macro grids
 # ---------------------------------------------------------------------------
 
-# Register files stand upright with M4 supply stripes across them: M5
+# Macros that stand upright carry M4 supply stripes from east to west: M5
 # straps pick these up and meet the core M6 straps.
-define_pdn_grid -name regfile -macro -cells {fakeregfile_128x64 fakeregfile_64x64} \
+define_pdn_grid -name upright -macro -cells $flow(macros) \
   -orient {R0 MY MX R180} -halo {0 0 0 0} -grid_over_boundary
-lassign $floorplan(pdn_regfile_m5) width pitch offset
-add_pdn_stripe -grid regfile -layer M5 -width $width -pitch $pitch -offset $offset
-add_pdn_connect -grid regfile -layers {M4 M5}
-add_pdn_connect -grid regfile -layers {M5 M6}
+lassign $floorplan(pdn_upright_m5) width pitch offset
+add_pdn_stripe -grid upright -layer M5 -width $width -pitch $pitch -offset $offset
+add_pdn_connect -grid upright -layers {M4 M5}
+add_pdn_connect -grid upright -layers {M5 M6}
 
-# The descriptor RAMs are turned by R90, so their M4 stripes run north to
-# south beside the M5 straps: M6 straps reach them through stacked vias.
-define_pdn_grid -name ram -macro -cells {fakeram_256x128} \
+# Turned by R90, the stripes run north to south beside the M5 straps, so M6
+# straps reach them through stacked vias.
+define_pdn_grid -name turned -macro -cells $flow(macros) \
   -orient {R90 R270 MXR90 MYR90} -halo {0 0 0 0} -grid_over_boundary
-lassign $floorplan(pdn_ram_m6) width pitch offset
-add_pdn_stripe -grid ram -layer M6 -width $width -pitch $pitch -offset $offset
-add_pdn_connect -grid ram -layers {M4 M6}
-add_pdn_connect -grid ram -layers {M6 M7} -cut_pitch $floorplan(pdn_m6_m7_cut_pitch)
+lassign $floorplan(pdn_turned_m6) width pitch offset
+add_pdn_stripe -grid turned -layer M6 -width $width -pitch $pitch -offset $offset
+add_pdn_connect -grid turned -layers {M4 M6}
+add_pdn_connect -grid turned -layers {M6 M7} -cut_pitch $floorplan(pdn_m6_m7_cut_pitch)
 
 pdngen

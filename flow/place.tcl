@@ -178,7 +178,7 @@ stage_log "macro inputs: $moved registers moved beside their pins"
 # ---------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design -slew_margin $place(max_slew_margin) -cap_margin $place(max_cap_margin)
+repair_design -slew_margin $flow(slew_margin) -cap_margin $flow(cap_margin)
 detailed_placement
 check_placement
 

@@ -198,7 +198,7 @@ proc is_first_sync_stage {inst} {
 # ends on the first stage of a synchronizer, because its output would then
 # leave the block unsynchronized.
 proc stitch_scan_chains {chain_file} {
-  global place
+  global flow place
   set block [ord::get_db_block]
   set band  [expr {[um 5.0]}]
 
@@ -221,7 +221,7 @@ proc stitch_scan_chains {chain_file} {
   }
   set all 0
   foreach inst [$block getInsts] {
-    if {![is_null [$inst findITerm SE]]} {
+    if {[string match $flow(scan_flop)_* [[$inst getMaster] getName]]} {
       incr all
     }
   }

@@ -27,16 +27,18 @@ set flow(cap_margin)        20
 # Floorplan
 # ---------------------------------------------------------------------------
 
-set floorplan(die_width)            304.0
-set floorplan(die_height)           76.0
+set floorplan(die_width)            310.8
+set floorplan(die_height)           77.7
 set floorplan(core_margin)          1.0
 set floorplan(target_utilization)   53.0
 set floorplan(utilization_window)   1.0
 set floorplan(min_channel)          14.0
+set floorplan(macro_row)            {descriptor fakeram_256x128 *desc_ram* turned tag_table fakeregfile_128x64 *tag_table_ram* pairs tag_state fakeregfile_128x64 *tag_state_ram* pairs event_fifo fakeregfile_64x64 *event_fifo_ram* pairs}
 set floorplan(tap_cell)             TAPCELL_ASAP7_75t_R
 set floorplan(tap_distance)         25.0
 set floorplan(tap_reach)            28.0
 set floorplan(macro_halo)           0.5
+set floorplan(macro_gap)            0.2
 set floorplan(pin_depth)            0.4
 set floorplan(pin_layer_vertical)   M5
 set floorplan(pin_layer_horizontal) M4
@@ -44,15 +46,15 @@ set floorplan(rq_span)              {60.0 170.0}
 set floorplan(rc_span)              {180.0 280.0}
 set floorplan(clock_pin_window)     4.0
 set floorplan(axil_span)            {8.0 120.0}
-set floorplan(event_span)           {236.0 300.0}
+set floorplan(event_span)           {272.0 308.0}
 set floorplan(scan_span)            {4.0 54.0}
 
 # power grid: width, pitch and offset in microns
 set floorplan(pdn_m5)               {0.120 10.80 2.00}
 set floorplan(pdn_m6)               {0.288 10.80 5.40}
 set floorplan(pdn_m7)               {0.544 21.60 4.00}
-set floorplan(pdn_regfile_m5)       {0.120 2.40 1.20}
-set floorplan(pdn_ram_m6)           {0.288 2.88 1.44}
+set floorplan(pdn_upright_m5)       {0.120 2.40 1.20}
+set floorplan(pdn_turned_m6)        {0.288 2.88 1.44}
 set floorplan(pdn_m6_m7_cut_pitch)  {0.34 0.08}
 
 # ---------------------------------------------------------------------------
@@ -69,19 +71,19 @@ set place(macro_input_reach)        12.0
 # Clock tree
 # ---------------------------------------------------------------------------
 
-set cts(buffers)                    {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-set cts(root_buffer)                BUFx12_ASAP7_75t_L
+set cts(buffers)                    {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+set cts(root_buffer)                BUFx24_ASAP7_75t_SL
 set cts(wire_layer)                 M5
 set cts(max_skew)                   40
-set cts(balance_buffer)             BUFx4_ASAP7_75t_L
+set cts(balance_buffer)             BUFx4_ASAP7_75t_SL
 set cts(balance_tolerance)          5
-set cts(macro_buffer)               BUFx12_ASAP7_75t_L
+set cts(macro_buffer)               BUFx16f_ASAP7_75t_SL
 set cts(macro_buffer_delay)         22
 set cts(hang_repeater_distance)     60
 set cts(wire_delay_per_um)          0.10
 set cts(hang_trials)                8
 set cts(hang_passes)                3
-set cts(trim_buffers)               {BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set cts(trim_buffers)               {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
 set cts(offset_tolerance)           4
 set cts(setup_margin)               10
 set cts(hold_margin)                10
@@ -94,6 +96,7 @@ set cts(hold_buffer_percent)        20
 set route(layer_adjustment)         {M2 0.50 M3 0.35 M4 0.25 M5 0.20 M6 0.20 M7 0.20}
 set route(setup_margin)             5
 set route(hold_margin)              5
+set route(hold_buffer_percent)      20
 set route(detail_iterations)        64
 set route(max_overflow)             0
 

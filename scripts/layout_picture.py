@@ -46,6 +46,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--wires", action="store_true", help="draw the signal wires too")
+    parser.add_argument("--window", nargs=4, type=float, metavar=("X1", "Y1", "X2", "Y2"),
+                        help="draw only this box, in microns")
     options = parser.parse_args()
 
     load = db.LoadLayoutOptions()
@@ -56,7 +58,9 @@ def main():
     config.produce_placement_blockages = True
     config.placement_blockage_layer = "BLOCKAGE"
     config.produce_routing = options.wires
-    for flag in ("produce_regions", "produce_via_geometry", "produce_special_routing", "produce_labels",
+    config.produce_special_routing = options.wires
+    config.produce_via_geometry = options.wires
+    for flag in ("produce_regions", "produce_labels",
                  "produce_lef_labels", "produce_lef_pins", "produce_obstructions", "produce_blockages"):
         setattr(config, flag, False)
 
@@ -85,23 +89,28 @@ def main():
         view.load_layout(picture_layout, True)
     view.clear_layers()
     shown = [("OUTLINE", "31/0", 0x000000), ("BLOCKAGE", "32/0", 0x9090FF)]
+    shown += [(name, f"{100 + index}/0", colour) for index, (name, _, colour) in enumerate(CLASSES)]
     if options.wires:
         shown += [(name, name, colour) for name, colour in WIRE_COLOURS.items()]
-    shown += [(name, f"{100 + index}/0", colour) for index, (name, _, colour) in enumerate(CLASSES)]
     for name, source, colour in shown:
         node = lay.LayerPropertiesNode()
         node.source = source
         node.name = name
         node.fill_color = colour
         node.frame_color = colour
-        node.dither_pattern = {"OUTLINE": 1, "BLOCKAGE": 2}.get(name, 0)
+        hollow = name == "OUTLINE" or (options.wires and name not in WIRE_COLOURS)
+        node.dither_pattern = 2 if name == "BLOCKAGE" else (1 if hollow else 0)
         view.insert_layer(view.end_layers(), node)
     for key, value in (("background-color", "#ffffff"), ("text-visible", "false"),
                        ("ghost-cells-visible", "false"), ("grid-visible", "false")):
         view.set_config(key, value)
     view.max_hier()
-    view.zoom_fit()
-    box = top.dbbox()
+    if options.window:
+        box = db.DBox(*options.window)
+        view.zoom_box(box)
+    else:
+        view.zoom_fit()
+        box = top.dbbox()
     height = max(1, int(options.width * box.height() / box.width()))
     view.save_image(options.png_file, options.width, height)
     if not Path(options.png_file).is_file():

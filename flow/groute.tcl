@@ -1,0 +1,47 @@
+# ===========================================================================
+# groute.tcl  Global routing and repair on routed estimates
+# ===========================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+read_corner_libraries {slow fast}
+
+read_db $pnr_dir/3_cts.odb
+read_functional_sdc 1
+set_propagated_clock [all_clocks]
+set_layout_rc
+set_dont_use $flow(dont_use)
+set_routing_layers -signal $flow(signal_layers)
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+
+foreach {layer adjustment} $route(layer_adjustment) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $pnr_dir/4_congestion.rpt -verbose
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+repair_design -slew_margin $flow(slew_margin) -cap_margin $flow(cap_margin)
+repair_timing -setup -setup_margin $route(setup_margin)
+repair_timing -hold -hold_margin $route(hold_margin) -max_buffer_percent $route(hold_buffer_percent)
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $pnr_dir/4_congestion_final.rpt
+check_placement
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+write_stage 4_groute
