@@ -13,7 +13,7 @@ MODEL_FILES := $(sort $(wildcard model/*.sv))
 SIGNOFF_CONFIG := signoff/requester.toml
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE all synth cells equiv equiv-place ci-flow signoff signoff-run scan-check xcheck views model
+.PHONY: FORCE all synth cells equiv equiv-place ci-flow signoff signoff-run scan-check xcheck xcheck-final cells-final views model
 
 all: synth
 
@@ -56,7 +56,10 @@ equiv-place: build/equiv/place/pass
 # Layout
 # ---------------------------------------------------------------------------
 
-# The stage rules from the synthesized netlist onwards come from flow/flow.mk.
+# The stage rules from the synthesized netlist onwards come from flow/flow.mk;
+# the first stage's stamp needs a netlist that is up to date.
+$(PNR_DIR)/1_floorplan.stamp: $(SYNTH_NETLIST)
+
 # The placed design must have every supply pin connected, legal macros and
 # cells, and constraints whose every query matches; an endpoint that no mode
 # constrains fails too.
@@ -95,6 +98,15 @@ xcheck: $(SYNTH_NETLIST) $(SIM_CELLS)
 	@$(PYTHON) scripts/xcheck.py --rtl "$(RTL_FILES)" --netlist $(SYNTH_NETLIST) --cells $(SIM_CELLS) \
 	    --models "$(MODEL_FILES)" --simulator $(SIM_RUN) --work build/checks/xcheck
 
+xcheck-final: $(FINAL_NETLIST) $(SIM_CELLS)
+	@$(PYTHON) scripts/xcheck.py --netlist $(FINAL_NETLIST) --cells $(SIM_CELLS) \
+	    --models "$(MODEL_FILES)" --simulator $(SIM_RUN) --work build/checks/xcheck_final
+
+# Vt mix of the final layout: SLVT at most 25% of instances
+cells-final: $(FINAL_NETLIST)
+	@$(PYTHON) scripts/cell_count.py $(FINAL_NETLIST) > build/checks/cells_final.txt || { cat build/checks/cells_final.txt; exit 1; }
+	@cat build/checks/cells_final.txt
+
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
@@ -102,7 +114,11 @@ xcheck: $(SYNTH_NETLIST) $(SIM_CELLS)
 # Every stage to GDS and the views, ECOs included, then the sign-off command
 # and the project's own checks. Each part runs even if one before it failed,
 # and the target fails if any did.
+SIGNOFF_BUILD  ?= $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)
+SIGNOFF_CHECKS ?= xcheck-final cells-final
+
 signoff:
+	@mkdir -p build/checks
 	@failed=0; \
 	for target in synth equiv $(SIGNOFF_BUILD) equiv-place views; do \
 	  $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; failed=1; }; \

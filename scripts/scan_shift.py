@@ -274,7 +274,7 @@ def main():
     parser.add_argument("--simulator", required=True, help="command that runs TOP FILE...")
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--work", default="build/checks/scan")
-    parser.add_argument("--extra-cycles", type=int, default=64)
+    parser.add_argument("--extra-cycles", type=int, default=16)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--break", dest="cut", type=int, help="cut chain K in a copy, to see the check fail")
     parser.add_argument("--timeout", type=int, default=1800)
@@ -299,7 +299,7 @@ def main():
 
     lengths = [len(chain["flops"]) for chain in chains]
     print(f"scan: {len(chains)} chains, {sum(lengths)} flops, lengths {min(lengths)} to {max(lengths)}")
-    cycles = max(lengths) + options.extra_cycles
+    cycles = 2 * max(lengths) + options.extra_cycles
     bench = work / "scan_shift_tb.sv"
     bench.write_text(testbench(netlist, chains, cycles, options.seed))
 
