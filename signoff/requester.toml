@@ -67,6 +67,16 @@ modes  = ["func"]
 reason = "asynchronous reset inputs, released through a two-stage reset synchronizer in each domain"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_cpl_path.u_event_fifo.write_gray", "u_cpl_path.u_event_fifo.read_gray"]
+reason = "Gray-coded pointers of the event FIFO, each bit through a two-stage synchronizer of the reading clock"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset_sync_core.u_stage2", "u_reset_sync_trc.u_stage2"]
+reason = "each side of the event FIFO learns the other domain's reset, assertion and release, through a two-stage synchronizer"
+
+[[crossing]]
 scheme = "other"
 from   = ["core_rst_n", "cfg_rst_n", "trc_rst_n"]
 modes  = ["shift"]
