@@ -65,6 +65,10 @@ $(PNR_DIR)/1_floorplan.stamp: $(SYNTH_NETLIST)
 # constrains fails too.
 GATE_DIR := build/checks/gate
 
+ifeq ($(strip $(PLACED_DEF)),)
+ci-flow:
+	$(call missing,PLACED_DEF from flow/flow.mk)
+else
 ci-flow: $(PLACED_DEF) $(PLACED_NETLIST) scripts/placed_gate.tcl
 	@mkdir -p $(GATE_DIR)
 	@failed=0; \
@@ -83,8 +87,22 @@ ci-flow: $(PLACED_DEF) $(PLACED_NETLIST) scripts/placed_gate.tcl
 	  head -n 10 $(GATE_DIR)/unconstrained.txt; exit 1; \
 	fi; \
 	echo "placed design: PASS"
+endif
 
+# A target whose rules have not landed fails instead of passing empty.
+missing = @echo "make $@: $(1) is not defined yet"; exit 1
+
+ifeq ($(strip $(VIEW_FILES)),)
+views:
+	$(call missing,VIEW_FILES from flow/flow.mk)
+else
 views: $(VIEW_FILES)
+endif
+
+ifeq ($(wildcard formal/model.mk),)
+model:
+	$(call missing,formal/model.mk)
+endif
 
 # ---------------------------------------------------------------------------
 # Own checks
