@@ -33,7 +33,22 @@ module reset_sync (
     .QN     (stage2_qn)
   );
 
-  // shift mode takes the reset straight from its port
-  assign rst_n_out = test_mode ? rst_n_in : stage2_qn;
+  logic sync_select;
+
+  // Shift mode takes the reset straight from its port. Kit cells keep the
+  // select as two plain terms, because an inferred mux gains a consensus
+  // term that passes the raw reset whatever test_mode holds.
+  INVx1_ASAP7_75t_R u_select_inv (
+    .A (test_mode),
+    .Y (sync_select)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (stage2_qn),
+    .A2 (sync_select),
+    .B1 (rst_n_in),
+    .B2 (test_mode),
+    .Y  (rst_n_out)
+  );
 
 endmodule
