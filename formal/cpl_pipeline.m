@@ -1,0 +1,355 @@
+-- ===========================================================================
+-- cpl_pipeline.m  Completion pipeline, tag-state loop, cycle by cycle
+-- ===========================================================================
+
+const
+  TAGS: 3;
+
+type
+  Tag: scalarset(TAGS);
+
+  -- A running state is kept only as its freshness: true while no later
+  -- completion of its tag has passed S2.  This stands for an unbounded
+  -- version count, so any stale state that S2 uses is an error.
+  State: boolean;
+
+  -- gen is an observer field: the tag's allocation count, modulo two, when
+  -- the completion was captured
+  Capture: record
+    valid: boolean;
+    tag:   Tag;
+    last:  boolean;
+    gen:   boolean;
+  end;
+
+  ReadStage: record
+    valid:    boolean;
+    tag:      Tag;
+    last:     boolean;
+    gen:      boolean;
+    readData: State;
+    initial:  State;
+  end;
+
+  CheckStage: record
+    valid:    boolean;
+    tag:      Tag;
+    last:     boolean;
+    gen:      boolean;
+    readData: State;
+    initial:  State;
+    first:    boolean;
+    busy:     boolean;
+  end;
+
+  -- S3, the write register and the write-hold register
+  WriteStage: record
+    write: boolean;
+    tag:   Tag;
+    state: State;
+    ended: boolean;
+  end;
+
+var
+  -- pipeline registers
+  s0:          Capture;
+  s1:          ReadStage;
+  s2:          CheckStage;
+  s3:          WriteStage;
+  writeReg:    WriteStage;
+  writeHold:   WriteStage;
+
+  -- tag-state memory, static table and per-tag flops
+  memory:      array [Tag] of State;
+  staticEntry: array [Tag] of State;
+  firstFlag:   array [Tag] of boolean;
+  tagBusy:     array [Tag] of boolean;
+
+  -- observer
+  live:       array [Tag] of boolean;
+  generation: array [Tag] of boolean;
+
+-- ---------------------------------------------------------------------------
+-- Helpers
+-- ---------------------------------------------------------------------------
+
+function Hit(w: WriteStage; t: Tag): boolean;
+begin
+  return w.write & w.tag = t;
+end;
+
+procedure ClearWrite(var w: WriteStage);
+begin
+  undefine w;
+  w.write := false;
+end;
+
+procedure MarkStale(var w: WriteStage; t: Tag);
+begin
+  if Hit(w, t) then
+    w.state := false;
+  endif;
+end;
+
+-- ---------------------------------------------------------------------------
+-- One rising edge of core_clk
+-- ---------------------------------------------------------------------------
+
+procedure Advance();
+var
+  t:        Tag;
+  merged:   State;
+  hit:      boolean;
+  ended:    boolean;
+  busy:     boolean;
+  release:    boolean;
+  clearFirst: boolean;
+  readData:    State;
+  readInitial: State;
+  nextS2:   CheckStage;
+  nextS3:   WriteStage;
+begin
+  ClearWrite(nextS3);
+  release    := false;
+  clearFirst := false;
+  undefine readData;
+  undefine readInitial;
+
+  -- S2: merge, check and compute the new running state
+  if s2.valid then
+    t := s2.tag;
+
+    -- forwarding, newest first, ahead of the first-completion flag
+    hit   := true;
+    ended := false;
+    if Hit(s3, t) then
+      merged := s3.state;
+      ended  := s3.ended;
+    elsif Hit(writeReg, t) then
+      merged := writeReg.state;
+      ended  := writeReg.ended;
+    elsif Hit(writeHold, t) then
+      merged := writeHold.state;
+      ended  := writeHold.ended;
+    else
+      hit := false;
+    endif;
+
+    -- The sampled tag state is up to three edges old, so a request that
+    -- ended in S3, the write register or the write-hold register wins.
+    busy := s2.busy & !ended;
+
+    if busy & !hit then
+      if s2.first then
+        merged := s2.initial;
+      else
+        merged := s2.readData;
+      endif;
+    endif;
+
+    -- observer
+    if busy != (live[t] & s2.gen = generation[t]) then
+      error "S2 saw the wrong tag state";
+    endif;
+    if busy & !merged then
+      error "S2 saw a stale running state";
+    endif;
+
+    -- every older state of this tag is now stale
+    if busy then
+      memory[t]      := false;
+      staticEntry[t] := false;
+      MarkStale(s3, t);
+      MarkStale(writeReg, t);
+      MarkStale(writeHold, t);
+      if s1.valid & s1.tag = t then
+        s1.readData := false;
+        s1.initial  := false;
+      endif;
+
+      nextS3.write := true;
+      nextS3.tag   := t;
+      nextS3.state := true;
+      nextS3.ended := s2.last;
+
+      clearFirst := true;
+      if s2.last then
+        release := true;
+        live[t] := false;
+      endif;
+    endif;
+  endif;
+
+  -- read ports sample the S0 tag; a write at this edge is not yet seen
+  if s0.valid then
+    readData    := memory[s0.tag];
+    readInitial := staticEntry[s0.tag];
+  endif;
+
+  -- write port writes what S3 holds
+  if s3.write then
+    memory[s3.tag] := s3.state & !s3.ended;
+  endif;
+
+  -- per-tag flops are sampled into S2 before this edge changes them
+  undefine nextS2;
+  nextS2.valid := s1.valid;
+  if s1.valid then
+    nextS2.tag      := s1.tag;
+    nextS2.last     := s1.last;
+    nextS2.gen      := s1.gen;
+    nextS2.readData := s1.readData;
+    nextS2.initial  := s1.initial;
+    nextS2.first    := firstFlag[s1.tag];
+    nextS2.busy     := tagBusy[s1.tag];
+  endif;
+
+  if clearFirst then
+    firstFlag[t] := false;
+  endif;
+  if release then
+    tagBusy[t] := false;
+  endif;
+
+  -- register advance
+  writeHold := writeReg;
+  writeReg  := s3;
+  s3        := nextS3;
+  s2        := nextS2;
+
+  undefine s1;
+  s1.valid := s0.valid;
+  if s0.valid then
+    s1.tag      := s0.tag;
+    s1.last     := s0.last;
+    s1.gen      := s0.gen;
+    s1.readData := readData;
+    s1.initial  := readInitial;
+  endif;
+
+  undefine s0;
+  s0.valid := false;
+end;
+
+-- The static entry is written with the request's initial state, and the
+-- previous request's last state stays in the memory, stale.
+procedure Allocate(t: Tag);
+begin
+  tagBusy[t]     := true;
+  firstFlag[t]   := true;
+  staticEntry[t] := true;
+  memory[t]      := false;
+  live[t]        := true;
+  generation[t]  := !generation[t];
+end;
+
+procedure Arrive(t: Tag; last: boolean);
+begin
+  s0.valid := true;
+  s0.tag   := t;
+  s0.last  := last;
+  s0.gen   := generation[t];
+end;
+
+-- ---------------------------------------------------------------------------
+-- Initial state
+-- ---------------------------------------------------------------------------
+
+startstate "reset"
+begin
+  undefine s0;
+  s0.valid := false;
+  undefine s1;
+  s1.valid := false;
+  undefine s2;
+  s2.valid := false;
+  ClearWrite(s3);
+  ClearWrite(writeReg);
+  ClearWrite(writeHold);
+  for t: Tag do
+    memory[t]      := false;
+    staticEntry[t] := false;
+    firstFlag[t]   := false;
+    tagBusy[t]     := false;
+    live[t]        := false;
+    generation[t]  := false;
+  endfor;
+end;
+
+-- ---------------------------------------------------------------------------
+-- Clock
+-- ---------------------------------------------------------------------------
+
+-- A tag is handed out only if it was free before the edge, so a tag
+-- released at an edge can be handed out from the next edge on.  A tag that
+-- a completion in S0 or S1 holds is not handed out, because that
+-- completion has not yet sampled the tag's state.
+function Allocatable(t: Tag): boolean;
+begin
+  return !tagBusy[t]
+       & !(s0.valid & s0.tag = t)
+       & !(s1.valid & s1.tag = t);
+end;
+
+rule "idle edge"
+begin
+  Advance();
+endrule;
+
+ruleset t: Tag; last: boolean do
+  rule "completion edge"
+  begin
+    Advance();
+    Arrive(t, last);
+  endrule;
+endruleset;
+
+ruleset a: Tag do
+  rule "idle edge, allocation"
+    Allocatable(a)
+  ==>
+  begin
+    Advance();
+    Allocate(a);
+  endrule;
+endruleset;
+
+ruleset t: Tag; last: boolean; a: Tag do
+  rule "completion edge, allocation"
+    Allocatable(a)
+  ==>
+  begin
+    Advance();
+    Allocate(a);
+    Arrive(t, last);
+  endrule;
+endruleset;
+
+-- ---------------------------------------------------------------------------
+-- Reached cases
+-- ---------------------------------------------------------------------------
+
+cover "distance 1 forwards from S3"
+  s2.valid & s2.busy & Hit(s3, s2.tag) & !s3.ended;
+
+cover "distance 2 forwards from the write register"
+  s2.valid & s2.busy & !Hit(s3, s2.tag) & Hit(writeReg, s2.tag)
+  & !writeReg.ended;
+
+cover "distance 3 forwards from the write-hold register"
+  s2.valid & s2.busy & !Hit(s3, s2.tag) & !Hit(writeReg, s2.tag)
+  & Hit(writeHold, s2.tag) & !writeHold.ended;
+
+cover "distance 4 reads the memory"
+  s2.valid & s2.busy & !s2.first & s2.readData
+  & !Hit(s3, s2.tag) & !Hit(writeReg, s2.tag) & !Hit(writeHold, s2.tag);
+
+cover "second completion while the first-completion flag is still set"
+  s2.valid & s2.busy & s2.first & Hit(s3, s2.tag);
+
+cover "completion right after the last one of its request"
+  s2.valid & s2.busy & Hit(s3, s2.tag) & s3.ended;
+
+cover "three tags in S0 to S2"
+  s0.valid & s1.valid & s2.valid
+  & s0.tag != s1.tag & s1.tag != s2.tag & s0.tag != s2.tag;
