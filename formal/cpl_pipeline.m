@@ -44,10 +44,10 @@ type
 
   -- S3, the write register and the write-hold register
   WriteStage: record
-    write: boolean;
-    tag:   Tag;
-    state: State;
-    ended: boolean;
+    commit: boolean;
+    tag:    Tag;
+    state:  State;
+    ended:  boolean;
   end;
 
 var
@@ -73,20 +73,26 @@ var
 -- Helpers
 -- ---------------------------------------------------------------------------
 
-function Hit(w: WriteStage; t: Tag): boolean;
+-- A commit that ends its request is not forwarded but releases the tag.
+function Forward(w: WriteStage; t: Tag): boolean;
 begin
-  return w.write & w.tag = t;
+  return w.commit & !w.ended & w.tag = t;
+end;
+
+function Release(w: WriteStage; t: Tag): boolean;
+begin
+  return w.commit & w.ended & w.tag = t;
 end;
 
 procedure ClearWrite(var w: WriteStage);
 begin
   undefine w;
-  w.write := false;
+  w.commit := false;
 end;
 
 procedure MarkStale(var w: WriteStage; t: Tag);
 begin
-  if Hit(w, t) then
+  if w.commit & w.tag = t then
     w.state := false;
   endif;
 end;
@@ -97,21 +103,15 @@ end;
 
 procedure Advance();
 var
-  t:        Tag;
-  merged:   State;
-  hit:      boolean;
-  ended:    boolean;
-  busy:     boolean;
-  release:    boolean;
-  clearFirst: boolean;
+  t:           Tag;
+  merged:      State;
+  busy:        boolean;
   readData:    State;
   readInitial: State;
-  nextS2:   CheckStage;
-  nextS3:   WriteStage;
+  nextS2:      CheckStage;
+  nextS3:      WriteStage;
 begin
   ClearWrite(nextS3);
-  release    := false;
-  clearFirst := false;
   undefine readData;
   undefine readInitial;
 
@@ -119,32 +119,21 @@ begin
   if s2.valid then
     t := s2.tag;
 
+    -- The tag state is written one edge after S3, so a release in S3 or
+    -- the write register is not yet in the sampled busy flag.
+    busy := s2.busy & !Release(s3, t) & !Release(writeReg, t);
+
     -- forwarding, newest first, ahead of the first-completion flag
-    hit   := true;
-    ended := false;
-    if Hit(s3, t) then
+    if Forward(s3, t) then
       merged := s3.state;
-      ended  := s3.ended;
-    elsif Hit(writeReg, t) then
+    elsif Forward(writeReg, t) then
       merged := writeReg.state;
-      ended  := writeReg.ended;
-    elsif Hit(writeHold, t) then
+    elsif Forward(writeHold, t) then
       merged := writeHold.state;
-      ended  := writeHold.ended;
+    elsif s2.first then
+      merged := s2.initial;
     else
-      hit := false;
-    endif;
-
-    -- The sampled tag state is up to three edges old, so a request that
-    -- ended in S3, the write register or the write-hold register wins.
-    busy := s2.busy & !ended;
-
-    if busy & !hit then
-      if s2.first then
-        merged := s2.initial;
-      else
-        merged := s2.readData;
-      endif;
+      merged := s2.readData;
     endif;
 
     -- observer
@@ -167,14 +156,11 @@ begin
         s1.initial  := false;
       endif;
 
-      nextS3.write := true;
-      nextS3.tag   := t;
-      nextS3.state := true;
-      nextS3.ended := s2.last;
-
-      clearFirst := true;
+      nextS3.commit := true;
+      nextS3.tag    := t;
+      nextS3.state  := true;
+      nextS3.ended  := s2.last;
       if s2.last then
-        release := true;
         live[t] := false;
       endif;
     endif;
@@ -186,9 +172,9 @@ begin
     readInitial := staticEntry[s0.tag];
   endif;
 
-  -- write port writes what S3 holds
-  if s3.write then
-    memory[s3.tag] := s3.state & !s3.ended;
+  -- write port writes what S3 holds, unless it ends its request
+  if s3.commit & !s3.ended then
+    memory[s3.tag] := s3.state;
   endif;
 
   -- per-tag flops are sampled into S2 before this edge changes them
@@ -204,11 +190,12 @@ begin
     nextS2.busy     := tagBusy[s1.tag];
   endif;
 
-  if clearFirst then
-    firstFlag[t] := false;
-  endif;
-  if release then
-    tagBusy[t] := false;
+  -- the commit in S3 updates the per-tag flops
+  if s3.commit then
+    firstFlag[s3.tag] := false;
+    if s3.ended then
+      tagBusy[s3.tag] := false;
+    endif;
   endif;
 
   -- register advance
@@ -282,13 +269,11 @@ end;
 
 -- A tag is handed out only if it was free before the edge, so a tag
 -- released at an edge can be handed out from the next edge on.  A tag that
--- a completion in S0 or S1 holds is not handed out, because that
--- completion has not yet sampled the tag's state.
+-- the header in S0 holds is not handed out, because that header samples
+-- the tag's state only after the edge.
 function Allocatable(t: Tag): boolean;
 begin
-  return !tagBusy[t]
-       & !(s0.valid & s0.tag = t)
-       & !(s1.valid & s1.tag = t);
+  return !tagBusy[t] & !(s0.valid & s0.tag = t);
 end;
 
 rule "idle edge"
@@ -330,25 +315,28 @@ endruleset;
 -- ---------------------------------------------------------------------------
 
 cover "distance 1 forwards from S3"
-  s2.valid & s2.busy & Hit(s3, s2.tag) & !s3.ended;
+  s2.valid & s2.busy & Forward(s3, s2.tag);
 
 cover "distance 2 forwards from the write register"
-  s2.valid & s2.busy & !Hit(s3, s2.tag) & Hit(writeReg, s2.tag)
-  & !writeReg.ended;
+  s2.valid & s2.busy & !Forward(s3, s2.tag) & Forward(writeReg, s2.tag);
 
 cover "distance 3 forwards from the write-hold register"
-  s2.valid & s2.busy & !Hit(s3, s2.tag) & !Hit(writeReg, s2.tag)
-  & Hit(writeHold, s2.tag) & !writeHold.ended;
+  s2.valid & s2.busy & !Forward(s3, s2.tag) & !Forward(writeReg, s2.tag)
+  & Forward(writeHold, s2.tag);
 
 cover "distance 4 reads the memory"
   s2.valid & s2.busy & !s2.first & s2.readData
-  & !Hit(s3, s2.tag) & !Hit(writeReg, s2.tag) & !Hit(writeHold, s2.tag);
+  & !Forward(s3, s2.tag) & !Forward(writeReg, s2.tag)
+  & !Forward(writeHold, s2.tag);
 
 cover "second completion while the first-completion flag is still set"
-  s2.valid & s2.busy & s2.first & Hit(s3, s2.tag);
+  s2.valid & s2.busy & s2.first & Forward(s3, s2.tag);
 
-cover "completion right after the last one of its request"
-  s2.valid & s2.busy & Hit(s3, s2.tag) & s3.ended;
+cover "completion one cycle after the last of its request"
+  s2.valid & s2.busy & Release(s3, s2.tag);
+
+cover "completion two cycles after the last of its request"
+  s2.valid & s2.busy & Release(writeReg, s2.tag);
 
 cover "three tags in S0 to S2"
   s0.valid & s1.valid & s2.valid

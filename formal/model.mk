@@ -52,15 +52,16 @@ $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.bin
 
 # Each patch in formal/variants breaks one rule of the design, and its
 # model must then fail with the message given here.
-VARIANT_MESSAGE_tag_protocol_scan_unsent   := allocator: a tag was handed out while another request holds it
-VARIANT_MESSAGE_tag_protocol_scan_held     := checker: a completion captured while its request was live was called unexpected
-VARIANT_MESSAGE_tag_protocol_no_quarantine := allocator: a tag was handed out while another request holds it
-VARIANT_MESSAGE_tag_protocol_config_init   := checker: a header fault was reported for a correct completion
-VARIANT_MESSAGE_cpl_pipeline_no_write_hold  := S2 saw a stale running state
-VARIANT_MESSAGE_cpl_pipeline_oldest_first   := S2 saw a stale running state
-VARIANT_MESSAGE_cpl_pipeline_flag_first     := S2 saw a stale running state
-VARIANT_MESSAGE_cpl_pipeline_no_end_forward := S2 saw the wrong tag state
-VARIANT_MESSAGE_cpl_pipeline_allocate_held  := S2 saw the wrong tag state
+VARIANT_MESSAGE_tag_protocol_scan_unsent       := allocator: a tag was handed out while another request holds it
+VARIANT_MESSAGE_tag_protocol_scan_held         := checker: a completion captured while its request was live was called unexpected
+VARIANT_MESSAGE_tag_protocol_no_quarantine     := allocator: a tag was handed out while another request holds it
+VARIANT_MESSAGE_tag_protocol_config_init       := checker: a header fault was reported for a correct completion
+VARIANT_MESSAGE_cpl_pipeline_no_write_hold     := S2 saw a stale running state
+VARIANT_MESSAGE_cpl_pipeline_oldest_first      := S2 saw a stale running state
+VARIANT_MESSAGE_cpl_pipeline_flag_first        := S2 saw a stale running state
+VARIANT_MESSAGE_cpl_pipeline_no_release_bypass := S2 saw the wrong tag state
+VARIANT_MESSAGE_cpl_pipeline_release_s3_only   := S2 saw the wrong tag state
+VARIANT_MESSAGE_cpl_pipeline_allocate_held     := S2 saw the wrong tag state
 
 VARIANT_NAMES := $(basename $(notdir $(wildcard formal/variants/*.patch)))
 
