@@ -1,0 +1,787 @@
+.. ===========================================================================
+.. specification.rst  Design specification, floorplan and clocking plan
+.. ===========================================================================
+
+==============================================
+Cranbrook-REQ requester: design specification
+==============================================
+
+1. Design
+=========
+
+The requester is the programmable PCIe requester of a Gen5 x8 protocol
+exerciser. Each of the chip's two link ports has one, and both use this
+hardened block. It runs scripts of memory, I/O and configuration requests
+held in a descriptor memory, sends one 256-bit request beat per cycle to the
+PCIe controller, and checks every completion beat that comes back against
+the request that its tag names and against a data pattern regenerated from
+the request's seed and byte address. Faults are written as 128-bit events
+to a FIFO that the trace memory controller reads on its own clock.
+
+The block is implemented flat as one level, ``requester``, in ASAP7 at
+1.0 GHz. It sits in a strip between the PCIe controller to the south and the
+trace memory controller to the north. What is seen at its ports and
+registers is specified in the interface specification (``doc/interface.rst``),
+and this document does not repeat it. Integration is described in
+``doc/integration.rst``.
+
+The main figures of the block are listed below.
+
+=============================== ==========================================
+Figure                          Value
+=============================== ==========================================
+Main clock                      ``core_clk``, 1.0 GHz
+Request and completion rate     one 256-bit beat a cycle each way, 256 Gb/s
+Script threads (``THREADS``)    4, from the first synthesis
+Descriptors                     256 of 256 bits
+Tags                            256
+Macros                          10 (two 256x128, six 128x64, two 64x64)
+Synthesized cells               43,168 (estimate, ``THREADS = 4``)
+Placed instances                about 48,000 targeted
+Die                             310.8 x 77.7 um, 53 % starting utilization
+=============================== ==========================================
+
+``THREADS`` is the sizing parameter. The plan was 8 threads, and 4 to 12 are
+accepted. The first synthesis at 8 threads gave 53,651 cells, about 61,700
+placed with the usual 15 % of repair, clock and hold buffers. A thread costs
+about 2,300 cells, so 4 threads come nearest the 48,000 placed-instance
+target, and 4 is the top's default. With two runnable threads the block
+still issues every cycle (section 3).
+
+2. Units
+========
+
+Each unit is one module, and every SRAM, clock gate and synchronizer stands
+behind a wrapper. The table below gives the units with their estimated
+cells: the plan's estimate at ``THREADS = 8`` and the count of a synthesis
+that keeps the modules apart (``make cells``) at ``THREADS = 4``. All cell
+counts are estimates, and repair, hold and clock buffers add about 15 %
+after placement.
+
+======================= ================================================== ============ ======== ===========
+Unit                    Function                                           Clock        Plan     Synthesis
+======================= ================================================== ============ ======== ===========
+``cfg_axil``            AXI4-Lite slave, register file, descriptor         cfg_clk,     2,000    2,612
+                        staging, bridge to the core domain                 core_clk
+``desc_fetch``          descriptor memory port, fetch arbiter, read        core_clk     1,500    967
+                        register
+``thread_engine`` (x4)  list walk, repeat counts, address stride,          core_clk     2,300    2,346 to
+                        request fields, three-entry descriptor buffer                   each     2,413 each
+``issue_arbiter``       round robin over ready threads, credit counters    core_clk     1,200    1,018
+                        and reservation
+``tag_alloc``           per-tag busy, quarantined and first-completion     core_clk     1,500    4,990
+                        flags, free tag offer
+``req_build``           128-bit header, tag table write, beat sequencer,   core_clk     2,500    5,859
+                        output stage
+``pattern_gen`` (x2)    dword mix of seed and byte address, 8 lanes        core_clk     3,000    3,149 and
+                                                                                        each     3,057
+``dword_rotator``       staged 2:1 mux array, rotation by 0 to 7 dwords    core_clk     1,600    1,545
+                        (request side)
+``cpl_check``           header checks, running-state pipeline with         core_clk     3,500    2,611
+                        forwarding, event record
+``payload_compare``     completion data delay, byte compare                core_clk     700      2,994
+``timeout_scan``        per-tag age, timeouts, quarantine release          core_clk     1,800    4,465
+``event_log``           event merge, drop and event counters               core_clk     1,300    638
+``event_fifo``          Gray pointers, synchronizers, read side, ``ev_*``  core_clk,    800      1,385
+                                                                           trc_clk
+======================= ================================================== ============ ======== ===========
+
+The flat synthesis at ``THREADS = 4`` gave 43,168 cells, 11,869 of them
+registers, and an estimated 49,600 placed instances. The tag allocator and
+the timeout scan came out about three times their estimate, because each
+holds 256 per-tag flags or 3-bit ages in flops with their decoders.
+
+The plan had a rotator on each side. The completion side needs none, since
+its pattern generator computes each lane at that lane's own byte address.
+
+3. Request path
+===============
+
+3.1 Operation
+-------------
+
+A descriptor is read from the descriptor memory into the fetch read
+register, then copied into its thread's three-entry descriptor buffer (the
+current descriptor and two prefetched ones, holding only the fields that a
+thread uses). Each thread steps its 64-bit address in two 32-bit halves over
+two cycles, so one thread offers at most one request every second cycle and
+two runnable threads fill every cycle. With descriptors of one request
+each, two threads need one descriptor a cycle, so a freed buffer entry must
+be refilled within six cycles of the grant that freed it. The fetch path
+from grant to usable entry is budgeted at five cycles. An AXI4-Lite read of
+the descriptor memory takes one fetch cycle, and the third entry absorbs it.
+
+The issue arbiter grants one request a cycle, round robin among the threads
+that have a request, a free tag (non-posted requests only) and the credits
+the request needs. A write keeps the grant for all of its beats. Writes and
+reads are split at the maximum payload and maximum read request sizes and
+never cross a 4 KB boundary. One thread of each class (posted and
+non-posted) may reserve the credit types that it lacks, and the other
+threads of that class leave those types alone until its need is met, so a
+large write is not starved by small ones.
+
+The tag allocator always holds the next free tag in its offer register, so
+allocation costs no cycle. Only MRd, IORd, IOWr, CfgRd0 and CfgWr0 take a
+tag. For each of them the static tag table entry is loaded into the register
+beside its bank's pins when the tag is taken, and written from there before
+the request's first beat leaves ``rq_*``. The entry holds the address (64
+bits), length (13), type (4), thread (4), seed (32) and first and last byte
+enables (4 each).
+
+3.2 Payload
+-----------
+
+Write payloads come from the request-side pattern generator, whose two
+pipeline registers compute the eight dwords of a 32-byte block, and from
+the dword rotator, whose output register moves the request's first dword
+to its start lane. The rotator is a staged array of 2:1 multiplexers in
+three levels, the level ``j`` rotating by ``2**j`` lanes when bit ``j`` of the
+rotation amount is set, in the form of the staged shifter of "An
+Introduction to Parameterized Design With VHDL" (Matt Henry, EE Times),
+section "Paradigm shift". It rotates instead of filling, because every lane
+of the result carries data.
+
+3.3 Output stage
+----------------
+
+The request leaves through a two-entry output stage. Its advance is driven
+by ``rq_ready`` directly, so a beat moves in every cycle in which ready is
+high, and no beat is lost or repeated when ready falls. Everything upstream
+stalls on the stage's registered fill level. ``rq_ready`` reaches about 400
+register enables in about 500 ps.
+
+4. Completion path
+==================
+
+4.1 Pipeline
+------------
+
+The completion header is captured at edge 0 in the ``rc_*`` port registers
+(S0). The S0 tag drives the read addresses of the static tag table and the
+tag-state memory directly, and the macros sample it at edge 1, about 60 ps
+early (section 11). The table below lists what happens at each edge for a
+header captured at edge 0.
+
+====== =====================================================================
+Edge   Action
+====== =====================================================================
+0      S0 port registers capture the header and data.
+1      Static table and tag-state memory sample the S0 tag. S1 holds the
+       header fields and the bytes that this completion returns.
+2      S2 registers the read data, the tag's busy and first-completion
+       flags, and the tag matches against the commits that will sit in S3,
+       the write register and the write-hold register one cycle later.
+       In S2 the running state is merged, the header is checked, and the
+       new running state is computed.
+3      S3 registers the new state, the commit and whether it ends the
+       request. S3 drives the tag-state write port.
+4      The tag-state memory is written (write clock at nominal time). The
+       write register takes the S3 commit. The tag's busy and
+       first-completion flags take the commit.
+5      The write-hold register takes the write register.
+====== =====================================================================
+
+A header therefore reaches its tag-state write four cycles after it is
+captured, inside the five cycles that the architecture allows. Completions
+have no back-pressure, so the pipeline never stalls.
+
+4.2 Forwarding window
+---------------------
+
+Because the read clock runs ahead of the write clock, a read at the same
+edge as a write of that entry returns the old data. For a completion
+captured ``d`` cycles after another one to the same tag, the table below
+gives the edge of its read, counted from the earlier capture, and where S2
+finds the earlier completion's new state. The earlier state is written at
+edge 4.
+
+========== ============ =========================================
+Distance   Read edge    State taken from
+========== ============ =========================================
+1          2            S3
+2          3            write register
+3          4            write-hold register (the read returns the
+                        old word)
+4 or more  5 or later   memory
+========== ============ =========================================
+
+S2 compares its tag against S3, the write register and the write-hold
+register, newest first, ahead of the first-completion flag and the memory.
+Back-to-back completions to one tag take the S3 result through the
+forwarding multiplexer into S2, a one-cycle loop in flops. A commit that
+ends its request is not forwarded and writes nothing.
+
+The busy flag that S2 registers at edge 2 does not yet show a release by a
+completion one or two cycles ahead, because that release is still in S3 or
+the write register. S2 therefore treats the tag as not busy when S3 or the
+write register holds a commit to it that ended the request (release
+bypass), so that a completion right after the last one is unexpected.
+
+4.3 Checks and running state
+----------------------------
+
+Each busy tag has a running state: the bytes still expected and the address
+of the next byte expected. The per-tag first-completion flag is set when the
+tag is taken. While it is set and no commit is forwarded, S2 takes the
+initial state from the static entry instead of the memory. For MRd this is
+the request's length and start address. IORd, IOWr, CfgRd0 and CfgWr0
+expect one completion with byte count 4 and lower address 0, and end on it
+whatever its status. The static table and the tag-state memory each have
+exactly one writer: the request side for the table and the completion
+pipeline for the state.
+
+The header checks and the end of a request are those of the interface
+specification (sections 6.2 and 6.3). A read ends when its remaining byte
+count reaches zero, a non-posted write or an I/O or configuration read on
+its completion, and any request on a status other than SC.
+
+4.4 Payload check
+-----------------
+
+The completion-side pattern generator regenerates the expected data of each
+beat from the static address and the running state, in its two pipeline
+registers. The data is delayed to match in a 256-bit pipeline whose
+registers are clock-gated by the beat flags of S0 to S3. The compare is by
+byte in D4, with 32 byte enables built from ``rc_dw_en`` and the request's
+first and last byte enables, because bytes outside the request are
+undefined in a completion. A completion fault event for the beat leaves
+the checker at D5.
+
+5. Tag states
+=============
+
+Each tag has one state in flops, owned by the tag allocator and changed at
+one point. The changes are listed below. No two of them name the same tag
+in one cycle. A visit of the timeout scan reads a tag's state and age at one
+edge, decides in the cycle that follows and registers its decision at the
+next edge, and the allocator applies it one edge later.
+
+=================== ============================= ============================
+Change              Source                        Applied
+=================== ============================= ============================
+free to busy        issue arbiter takes the       at the edge after the take
+                    offered tag
+busy to free        commit in S3 that ends the    at the edge after S3
+                    request
+busy to quarantined timeout scan, limit reached   two edges after the read
+quarantined to free timeout scan, limit reached   two edges after the read
+=================== ============================= ============================
+
+The scan makes one step every ``TIMEOUT.divider + 1`` cycles and visits one
+tag a step. A tag is held, and the visit
+skips it, while a completion header to it is in S0, an open multi-beat
+completion, S1, S2, S3 or the write register. The write register is in the
+set because a release in it has not reached the state that the visit read.
+A completion that ends its request therefore wins a race with its timeout.
+A busy tag that times out becomes quarantined for one more timeout period
+and then free, so that a late completion is reported as unexpected instead
+of matching a new request. A completion to a free or quarantined tag is
+reported as unexpected and changes no state.
+
+Two further rules come from the model checking (section 14):
+
+* A tag does not age, and the scan skips it, until its request's first beat
+  has been accepted on ``rq_*``. Otherwise a request held at ``rq_*`` by a
+  long stretch of low ``rq_ready`` can be timed out and quarantined before
+  it leaves, and its tag handed out again while it is still to be sent.
+* The allocator does not hand out a tag that a completion header in S0
+  holds. That header samples the tag's busy flag one edge later, and would
+  otherwise be checked as the first completion of the new request.
+
+6. Memories
+===========
+
+The ten macros are the kit's fake SRAMs. They are listed below with their
+sizes from the kit's LEF views.
+
+=========================== ==================== ================================ ============ ===============
+Instances                   Macro                Organization                     Size (um)    Ports, clocks
+=========================== ==================== ================================ ============ ===============
+``u_desc_ram_[0:1]``        fakeram_256x128      256 descriptors x 256 bits,      16.72 x 84.0 1RW, core_clk
+                                                 low and high halves
+``u_tag_table_ram_[0:3]``   fakeregfile_128x64   256 tags x 128 bits, bank by     8.36 x 33.6  1R1W, both on
+                                                 tag[7], half by bit field                     core_clk
+``u_tag_state_ram_[0:1]``   fakeregfile_128x64   256 tags x 64 bits, bank by      8.36 x 33.6  1R1W, both on
+                                                 tag[7]                                        core_clk
+``u_event_fifo_ram_[0:1]``  fakeregfile_64x64    64 events x 128 bits             8.36 x 28.0  write core_clk,
+                                                                                               read trc_clk
+=========================== ==================== ================================ ============ ===============
+
+Each macro stands behind a wrapper (``ram_256x128``, ``regfile_128x64``,
+``regfile_64x64``). The regfile write masks are tied to ones. The 256x128
+RAMs have no write mask, so AXI4-Lite writes collect a descriptor's eight
+dwords in a 256-bit staging register, and a write to ``DESC_COMMIT`` writes
+both halves at one address in one port cycle. A fetch therefore sees a
+descriptor either whole before or whole after the commit.
+
+Every macro input is driven by a register placed next to its pins, except
+the read addresses of the completion side, which the S0 port registers
+drive. The kit's register-file models have the wrong ports, so the project
+keeps its own behavioural models, in which a read at the edge of a write to
+the same word returns the old word.
+
+The Liberty views of the macros are typical only (218 ps clock to output,
+50 ps setup and hold). Timing through them carries a derate of 10 % (0.90
+early, 1.10 late) at every corner, and every figure that depends on them is
+an estimate.
+
+7. Clocks and modes
+===================
+
+The clocks are defined on ports of the same name and listed below.
+
+=========== ========= ================================================= ============
+Clock       Period    Relation                                          Uncertainty
+                                                                        setup / hold
+=========== ========= ================================================= ============
+core_clk    1.00 ns   main clock, the controller's user clock           30 / 8 ps
+cfg_clk     2.00 ns   core_clk divided by two outside the block,        60 / 8 ps
+                      rising edges aligned, paths to and from core_clk
+                      timed
+trc_clk     1.25 ns   trace memory controller, asynchronous to both     35 / 8 ps
+scan_clk    10.0 ns   shift mode only                                   100 / 8 ps
+=========== ========= ================================================= ============
+
+Each functional clock passes a test clock multiplexer (``clock_mux``) that
+selects ``scan_clk`` while ``test_mode`` is high. The modes are ``func``
+(``test_mode`` and ``scan_en`` low) and ``shift`` (both high, every register
+on ``scan_clk``), each with its own constraints. The core_clk and cfg_clk
+trees are balanced to the same insertion delay, because paths between them
+are timed. The event FIFO's Gray-coded pointers are bounded by a maximum
+delay of 0.8 ns without clock latency, so that a bit cannot settle after the
+next bit of the same pointer changes, and the asynchronous reset inputs by
+1.0 ns, each with its hold check removed.
+
+8. Resets
+=========
+
+8.1 Domains
+-----------
+
+Each domain has an active-low reset input (``core_rst_n``, ``cfg_rst_n``,
+``trc_rst_n``), asserted asynchronously and released through a two-stage
+reset synchronizer (``reset_sync``). The two stages are the only registers
+with an asynchronous reset, because no ASAP7 scan flop has one, and every
+other register is reset synchronously. In shift mode the synchronizers are
+bypassed, and they are not on a chain. Each side of a crossing learns the
+other domain's reset through a two-stage synchronizer (``sync_bit``), for
+assertion as well as release, so every register changes only on its own
+clock. What a reset of one domain does alone is given in the interface
+specification (section 11.1).
+
+8.2 Minimum length
+------------------
+
+Each reset input must be held low for at least 40 ns. The time that a reset
+needs is set by the slowest clock that must see it: its own domain's
+registers clear at the first edge after assertion, and the other domain
+learns of it through two synchronizer stages, plus one cycle for phase, and
+acts on it at the next edge. The chains are listed below.
+
+=============== ================================================= ==========
+Reset           Longest chain                                     Time
+=============== ================================================= ==========
+``core_rst_n``  cfg_clk half of ``cfg_axil``: 3 cycles to learn,    8 ns
+                1 to clear its pending answer (2 ns a cycle)
+``cfg_rst_n``   core_clk half of ``cfg_axil``: 3 + 1 cycles of       4 ns
+                1 ns
+``trc_rst_n``   write side of the event FIFO: 3 + 1 cycles of       4 ns
+                1 ns
+=============== ================================================= ==========
+
+The 40 ns minimum is five times the longest chain and is 40 core_clk, 20
+cfg_clk and 32 trc_clk cycles. Each port accepts transfers again from the
+first cycle after its logic has left reset, at most 8 cycles of its own
+clock after its reset input rises.
+
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+The outline is a 4:1 rectangle, long side east to west, fixed by the strip
+between the controller and the trace memory controller. Its size follows
+from the 53 % starting utilization, taken as the standard-cell area of the
+scan netlist plus the macro area, over the core area.
+
+The macro area is the sum below.
+
+==================== ======= =============== ============
+Macro                Count   Size (um)       Area (um2)
+==================== ======= =============== ============
+fakeram_256x128      2       16.72 x 84.0    2,809.0
+fakeregfile_128x64   6       8.36 x 33.6     1,685.4
+fakeregfile_64x64    2       8.36 x 28.0     468.2
+Total                10                      4,962.5
+==================== ======= =============== ============
+
+The first trial die was derived from the plan's register count. About 9,000
+named registers take 3,300 um2 as SDFHx1 (0.3645 um2 each), so all cells
+were estimated at about 7,000 um2. The core then needs (7,000 + 4,963) /
+0.53, about 22,600 um2, which is a 4:1 core of about 301 x 75 um and a die
+of 304 x 76 um with a core inset of about 1 um.
+
+The first synthesis corrected the estimate. At ``THREADS = 4`` it has
+11,863 flops that the layout swaps to SDFHx1 (4,324 um2), and the scan
+netlist's cells take 7,334.9 um2. The core then needs about 23,200 um2, and
+the die became 310.8 x 77.7 um. Its core is 1.026 to 309.798 um by 1.080 to
+76.680 um (280 rows, 23,343.2 um2), and the floorplan stage of that run
+reports a starting utilization of 52.68 %. The floorplan check allows 53 %
+plus or minus 1 %.
+
+9.2 Macro row
+-------------
+
+All ten macros stand in one row along the north edge of the core, west to
+east in data-flow order, as listed below.
+
+=================== ============================ =====================================
+Group               Place                        Orientation
+=================== ============================ =====================================
+Descriptor RAMs     north-west, side by side,    R90, pins facing south into the
+                    168 x 16.7 um                logic, because 84 um is taller than
+                                                 the core
+Tag table RAMs      north, east of the           MY and R0, two mirrored pairs, pins
+                    descriptor RAMs              facing a channel inside each pair
+Tag-state RAMs      north-east                   MY and R0, one mirrored pair
+Event FIFO RAMs     north-east corner, below     MY and R0, one mirrored pair
+                    the ``ev_*`` pins
+=================== ============================ =====================================
+
+The macros take 2 x 84 + 8 x 8.36 = 234.9 um of the row, and small gaps
+between them 3 um. The rest of the core width, about 70.9 um, is shared by
+the four pin channels of the regfile pairs, which are 17.712 um each. ASAP7
+rows shorter than 14 um beside a macro get no well tap, and the nearest
+tapped rows would then be further than sign-off allows, so every channel
+must be at least 14 um wide. On the first trial die the channels would have
+been about 16 um.
+
+The logic fills the band south of the macros. Threads, fetch and the
+AXI4-Lite slave sit under the descriptor RAMs in the west. Issue, tag
+allocation, request build and the request pattern generator sit in the
+centre, above the ``rq_*`` pins. The completion pipeline, the checker's
+pattern generator, compare, timeout scan and event log sit in the east,
+between the ``rc_*`` pins and the tag-state and event FIFO RAMs. The
+descriptor read is the one long span, about 170 um, and it is cut by the
+fetch read register. Soft placement blockages keep cells out of the pin
+channels, except the input registers and hold buffers of those macros.
+
+9.3 Pins
+--------
+
+The pins are placed by edge as listed below. They are 24 nm wide and sit on
+the routing tracks, and the order along each edge is the dictionary order of
+the port names. North pins route over the macros on M5 to M7.
+
+========================================= ====== ======= ===================
+Ports                                     Edge   Layer   Span along edge (um)
+========================================= ====== ======= ===================
+``core_clk``, ``core_rst_n``              south  M5      155.4, 156.4
+``rq_*``                                  south  M5      60 to 170, clear of
+                                                         the clock pins
+``rc_*``                                  south  M5      180 to 280
+``s_axil_*``                              north  M5      8 to 120
+``cfg_clk``, ``cfg_rst_n``                north  M5      122, 123
+``trc_clk``, ``trc_rst_n``                north  M5      269, 270
+``ev_*``                                  north  M5      272 to 308
+``scan_clk``, ``test_mode``, ``scan_en``, west   M4      4 to 54
+``scan_in``, ``scan_out``
+========================================= ====== ======= ===================
+
+Every port has one register behind it, placed by the port, except
+``rq_ready`` and ``ev_ready``, which drive their output stage's advance
+directly. The registers of north-edge ports sit just south of the macro
+row.
+
+10. Power grid
+==============
+
+10.1 Grid
+---------
+
+The grid is built of the straps listed below. The block's supply pins are
+its M7 straps, and no signal or supply metal goes above M7.
+
+======== ============ =========== ============ ===========================
+Layer    Direction    Width (um)  Pitch (um)   Use
+======== ============ =========== ============ ===========================
+M1       horizontal   0.018       row          rails
+M2       horizontal   0.018       row          follow-pins
+M5       vertical     0.120       10.80        core straps
+M6       horizontal   0.288       10.80        core straps
+M7       vertical     0.544       21.60        core straps, supply pins
+M5       vertical     0.120       2.40         over upright regfiles
+M6       horizontal   0.288       2.88         over turned descriptor RAMs
+======== ============ =========== ============ ===========================
+
+The regfiles' M4 supply pins are joined by M5 straps, which meet the core
+M6 straps. The turned descriptor RAMs' pins run north to south beside the M5
+straps, so M6 straps reach them through stacked vias.
+
+10.2 IR-drop budget
+-------------------
+
+Static IR drop must stay within 3 % of the supply on each rail, measured
+from the block's M7 pins. The analysis adds 6 mW for each 256x128 macro,
+3 mW for each 128x64 and 2 mW for each 64x64, which is 34 mW for the ten
+macros, to the power of the standard cells at the activity of the sustained
+workload run. Because the chip's own grid above the M7 pins adds its drop,
+the 3 % is the block's share only (see the integration notes).
+
+11. Clock tree and skew schedule
+================================
+
+11.1 Tree
+---------
+
+The core_clk root enters at the centre of the south edge. The register tree
+is built first with the SRAM clock pins set aside, and then each SRAM clock
+pin is hung on an upper node of that tree, so that it is early by a
+scheduled offset. For unscheduled core_clk registers the insertion delay is
+at most 350 ps and the skew at most 80 ps at SS. Every offset is within
+100 ps of the nominal insertion delay, and port registers are not
+scheduled.
+
+11.2 Skew schedule
+------------------
+
+The offset gives the same-cycle SRAM reads their time: the macro's 218 ps
+access time is 240 ps with its derate, and the descriptor read still
+crosses about 170 um. It also removes most of the 50 ps hold requirement at
+the macro inputs, because the input registers are clocked later than the
+macro. An offset made of tree buffers shrinks at FF (a BUFx12 takes about
+60 ps at SS and 33 ps at FF), so the schedule gives each group's offset at
+SS and its expected value at FF. The schedule is a committed file
+(``constraints/skew_schedule.csv``), which the flow applies by query. It is
+summarized below, in ps from the mean insertion delay of the unscheduled
+core_clk registers, negative for early.
+
+=================== ========== ====== ====== ==========================================
+Group               Pin        SS     FF     Reason
+=================== ========== ====== ====== ==========================================
+descriptor_read     clk        -60    -33    descriptor read crosses about 170 um to
+                                             the fetch read register
+tag_table_read      rclk       -60    -33    S0 tag sampled at edge 1, entry
+                                             registered at edge 2
+tag_table_write     wclk       0      0      written from registers beside the pins
+tag_state_read      rclk       -60    -33    running state registered at edge 2
+tag_state_write     wclk       0      0      write at edge 4, after the read, so a
+                                             read at the edge of a write returns the
+                                             old word
+event_fifo_write    wclk       0      0      written from registers beside the pins;
+                                             the trc_clk read side is not scheduled
+=================== ========== ====== ====== ==========================================
+
+After routing, each group must land within 15 ps of its intended offset,
+judged at each corner against that corner's value. Hold at the SRAM inputs
+is checked at FF with the smaller offset: the macro's 50 ps hold is 55 ps
+with its derate, the 33 ps offset gives back 33 ps of it, and with the 8 ps
+hold uncertainty the data path must supply 30 ps, from hold buffers where
+wire does not. Hold buffers must stay under 8 % of the standard-cell area.
+
+12. Test
+========
+
+Scan replaces every register but the reset synchronizers with SDFHx1, which
+has only a QN output, so chains invert. There are 16 chains, none crossing a
+clock domain: 14 on core_clk, one on cfg_clk and one on trc_clk. The flops
+are swapped after the floorplan, and the chains are stitched by location
+after the first global placement. In the first layout run at
+``THREADS = 4`` the 14 core_clk chains hold 819 or 820 flops, the cfg_clk
+chain 95 and the trc_clk chain 290, 11,863 in all. Clock gates are ICGs
+whose test enable is ``scan_en``. The scan ports stand in the RTL, with
+``scan_out`` tied low, and are declared as inserted in the sign-off
+configuration. The SRAMs are not tested by scan.
+
+13. Verification plan
+=====================
+
+The interface specification and a Python reference model
+(``model/reference.py``) come first. The model covers the data pattern,
+request splitting and header encoding, descriptor walking and the
+completion check rules, and writes cross-check vectors into ``tests/cases``.
+The tag protocol and the completion pipeline are model-checked (section 14)
+before the checker RTL is trusted.
+
+The top-level testbench is written from the interface specification by
+another author than the RTL's and is self-checking. Its twelve runs are
+listed below.
+
+================== ==========================================================
+Run                Covers
+================== ==========================================================
+``workload``       sustained traffic at one beat a cycle each way, with
+                   ``rq_ready`` high and credits flowing; prints
+                   ``request_gbps`` and ``completion_gbps`` over the steady
+                   window and gives the activity for power
+``ready_toggle``   every beat exactly once under random and alternating
+                   ``rq_ready``, and the throughput with ready toggling
+``two_threads``    two threads on lists of one request a descriptor still
+                   fill every cycle
+``forwarding``     completions to one tag one to four cycles apart (A A,
+                   A B A, A B C A, A B C D A), first completions, split
+                   completions, random interleaving, tag reuse
+``io_cfg``         I/O and configuration requests end on their one
+                   completion, with no event and every tag free after bursts
+``byte_enables``   every first and last byte enable, over dwords written with
+                   another seed
+``timeout``        timeout events, quarantine, late completions, and a sweep
+                   of the last completion around the timeout visit
+``descriptors``    a descriptor committed while its thread runs is seen whole
+``credits``        a maximum-payload write among small writes issues in time
+``resets_core``    core reset in mid-traffic, mid-handshake and mid-access
+``resets_domains`` trace and configuration resets, and all resets together
+``faults_events``  every fault kind, unexpected completions, a full FIFO
+================== ==========================================================
+
+Sign-off runs the testbench on the RTL and the netlists, with coverage and
+mutants, and checks equivalence, crossings, timing in both modes at both
+corners, the electrical rules, the layout and the power grid. The
+project's own checks cover the rest: a scan shift simulation through every
+chain, a four-state simulation in which no control output is unknown after
+reset, the skew schedule, insertion delay and skew at SS and FF, the hold
+buffer area at FF, the SLVT share, the distances of macro input and port
+registers, and the placed design against the floorplan and scan plan. The
+block is flat, so no timing across a hierarchy is needed.
+
+14. Formal models
+=================
+
+14.1 Models
+-----------
+
+Two Murphi models check the tag protocol and the completion pipeline. They
+are run by ``make model`` (outside CI), which fails if either verifier finds
+an error, misses one of its listed cases or runs past five minutes. Each is
+kept at the smallest size at which requests collide. The models check the
+design's rules, and the testbench sequences of section 14.3 check the RTL
+against them. The last runs gave the results below, with two threads.
+
+================ =============================================== ========== ========
+Model            Size                                            States     Time
+================ =============================================== ========== ========
+Tag protocol     2 tags, 3 requests live at once, reads of 1 or  33,314     2 s
+                 2 completion pieces, 2 completions between
+                 capture and check
+Pipeline         3 tags, any completion or idle cycle at every   759,770    21 s
+                 edge, any allocation of a free tag
+================ =============================================== ========== ========
+
+The tag protocol model holds the messages between the tag allocator, the
+timeout scan, the completion checker and the completer: allocation, the
+request, completions (split, without data, with a status other than SC),
+timeout, quarantine, release and late completions. A message that the
+receiving state does not expect is an error. It checks that no tag is held
+by two requests, that a correct completion never raises a header fault, that
+a request ends exactly at its last completion, that a busy tag always has a
+completion or an answer still to come, and that from every state all tags
+can become free again while the completer answers.
+
+The pipeline model runs the completion pipeline edge by edge with all its
+tables: the tag-state memory with its early read, the static table, S0 to
+S3, the write and write-hold registers, and the per-tag busy and
+first-completion flags. It has only the bypasses stated in section 4. It
+checks that every completion sees the state left by the one before, and
+that S2 sees a tag as busy exactly when the request is still live in
+arrival order. Its listed cases show that distances 1 to 4, a second
+completion while the first-completion flag is still set, completions one and
+two cycles after the last one of their request, and three tags in S0 to S2
+are all reached.
+
+14.2 Decisions
+--------------
+
+The models rest on the decisions below.
+
+* A running state is modelled only by whether it is the newest one of its
+  tag. This stands for an unbounded version count and keeps the pipeline
+  model small.
+* The scan may visit any tag at any step, so one visit stands for the whole
+  age count. The visit is one step in the model. In the RTL it reads at one
+  edge and writes two edges later, and holding the write register's tag
+  covers that gap. The model does not check this.
+* A completion later than the end of quarantine can't be told from one of
+  the tag's next request, so the completer is taken to have given up on a
+  request when its quarantine ends.
+* IORd, IOWr, CfgRd0 and CfgWr0 are one kind: one completion, byte count 4,
+  lower address 0, and a static address whose low bits need not be zero.
+* The pipeline model takes the RTL's timing for the busy and
+  first-completion flags, which change one edge after S3. The plan left it
+  open.
+* A completion captured at or after the edge that sets its tag's busy flag
+  belongs to the new request, and one captured before it is stray. The
+  round trip through the controller and the link is far longer than the
+  pipeline, so only stray completions meet a tag that is being handed out.
+
+14.3 Findings
+-------------
+
+The models found three faults in the plan. Each is written as a rule in
+section 5 or 4.2, and each counterexample becomes a testbench sequence.
+
+======= =============================================== =================================
+Name    Counterexample                                  Rule that fixes it
+======= =============================================== =================================
+TP-1    A read takes tag T. Its first beat waits at     A tag does not age until its
+        ``rq_*`` with ``rq_ready`` low. The scan times  request's first beat is accepted
+        T out, and a later visit ends the quarantine.   (section 5)
+        T is handed out to a second request while the
+        first one is still to be sent.
+CP-1    The last completion of tag T's request is in    Release bypass from S3 and the
+        S2, and another completion to T follows one or  write register (section 4.2)
+        two cycles later. It samples T as busy and is
+        checked against the ended state, and can
+        release T a second time.
+CP-2    A completion to free tag T is captured, and T   No tag is handed out while a
+        is handed out at the next edge. The completion  header in S0 holds it (section 5)
+        samples T as busy and is checked as the new
+        request's first completion, which it can end.
+======= =============================================== =================================
+
+14.4 Broken variants
+--------------------
+
+``make model-variants`` applies each patch in ``formal/variants`` to a copy of
+its model, and requires the verifier to fail with the expected error. The
+variants and the errors they give are listed below.
+
+================================= ==================================================
+Variant                           Error found
+================================= ==================================================
+Forwarding without the write-hold stale running state at distance 3
+register
+Forwarding oldest stage first     stale running state, three completions in a row
+First-completion flag ahead of    stale running state at distance 1 after a first
+the forwarding                    completion
+No release bypass (the plan)      wrong tag state one cycle after the last completion
+Release bypass from S3 only       wrong tag state two cycles after the last
+                                  completion
+Allocation of a tag held in S0    wrong tag state (CP-2)
+Scan that visits unsent requests  tag handed out while another request holds it
+(the plan)                        (TP-1)
+Scan that visits held tags        completion captured while its request was live
+                                  reported unexpected
+Timeout that frees without        tag handed out while another request holds it
+quarantine
+Config requests started like      header fault on a correct completion
+memory reads
+================================= ==================================================
+
+14.5 What the models leave out
+------------------------------
+
+The models hold no payload, byte enables or pattern, no event path or event
+FIFO, no credits and no resets. The tag protocol model has at most two
+completions between capture and check, and the pipeline model has no
+timeouts, which never change the state of a tag that S0 to the write
+register hold. Multi-beat completions are modelled by their headers, since
+only the first beat of a completion touches the running state. These parts
+are covered by the testbench.
+
+15. References
+==============
+
+"An Introduction to Parameterized Design With VHDL", Matt Henry, EE Times:
+section "Paradigm shift", the staged 2:1 multiplexer-array shifter that the
+dword rotator follows (section 3.2).
