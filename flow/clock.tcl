@@ -153,3 +153,121 @@ proc clock_tree_nets {port_name} {
   }
   return $nets
 }
+
+# ---------------------------------------------------------------------------
+# Trim
+# ---------------------------------------------------------------------------
+
+# The chain buffers that feed a scheduled pin, last first.
+proc chain_buffers {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  while {![is_null $net] && [string match *_clock_* [$net getName]]} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
+# Routing moves the scheduled groups against the registers. Each pin that is
+# off its target by more than the tolerance is trimmed a step at a time: a
+# late pin gets a larger chain buffer, the last first; an early one a
+# smaller one, or else one more buffer in front of it. A step is kept only
+# if it brings the pin nearer; refresh re-times the design after each.
+proc try_step {iterm target error action undo refresh} {
+  eval $action
+  eval $refresh
+  set trial [expr {[clock_arrival $iterm] - $target}]
+  if {abs($trial) < abs($error)} {
+    return $trial
+  }
+  eval $undo
+  eval $refresh
+  return ""
+}
+
+# Takes out the buffer just in front of a pin, wiring the pin back to the
+# buffer's input net.
+proc remove_delay_buffer {iterm} {
+  set output_net [$iterm getNet]
+  set buffer ""
+  foreach other [$output_net getITerms] {
+    if {[$other isOutputSignal]} {
+      set buffer [$other getInst]
+    }
+  }
+  set input_net [[$buffer findITerm A] getNet]
+  foreach other [$output_net getITerms] {
+    if {[$other getInst] ne $buffer} {
+      $other disconnect
+      $other connect $input_net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+}
+
+proc trim_pin {iterm target sizes delay_cell tolerance refresh name} {
+  set error [expr {[clock_arrival $iterm] - $target}]
+  for {set step 0} {$step < 12 && abs($error) > $tolerance} {incr step} {
+    set stepped ""
+    foreach buffer [chain_buffers $iterm] {
+      set index [lsearch $sizes [[$buffer getMaster] getName]]
+      set next [expr {$index + ($error > 0 ? 1 : -1)}]
+      if {$index < 0 || $next < 0 || $next >= [llength $sizes]} {
+        continue
+      }
+      set stepped [try_step $iterm $target $error \
+        [list replace_cell [$buffer getName] [lindex $sizes $next]] \
+        [list replace_cell [$buffer getName] [lindex $sizes $index]] $refresh]
+      if {$stepped ne ""} {
+        break
+      }
+    }
+    if {$stepped eq "" && $error < 0} {
+      set box [$iterm getBBox]
+      insert_buffer -buffer_cell $delay_cell -load_pins [list [$iterm getName]] \
+        -location [list [dbu [$box xMin]] [dbu [$box yMin]]] -buffer_name ${name}_trim -net_name ${name}_clock_trim
+      eval $refresh
+      set trial [expr {[clock_arrival $iterm] - $target}]
+      if {abs($trial) < abs($error)} {
+        set stepped $trial
+      } else {
+        remove_delay_buffer $iterm
+        eval $refresh
+      }
+    }
+    if {$stepped eq ""} {
+      break
+    }
+    set error $stepped
+  }
+  return $error
+}
+
+proc trim_schedule {schedule sizes delay_cell tolerance refresh label} {
+  set block [ord::get_db_block]
+  set offsets [dict create]
+  foreach row $schedule {
+    dict set offsets [dict get $row group] [dict get $row offset_ss_ps]
+  }
+  set nominal [dict get [arrival_summary [register_clock_iterms core_clk]] mean]
+  set serial 0
+  foreach item [scheduled_pins $schedule] {
+    lassign $item group name pin
+    set iterm [[$block findInst $name] findITerm $pin]
+    set target [expr {$nominal + [dict get $offsets $group]}]
+    set error [trim_pin $iterm $target $sizes $delay_cell $tolerance $refresh ${label}_${group}_$serial]
+    incr serial
+    stage_log [format "%s: %s %s/%s %+.1f ps from its target" $label $group $name $pin $error]
+  }
+}

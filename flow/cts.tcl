@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] netlist.tcl]
 source [file join [file dirname [info script]] clock.tcl]
 read_corner_libraries {slow fast}
 
@@ -173,6 +174,7 @@ proc build_chain {name node x y iterm} {
     $buffer setLocation [expr {int($spot_x - [$buffer_master getWidth] / 2)}] \
       [expr {int($spot_y - [$buffer_master getHeight] / 2)}]
     $buffer setPlacementStatus PLACED
+    join_fence $buffer
     [$buffer findITerm A] connect $input
     set output [odb::dbNet_create $block "${name}_clock_$index"]
     $output setSigType CLOCK
@@ -182,6 +184,21 @@ proc build_chain {name node x y iterm} {
   }
   $iterm connect $input
   return $chain
+}
+
+# A chain buffer that stands in a pin channel joins that channel's fence.
+proc join_fence {inst} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach fence [$region getBoundaries] {
+      if {$x >= [$fence xMin] && $x <= [$fence xMax] && $y >= [$fence yMin] && $y <= [$fence yMax]} {
+        [lindex [$region getGroups] 0] addInst $inst
+        return
+      }
+    }
+  }
 }
 
 proc remove_chain {chain iterm} {
@@ -312,6 +329,7 @@ report_schedule $schedule "tree"
 repair_design -slew_margin $flow(slew_margin) -cap_margin $flow(cap_margin)
 repair_timing -setup -setup_margin $cts(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+stage_log "fences: [evict_from_fences] cells moved out of the pin channels"
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -410,4 +410,5 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 stage_log [format "utilization %.2f %% (cells %.1f um2, macros %.1f um2, core %.1f um2)" \
   $utilization $cell_area $macro_area $core_area]
 
+write_def $pnr_dir/1_floorplan.def
 write_stage 1_floorplan

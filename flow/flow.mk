@@ -12,6 +12,7 @@ SHIFT_SDC     ?= constraints/shift.sdc
 SKEW_SCHEDULE ?= constraints/skew_schedule.csv
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 PYTHON        ?= python3
+PYTHON_EXE    ?= python3
 STAMP         ?= $(PYTHON) scripts/stamp.py
 
 # Eight threads, pinned so that runs repeat.
@@ -20,7 +21,7 @@ LAYOUT_RUN   = $(PNR) -no_init -no_splash -exit -threads $(PNR_THREADS)
 
 export PNR_DIR NETLIST FUNC_SDC SHIFT_SDC SKEW_SCHEDULE PLATFORM_DIR
 
-FLOW_COMMON = flow/load.tcl flow/settings.tcl
+FLOW_COMMON = flow/load.tcl
 
 # Files that the rest of the build takes from the layout
 PLACED_DEF      = $(PNR_DIR)/2_place.def
@@ -40,11 +41,11 @@ FINAL_GDS       = $(PNR_DIR)/final.gds
 stage_settings = $(shell grep -E '^set (flow|$(1))[[:punct:]]' flow/settings.tcl)
 
 FLOORPLAN_INPUTS = $(NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(FLOW_COMMON)
-PLACE_INPUTS     = $(PNR_DIR)/1_floorplan.odb $(FUNC_SDC) flow/place.tcl flow/scan.tcl $(FLOW_COMMON)
-CTS_INPUTS       = $(PNR_DIR)/2_place.odb $(FUNC_SDC) $(SKEW_SCHEDULE) flow/cts.tcl flow/clock.tcl $(FLOW_COMMON)
-GROUTE_INPUTS    = $(PNR_DIR)/3_cts.odb $(FUNC_SDC) flow/groute.tcl $(FLOW_COMMON)
+PLACE_INPUTS     = $(PNR_DIR)/1_floorplan.odb $(FUNC_SDC) flow/place.tcl flow/scan.tcl flow/netlist.tcl $(FLOW_COMMON)
+CTS_INPUTS       = $(PNR_DIR)/2_place.odb $(FUNC_SDC) $(SKEW_SCHEDULE) flow/cts.tcl flow/clock.tcl flow/netlist.tcl $(FLOW_COMMON)
+GROUTE_INPUTS    = $(PNR_DIR)/3_cts.odb $(FUNC_SDC) $(SKEW_SCHEDULE) flow/groute.tcl flow/netlist.tcl flow/clock.tcl $(FLOW_COMMON)
 ROUTE_INPUTS     = $(PNR_DIR)/4_groute.odb $(FUNC_SDC) flow/route.tcl $(FLOW_COMMON)
-ECO_INPUTS       = $(PNR_DIR)/5_route.odb $(FUNC_SDC) flow/eco.tcl $(FLOW_COMMON)
+ECO_INPUTS       = $(PNR_DIR)/5_route.odb $(FUNC_SDC) $(SKEW_SCHEDULE) flow/eco.tcl flow/clock.tcl $(FLOW_COMMON)
 FINISH_INPUTS    = $(PNR_DIR)/6_eco.odb $(FUNC_SDC) flow/finish.tcl $(FLOW_COMMON)
 
 $(PNR_DIR)/1_floorplan.stamp: FORCE
@@ -97,7 +98,96 @@ $(PNR_DIR)/7_final.odb: $(PNR_DIR)/7_final.stamp
 $(PLACED_DEF) $(PLACED_NETLIST): $(PNR_DIR)/2_place.odb
 	@test -f $@
 
-.PHONY: pnr-floorplan pnr-place pnr-cts pnr-groute pnr-route pnr-eco pnr-finish pnr
+# ---------------------------------------------------------------------------
+# Final files
+# ---------------------------------------------------------------------------
+
+PLATFORM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+PLATFORM_GDS  = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FINAL_DEF) $(FINAL_NETLIST) $(PNR_DIR)/final_slow.spef $(PNR_DIR)/final_fast.spef: $(FINAL_ODB)
+	@test -f $@
+
+# The SRAM macros have no layout in the kit and stay empty cells.
+$(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
+	@$(PYTHON_EXE) scripts/merge_gds.py $(FINAL_DEF) $@.part --top requester \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(PLATFORM_LEFS)) \
+	    $(addprefix --cells ,$(PLATFORM_GDS)) --allow-empty 'fake.*' > $(PNR_DIR)/gds.log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/gds.log; exit 1; }
+	@mv $@.part $@
+
+# The committed picture is remade by this rule from the final DEF.
+doc/layout.png: $(FINAL_DEF) scripts/layout_picture.py
+	@$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_DEF) $@ $(addprefix --lef ,$(PLATFORM_LEFS)) --width 1200
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+VIEW_SDC   = $(PNR_DIR)/views/func_no_driving_cell.sdc
+VIEW_FILES = $(PNR_DIR)/views/requester.lef $(PNR_DIR)/views/requester_ss.lib $(PNR_DIR)/views/requester_ff.lib
+
+$(VIEW_SDC): $(FUNC_SDC)
+	@mkdir -p $(@D)
+	@grep -v 'set_driving_cell' $< > $@
+
+$(PNR_DIR)/views/requester_ss.lib $(PNR_DIR)/views/requester.lef &: $(FINAL_ODB) $(VIEW_SDC) flow/views.tcl
+	@VIEW_CORNER=slow VIEW_SDC=$(VIEW_SDC) $(LAYOUT_RUN) flow/views.tcl > $(PNR_DIR)/views/slow.log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/views/slow.log; exit 1; }
+
+$(PNR_DIR)/views/requester_ff.lib: $(FINAL_ODB) $(VIEW_SDC) flow/views.tcl
+	@VIEW_CORNER=fast VIEW_SDC=$(VIEW_SDC) $(LAYOUT_RUN) flow/views.tcl > $(PNR_DIR)/views/fast.log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/views/fast.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Own checks
+# ---------------------------------------------------------------------------
+
+CHECK_DIR = $(PNR_DIR)/checks
+CHECK_ENV = REPORT_DB=$(FINAL_ODB)
+
+$(CHECK_DIR)/clock_%.csv: $(FINAL_ODB) $(SKEW_SCHEDULE) scripts/clock_report.tcl flow/clock.tcl
+	@mkdir -p $(@D)
+	@REPORT_DB=$(FINAL_ODB) REPORT_CORNER=$* REPORT_SPEF=$(PNR_DIR)/final_$*.spef REPORT_OUT=$@.part \
+	  $(LAYOUT_RUN) scripts/clock_report.tcl > $(CHECK_DIR)/clock_$*.log 2>&1 \
+	  || { tail -n 20 $(CHECK_DIR)/clock_$*.log; exit 1; }
+	@mv $@.part $@
+
+$(CHECK_DIR)/macro_inputs.csv $(CHECK_DIR)/port_registers.csv &: $(FINAL_ODB) scripts/placement_report.tcl flow/netlist.tcl
+	@mkdir -p $(@D)
+	@REPORT_DB=$(FINAL_ODB) REPORT_DIR=$(CHECK_DIR) $(LAYOUT_RUN) scripts/placement_report.tcl \
+	  > $(CHECK_DIR)/placement.log 2>&1 || { tail -n 20 $(CHECK_DIR)/placement.log; exit 1; }
+
+.PHONY: pnr-check-clock pnr-check-hold pnr-check-vt pnr-check-distances pnr-check-floorplan pnr-checks
+pnr-check-clock: $(CHECK_DIR)/clock_slow.csv $(CHECK_DIR)/clock_fast.csv
+	@$(PYTHON) scripts/check_clock.py --schedule $(SKEW_SCHEDULE) --slow $(word 1,$^) --fast $(word 2,$^)
+
+pnr-check-hold: $(CHECK_DIR)/clock_fast.csv
+	@$(PYTHON) scripts/check_hold_buffers.py --fast $<
+
+pnr-check-vt: $(FINAL_NETLIST)
+	@$(PYTHON) scripts/check_vt_mix.py $<
+
+pnr-check-distances: $(CHECK_DIR)/macro_inputs.csv $(CHECK_DIR)/port_registers.csv
+	@$(PYTHON) scripts/check_distances.py --macro-inputs $(word 1,$^) --ports $(word 2,$^)
+
+# The placed design against the floorplan and scan plan; CI runs it.
+pnr-check-floorplan: $(PLACED_DEF)
+	@$(PYTHON) scripts/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def --placed $(PLACED_DEF) \
+	    --chains $(PNR_DIR)/scan_chains.csv --settings flow/settings.tcl $(addprefix --lef ,$(PLATFORM_LEFS))
+
+pnr-checks: pnr-check-floorplan pnr-check-clock pnr-check-hold pnr-check-vt pnr-check-distances
+
+# ---------------------------------------------------------------------------
+# Targets
+# ---------------------------------------------------------------------------
+
+SIGNOFF_BUILD  = pnr-finish $(FINAL_GDS) doc/layout.png
+SIGNOFF_CHECKS = pnr-checks
+
+.PHONY: pnr-floorplan pnr-place pnr-cts pnr-groute pnr-route pnr-eco pnr-finish pnr pnr-views
 pnr-floorplan: $(PNR_DIR)/1_floorplan.odb
 pnr-place:     $(PNR_DIR)/2_place.odb
 pnr-cts:       $(PNR_DIR)/3_cts.odb
@@ -105,4 +195,5 @@ pnr-groute:    $(PNR_DIR)/4_groute.odb
 pnr-route:     $(PNR_DIR)/5_route.odb
 pnr-eco:       $(PNR_DIR)/6_eco.odb
 pnr-finish:    $(PNR_DIR)/7_final.odb
-pnr:           pnr-finish
+pnr-views:     $(VIEW_FILES)
+pnr:           pnr-finish $(FINAL_GDS)

@@ -3,6 +3,8 @@
 # ===========================================================================
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] netlist.tcl]
+source [file join [file dirname [info script]] clock.tcl]
 read_corner_libraries {slow fast}
 
 read_db $pnr_dir/3_cts.odb
@@ -21,19 +23,28 @@ foreach {layer adjustment} $route(layer_adjustment) {
 }
 global_route -congestion_report_file $pnr_dir/4_congestion.rpt -verbose
 
-# ---------------------------------------------------------------------------
-# Repair
-# ---------------------------------------------------------------------------
-
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
+# ---------------------------------------------------------------------------
+# Skew schedule
+# ---------------------------------------------------------------------------
+
+set schedule [read_skew_schedule $::env(SKEW_SCHEDULE)]
+trim_schedule $schedule $flow(chain_buffers) $flow(chain_delay_buffer) $route(offset_tolerance) \
+  {estimate_parasitics -global_routing} groute
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
 
 repair_design -slew_margin $flow(slew_margin) -cap_margin $flow(cap_margin)
 repair_timing -setup -setup_margin $route(setup_margin)
 repair_timing -hold -hold_margin $route(hold_margin) -max_buffer_percent $route(hold_buffer_percent)
 
 global_route -start_incremental
+stage_log "fences: [evict_from_fences] cells moved out of the pin channels"
 detailed_placement
 global_route -end_incremental -congestion_report_file $pnr_dir/4_congestion_final.rpt
 check_placement

@@ -90,8 +90,3 @@ proc set_layout_rc {} {
   source $platform/setRC.tcl
   set_wire_rc -clock -layer $cts(wire_layer)
 }
-
-# Register instances by clock domain, found through the timing graph.
-proc registers_of_clock {clock_name} {
-  return [all_registers -clock $clock_name -edge_triggered]
-}

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] netlist.tcl]
 read_corner_libraries {slow fast}
 
 read_db $pnr_dir/1_floorplan.odb
@@ -48,65 +49,6 @@ buffer_ports -inputs -outputs -buffer_cell $place(port_buffer)
 # completion side's S0 port registers drive the read addresses from the
 # south edge and stay where placement put them.
 
-proc is_register {inst} {
-  return [string match SDFH* [[$inst getMaster] getName]]
-}
-
-proc is_port_register {inst} {
-  set net [[$inst findITerm D] getNet]
-  for {set depth 0} {$depth < 3 && ![is_null $net]} {incr depth} {
-    if {[llength [$net getBTerms]] > 0} {
-      return 1
-    }
-    set driver [driver_inst $net]
-    if {$driver eq "" || [is_register $driver] || [llength [input_iterms $driver]] != 1} {
-      return 0
-    }
-    set net [[lindex [input_iterms $driver] 0] getNet]
-  }
-  return 0
-}
-
-proc driver_inst {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-proc input_iterms {inst} {
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend inputs $iterm
-    }
-  }
-  return $inputs
-}
-
-# The register behind a macro pin, through at most two buffers or
-# inverters, or "" for a constant or logic.
-proc register_behind {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 3 && ![is_null $net]} {incr depth} {
-    set driver [driver_inst $net]
-    if {$driver eq ""} {
-      return ""
-    }
-    if {[is_register $driver]} {
-      return $driver
-    }
-    set inputs [input_iterms $driver]
-    if {[llength $inputs] != 1} {
-      return ""
-    }
-    set net [[lindex $inputs 0] getNet]
-  }
-  return ""
-}
-
 # A spot just outside the macro, level with the pin, on the side it faces.
 proc spot_beside {macro iterm} {
   set macro_box [$macro getBBox]
@@ -127,7 +69,9 @@ proc spot_beside {macro iterm} {
 }
 
 set clock_pins {clk rclk wclk}
+set port_registers [port_register_names]
 set spots [dict create]
+set followers [dict create]
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
     continue
@@ -136,15 +80,20 @@ foreach macro [$block getInsts] {
     if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in $clock_pins} {
       continue
     }
-    set register [register_behind $iterm]
-    if {$register eq "" || [is_port_register $register]} {
+    set path [cells_behind [$iterm getNet]]
+    set register [lindex $path end]
+    if {$path eq {} || [dict exists $port_registers [$register getName]]} {
       continue
     }
     dict lappend spots [$register getName] [spot_beside $macro $iterm]
+    foreach cell [lrange $path 0 end-1] {
+      dict set followers [$cell getName] [$register getName]
+    }
   }
 }
 
 set moved 0
+set placed_at [dict create]
 dict for {name candidates} $spots {
   set sum_x 0
   set sum_y 0
@@ -169,9 +118,121 @@ dict for {name candidates} $spots {
   lassign $best x y
   $register setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $register setPlacementStatus PLACED
+  dict set placed_at $name $best
   incr moved
 }
+
+# Buffers and inverters between a register and its pins go with it.
+dict for {name register} $followers {
+  set cell [$block findInst $name]
+  lassign [dict get $placed_at $register] x y
+  $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] [expr {$y + [[$cell getMaster] getHeight] / 2}]
+}
 stage_log "macro inputs: $moved registers moved beside their pins"
+
+# Each pin channel becomes an exclusive fence whose only members are the
+# cells that drive its macros' pins, so that legalization and repair keep
+# all other logic out.
+set fenced 0
+set index 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    continue
+  }
+  set box [$blockage getBBox]
+  set region [odb::dbRegion_create $block "pin_channel_$index"]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  set group [odb::dbGroup_create $region "pin_channel_$index"]
+  incr index
+  foreach macro [$block getInsts] {
+    set macro_box [$macro getBBox]
+    if {![[$macro getMaster] isBlock]
+        || (abs([$macro_box xMax] - [$box xMin]) > 10 && abs([$macro_box xMin] - [$box xMax]) > 10)} {
+      continue
+    }
+    foreach iterm [$macro getITerms] {
+      if {![$iterm isInputSignal] || [is_null [$iterm getNet]]} {
+        continue
+      }
+      set driver [net_driver [$iterm getNet]]
+      set members [cells_behind [$iterm getNet]]
+      if {$driver ne "" && [string match TIE* [[$driver getMaster] getName]]} {
+        lappend members $driver
+      }
+      foreach cell $members {
+        lassign [centre [$cell getBBox]] x y
+        if {[is_null [$cell getGroup]] && $x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin]} {
+          $group addInst $cell
+          incr fenced
+        }
+      }
+    }
+  }
+}
+stage_log "macro inputs: $fenced cells fenced into $index pin channels"
+
+# ---------------------------------------------------------------------------
+# Port registers
+# ---------------------------------------------------------------------------
+
+# The register behind each port is moved in front of its pin: just inside
+# the south and west edges, and on the north edge just south of the macro
+# row, under which those pins' wires pass on M5 to M7. Inputs that reach
+# more registers than place(port_register_fanout), such as the ready ports
+# that drive their output stage's advance, stay where placement put them,
+# and so do the scan ports' registers, which are functional registers at
+# the ends of the chains.
+proc macro_row_floor {x} {
+  set floor ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && ($floor eq "" || [$box yMin] < $floor)} {
+      set floor [$box yMin]
+    }
+  }
+  return $floor
+}
+
+set core [$block getCoreArea]
+set inset [um $place(port_register_inset)]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set excepted 0
+  foreach pattern $place(port_register_exceptions) {
+    if {[string match $pattern [$bterm getName]]} {
+      set excepted 1
+    }
+  }
+  set registers [port_registers $bterm]
+  if {$excepted || [llength $registers] == 0 || [llength $registers] > $place(port_register_fanout)} {
+    continue
+  }
+  lassign [centre [$bterm getBBox]] pin_x pin_y
+  switch [edge_of $bterm] {
+    south { set spot [list $pin_x [expr {[$core yMin] + $inset}]] }
+    west  { set spot [list [expr {[$core xMin] + $inset}] $pin_y] }
+    east  { set spot [list [expr {[$core xMax] - $inset}] $pin_y] }
+    north {
+      set floor [macro_row_floor $pin_x]
+      set top [expr {$floor eq "" ? [$core yMax] : $floor}]
+      set spot [list $pin_x [expr {$top - $inset}]]
+    }
+  }
+  foreach register $registers {
+    if {[dict exists $spots [$register getName]]} {
+      continue
+    }
+    set master [$register getMaster]
+    lassign $spot x y
+    $register setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+    incr moved
+  }
+}
+stage_log "ports: $moved registers moved in front of their pins"
 
 # ---------------------------------------------------------------------------
 # Design repair
@@ -179,6 +240,7 @@ stage_log "macro inputs: $moved registers moved beside their pins"
 
 estimate_parasitics -placement
 repair_design -slew_margin $flow(slew_margin) -cap_margin $flow(cap_margin)
+stage_log "fences: [evict_from_fences] cells moved out of the pin channels"
 detailed_placement
 check_placement
 

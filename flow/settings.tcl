@@ -22,6 +22,8 @@ set flow(scan_flop)         SDFHx1
 set flow(scan_enable_port)  scan_en
 set flow(slew_margin)       20
 set flow(cap_margin)        20
+set flow(chain_delay_buffer) BUFx2_ASAP7_75t_SL
+set flow(chain_buffers)     {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
 # ---------------------------------------------------------------------------
 # Floorplan
@@ -63,6 +65,9 @@ set floorplan(pdn_m6_m7_cut_pitch)  {0.34 0.08}
 
 set place(density)                  0.62
 set place(port_buffer)              BUFx4_ASAP7_75t_R
+set place(port_register_inset)      1.5
+set place(port_register_fanout)     4
+set place(port_register_exceptions) {scan_* test_mode *_clk *_rst_n rq_ready ev_ready}
 set place(scan_chains_core)         14
 set place(sync_first_stage)         {*sync*stage1* *sync*_meta*}
 set place(macro_input_reach)        12.0
@@ -97,12 +102,23 @@ set route(layer_adjustment)         {M2 0.50 M3 0.35 M4 0.25 M5 0.20 M6 0.20 M7 
 set route(setup_margin)             5
 set route(hold_margin)              5
 set route(hold_buffer_percent)      20
+set route(offset_tolerance)         4
 set route(detail_iterations)        64
 set route(max_overflow)             0
+
+# ---------------------------------------------------------------------------
+# ECO
+# ---------------------------------------------------------------------------
+
+set eco(offset_tolerance)           5
+set eco(setup_margin)               0
+set eco(hold_margin)                2
+set eco(hold_buffer_percent)        10
 
 # ---------------------------------------------------------------------------
 # Finish
 # ---------------------------------------------------------------------------
 
-set finish(fill_cells)              {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+set finish(fill_cells)              {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
+set finish(physical_cells)          {TAPCELL_* FILLER* DECAP*}
 set finish(picture_width)           1600

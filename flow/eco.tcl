@@ -1,0 +1,126 @@
+# ===========================================================================
+# eco.tcl  Scripted ECO on the routed design
+# ===========================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] clock.tcl]
+read_corner_libraries {slow fast}
+
+read_db $pnr_dir/5_route.odb
+read_functional_sdc 1
+set_propagated_clock [all_clocks]
+set_layout_rc
+set_dont_use $flow(dont_use)
+set block [ord::get_db_block]
+
+# Extraction refuses a layout with shorts; the ECO then times on the
+# estimates of the global routes and says so.
+proc extract_and_time {name} {
+  global platform pnr_dir
+  if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+    stage_log "eco: no extraction ($message), timing on global route estimates"
+    estimate_parasitics -global_routing
+    return
+  }
+  write_spef $pnr_dir/$name.spef
+  read_spef $pnr_dir/$name.spef
+}
+
+# Net terminals and cell places, to find the nets that an edit touched.
+proc layout_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot inst:[$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    set terminals {}
+    foreach iterm [$net getITerms] {
+      lappend terminals [$iterm getName]
+    }
+    dict set snapshot net:[$net getName] [lsort $terminals]
+  }
+  return $snapshot
+}
+
+proc touched_nets {before} {
+  set block [ord::get_db_block]
+  set touched [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set key net:[$net getName]
+    set terminals {}
+    foreach iterm [$net getITerms] {
+      lappend terminals [$iterm getName]
+    }
+    if {![dict exists $before $key] || [dict get $before $key] ne [lsort $terminals]} {
+      dict set touched [$net getName] $net
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+      if {[dict get $before inst:[$inst getName]] ne $now} {
+        dict set touched [$net getName] $net
+        break
+      }
+    }
+  }
+  return [dict values $touched]
+}
+
+# ---------------------------------------------------------------------------
+# Extracted timing before the ECO
+# ---------------------------------------------------------------------------
+
+extract_and_time 6_eco_before
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+set before [layout_snapshot]
+global_route -start_incremental
+
+# ---------------------------------------------------------------------------
+# Skew schedule
+# ---------------------------------------------------------------------------
+
+# Only the cells change, so the extracted wires stay valid.
+set schedule [read_skew_schedule $::env(SKEW_SCHEDULE)]
+trim_schedule $schedule $flow(chain_buffers) $flow(chain_delay_buffer) $eco(offset_tolerance) {} eco
+extract_and_time 6_eco_trimmed
+
+# ---------------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------------
+
+repair_timing -setup -setup_margin $eco(setup_margin)
+repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $eco(hold_buffer_percent)
+detailed_placement
+check_placement
+
+# ---------------------------------------------------------------------------
+# Routing of what changed
+# ---------------------------------------------------------------------------
+
+set touched [touched_nets $before]
+foreach net $touched {
+  set wire [$net getWire]
+  if {![is_null $wire]} {
+    odb::dbWire_destroy $wire
+  }
+}
+stage_log "eco: [llength $touched] nets to route again"
+global_route -end_incremental
+detailed_route \
+  -output_drc      $pnr_dir/6_eco_drc.rpt \
+  -droute_end_iter $route(detail_iterations) \
+  -verbose         1
+
+extract_and_time 6_eco
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_stage 6_eco

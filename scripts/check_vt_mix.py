@@ -1,0 +1,46 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# check_vt_mix.py  SLVT share of the instances of a netlist
+# ===========================================================================
+
+import argparse
+import re
+import sys
+from collections import Counter
+from pathlib import Path
+
+# The specification's limit, a share of the instances
+SLVT_LIMIT_PCT = 25.0
+
+CELL = re.compile(r"^\s*(\w+?)_ASAP7_75t_(R|L|SL)\s+\S+\s*\(", re.MULTILINE)
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="SLVT share of a netlist's instances")
+    parser.add_argument("netlist")
+    options = parser.parse_args()
+    path = Path(options.netlist)
+    if not path.is_file():
+        print(f"check_vt_mix: FAIL: missing {path}")
+        return 1
+    counts = Counter()
+    for cell, vt in CELL.findall(path.read_text()):
+        if not PHYSICAL.match(cell):
+            counts[vt] += 1
+    total = sum(counts.values())
+    if total == 0:
+        print(f"check_vt_mix: FAIL: no ASAP7 cell instance in {path}")
+        return 1
+    shares = {vt: 100.0 * counts[vt] / total for vt in ("R", "L", "SL")}
+    print(f"instances {total}: RVT {counts['R']} ({shares['R']:.1f}%), LVT {counts['L']} ({shares['L']:.1f}%), "
+          f"SLVT {counts['SL']} ({shares['SL']:.1f}%) against {SLVT_LIMIT_PCT:.0f}%")
+    if shares["SL"] > SLVT_LIMIT_PCT:
+        print("check_vt_mix: FAIL: SLVT share over the limit")
+        return 1
+    print("check_vt_mix: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
