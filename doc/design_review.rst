@@ -1,0 +1,88 @@
+.. ===========================================================================
+.. design_review.rst  Design review findings, fixes and covering tests
+.. ===========================================================================
+
+========================================
+Cranbrook-REQ requester: design review
+========================================
+
+1. Result
+=========
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Every fault found is listed below with its failing case, its
+severity, the fix now in the plan, and the testbench run or flow check that
+covers it. Testbench runs are named by their ``+test=`` value. A run that
+fails at present stands in ``signoff/pending`` with its figure.
+
+===== ============================================ ======== ============================================ ============================================
+No.   Failing case                                 Severity Fix                                          Test or run
+===== ============================================ ======== ============================================ ============================================
+DR-1  A 32-bit AXI4-Lite write to one dword of a   serious  256-bit staging register and a commit        ``descriptors``
+      descriptor drives all 128 bits of the                 register that writes both halves at one
+      256x128 RAM, which has no write mask, and             address in one port cycle
+      overwrites the other three dwords.
+DR-2  A CfgWr0 completion with status SC and byte  serious  The initial state depends on the request     ``io_cfg``; the tag protocol model
+      count 4 neither ends a read nor is an error,          type. IORd, IOWr, CfgRd0 and CfgWr0 expect   (completion without data) and its variant
+      so its tag waits for a false timeout, and             one completion with byte count 4 and lower   that starts config requests like reads
+      IORd to 0x2004 expects lower address 0x04             address 0, and end on it.
+      where the completer returns 0.
+DR-3  With the read clock early, the tag-state     serious  Read addresses from the S0 port registers.   ``forwarding``; the pipeline model and its
+      write lands four cycles after capture, not            S2 forwards from S3, the write register and  variants without the write-hold register,
+      three, so a completion three cycles behind            a write-hold register, newest first, ahead   oldest stage first and flag first
+      one to the same tag reads the old state and           of the first-completion flag and the memory.
+      no stage holds the new one.
+DR-4  A dword compare flags bytes outside the      serious  Byte compare with 32 enables from            ``byte_enables``
+      request's first and last byte enables, which          ``rc_dw_en`` and the static entry's byte
+      another seed wrote.                                   enables
+DR-5  A last completion in S2 while the timeout    serious  One state per tag (free, busy, quarantined)  the tag protocol model and its variant that
+      scan finds the tag busy releases it, and the          owned by the allocator. The scan skips tags  visits held tags; ``timeout`` (sweep of the
+      end of quarantine releases it again, so two           held in the pipeline, and a completion to a  last completion around the visit); the
+      requests share a tag.                                 free or quarantined tag changes nothing.     testbench's check that no busy tag is handed
+                                                                                                         out again
+DR-6  An output stage that advances on a           serious  Two-entry output stage advanced by           ``ready_toggle`` (every beat once,
+      registered ``rq_ready`` loses the beat shown          ``rq_ready`` directly, with the upstream     throughput with ready toggling); random and
+      while ready falls, or halves the rate. The            stalled on its registered fill level. The    low ``ev_ready`` in ``ready_toggle``,
+      same holds for ``ev_ready``.                          same for ``ev_*``.                           ``resets_core`` and ``resets_domains``
+DR-7  A reset of one domain alone withdraws        serious  Each side learns the other's reset through a ``resets_core``, ``resets_domains``
+      ``ev_valid`` at a random trace phase, leaves          two-stage synchronizer. The ``ev_*``
+      an accepted AXI4-Lite read unanswered, or             register takes only the trace reset,
+      clears a FIFO pointer asynchronously.                 accepted accesses get SLVERR, and events
+                                                            that can't be written are counted as
+                                                            dropped.
+DR-8  With data credits returning at link rate,    serious  Split at the maximum sizes. One thread of    ``credits`` (figure
+      small writes take every credit and a large            each class reserves the credit types that it ``large_write_wait_cycles``, at most 200)
+      write never issues.                                   lacks.
+DR-9  Two descriptor entries and a five-cycle      serious  Three entries per thread, refill budgeted at ``two_threads`` (figure
+      refill leave every fifth cycle empty with             five cycles against a need of six            ``two_threads_request_gbps``, at least 256)
+      one request a descriptor (204.8 Gb/s).
+DR-10 Pin channels of 6 um get no well taps, and   serious  Channels of at least 14 um (17.7 um in the   the early sign-off check on the placed DEF
+      the nearest tapped rows are 34 um away                floorplan), or a tap placed by script in     in CI; the floorplan check of channel
+      against the 30 um allowed.                            each short row piece                         widths. No check that each channel row holds
+                                                                                                         a tap exists yet.
+DR-11 The cell area estimate of 5,650 um2 is below minor    Estimate raised to about 7,000 um2 and the   the floorplan check of starting utilization
+      the named registers' own 3,300 um2.                   trial die to 304 x 76 um, corrected after    (53 % plus or minus 1 %)
+                                                            the first synthesis
+DR-12 A 60 ps offset made of tree buffers is about minor    The schedule gives each offset at SS and at  the clock check of the routed database at SS
+      33 ps at FF.                                          FF, and the 15 ps match is judged per        and FF
+                                                            corner.
+DR-13 One register can't sit both by the ``rc_*``  minor    The S0 port registers drive the read         the distance check of macro input and port
+      pins and by regfiles 30 to 110 um away.               addresses. North-edge port registers sit     registers
+                                                            south of the macro row.
+DR-14 A Gray pointer bound equal to the core       minor    Gray pointers bounded at 0.8 ns              sign-off timing of the bound. The report of
+      period lets a late bit settle after the next                                                       each pointer bus's worst delay and bit
+      one changes.                                                                                       spread after routing is not written yet.
+DR-15 The crossing check sees core_clk and cfg_clk minor    Both clocks listed as related in the         the sign-off crossings check
+      as unrelated.                                         sign-off configuration, with the reason
+DR-16 The ``cells`` limit allows 144,000           minor    The plan states it, and the project's own    the cell count at each synthesis
+      synthesized cells, not the planned size.              count tracks 48,000 placed instances.
+===== ============================================ ======== ============================================ ============================================
+
+A further case was checked and is not a fault: the shift mode's minimum
+output delay of 0 ps on ``rq_*`` does not break the -20 ps budget, because
+that budget applies in func mode only, and in shift mode every port falls
+under the scan_clk budget, whose minimum is 0.
+
+Three more faults were found afterwards by model checking. They are listed
+with their fixes in the specification (``doc/specification.rst``, section
+14.3), and the testbench does not cover them yet.
