@@ -1,0 +1,208 @@
+.. ===========================================================================
+.. integration.rst  Integration notes for the chip team
+.. ===========================================================================
+
+==========================================
+Cranbrook-REQ requester: integration notes
+==========================================
+
+1. Block
+========
+
+The requester is a hard block of 310.8 x 77.7 um in ASAP7, one for each of
+the chip's two link ports. It stands in the strip between the PCIe
+controller to the south and the trace memory controller to the north, and
+uses metal up to M7. Its function, ports, registers and formats are given
+in the interface specification (``doc/interface.rst``), and its design in the
+specification (``doc/specification.rst``).
+
+2. Instantiation
+================
+
+The top module is ``requester``. Its one parameter, ``THREADS``, is 4 in the
+hardened block and must not be overridden. Both link ports use the same
+views, and the block is placed in R0 or MY, which keep the controller
+interfaces on the south edge.
+
+For RTL simulation of the chip, the block's sources are ``rtl/*.sv`` with the
+behavioural macro models ``model/*.sv``. The reset synchronizers instantiate
+ASAP7 cells, so the kit's cell models must be compiled as well.
+
+The ports are connected as listed below.
+
+======================================= =============================================
+Ports                                   Connect to
+======================================= =============================================
+``core_clk``, ``core_rst_n``            controller user clock and its reset
+``rq_*``, ``rq_credit_*``               controller request interface and credit
+                                        returns
+``rc_*``                                controller completion interface
+``s_axil_*``, ``cfg_clk``,              configuration bus, on the clock of section 3
+``cfg_rst_n``
+``ev_*``, ``trc_clk``, ``trc_rst_n``    trace memory controller
+``scan_clk``, ``test_mode``,            chip test controller; ``test_mode`` and
+``scan_en``, ``scan_in[15:0]``,         ``scan_en`` low in functional operation
+``scan_out[15:0]``
+``VDD``, ``VSS``                        the block's M7 straps (section 7)
+======================================= =============================================
+
+3. Clocks
+=========
+
+The block needs the clocks listed below at its pins.
+
+=========== ========= ===========================================================
+Clock       Frequency Requirement at the block's pins
+=========== ========= ===========================================================
+core_clk    1.0 GHz   controller user clock
+cfg_clk     500 MHz   core_clk divided by two from the same PLL, rising edges
+                      aligned with core_clk at the block's pins
+trc_clk     800 MHz   trace memory controller clock, asynchronous to both
+scan_clk    100 MHz   shift only
+=========== ========= ===========================================================
+
+Paths between core_clk and cfg_clk are timed inside the block, and its
+core_clk and cfg_clk trees are balanced to the same insertion delay.
+The chip must therefore bring both clocks to the block's pins with their
+rising edges aligned, and count any skew between the two pins against the
+block's timing. ``test_mode`` is static. When it is high, every register in
+the block runs on ``scan_clk``.
+
+4. Resets
+=========
+
+Each reset is active low and may be asserted at any time without regard to
+its clock. The block releases it through its own two-stage synchronizer, so
+the chip needs no synchronizer of its own. Each reset must be held low for
+at least 40 ns, and the three resets need no order. A reset of one domain
+alone leaves the others running, as given in the interface specification
+(section 11). Each port accepts transfers again at most 8 cycles of its own
+clock after its reset input rises.
+
+5. Pins
+=======
+
+The pins are placed by interface on three edges, as listed below. The pins
+are 24 nm wide and 0.4 um deep, on the routing tracks, and the order along
+each edge is the dictionary order of the port names. The flow writes the
+full pin order, with each pin's edge, layer and centre, to
+``build/pnr/requester.pins.csv``.
+
+========================================= ====== ======= ======================
+Ports                                     Edge   Layer   Span from west (um)
+========================================= ====== ======= ======================
+``core_clk``, ``core_rst_n``              south  M5      155.4, 156.4
+``rq_*``                                  south  M5      60 to 170, clear of
+                                                         the clock pins
+``rc_*``                                  south  M5      180 to 280
+``s_axil_*``                              north  M5      8 to 120
+``cfg_clk``, ``cfg_rst_n``                north  M5      122, 123
+``trc_clk``, ``trc_rst_n``                north  M5      269, 270
+``ev_*``                                  north  M5      272 to 308
+``scan_clk``, ``test_mode``, ``scan_en``, west   M4      4 to 54 from the
+``scan_in``, ``scan_out``                                south edge
+========================================= ====== ======= ======================
+
+The east edge has no pins. The abstract view blocks M1 to M7 over the whole
+block, so the chip routes over it on M8 and M9 only.
+
+6. Timing at the boundary
+=========================
+
+6.1 Budgets
+-----------
+
+The port budgets are given below. Each is measured from the block's mean
+clock arrival at its registers, so the chip must clock the controller and
+the trace memory controller in step with that arrival, which the Liberty
+views include. An input budget is the time after the clock edge in which
+the chip's side may deliver the input, and its minimum is the earliest
+that the input may change. An output budget is the time that the chip's
+side needs before the next edge, and its minimum is the hold that the
+chip's receiving register may require beyond its own wire.
+
+=================================== ========= ============ =========== =======
+Interface                           Clock     Max          Min         Mode
+=================================== ========= ============ =========== =======
+``rc_*`` in                         core_clk  450 ps       30 ps       func
+``rq_ready``, ``rq_credit_*`` in    core_clk  450 ps       30 ps       func
+``rq_*`` out                        core_clk  400 ps       -20 ps      func
+``s_axil_*`` in and out             cfg_clk   1.0 ns       0 ps        func
+``ev_ready`` in, ``ev_*`` out       trc_clk   560 ps       0 ps        func
+every port                          scan_clk  4.0 ns       0 ps        shift
+=================================== ========= ============ =========== =======
+
+Every input is taken to be driven by a BUFx4_ASAP7_75t_R, and every output
+to drive 4 fF. A stronger load or a weaker driver must be checked against
+the Liberty views. ``rq_ready`` and ``ev_ready`` drive their output stage's
+advance directly, about 500 ps for some 400 register enables, so they use
+most of what their 450 ps and 560 ps budgets leave and have no margin for a
+later arrival. The scan ports are timed only in shift mode. In func mode the
+chip reads nothing on ``scan_out``.
+
+6.2 Clock uncertainty
+---------------------
+
+The block is closed with the setup uncertainties of 30 ps on core_clk,
+60 ps on cfg_clk, 35 ps on trc_clk and 100 ps on scan_clk, 8 ps of hold
+uncertainty on each, and 5 % OCV. Jitter and skew beyond these must be
+budgeted by the chip.
+
+7. Power
+========
+
+7.1 Supply pins
+---------------
+
+The block's supply pins are its vertical M7 straps, 0.544 um wide, which
+run across the whole block. The straps of each net repeat every 21.6 um, and
+VDD and VSS alternate. The chip grid must connect to every strap, from M8.
+
+7.2 IR-drop share
+-----------------
+
+The block holds its static IR drop within 3 % of the supply on each rail,
+measured from its M7 pins. The analysis counts 6 mW for each 256x128 macro,
+3 mW for each 128x64 and 2 mW for each 64x64, 34 mW in all, with the
+standard cells at the activity of the sustained workload run. The drop of
+the chip's grid from its bumps to these pins adds to the block's, so the
+chip's own IR-drop limit must leave the block its 3 % and keep the rest for
+the grid above it.
+
+8. Views
+========
+
+The views listed below are handed off, built by ``make`` from a clean
+checkout.
+
+=============================== ====================================================
+View                            Contents
+=============================== ====================================================
+GDS                             routed block with the cells' layouts
+LEF                             abstract with pins, supply straps and obstructions
+Liberty, SS and FF              timing models of the routed block at both corners
+Netlist                         routed Verilog netlist with scan chains
+SPEF, SS and FF                 extracted parasitics at both corners
+SDC                             ``constraints/func.sdc`` and ``constraints/shift.sdc``,
+                                with the skew schedule ``constraints/skew_schedule.csv``
+Pin order                       ``requester.pins.csv``, written by the floorplan
+=============================== ====================================================
+
+9. Estimates and open items
+===========================
+
+The following figures are estimates, and the chip's margins should allow
+for them.
+
+* The macros' Liberty views are typical only. Timing through them carries a
+  10 % derate at both corners, so the block's internal closure and its
+  Liberty views rest on that derate. The port arcs do not pass through a
+  macro, because every port has a register behind it.
+* The macro power figures of section 7.2 are given, not measured, and the
+  IR drop rests on them.
+* Cell and instance counts come from synthesis and are estimates until the
+  routed block is counted.
+* The skew offsets at FF are expected values, derived from the SS offsets.
+
+Until the block is signed off, its open items stand in
+``signoff/pending``, and views built before then serve floorplanning only.
