@@ -328,8 +328,10 @@ payload is not compared and is not counted.
 A timeout scan visits one tag each step and makes one step every
 ``TIMEOUT.divider + 1`` cycles, so it visits each tag once every
 ``256 * (divider + 1)`` cycles. Each busy or quarantined tag has an age,
-cleared when it is handed out or quarantined, and raised by one at each
-visit. At the visit that brings a busy tag's age to ``TIMEOUT.limit``, the
+raised by one at each visit. A busy tag's age is cleared when its request's
+first beat is accepted on ``rq_*``, and the scan skips the tag until then,
+so a request held back by ``rq_ready`` can't time out. A quarantined tag's
+age is cleared when it is quarantined. At the visit that brings a busy tag's age to ``TIMEOUT.limit``, the
 tag times out: a timeout event is written and the tag is quarantined. At the
 visit that brings a quarantined tag's age to ``TIMEOUT.limit``, the tag
 becomes free. A completion to a quarantined tag is unexpected.
@@ -552,5 +554,13 @@ Software write of ``THREAD_ENABLE``   A set bit wins over a stop in the same
 and the thread's own stop             cycle only if the bit was clear before
 Events in the same cycle              Checker event first, then timeout event
 Tag release and tag allocation        A tag released in a cycle may be handed
-                                      out from the next cycle on
+                                      out from the next cycle on, but not while
+                                      a completion header to it has been
+                                      captured and not yet checked
+Completion to a free tag and          A completion whose header was captured
+allocation of that tag                before the tag was handed out is
+                                      unexpected
+Last completion of a request and      The later completion is unexpected and
+another completion to its tag one or  changes no state
+two cycles later
 ===================================== ===========================================
