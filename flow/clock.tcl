@@ -179,20 +179,26 @@ proc chain_buffers {iterm} {
 }
 
 # Routing moves the scheduled groups against the registers. Each pin that is
-# off its target by more than the tolerance is trimmed a step at a time: a
-# late pin gets a larger chain buffer, the last first; an early one a
-# smaller one, or else one more buffer in front of it. A step is kept only
-# if it brings the pin nearer; refresh re-times the design after each.
-proc try_step {iterm target error action undo refresh} {
-  eval $action
-  eval $refresh
-  set trial [expr {[clock_arrival $iterm] - $target}]
-  if {abs($trial) < abs($error)} {
-    return $trial
+# off its target by more than the tolerance is trimmed: every buffer of its
+# chain, the last first, takes the size of the list that brings the pin
+# nearest, and an early pin that stays early gets one more buffer in front
+# of it, sized the same way. Sizes are tried all, since a smaller buffer on
+# a long wire is not always slower. refresh re-times the design.
+proc best_size {buffer iterm target sizes refresh} {
+  set best [[$buffer getMaster] getName]
+  set best_error [expr {[clock_arrival $iterm] - $target}]
+  foreach cell $sizes {
+    replace_cell [$buffer getName] $cell
+    eval $refresh
+    set error [expr {[clock_arrival $iterm] - $target}]
+    if {abs($error) < abs($best_error)} {
+      set best $cell
+      set best_error $error
+    }
   }
-  eval $undo
+  replace_cell [$buffer getName] $best
   eval $refresh
-  return ""
+  return $best_error
 }
 
 # Takes out the buffer just in front of a pin, wiring the pin back to the
@@ -218,38 +224,24 @@ proc remove_delay_buffer {iterm} {
 
 proc trim_pin {iterm target sizes delay_cell tolerance refresh name} {
   set error [expr {[clock_arrival $iterm] - $target}]
-  for {set step 0} {$step < 12 && abs($error) > $tolerance} {incr step} {
-    set stepped ""
-    foreach buffer [chain_buffers $iterm] {
-      set index [lsearch $sizes [[$buffer getMaster] getName]]
-      set next [expr {$index + ($error > 0 ? 1 : -1)}]
-      if {$index < 0 || $next < 0 || $next >= [llength $sizes]} {
-        continue
-      }
-      set stepped [try_step $iterm $target $error \
-        [list replace_cell [$buffer getName] [lindex $sizes $next]] \
-        [list replace_cell [$buffer getName] [lindex $sizes $index]] $refresh]
-      if {$stepped ne ""} {
-        break
-      }
-    }
-    if {$stepped eq "" && $error < 0} {
-      set box [$iterm getBBox]
-      insert_buffer -buffer_cell $delay_cell -load_pins [list [$iterm getName]] \
-        -location [list [dbu [$box xMin]] [dbu [$box yMin]]] -buffer_name ${name}_trim -net_name ${name}_clock_trim
-      eval $refresh
-      set trial [expr {[clock_arrival $iterm] - $target}]
-      if {abs($trial) < abs($error)} {
-        set stepped $trial
-      } else {
-        remove_delay_buffer $iterm
-        eval $refresh
-      }
-    }
-    if {$stepped eq ""} {
+  foreach buffer [chain_buffers $iterm] {
+    if {abs($error) <= $tolerance} {
       break
     }
-    set error $stepped
+    set error [best_size $buffer $iterm $target $sizes $refresh]
+  }
+  for {set added 0} {$added < 3 && $error < -$tolerance} {incr added} {
+    set box [$iterm getBBox]
+    insert_buffer -buffer_cell $delay_cell -load_pins [list [$iterm getName]] \
+      -location [list [dbu [$box xMin]] [dbu [$box yMin]]] -buffer_name ${name}_trim -net_name ${name}_clock_trim
+    eval $refresh
+    set trial [best_size [lindex [chain_buffers $iterm] 0] $iterm $target $sizes $refresh]
+    if {abs($trial) >= abs($error)} {
+      remove_delay_buffer $iterm
+      eval $refresh
+      break
+    }
+    set error $trial
   }
   return $error
 }

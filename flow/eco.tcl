@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] clock.tcl]
+source [file join [file dirname [info script]] netlist.tcl]
 read_corner_libraries {slow fast}
 
 read_db $pnr_dir/5_route.odb
@@ -71,52 +72,51 @@ proc touched_nets {before} {
 }
 
 # ---------------------------------------------------------------------------
-# Extracted timing before the ECO
+# Rounds
 # ---------------------------------------------------------------------------
 
-extract_and_time 6_eco_before
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
-set before [layout_snapshot]
-global_route -start_incremental
-
-# ---------------------------------------------------------------------------
-# Skew schedule
-# ---------------------------------------------------------------------------
-
-# Only the cells change, so the extracted wires stay valid.
+# Each round times the extracted layout, repairs timing in the first round,
+# trims the scheduled SRAM clocks back to their offsets, and routes again
+# the nets that changed. Trimming comes last, after the repairs that can
+# load the tree, and a second round corrects what the route moved.
 set schedule [read_skew_schedule $::env(SKEW_SCHEDULE)]
-trim_schedule $schedule $flow(chain_buffers) $flow(chain_delay_buffer) $eco(offset_tolerance) {} eco
-extract_and_time 6_eco_trimmed
+for {set round 1} {$round <= $eco(rounds)} {incr round} {
+  extract_and_time 6_eco_round$round
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
 
-# ---------------------------------------------------------------------------
-# Timing repair
-# ---------------------------------------------------------------------------
+  set before [layout_snapshot]
+  global_route -start_incremental
 
-repair_timing -setup -setup_margin $eco(setup_margin)
-repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $eco(hold_buffer_percent)
-detailed_placement
-check_placement
-
-# ---------------------------------------------------------------------------
-# Routing of what changed
-# ---------------------------------------------------------------------------
-
-set touched [touched_nets $before]
-foreach net $touched {
-  set wire [$net getWire]
-  if {![is_null $wire]} {
-    odb::dbWire_destroy $wire
+  if {$round == 1} {
+    repair_timing -setup -setup_margin $eco(setup_margin)
+    repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $eco(hold_buffer_percent)
   }
+
+  # Only cells change here, and each changed net keeps the parasitics that
+  # were read for it until the route.
+  trim_schedule $schedule $flow(chain_buffers) $flow(chain_delay_buffer) $eco(offset_tolerance) {} \
+    eco_round$round
+
+  stage_log "fences: [evict_from_fences] cells moved out of the pin channels"
+  detailed_placement
+  check_placement
+
+  set touched [touched_nets $before]
+  foreach net $touched {
+    set wire [$net getWire]
+    if {![is_null $wire]} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  stage_log "eco: round $round routes [llength $touched] nets again"
+  global_route -end_incremental
+  detailed_route \
+    -output_drc      $pnr_dir/6_eco_drc.rpt \
+    -droute_end_iter $route(detail_iterations) \
+    -verbose         1
 }
-stage_log "eco: [llength $touched] nets to route again"
-global_route -end_incremental
-detailed_route \
-  -output_drc      $pnr_dir/6_eco_drc.rpt \
-  -droute_end_iter $route(detail_iterations) \
-  -verbose         1
 
 extract_and_time 6_eco
 report_worst_slack -max

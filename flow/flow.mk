@@ -45,7 +45,7 @@ PLACE_INPUTS     = $(PNR_DIR)/1_floorplan.odb $(FUNC_SDC) flow/place.tcl flow/sc
 CTS_INPUTS       = $(PNR_DIR)/2_place.odb $(FUNC_SDC) $(SKEW_SCHEDULE) flow/cts.tcl flow/clock.tcl flow/netlist.tcl $(FLOW_COMMON)
 GROUTE_INPUTS    = $(PNR_DIR)/3_cts.odb $(FUNC_SDC) $(SKEW_SCHEDULE) flow/groute.tcl flow/netlist.tcl flow/clock.tcl $(FLOW_COMMON)
 ROUTE_INPUTS     = $(PNR_DIR)/4_groute.odb $(FUNC_SDC) flow/route.tcl $(FLOW_COMMON)
-ECO_INPUTS       = $(PNR_DIR)/5_route.odb $(FUNC_SDC) $(SKEW_SCHEDULE) flow/eco.tcl flow/clock.tcl $(FLOW_COMMON)
+ECO_INPUTS       = $(PNR_DIR)/5_route.odb $(FUNC_SDC) $(SKEW_SCHEDULE) flow/eco.tcl flow/clock.tcl flow/netlist.tcl $(FLOW_COMMON)
 FINISH_INPUTS    = $(PNR_DIR)/6_eco.odb $(FUNC_SDC) flow/finish.tcl $(FLOW_COMMON)
 
 $(PNR_DIR)/1_floorplan.stamp: FORCE
@@ -102,9 +102,10 @@ $(PLACED_DEF) $(PLACED_NETLIST): $(PNR_DIR)/2_place.odb
 # Final files
 # ---------------------------------------------------------------------------
 
-PLATFORM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+LAYOUT_MACROS ?= $(shell sed -n 's/^set flow(macros) *{\(.*\)}/\1/p' flow/settings.tcl)
+PLATFORM_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+  $(foreach macro,$(LAYOUT_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 PLATFORM_GDS  = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(FINAL_DEF) $(FINAL_NETLIST) $(PNR_DIR)/final_slow.spef $(PNR_DIR)/final_fast.spef: $(FINAL_ODB)
@@ -176,7 +177,8 @@ pnr-check-distances: $(CHECK_DIR)/macro_inputs.csv $(CHECK_DIR)/port_registers.c
 # The placed design against the floorplan and scan plan; CI runs it.
 pnr-check-floorplan: $(PLACED_DEF)
 	@$(PYTHON) scripts/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def --placed $(PLACED_DEF) \
-	    --chains $(PNR_DIR)/scan_chains.csv --settings flow/settings.tcl $(addprefix --lef ,$(PLATFORM_LEFS))
+	    --chains $(PNR_DIR)/scan_chains.csv --settings flow/settings.tcl $(addprefix --settings ,$(PNR_SETTINGS)) \
+	    $(addprefix --lef ,$(PLATFORM_LEFS))
 
 pnr-checks: pnr-check-floorplan pnr-check-clock pnr-check-hold pnr-check-vt pnr-check-distances
 

@@ -4,6 +4,11 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# Side experiments in build/pnr_* may change settings from a file of their own.
+if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+  source $::env(PNR_SETTINGS)
+}
+
 set platform   $::env(PLATFORM_DIR)
 set pnr_dir    $::env(PNR_DIR)
 set lib_dir    $platform/lib/NLDM

@@ -36,10 +36,11 @@ proc net_driver {net} {
   return ""
 }
 
-# The cell behind a pin, through buffers and inverters; a port counts only
+# The cell behind a pin, through buffers and inverters, hold buffers among
+# them; a port counts only
 # past the first net, which an output port's own net has.
 proc source_behind {net {from_port 0}} {
-  for {set depth 0} {$depth < 6 && ![is_null $net]} {incr depth} {
+  for {set depth 0} {$depth < 16 && ![is_null $net]} {incr depth} {
     if {[llength [$net getBTerms]] > 0 && !($from_port && $depth == 0)} {
       return [list port [[lindex [$net getBTerms] 0] getName]]
     }
@@ -66,7 +67,7 @@ proc source_behind {net {from_port 0}} {
 # buffers and inverters, driver first; empty unless a register ends it.
 proc cells_behind {net} {
   set path {}
-  for {set depth 0} {$depth < 6 && ![is_null $net]} {incr depth} {
+  for {set depth 0} {$depth < 16 && ![is_null $net]} {incr depth} {
     set driver [net_driver $net]
     if {$driver eq "" || [llength [$net getBTerms]] > 0} {
       return {}
@@ -206,4 +207,20 @@ proc evict_from_fences {} {
     }
   }
   return $moved
+}
+
+# The lowest macro edge within a pin channel's width of x, or the core's top
+# where no macro is near: the first row free of macros and their channels.
+proc macro_row_floor {x} {
+  set block [ord::get_db_block]
+  set reach [um 30.0]
+  set floor [[$block getCoreArea] yMax]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && $x >= [$box xMin] - $reach && $x <= [$box xMax] + $reach
+        && [$box yMin] < $floor} {
+      set floor [$box yMin]
+    }
+  }
+  return $floor
 }

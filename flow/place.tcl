@@ -183,20 +183,6 @@ stage_log "macro inputs: $fenced cells fenced into $index pin channels"
 # that drive their output stage's advance, stay where placement put them,
 # and so do the scan ports' registers, which are functional registers at
 # the ends of the chains.
-proc macro_row_floor {x} {
-  set floor ""
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    if {$x >= [$box xMin] && $x <= [$box xMax] && ($floor eq "" || [$box yMin] < $floor)} {
-      set floor [$box yMin]
-    }
-  }
-  return $floor
-}
-
 set core [$block getCoreArea]
 set inset [um $place(port_register_inset)]
 set moved 0
@@ -217,9 +203,7 @@ foreach bterm [$block getBTerms] {
     west  { set spot [list [expr {[$core xMin] + $inset}] $pin_y] }
     east  { set spot [list [expr {[$core xMax] - $inset}] $pin_y] }
     north {
-      set floor [macro_row_floor $pin_x]
-      set top [expr {$floor eq "" ? [$core yMax] : $floor}]
-      set spot [list $pin_x [expr {$top - $inset}]]
+      set spot [list $pin_x [expr {[macro_row_floor $pin_x] - $inset}]]
     }
   }
   foreach register $registers {

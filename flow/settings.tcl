@@ -111,6 +111,7 @@ set route(max_overflow)             0
 # ---------------------------------------------------------------------------
 
 set eco(offset_tolerance)           5
+set eco(rounds)                     2
 set eco(setup_margin)               0
 set eco(hold_margin)                2
 set eco(hold_buffer_percent)        10

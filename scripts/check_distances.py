@@ -9,9 +9,15 @@ import sys
 
 from check_clock import CheckError, read_rows
 
-# Manhattan distances in um, derived in the floorplan document
-MACRO_INPUT_LIMIT_UM = 40.0
-PORT_LIMIT_UM = {"south": 15.0, "west": 15.0, "east": 15.0, "north": 60.0}
+# Manhattan distances in um. Each macro input register stands next to the
+# nearest of the pins it drives; one shared by several macros is as far from
+# the others as they are apart, which is reported but not held. A port
+# register stands inside the core edge, and under the north edge south of
+# the macro below the pin, whose depth the report gives; legalization
+# spreads a bus's registers along the edge.
+MACRO_INPUT_LIMIT_UM = 20.0
+PORT_LIMIT_UM = 15.0
+NORTH_SPREAD_UM = 40.0
 
 # Ports without a register of their own, by design
 PORTS_WITHOUT_REGISTER = ["scan_*", "test_mode", "*_clk", "*_rst_n", "rq_ready", "ev_ready"]
@@ -27,20 +33,27 @@ def number(row, key, path):
 def check_macro_inputs(path, failures):
     rows = read_rows(path)
     kinds = {}
-    worst = 0.0
+    nearest = {}
+    farthest = 0.0
     for row in rows:
         kind = row.get("kind")
         kinds[kind] = kinds.get(kind, 0) + 1
         distance = number(row, "distance_um", path)
         where = f"{row['macro']}/{row['pin']}"
         if kind == "register":
-            worst = max(worst, distance)
-            if distance > MACRO_INPUT_LIMIT_UM:
-                failures.append(f"{where}: register {row['source']} {distance:.1f} um away")
+            farthest = max(farthest, distance)
+            if distance < nearest.get(row["source"], (float("inf"), ""))[0]:
+                nearest[row["source"]] = (distance, where)
         elif kind not in ("port_register", "tie"):
             failures.append(f"{where}: driven by {kind} {row['source']}, not by a register")
+    worst = 0.0
+    for register, (distance, where) in sorted(nearest.items()):
+        worst = max(worst, distance)
+        if distance > MACRO_INPUT_LIMIT_UM:
+            failures.append(f"{register} stands {distance:.1f} um from its nearest pin {where}")
     print(f"macro inputs: {len(rows)} pins, " + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
-          + f"; farthest register {worst:.1f} um against {MACRO_INPUT_LIMIT_UM:.0f} um")
+          + f"; {len(nearest)} registers, each within {worst:.1f} um of a pin it drives against "
+          + f"{MACRO_INPUT_LIMIT_UM:.0f} um, farthest pin {farthest:.1f} um")
 
 
 def check_ports(path, failures):
@@ -49,7 +62,7 @@ def check_ports(path, failures):
     worst = {}
     for row in rows:
         port, edge = row["port"], row["edge"]
-        if edge not in PORT_LIMIT_UM:
+        if edge not in ("south", "north", "west", "east"):
             raise CheckError(f"{path}: unknown edge {edge} of {port}")
         if not row["register"]:
             if not any(fnmatch.fnmatchcase(port, pattern) for pattern in PORTS_WITHOUT_REGISTER):
@@ -58,11 +71,13 @@ def check_ports(path, failures):
         if any(fnmatch.fnmatchcase(port, pattern) for pattern in PORTS_WITHOUT_REGISTER):
             continue
         distance = number(row, "distance_um", path)
-        worst[edge] = max(worst.get(edge, 0.0), distance)
-        if distance > PORT_LIMIT_UM[edge]:
-            failures.append(f"{port}: register {row['register']} {distance:.1f} um from its {edge} pin")
-    print("port registers: farthest " + ", ".join(
-        f"{edge} {worst[edge]:.1f} um against {PORT_LIMIT_UM[edge]:.0f}" for edge in sorted(worst)))
+        limit = PORT_LIMIT_UM if edge != "north" else number(row, "depth_um", path) + NORTH_SPREAD_UM
+        worst[edge] = max(worst.get(edge, -limit), distance - limit)
+        if distance > limit:
+            failures.append(f"{port}: register {row['register']} {distance:.1f} um from its {edge} pin, "
+                            f"limit {limit:.1f} um")
+    print("port registers: nearest approach to the limit " + ", ".join(
+        f"{edge} {worst[edge]:+.1f} um" for edge in sorted(worst)))
     if without:
         print(f"note: {len(without)} ports reach no register, such as {', '.join(without[:6])}")
 

@@ -421,12 +421,14 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF after the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF after placement")
     parser.add_argument("--chains", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True, help="settings files, later ones winning")
     parser.add_argument("--lef", action="append", required=True)
     options = parser.parse_args()
     failures = []
     try:
-        settings = read_settings(options.settings)
+        settings = {}
+        for path in options.settings:
+            settings.update(read_settings(path))
         sizes, classes = read_lef_sizes(options.lef)
         floorplan = read_def(options.floorplan, placed=False)
         placed = read_def(options.placed)

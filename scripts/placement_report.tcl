@@ -48,20 +48,29 @@ close $file
 
 set file [open $::env(REPORT_DIR)/port_registers.csv w]
 puts $file "# written by scripts/placement_report.tcl from $::env(REPORT_DB)"
-puts $file "port,direction,edge,register,distance_um"
+puts $file "port,direction,edge,register,distance_um,depth_um"
+
+proc macro_depth {bterm} {
+  lassign [centre [$bterm getBBox]] x y
+  set die [[ord::get_db_block] getDieArea]
+  return [dbu [expr {[$die yMax] - [macro_row_floor $x]}]]
+}
+
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
   set edge [edge_of $bterm]
+  set depth [expr {$edge eq "north" ? [macro_depth $bterm] : 0.0}]
   set registers [port_registers $bterm]
   if {$registers eq {}} {
-    puts $file [format "%s,%s,%s,,0.00" [$bterm getName] [$bterm getIoType] $edge]
+    puts $file [format "%s,%s,%s,,0.00,%.2f" [$bterm getName] [$bterm getIoType] $edge $depth]
     continue
   }
   foreach register $registers {
     set distance [distance_um [centre [$bterm getBBox]] [centre [$register getBBox]]]
-    puts $file [format "%s,%s,%s,%s,%.2f" [$bterm getName] [$bterm getIoType] $edge [$register getName] $distance]
+    puts $file [format "%s,%s,%s,%s,%.2f,%.2f" [$bterm getName] [$bterm getIoType] $edge [$register getName] \
+      $distance $depth]
   }
 }
 close $file
