@@ -61,7 +61,9 @@ def main():
         if cell.cell_index() != top.cell_index() and cell.parent_cells() == 0:
             cell.delete()
 
-    layout.write(options.gds_file)
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    layout.write(options.gds_file, save)
     print(f"merge_gds: wrote {options.gds_file}, {top.child_instances()} instances")
     return 0
 

@@ -1,0 +1,45 @@
+.. ===========================================================================
+.. runs.rst  Table of the layout runs of the requester
+.. ===========================================================================
+
+=====================================
+Cranbrook-REQ requester: layout runs
+=====================================
+
+1. Runs
+=======
+
+The table below lists each layout run that decided something. Slacks are in
+ps at the slow corner (SS, setup) and the fast corner (FF, hold), with the
+functional constraints and 5% OCV. Runs that stop before extraction give
+slacks on the estimates of global routes, marked *est*. Overflow counts
+gcell edges over the capacity that the layer adjustments leave, and DRC
+counts the router's markers after detailed routing. Area is the standard
+cells' area and their share with the macros of the core. Every figure
+rests on the typical-only SRAM views and is an estimate.
+
+===== ======================================= ========= ============ ===== ============ ========== ===== ==================
+Run   Change                                  Stage     WNS setup    TNS   WNS hold     Overflow   DRC   Area
+===== ======================================= ========= ============ ===== ============ ========== ===== ==================
+r01   first route, 8 threads, die 332 x 83    route     +42.9 *est*  0     +9.4 *est*   30 edges   2258  15075 um2, 57%
+r02   register-file pins between M5 tracks    route     .            .     .            .          1243  .
+r03   V3 and V4 kept off the descriptor pins  route     .            .     .            .          1759  .
+r04   descriptor pin stubs as wires           route     .            .     .            .          1741  .
+r05   descriptor pin stubs as special wires   route     .            .     .            .          2535  .
+r06   4 x 256x64 upright, development netlist route     .            .     .            .          10    .
+r07   4 threads, die 310.8 x 77.7, SLVT tree  ECO       +71.1 *est*  0     +10.9 *est*  41 edges   1260  13069 um2, 56%
+r08   r07 with the descriptors on 4 x 256x64  final     +39.4        0     +10.5        443 edges  0     13133 um2, 56%
+===== ======================================= ========= ============ ===== ============ ========== ===== ==================
+
+A dot means the run changed the routing only, so its timing and area are
+those of the run above. r08 runs the netlist of a patched copy of the RTL
+in ``build/alt_rtl`` (``ram_256x128`` on two ``fakeram_256x64``) and is not
+the committed design.
+
+2. Records
+==========
+
+* ``r01_regfile_pin_access.rst``: r01 and r02.
+* ``r03_descriptor_pin_access.rst``: r02 to r06 and r08.
+* ``r07_clock_tree_and_schedule.rst``: the clock tree and the skew
+  schedule in r07 and r08.
