@@ -90,7 +90,7 @@
   "spec": "doc/interface.rst",
   "model": "model/reference.py",
   "macros": [
-    "fakeram_256x128",
+    "fakeram_256x64",
     "fakeregfile_128x64",
     "fakeregfile_64x64"
   ],

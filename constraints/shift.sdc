@@ -40,7 +40,7 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -late  -net_delay  1.05
 
 # The SRAM macros have a typical view only, so they take twice the derate.
-foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
+foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
   set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
   set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */$macro]
 }

@@ -1,5 +1,5 @@
 // ===========================================================================
-// ram_256x128.sv  Wrapper of one 256x128 single-port RAM
+// ram_256x128.sv  256x128 single-port RAM from two 256x64 macros
 // ===========================================================================
 
 module ram_256x128 (
@@ -11,13 +11,25 @@ module ram_256x128 (
   output logic [127:0] read_data
 );
 
-  fakeram_256x128 u_macro (
+  // The kit's 256x128 macro is 84 um tall, above the 76 um core, and turned
+  // by 90 degrees its M4 pins can't be reached within the track rules. Two
+  // 256x64 macros of half the height stand upright with the same ports.
+  fakeram_256x64 u_macro_low (
     .clk     (clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),
-    .wd_in   (write_data),
-    .rd_out  (read_data)
+    .wd_in   (write_data[63:0]),
+    .rd_out  (read_data[63:0])
+  );
+
+  fakeram_256x64 u_macro_high (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data[127:64]),
+    .rd_out  (read_data[127:64])
   );
 
 endmodule

@@ -24,7 +24,7 @@ proc fault {text} {
 # Views and design
 # ---------------------------------------------------------------------------
 
-set macros {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64}
+set macros {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach tag {R L SL} {

@@ -35,8 +35,8 @@ sdc  = ["constraints/shift.sdc"]
 # ---------------------------------------------------------------------------
 
 [[macro]]
-name  = "fakeram_256x128"
-model = ["model/fakeram_256x128.sv"]
+name  = "fakeram_256x64"
+model = ["model/fakeram_256x64.sv"]
 
 [[macro]]
 name  = "fakeregfile_128x64"
@@ -87,4 +87,8 @@ reason = "shift mode bypasses the reset synchronizers, so every register sees th
 # ---------------------------------------------------------------------------
 
 [power]
+# The descriptor memory is built of four 256x64 macros in place of two
+# 256x128 (rtl/ram_256x128.sv), so each carries half of the 6 mW that the
+# specification gives a 256x128.
+macro_mw.fakeram_256x64 = 3.0
 workload = "test=workload"
