@@ -36,7 +36,7 @@ foreach flavour $flavours {
     $lib_dir/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
 }
-foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
+foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
   lappend libraries $lib_dir/$macro.lib
 }
 read_liberty {*}$libraries
@@ -46,7 +46,7 @@ read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour $flavours {
   read_lef $platform/lef/asap7sc7p5t_28_[dict get $lef_tags $flavour]_1x_220121a.lef
 }
-foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
+foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
   read_lef $platform/lef/$macro.lef
 }
 flow_source $platform/setRC.tcl

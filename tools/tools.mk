@@ -6,7 +6,7 @@
 
 ASAP7_DIR      := $(FLOW_HOME)/platforms/asap7
 ASAP7_LIB_DIR  := $(ASAP7_DIR)/lib/NLDM
-MACRO_NAMES    := fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
+MACRO_NAMES    := fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
 MACRO_LIBS     := $(foreach macro,$(MACRO_NAMES),$(ASAP7_LIB_DIR)/$(macro).lib)
 
 # Slow-corner cell libraries of the flavours given, in gatesyn's order
