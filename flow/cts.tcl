@@ -5,10 +5,10 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] netlist.tcl]
 source [file join [file dirname [info script]] clock.tcl]
-read_corner_libraries {slow fast}
+read_scene_libraries
 
 read_db $pnr_dir/2_place.odb
-read_functional_sdc 0
+define_timing_scenes {func} 0
 set_layout_rc
 set_dont_use $flow(dont_use)
 set_routing_layers -signal $flow(signal_layers)
@@ -314,10 +314,9 @@ report_schedule $schedule "legal"
 # Constraints after the tree
 # ---------------------------------------------------------------------------
 
-# The port budgets count from the mean clock arrival, which the SDC gives
+# The port budgets count from the mean clock arrival, which the SDCs give
 # once the tree is built.
-read_functional_sdc 1
-set_propagated_clock [all_clocks]
+define_timing_scenes {func} 1
 estimate_parasitics -placement
 
 report_schedule $schedule "tree"

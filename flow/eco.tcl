@@ -5,11 +5,13 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] clock.tcl]
 source [file join [file dirname [info script]] netlist.tcl]
-read_corner_libraries {slow fast}
+read_scene_libraries
 
 read_db $pnr_dir/5_route.odb
-read_functional_sdc 1
-set_propagated_clock [all_clocks]
+# The scan shift mode joins here: its hold, at the ports, the reset
+# synchronizers and along the chains, is repaired on the routed layout,
+# where the scan clock's wires to the three clock muxes are known.
+define_timing_scenes {func shift} 1
 set_layout_rc
 set_dont_use $flow(dont_use)
 set block [ord::get_db_block]
@@ -75,9 +77,9 @@ proc touched_nets {before} {
 # Rounds
 # ---------------------------------------------------------------------------
 
-# Each round times the extracted layout, repairs timing in the first round,
-# trims the scheduled SRAM clocks back to their offsets, and routes again
-# the nets that changed. Trimming comes last, after the repairs that can
+# Each round times the extracted layout, repairs setup in the first round
+# and hold in each, trims the scheduled SRAM clocks back to their offsets,
+# and routes again the nets that changed. Trimming comes last, after the repairs that can
 # load the tree, and a second round corrects what the route moved.
 set schedule [read_skew_schedule $::env(SKEW_SCHEDULE)]
 for {set round 1} {$round <= $eco(rounds)} {incr round} {
@@ -91,8 +93,8 @@ for {set round 1} {$round <= $eco(rounds)} {incr round} {
 
   if {$round == 1} {
     repair_timing -setup -setup_margin $eco(setup_margin)
-    repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $eco(hold_buffer_percent)
   }
+  repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $eco(hold_buffer_percent)
 
   # Only cells change here, and each changed net keeps the parasitics that
   # were read for it until the route.

@@ -3,7 +3,7 @@
 # ===========================================================================
 
 source [file join [file dirname [info script]] load.tcl]
-read_corner_libraries {slow fast}
+read_scene_libraries
 
 read_db $pnr_dir/6_eco.odb
 set block [ord::get_db_block]

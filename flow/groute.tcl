@@ -5,11 +5,10 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] netlist.tcl]
 source [file join [file dirname [info script]] clock.tcl]
-read_corner_libraries {slow fast}
+read_scene_libraries
 
 read_db $pnr_dir/3_cts.odb
-read_functional_sdc 1
-set_propagated_clock [all_clocks]
+define_timing_scenes {func} 1
 set_layout_rc
 set_dont_use $flow(dont_use)
 set_routing_layers -signal $flow(signal_layers)

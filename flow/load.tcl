@@ -34,26 +34,73 @@ foreach macro $flow(macros) {
 set corner_tag(slow) SS
 set corner_tag(fast) FF
 
-proc read_corner_libraries {corners} {
+proc corner_library_files {corner} {
   global flow lib_dir corner_tag
-  if {[llength $corners] > 1} {
-    define_corners {*}$corners
+  set files {}
+  foreach vt $flow(vts) {
+    foreach {family release} $flow(cell_libraries) {
+      set found [glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${vt}VT_$corner_tag($corner)_nldm_${release}.lib*]
+      if {[llength $found] != 1} {
+        error "no single $family $vt library at $corner"
+      }
+      lappend files [lindex $found 0]
+    }
   }
-  foreach corner $corners {
-    set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-    foreach vt $flow(vts) {
-      foreach {family release} $flow(cell_libraries) {
-        set files [glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${vt}VT_$corner_tag($corner)_nldm_${release}.lib*]
-        if {[llength $files] != 1} {
-          error "no single $family $vt library at $corner"
-        }
-        read_liberty {*}$option [lindex $files 0]
+  foreach macro $flow(macros) {
+    lappend files $lib_dir/$macro.lib
+  }
+  return $files
+}
+
+# Libraries of one corner, for the reports and views that time one corner
+# in one mode.
+proc read_corner_libraries {corners} {
+  if {[llength $corners] != 1} {
+    error "read_corner_libraries takes one corner; stages use read_scene_libraries"
+  }
+  foreach file [corner_library_files [lindex $corners 0]] {
+    read_liberty $file
+  }
+}
+
+# Libraries of both corners, which the timing scenes pick by file.
+proc read_scene_libraries {} {
+  global scene_libraries
+  foreach corner {slow fast} {
+    set scene_libraries($corner) [corner_library_files $corner]
+    foreach file $scene_libraries($corner) {
+      read_liberty $file
+    }
+  }
+}
+
+# One scene for each mode and corner: the functional and scan shift modes,
+# each at SS and FF. The SDCs are read again once the tree is built, since
+# the port budgets follow it. The functional mode is left the mode of
+# commands, so that reports and clock measurements see core_clk at SS.
+proc define_timing_scenes {modes tree_built} {
+  global scene_libraries defined_scenes
+  if {![info exists defined_scenes]} {
+    set defined_scenes {}
+  }
+  set ::clock_tree_built $tree_built
+  foreach mode $modes {
+    # The scenes come before the SDC, since its port budgets measure the
+    # mean clock arrival in each scene of the mode.
+    if {"${mode}_slow" ni $defined_scenes} {
+      set_mode $mode
+      foreach corner {slow fast} {
+        define_scene ${mode}_$corner -mode $mode -liberty $scene_libraries($corner)
+        lappend defined_scenes ${mode}_$corner
       }
     }
-    foreach macro $flow(macros) {
-      read_liberty {*}$option $lib_dir/$macro.lib
+    read_sdc -mode $mode [dict get [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)] $mode]
+    if {$tree_built} {
+      set_mode $mode
+      set_propagated_clock [all_clocks]
     }
   }
+  set_mode func
 }
 
 # ---------------------------------------------------------------------------
@@ -82,12 +129,6 @@ proc um {value} {
 
 proc dbu {value} {
   return [ord::dbu_to_microns $value]
-}
-
-# Functional constraints; after the tree the port budgets follow it.
-proc read_functional_sdc {tree_built} {
-  set ::clock_tree_built $tree_built
-  read_sdc $::env(FUNC_SDC)
 }
 
 proc set_layout_rc {} {

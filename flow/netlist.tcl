@@ -113,7 +113,8 @@ proc edge_of {bterm} {
 }
 
 # The register behind an output, or the registers whose data input an input
-# reaches through its buffer and at most two gates, such as an enable mux.
+# reaches through buffers, hold buffers among them, and at most one gate,
+# such as an enable mux.
 proc port_registers {bterm} {
   set net [$bterm getNet]
   if {[is_null $net]} {
@@ -124,27 +125,35 @@ proc port_registers {bterm} {
     return [expr {$kind eq "register" ? [list $object] : {}}]
   }
   set registers {}
-  set frontier [list $net]
-  for {set depth 0} {$depth < 3} {incr depth} {
-    set next {}
-    foreach current $frontier {
-      foreach iterm [$current getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        if {[is_register $inst] && [[$iterm getMTerm] getName] eq "D"} {
-          lappend registers $inst
-        } elseif {![is_register $inst] && ![[$inst getMaster] isBlock]} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && ![is_null [$output getNet]]} {
-              lappend next [$output getNet]
-            }
-          }
+  set frontier [list [list $net 0]]
+  set seen [dict create [$net getName] 1]
+  while {[llength $frontier] > 0} {
+    lassign [lindex $frontier 0] current gates
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_register $inst] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend registers $inst
+        continue
+      }
+      if {[is_register $inst] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set passed [expr {$gates + ([single_input $inst] eq "" ? 1 : 0)}]
+      if {$passed > 1} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        set next [$output getNet]
+        if {[$output isOutputSignal] && ![is_null $next] && ![dict exists $seen [$next getName]]} {
+          dict set seen [$next getName] 1
+          lappend frontier [list $next $passed]
         }
       }
     }
-    set frontier $next
   }
   return [lsort -unique $registers]
 }

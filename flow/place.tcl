@@ -5,10 +5,10 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] netlist.tcl]
-read_corner_libraries {slow fast}
+read_scene_libraries
 
 read_db $pnr_dir/1_floorplan.odb
-read_functional_sdc 0
+define_timing_scenes {func} 0
 set_layout_rc
 set_dont_use $flow(dont_use)
 set_routing_layers -signal $flow(signal_layers)

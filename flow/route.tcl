@@ -3,11 +3,10 @@
 # ===========================================================================
 
 source [file join [file dirname [info script]] load.tcl]
-read_corner_libraries {slow fast}
+read_scene_libraries
 
 read_db $pnr_dir/4_groute.odb
-read_functional_sdc 1
-set_propagated_clock [all_clocks]
+define_timing_scenes {func} 1
 set_layout_rc
 
 # ---------------------------------------------------------------------------

@@ -13,7 +13,7 @@ set flow(design)            requester
 set flow(vts)               {R L SL}
 set flow(primary_vt)        R
 set flow(cell_libraries)    {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
-set flow(macros)            {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64}
+set flow(macros)            {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
 set flow(site)              asap7sc7p5t
 set flow(signal_layers)     M2-M7
 set flow(clock_layers)      M4-M7
@@ -35,7 +35,7 @@ set floorplan(core_margin)          1.0
 set floorplan(target_utilization)   53.0
 set floorplan(utilization_window)   1.0
 set floorplan(min_channel)          14.0
-set floorplan(macro_row)            {descriptor fakeram_256x128 *desc_ram* turned tag_table fakeregfile_128x64 *tag_table_ram* pairs tag_state fakeregfile_128x64 *tag_state_ram* pairs event_fifo fakeregfile_64x64 *event_fifo_ram* pairs}
+set floorplan(macro_row)            {descriptor fakeram_256x64 *desc_ram* pairs tag_table fakeregfile_128x64 *tag_table_ram* pairs tag_state fakeregfile_128x64 *tag_state_ram* pairs event_fifo fakeregfile_64x64 *event_fifo_ram* pairs}
 set floorplan(tap_cell)             TAPCELL_ASAP7_75t_R
 set floorplan(tap_distance)         25.0
 set floorplan(tap_reach)            28.0
@@ -52,9 +52,9 @@ set floorplan(event_span)           {272.0 308.0}
 set floorplan(scan_span)            {4.0 54.0}
 
 # power grid: width, pitch and offset in microns
-set floorplan(pdn_m5)               {0.120 10.80 2.00}
-set floorplan(pdn_m6)               {0.288 10.80 5.40}
-set floorplan(pdn_m7)               {0.544 21.60 4.00}
+set floorplan(pdn_m5)               {0.120 5.40 2.00}
+set floorplan(pdn_m6)               {0.288 5.40 2.70}
+set floorplan(pdn_m7)               {0.544 10.80 4.00}
 set floorplan(pdn_upright_m5)       {0.120 2.40 1.20}
 set floorplan(pdn_turned_m6)        {0.288 2.88 1.44}
 set floorplan(pdn_m6_m7_cut_pitch)  {0.34 0.08}
@@ -98,7 +98,7 @@ set cts(hold_buffer_percent)        20
 # Routing
 # ---------------------------------------------------------------------------
 
-set route(layer_adjustment)         {M2 0.50 M3 0.35 M4 0.25 M5 0.20 M6 0.20 M7 0.20}
+set route(layer_adjustment)         {M2 0.30 M3 0.20 M4 0.15 M5 0.10 M6 0.10 M7 0.10}
 set route(setup_margin)             5
 set route(hold_margin)              5
 set route(hold_buffer_percent)      20

@@ -29,12 +29,15 @@ r05   descriptor pin stubs as special wires   route     .            .     .    
 r06   4 x 256x64 upright, development netlist route     .            .     .            .          10    .
 r07   4 threads, die 310.8 x 77.7, SLVT tree  ECO       +71.1 *est*  0     +10.9 *est*  41 edges   1260  13069 um2, 56%
 r08   r07 with the descriptors on 4 x 256x64  final     +39.4        0     +10.5        443 edges  0     13133 um2, 56%
+r09   r08 with a denser grid, lower adjustment final     +41.4        0     +9.0         111 edges  0     13142 um2, 56%
+r10   r09 with shift mode in the ECO's repair  final     +34.9        0     +9.5         95 edges   0     13129 um2, 56%
 ===== ======================================= ========= ============ ===== ============ ========== ===== ==================
 
 A dot means the run changed the routing only, so its timing and area are
-those of the run above. r08 runs the netlist of a patched copy of the RTL
-in ``build/alt_rtl`` (``ram_256x128`` on two ``fakeram_256x64``) and is not
-the committed design.
+those of the run above. From r10 on, the hold column is the worse of the
+functional and the scan shift mode. r08 to r10 run the netlist of a patched copy of
+the RTL in ``build/alt_rtl`` (``ram_256x128`` on two ``fakeram_256x64``) and
+are not the committed design.
 
 2. Records
 ==========
@@ -43,3 +46,6 @@ the committed design.
 * ``r03_descriptor_pin_access.rst``: r02 to r06 and r08.
 * ``r07_clock_tree_and_schedule.rst``: the clock tree and the skew
   schedule in r07 and r08.
+* ``r09_power_grid.rst``: the grid's straps and the routing adjustment in
+  r09.
+* ``r10_shift_mode_hold.rst``: hold in the scan shift mode in r10.
