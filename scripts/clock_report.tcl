@@ -16,7 +16,8 @@ if {$corner ni {slow fast}} {
 }
 read_corner_libraries [list $corner]
 read_db $::env(REPORT_DB)
-read_functional_sdc 1
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 set_layout_rc
 if {$::env(REPORT_SPEF) ne ""} {
