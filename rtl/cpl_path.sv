@@ -27,6 +27,10 @@ module cpl_path (
   output logic [7:0]    alloc_tag,
   input  logic          alloc_take,
 
+  // first beats of tagged requests
+  input  logic          issue_valid,
+  input  logic [7:0]    issue_tag,
+
   // static tag table
   output logic          table_read_enable,
   output logic [6:0]    table_read_address,
@@ -243,6 +247,8 @@ module cpl_path (
   logic [7:0]  timeout_tag;
   logic        timeout_taken;
 
+  // A tag starts to age when its request's first beat is accepted, not when
+  // it is handed out, so the scan's take input is the first beat.
   timeout_scan u_timeout_scan (
     .clk              (core_clock),
     .reset_n          (core_reset_n),
@@ -250,8 +256,8 @@ module cpl_path (
     .limit            (timeout_limit),
     .busy             (tag_busy),
     .quarantined      (tag_quarantined),
-    .alloc_take       (alloc_take_valid),
-    .alloc_tag        (alloc_tag),
+    .alloc_take       (issue_valid),
+    .alloc_tag        (issue_tag),
     .alloc_done       (alloc_done),
     .alloc_done_tag   (alloc_done_tag),
     .held_valid       (held_valid),

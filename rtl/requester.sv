@@ -403,6 +403,23 @@ module requester #(
     .request_issued      (request_issued)
   );
 
+  // First beat of each tagged request, registered at the output stage before
+  // it travels to the timeout scan. MWr carries no tag.
+  logic                      issue_valid;
+  logic [7:0]                issue_tag;
+
+  always_ff @(posedge core_clock) begin
+    if (!core_reset_n) begin
+      issue_valid <= 1'b0;
+    end else begin
+      issue_valid <= rq_valid & rq_ready & rq_sop & (rq_hdr[78:75] != 4'd1);
+    end
+  end
+
+  always_ff @(posedge core_clock) begin
+    issue_tag <= rq_hdr[103:96];
+  end
+
   pattern_gen u_payload_pattern (
     .clk     (core_clock),
     .enable  (payload_enable),
@@ -494,6 +511,8 @@ module requester #(
     .alloc_valid           (alloc_valid),
     .alloc_tag             (alloc_tag),
     .alloc_take            (alloc_take),
+    .issue_valid           (issue_valid),
+    .issue_tag             (issue_tag),
     .table_read_enable     (table_read_enable),
     .table_read_address    (table_read_address),
     .table_read_data_bank0 ({table_read_data[1], table_read_data[0]}),

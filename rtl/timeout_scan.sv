@@ -8,7 +8,8 @@ module timeout_scan (
   input  logic [15:0]  divider,
   input  logic [2:0]   limit,
 
-  // per-tag state
+  // per-tag state, the first beat of a request accepted (alloc_take) and a
+  // tag handed out one edge ago (alloc_done)
   input  logic [255:0] busy,
   input  logic [255:0] quarantined,
   input  logic         alloc_take,
@@ -54,6 +55,25 @@ module timeout_scan (
   end
 
   // ---------------------------------------------------------------------------
+  // Sent flags
+  // ---------------------------------------------------------------------------
+
+  // A tag handed out is unsent until its request's first beat is accepted,
+  // and the scan skips it until then. A flag counts only while its tag is
+  // busy, so it needs no reset.
+  logic [255:0] sent;
+
+  always_ff @(posedge clk) begin
+    for (int tag = 0; tag < 256; tag++) begin
+      if (alloc_take && alloc_tag == 8'(tag)) begin
+        sent[tag] <= 1'b1;
+      end else if (alloc_done && alloc_done_tag == 8'(tag)) begin
+        sent[tag] <= 1'b0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Visit read
   // ---------------------------------------------------------------------------
 
@@ -82,9 +102,11 @@ module timeout_scan (
     end
   end
 
+  // A tag handed out one edge ago is busy but still shows the flag of its
+  // last request.
   always_ff @(posedge clk) begin
     visit_tag         <= pointer;
-    visit_busy        <= busy[pointer];
+    visit_busy        <= busy[pointer] & sent[pointer] & ~(alloc_done & (alloc_done_tag == pointer));
     visit_quarantined <= quarantined[pointer];
     visit_age         <= age[pointer];
   end
@@ -93,20 +115,13 @@ module timeout_scan (
   // Visit decision
   // ---------------------------------------------------------------------------
 
-  logic       fresh;
   logic       held;
-  logic       state_busy;
-  logic       state_quarantined;
-  logic [2:0] state_age;
   logic [2:0] limit_value;
   logic [3:0] age_raised;
   logic       reached;
   logic       act;
   logic       times_out;
   logic       pending;
-
-  // a tag handed out at the edge that loaded the visit registers
-  assign fresh = alloc_done & (alloc_done_tag == visit_tag);
 
   always_comb begin
     held = 1'b0;
@@ -115,15 +130,12 @@ module timeout_scan (
     end
   end
 
-  assign state_busy        = fresh | visit_busy;
-  assign state_quarantined = ~fresh & visit_quarantined;
-  assign state_age         = fresh ? 3'd0 : visit_age;
-  assign limit_value       = (limit == 3'd0) ? 3'd1 : limit;
-  assign age_raised        = {1'b0, state_age} + 4'd1;
-  assign reached           = (age_raised >= {1'b0, limit_value});
+  assign limit_value = (limit == 3'd0) ? 3'd1 : limit;
+  assign age_raised  = {1'b0, visit_age} + 4'd1;
+  assign reached     = (age_raised >= {1'b0, limit_value});
 
-  assign act       = visit_valid & ~held & (state_busy | state_quarantined);
-  assign times_out = act & state_busy & reached;
+  assign act       = visit_valid & ~held & (visit_busy | visit_quarantined);
+  assign times_out = act & visit_busy & reached;
   assign blocked   = times_out & pending;
 
   // ---------------------------------------------------------------------------
@@ -141,7 +153,7 @@ module timeout_scan (
       age_write        <= 1'b0;
     end else begin
       quarantine_valid <= times_out & ~pending;
-      expire_valid     <= act & state_quarantined & reached;
+      expire_valid     <= act & visit_quarantined & reached;
       age_write        <= act & ~blocked;
     end
   end
