@@ -209,14 +209,21 @@ foreach box $channels {
 # Pins
 # ---------------------------------------------------------------------------
 
+# Ports in the order of the patterns, each pattern's ports by name and bit.
 proc ports_matching {patterns} {
   set found {}
   foreach pattern $patterns {
+    set names {}
     foreach port [get_ports -quiet $pattern] {
-      lappend found [get_full_name $port]
+      lappend names [get_full_name $port]
+    }
+    foreach name [lsort -dictionary $names] {
+      if {$name ni $found} {
+        lappend found $name
+      }
     }
   }
-  return [lsort -dictionary -unique $found]
+  return $found
 }
 
 proc track_of {value pitch offset} {
@@ -285,17 +292,20 @@ set centre [expr {$floorplan(die_width) / 2}]
 # south: controller interfaces, with the core clock at the centre
 place_edge_pin core_clk   south $centre
 place_edge_pin core_rst_n south [expr {$centre + 1.0}]
-spread_pins [ports_matching {rq_*}] south {*}$floorplan(rq_span) \
-  [list [expr {$centre + 0.5}] $floorplan(clock_pin_window)]
-spread_pins [ports_matching {rc_*}] south {*}$floorplan(rc_span)
+# Handshake and control pins stand together at the near end of each group,
+# since one register or gate often serves several of them.
+spread_pins [ports_matching {rq_valid rq_ready rq_sop rq_eop rq_credit_* rq_dw_en* rq_hdr* rq_data*}] \
+  south {*}$floorplan(rq_span) [list [expr {$centre + 0.5}] $floorplan(clock_pin_window)]
+spread_pins [ports_matching {rc_valid rc_sop rc_eop rc_dw_en* rc_hdr* rc_data*}] south {*}$floorplan(rc_span)
 
 # north: AXI4-Lite over the descriptor memory, events over the event FIFO
-spread_pins [ports_matching {s_axil_*}] north {*}$floorplan(axil_span)
+spread_pins [ports_matching {s_axil_*valid s_axil_*ready s_axil_*resp* s_axil_*prot* s_axil_wstrb*
+  s_axil_awaddr* s_axil_araddr* s_axil_wdata* s_axil_rdata*}] north {*}$floorplan(axil_span)
 place_edge_pin cfg_clk   north [expr {[lindex $floorplan(axil_span) 1] + 2.0}]
 place_edge_pin cfg_rst_n north [expr {[lindex $floorplan(axil_span) 1] + 3.0}]
 place_edge_pin trc_clk   north [expr {[lindex $floorplan(event_span) 0] - 3.0}]
 place_edge_pin trc_rst_n north [expr {[lindex $floorplan(event_span) 0] - 2.0}]
-spread_pins [ports_matching {ev_*}] north {*}$floorplan(event_span)
+spread_pins [ports_matching {ev_valid ev_ready ev_data*}] north {*}$floorplan(event_span)
 
 # west: test
 spread_pins [ports_matching {scan_clk test_mode scan_en scan_in* scan_out*}] west {*}$floorplan(scan_span)

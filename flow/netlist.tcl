@@ -113,8 +113,8 @@ proc edge_of {bterm} {
 }
 
 # The register behind an output, or the registers whose data input an input
-# reaches through buffers, hold buffers among them, and at most one gate,
-# such as an enable mux.
+# reaches through buffers, hold buffers among them, and the fewest gates,
+# none or one, such as an enable mux.
 proc port_registers {bterm} {
   set net [$bterm getNet]
   if {[is_null $net]} {
@@ -136,7 +136,7 @@ proc port_registers {bterm} {
       }
       set inst [$iterm getInst]
       if {[is_register $inst] && [[$iterm getMTerm] getName] eq "D"} {
-        lappend registers $inst
+        lappend registers [list $gates $inst]
         continue
       }
       if {[is_register $inst] || [[$inst getMaster] isBlock]} {
@@ -155,7 +155,17 @@ proc port_registers {bterm} {
       }
     }
   }
-  return [lsort -unique $registers]
+  if {$registers eq {}} {
+    return {}
+  }
+  set fewest [lindex [lsort -integer -index 0 $registers] 0 0]
+  set nearest {}
+  foreach entry $registers {
+    if {[lindex $entry 0] == $fewest} {
+      lappend nearest [lindex $entry 1]
+    }
+  }
+  return [lsort -unique $nearest]
 }
 
 # Cells in a pin channel's exclusive fence that drive no macro pin, such as

@@ -60,7 +60,12 @@ def check_ports(path, failures):
     rows = read_rows(path)
     without = []
     worst = {}
+    # a register behind an output belongs to that port, even where an input
+    # reaches it through a gate
+    output_registers = {row["register"] for row in rows if row["direction"] == "OUTPUT" and row["register"]}
     for row in rows:
+        if row["direction"] == "INPUT" and row["register"] in output_registers:
+            row["register"] = ""
         port, edge = row["port"], row["edge"]
         if edge not in ("south", "north", "west", "east"):
             raise CheckError(f"{path}: unknown edge {edge} of {port}")
