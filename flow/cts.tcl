@@ -65,12 +65,15 @@ proc report_schedule {schedule label} {
 }
 
 # ---------------------------------------------------------------------------
-# cfg_clk balanced to core_clk
+# cfg_clk and trc_clk balanced to core_clk
 # ---------------------------------------------------------------------------
 
 # Paths between core_clk and cfg_clk are timed, so the cfg_clk tree is
 # delayed at its root by buffers until its mean insertion delay meets that
-# of core_clk.
+# of core_clk. The trc_clk tree is delayed the same way: it is asynchronous
+# in the functional mode, but in scan shift all three trees run on scan_clk,
+# and a short trc_clk tree would then need hold buffers at every trc_clk
+# port and path.
 proc gate_output_net {port_name} {
   set net [[[ord::get_db_block] findBTerm $port_name] getNet]
   foreach iterm [$net getITerms] {
@@ -85,23 +88,25 @@ proc gate_output_net {port_name} {
   error "no gate behind port $port_name"
 }
 
-set core  [core_nominal]
-set cfg   [arrival_summary [register_clock_iterms cfg_clk]]
-set added 0
-set step  0.0
-while {[dict get $core mean] - [dict get $cfg mean] > max($cts(balance_tolerance), $step / 2)} {
-  set before [dict get $cfg mean]
-  insert_buffer -buffer_cell $cts(balance_buffer) -net [[gate_output_net cfg_clk] getName] \
-    -buffer_name cfg_clk_balance -net_name cfg_clk_balance
-  estimate_parasitics -placement
-  set cfg  [arrival_summary [register_clock_iterms cfg_clk]]
-  set step [expr {[dict get $cfg mean] - $before}]
-  if {[incr added] > 20} {
-    error "cfg_clk: not balanced after 20 buffers"
+set core [core_nominal]
+foreach clock {cfg_clk trc_clk} {
+  set tree  [arrival_summary [register_clock_iterms $clock]]
+  set added 0
+  set step  0.0
+  while {[dict get $core mean] - [dict get $tree mean] > max($cts(balance_tolerance), $step / 2)} {
+    set before [dict get $tree mean]
+    insert_buffer -buffer_cell $cts(balance_buffer) -net [[gate_output_net $clock] getName] \
+      -buffer_name ${clock}_balance -net_name ${clock}_balance
+    estimate_parasitics -placement
+    set tree [arrival_summary [register_clock_iterms $clock]]
+    set step [expr {[dict get $tree mean] - $before}]
+    if {[incr added] > 24} {
+      error "$clock: not balanced after 24 buffers"
+    }
   }
+  stage_log [format "clock: core_clk %.1f ps, %s %.1f ps with %d balance buffers" \
+    [dict get $core mean] $clock [dict get $tree mean] $added]
 }
-stage_log [format "clock: core_clk %.1f ps, cfg_clk %.1f ps with %d balance buffers" \
-  [dict get $core mean] [dict get $cfg mean] $added]
 
 # ---------------------------------------------------------------------------
 # Scheduled SRAM clocks

@@ -31,13 +31,18 @@ r07   4 threads, die 310.8 x 77.7, SLVT tree  ECO       +71.1 *est*  0     +10.9
 r08   r07 with the descriptors on 4 x 256x64  final     +39.4        0     +10.5        443 edges  0     13133 um2, 56%
 r09   r08 with a denser grid, lower adjustment final     +41.4        0     +9.0         111 edges  0     13142 um2, 56%
 r10   r09 with shift mode in the ECO's repair  final     +34.9        0     +9.5         95 edges   0     13129 um2, 56%
+r11   committed RTL on 4 x 256x64             final     n/r          n/r   +4.6         n/r        0     n/r
+r12   r11 with handshake pins first           final     +29.8        0     +6.8         n/r        0     n/r
+r13   r12 with trc_clk balanced to core_clk   final     +70.9        0     +7.6         0          0     13306 um2, 57%
 ===== ======================================= ========= ============ ===== ============ ========== ===== ==================
 
 A dot means the run changed the routing only, so its timing and area are
-those of the run above. From r10 on, the hold column is the worse of the
-functional and the scan shift mode. r08 to r10 run the netlist of a patched copy of
+those of the run above, and n/r a figure that was not recorded. From r10
+on, the hold column is the worse of the functional and the scan shift
+mode. r08 to r10 run the netlist of a patched copy of
 the RTL in ``build/alt_rtl`` (``ram_256x128`` on two ``fakeram_256x64``) and
-are not the committed design.
+are not the committed design. From r11 on the committed RTL builds the
+descriptor memory from the same four macros.
 
 2. Records
 ==========
@@ -49,3 +54,4 @@ are not the committed design.
 * ``r09_power_grid.rst``: the grid's straps and the routing adjustment in
   r09.
 * ``r10_shift_mode_hold.rst``: hold in the scan shift mode in r10.
+* ``r13_committed_design.rst``: the committed design in r11 to r13.

@@ -1,0 +1,54 @@
+.. ===========================================================================
+.. r13_committed_design.rst  The committed design from netlist to GDS
+.. ===========================================================================
+
+=========================================
+r11 to r13: the committed design
+=========================================
+
+1. Runs
+=======
+
+From r11 on the committed RTL builds each descriptor wrapper from two
+upright ``fakeram_256x64``, as record r03 proposed, and the flow runs from
+the synthesized netlist to the final database, DEF, netlist, parasitics,
+GDS and views without a router marker.
+
+r11 left the AXI4-Lite handshake pins in name order across 112 um, so one
+register that two valid inputs reach through a gate stood 118 um from one
+of them, and hold buffers took 6.4% of the cell area. r12 places each
+interface's handshake and control pins together ahead of its buses, which
+brought the buffers to 4.9% and every port register within its limit.
+r13 delays the trc_clk tree at its root to the core_clk insertion delay,
+as cfg_clk already was: trc_clk is asynchronous in the functional mode, but
+in scan shift all three trees run on scan_clk.
+
+2. Figures
+==========
+
+The table below gives r13's figures: slacks from the router's extraction
+with both corners, and the own checks on the final database.
+
+========================================= ======================= ============
+Figure                                    r13                     Limit
+========================================= ======================= ============
+setup WNS, functional, SS                 +70.9 ps                0
+hold WNS, functional, FF                  +7.6 ps                 0
+hold WNS, shift, SS and FF                +34.6, +8.0 ps          0
+core_clk insertion delay at SS            248.3 to 286.2 ps       350 ps
+core_clk skew at SS                       38.0 ps                 80 ps
+skew schedule, worst group error          SS 2.8 ps, FF 11.0 ps   15 ps
+hold buffers, share of cell area          5.16%                   8%
+SLVT share of instances                   3.1%                    25%
+global route overflow                     0 edges                 0
+router markers                            0                       0
+starting utilization                      53.4%                   53 +/- 1%
+========================================= ======================= ============
+
+3. Not checked
+==============
+
+``signoff run --only slack,electrical`` was started on r13 and stopped at
+once on two lists of open items (``tb/pending`` and ``signoff/pending``),
+so none of the slacks above is sign-off's. Static IR drop, DRC and LVS were
+not run. The SRAM views are typical only, so every figure is an estimate.
