@@ -128,7 +128,13 @@ doc/layout.png: $(FINAL_DEF) scripts/layout_picture.py
 # ---------------------------------------------------------------------------
 
 VIEW_SDC   = $(PNR_DIR)/views/func_no_driving_cell.sdc
-VIEW_FILES = $(PNR_DIR)/views/requester.lef $(PNR_DIR)/views/requester_ss.lib $(PNR_DIR)/views/requester_ff.lib
+PIN_ORDER  = $(PNR_DIR)/requester.pins.csv
+VIEW_FILES = $(PNR_DIR)/views/requester.lef $(PNR_DIR)/views/requester_ss.lib $(PNR_DIR)/views/requester_ff.lib \
+             $(PIN_ORDER)
+
+# The floorplan writes the pin order that goes with the views.
+$(PIN_ORDER): $(PNR_DIR)/1_floorplan.odb
+	@test -f $@
 
 $(VIEW_SDC): $(FUNC_SDC)
 	@mkdir -p $(@D)
@@ -186,7 +192,7 @@ pnr-checks: pnr-check-floorplan pnr-check-clock pnr-check-hold pnr-check-vt pnr-
 # Targets
 # ---------------------------------------------------------------------------
 
-SIGNOFF_BUILD  = pnr-finish $(FINAL_GDS) doc/layout.png
+SIGNOFF_BUILD  = pnr-finish $(FINAL_GDS) $(VIEW_FILES)
 SIGNOFF_CHECKS = pnr-checks
 
 .PHONY: pnr-floorplan pnr-place pnr-cts pnr-groute pnr-route pnr-eco pnr-finish pnr pnr-views
