@@ -66,13 +66,15 @@ module cpl_path (
   logic [255:0] tag_first;
   logic         alloc_done;
   logic [7:0]   alloc_done_tag;
+  logic         offer_valid;
+  logic [255:0] check_busy;
 
   assign alloc_take_valid = alloc_take & alloc_valid;
 
   tag_alloc u_tag_alloc (
     .clk              (core_clock),
     .reset_n          (core_reset_n),
-    .alloc_valid      (alloc_valid),
+    .alloc_valid      (offer_valid),
     .alloc_tag        (alloc_tag),
     .alloc_take       (alloc_take),
     .commit_valid     (commit_valid),
@@ -173,7 +175,7 @@ module cpl_path (
     .state_write_enable    (state_write_enable),
     .state_write_address   (state_write_address),
     .state_write_data      (state_write_data),
-    .tag_busy              (tag_busy),
+    .tag_busy              (check_busy),
     .tag_first             (tag_first),
     .commit_valid          (commit_valid),
     .commit_end            (commit_end),
@@ -205,6 +207,38 @@ module cpl_path (
     .cpl_beats             (cpl_beats),
     .reads_done            (reads_done)
   );
+
+  // ---------------------------------------------------------------------------
+  // Tag offer
+  // ---------------------------------------------------------------------------
+
+  // The offer is held back while a completion header to the offered tag sits
+  // in S0, S1 or S2. The hold is registered a cycle ahead, from the rc_* port
+  // and S0 and S1, so it stays off the late take from the arbiter. A new
+  // offer is not covered in its first cycle, and after a take the flag still
+  // names the previous offer for one cycle, which at most delays the next.
+  logic offer_held;
+
+  always_ff @(posedge core_clock) begin
+    if (!core_reset_n) begin
+      offer_held <= 1'b0;
+    end else begin
+      offer_held <= (rc_valid & rc_sop & (rc_hdr[59:52] == alloc_tag))
+                  | (held_valid[0] & (held_tag[7:0] == alloc_tag))
+                  | (held_valid[2] & (held_tag[23:16] == alloc_tag));
+    end
+  end
+
+  assign alloc_valid = offer_valid & ~offer_held;
+
+  // A tag handed out in the last cycle is shown to the checker as not yet
+  // busy. The only header that samples it then was captured before the tag
+  // was handed out, so it is stray and must be unexpected.
+  always_comb begin
+    for (int tag = 0; tag < 256; tag++) begin
+      check_busy[tag] = tag_busy[tag] & ~(alloc_done && alloc_done_tag == 8'(tag));
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Payload
@@ -351,6 +385,19 @@ module cpl_path (
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
+
+  // an offer that stood in the last cycle is not taken while a header to it
+  // waits for its check
+  held_offer_kept: assert property (@(posedge core_clock) disable iff (!core_reset_n)
+    alloc_take_valid && $past(offer_valid && !alloc_take_valid) |->
+      !(u_cpl_check.s0_valid && u_cpl_check.s0_sop && u_cpl_check.s0_read_tag == alloc_tag) &&
+      !(u_cpl_check.s1_valid && u_cpl_check.s1_sop && u_cpl_check.s1_tag == alloc_tag) &&
+      !(u_cpl_check.s2_valid && u_cpl_check.s2_tag == alloc_tag));
+
+  // a stray header in S0 when its tag is handed out is unexpected in S2
+  stray_before_take: assert property (@(posedge core_clock) disable iff (!core_reset_n)
+    $past(alloc_take_valid && u_cpl_check.s0_valid && u_cpl_check.s0_sop && u_cpl_check.s0_read_tag == alloc_tag, 2)
+      |-> u_cpl_check.unexpected);
 
   // no tag is handed out while a commit to it can still be forwarded
   no_alloc_in_forward: assert property (@(posedge core_clock) disable iff (!core_reset_n)
