@@ -618,7 +618,8 @@ module cpl_check (
   forward_newest: assert property (@(posedge clk) disable iff (!reset_n)
     header && use_s3 && (use_w || use_h) |-> remaining == s3_remaining && next == s3_next);
 
-  lookup_one_at_a_time: assert property (@(posedge clk) disable iff (!reset_n)
-    s0_lookup |-> !s1_lookup && !lookup_done);
+  // a lookup takes the table port only in a cycle without a header
+  lookup_alone: assert property (@(posedge clk) disable iff (!reset_n)
+    s0_lookup |-> !(s0_valid && s0_sop));
 
 endmodule

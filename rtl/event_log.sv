@@ -32,25 +32,54 @@ module event_log (
   // Merge
   // ---------------------------------------------------------------------------
 
+  // The checker goes first. A timeout event that meets a checker event is
+  // parked and written in the next cycle without one, and while the park is
+  // full and the checker writes, a timeout event is not taken.
+  logic        park_valid;
+  logic [7:0]  park_tag;
+  logic [3:0]  park_thread;
+  logic [31:0] park_address;
+  logic        park_load;
   logic [95:0] timeout_record;
+  logic [95:0] park_record;
   logic [95:0] record;
 
   assign timeout_record = {timeout_address, 32'd0, 16'd0, timeout_thread, timeout_tag, 4'd2};
+  assign park_record    = {park_address, 32'd0, 16'd0, park_thread, park_tag, 4'd2};
 
-  // the checker goes first and a timeout waits for a free cycle
-  assign timeout_taken = timeout_valid & ~check_valid;
-  assign record        = check_valid ? check_record : timeout_record;
+  assign timeout_taken = timeout_valid & ~(check_valid & park_valid);
+  assign park_load     = timeout_taken & (check_valid | park_valid);
+
+  always_comb begin
+    if (check_valid) begin
+      record = check_record;
+    end else if (park_valid) begin
+      record = park_record;
+    end else begin
+      record = timeout_record;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       push_valid <= 1'b0;
+      park_valid <= 1'b0;
     end else begin
-      push_valid <= check_valid | timeout_valid;
+      push_valid <= check_valid | park_valid | timeout_valid;
+      park_valid <= check_valid ? (park_valid | timeout_valid) : (park_valid & timeout_valid);
     end
   end
 
   always_ff @(posedge clk) begin
     push_data <= {record[95:32], cycle_count, record[31:0]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (park_load) begin
+      park_tag     <= timeout_tag;
+      park_thread  <= timeout_thread;
+      park_address <= timeout_address;
+    end
   end
 
   // ---------------------------------------------------------------------------

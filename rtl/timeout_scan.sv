@@ -121,7 +121,9 @@ module timeout_scan (
   logic       reached;
   logic       act;
   logic       times_out;
-  logic       pending;
+  logic       expires;
+  logic       room;
+  logic       outstanding;
 
   always_comb begin
     held = 1'b0;
@@ -136,7 +138,12 @@ module timeout_scan (
 
   assign act       = visit_valid & ~held & (visit_busy | visit_quarantined);
   assign times_out = act & visit_busy & reached;
-  assign blocked   = times_out & pending;
+  assign expires   = act & visit_quarantined & reached;
+
+  // A timeout waits while the event path is full. A quarantine does not end
+  // while a timeout event is outstanding, because that event's lookup would
+  // then read the entry of the tag's next request.
+  assign blocked = (times_out & ~room) | (expires & outstanding);
 
   // ---------------------------------------------------------------------------
   // State and age update
@@ -152,8 +159,8 @@ module timeout_scan (
       expire_valid     <= 1'b0;
       age_write        <= 1'b0;
     end else begin
-      quarantine_valid <= times_out & ~pending;
-      expire_valid     <= act & visit_quarantined & reached;
+      quarantine_valid <= times_out & ~blocked;
+      expire_valid     <= expires & ~blocked;
       age_write        <= act & ~blocked;
     end
   end
@@ -177,53 +184,96 @@ module timeout_scan (
   end
 
   // ---------------------------------------------------------------------------
-  // Timeout event
+  // Timeout events
   // ---------------------------------------------------------------------------
 
-  typedef enum logic [1:0] {
-    IDLE,
-    REQUEST,
-    LOOKUP,
-    READY
-  } event_state_t;
+  // Each timeout reads its tag's static entry through the checker's table
+  // port, which returns the data three cycles after the grant, and offers its
+  // event in that cycle. An event that the log can't take is looked up again.
+  // Five timeouts can be outstanding, enough for one a cycle, and a ring of
+  // five holds the tags waiting for a lookup.
+  localparam int DEPTH = 5;
 
-  event_state_t event_state;
+  logic [2:0] token_count;
+  logic       accept;
+  logic       retry;
+  logic [7:0] ring_tag [DEPTH];
+  logic [2:0] write_index;
+  logic [2:0] write_second;
+  logic [2:0] read_index;
+  logic [2:0] waiting;
+  logic [7:0] lookup_tag_1;
+  logic [7:0] lookup_tag_2;
+  logic [7:0] lookup_tag_3;
 
-  assign pending        = (event_state != IDLE);
-  assign lookup_request = (event_state == REQUEST);
-  assign timeout_valid  = (event_state == READY);
+  assign room        = (token_count < 3'(DEPTH));
+  assign outstanding = (token_count != 3'd0);
+  assign accept      = times_out & room;
+  assign retry       = lookup_done & ~timeout_taken;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      event_state <= IDLE;
-      lookup_tag  <= 8'd0;
+      token_count <= 3'd0;
     end else begin
-      case (event_state)
-        IDLE: begin
-          if (times_out) begin
-            event_state <= REQUEST;
-            lookup_tag  <= visit_tag;
-          end
-        end
-        REQUEST: begin
-          if (lookup_grant) begin
-            event_state <= LOOKUP;
-          end
-        end
-        LOOKUP: begin
-          if (lookup_done) begin
-            event_state <= READY;
-          end
-        end
-        default: begin
-          if (timeout_taken) begin
-            event_state <= IDLE;
-          end
-        end
-      endcase
+      token_count <= token_count + 3'(accept) - 3'(lookup_done & timeout_taken);
     end
   end
 
-  assign timeout_tag = lookup_tag;
+  function automatic logic [2:0] ring_next(input logic [2:0] index);
+    ring_next = (index == 3'(DEPTH - 1)) ? 3'd0 : index + 3'd1;
+  endfunction
+
+  // The read side moves on a grant, which follows the rc_* port in the same
+  // cycle. Only the read index and the count depend on it, so the port stays
+  // off the ring's write logic.
+  assign write_second   = retry ? ring_next(write_index) : write_index;
+  assign lookup_request = (waiting != 3'd0);
+  assign lookup_tag     = ring_tag[read_index];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_index <= 3'd0;
+      read_index  <= 3'd0;
+      waiting     <= 3'd0;
+    end else begin
+      write_index <= accept ? ring_next(write_second) : write_second;
+      read_index  <= lookup_grant ? ring_next(read_index) : read_index;
+      waiting     <= waiting + 3'(retry) + 3'(accept) - 3'(lookup_grant);
+    end
+  end
+
+  // A retry and a new timeout can join in the same cycle, the retry first.
+  // The reset keeps the table's read address known while the ring is empty.
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (!reset_n) begin
+        ring_tag[entry] <= 8'd0;
+      end else if (retry && 3'(entry) == write_index) begin
+        ring_tag[entry] <= lookup_tag_3;
+      end else if (accept && 3'(entry) == write_second) begin
+        ring_tag[entry] <= visit_tag;
+      end
+    end
+  end
+
+  // tags of the lookups in flight, the last one with lookup_done
+  always_ff @(posedge clk) begin
+    lookup_tag_1 <= lookup_tag;
+    lookup_tag_2 <= lookup_tag_1;
+    lookup_tag_3 <= lookup_tag_2;
+  end
+
+  assign timeout_valid = lookup_done;
+  assign timeout_tag   = lookup_tag_3;
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+  ring_in_tokens: assert property (@(posedge clk) disable iff (!reset_n)
+    waiting <= token_count);
+
+  done_with_token: assert property (@(posedge clk) disable iff (!reset_n)
+    lookup_done |-> outstanding);
 
 endmodule
