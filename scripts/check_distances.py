@@ -10,12 +10,14 @@ import sys
 from check_clock import CheckError, read_rows
 
 # Manhattan distances in um. Each macro input register stands next to the
-# nearest of the pins it drives; one shared by several macros is as far from
-# the others as they are apart, which is reported but not held. A port
+# nearest of the pins it drives, within half a pin channel (14.3 um) of it
+# where the two macros of a pair share it, and legalization spreads the
+# registers of a channel by up to 10 um more; its distance to its other
+# pins follows from theirs and is reported but not held. A port
 # register stands inside the core edge, and under the north edge south of
 # the macro below the pin, whose depth the report gives; legalization
 # spreads a bus's registers along the edge.
-MACRO_INPUT_LIMIT_UM = 20.0
+MACRO_INPUT_LIMIT_UM = 25.0
 PORT_LIMIT_UM = 15.0
 NORTH_SPREAD_UM = 40.0
 
