@@ -45,6 +45,12 @@ router markers                            0                       0
 starting utilization                      53.4%                   53 +/- 1%
 ========================================= ======================= ============
 
+r14 repeats r13 on the RTL as it stood later, with the schedule's FF values
+taken from r13: setup +44.9 ps at SS, hold +7.0 ps at FF in the functional
+mode and +6.6 ps in shift, hold buffers at 4.88% of the cell area, every
+group within 5.6 ps of its offset at both corners, and the router's static
+drop at 0.78% on VDD and 0.87% on VSS. Every own check passes.
+
 3. Not checked
 ==============
 
