@@ -45,8 +45,25 @@ repair_timing -hold -hold_margin $route(hold_margin) -max_buffer_percent $route(
 global_route -start_incremental
 stage_log "fences: [evict_from_fences] cells moved out of the pin channels"
 detailed_placement
+file delete -force $pnr_dir/4_congestion_final.rpt
 global_route -end_incremental -congestion_report_file $pnr_dir/4_congestion_final.rpt
 check_placement
+
+# Detailed routing starts only from global routes without overflow.
+set overflow 0
+if {[file exists $pnr_dir/4_congestion_final.rpt]} {
+  set file [open $pnr_dir/4_congestion_final.rpt]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr overflow
+    }
+  }
+  close $file
+}
+stage_log "groute: $overflow gcell edges over capacity"
+if {$overflow > $route(max_overflow)} {
+  error "global routes overflow on $overflow gcell edges, over route(max_overflow)"
+}
 
 estimate_parasitics -global_routing
 report_worst_slack -max

@@ -11,12 +11,10 @@
 
 set flow(design)            requester
 set flow(vts)               {R L SL}
-set flow(primary_vt)        R
 set flow(cell_libraries)    {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
 set flow(macros)            {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
 set flow(site)              asap7sc7p5t
 set flow(signal_layers)     M2-M7
-set flow(clock_layers)      M4-M7
 set flow(dont_use)          {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG* DFFASRHQN*}
 set flow(scan_flop)         SDFHx1
 set flow(scan_enable_port)  scan_en
@@ -70,7 +68,6 @@ set place(port_register_fanout)     4
 set place(port_register_exceptions) {scan_* test_mode *_clk *_rst_n rq_ready ev_ready}
 set place(scan_chains_core)         14
 set place(sync_first_stage)         {*sync*stage1* *sync*_meta*}
-set place(macro_input_reach)        12.0
 
 # ---------------------------------------------------------------------------
 # Clock tree
@@ -122,4 +119,3 @@ set eco(hold_buffer_percent)        10
 
 set finish(fill_cells)              {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
 set finish(physical_cells)          {TAPCELL_* FILLER* DECAP*}
-set finish(picture_width)           1600
