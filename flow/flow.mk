@@ -188,6 +188,10 @@ pnr-check-floorplan: $(PLACED_DEF)
 
 pnr-checks: pnr-check-floorplan pnr-check-clock pnr-check-hold pnr-check-vt pnr-check-distances
 
+# The name that CI gives the floorplan and scan check.
+.PHONY: layout-check
+layout-check: pnr-check-floorplan
+
 # ---------------------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------------------
