@@ -67,7 +67,6 @@ module cpl_path (
   logic         alloc_done;
   logic [7:0]   alloc_done_tag;
   logic         offer_valid;
-  logic [255:0] check_busy;
 
   assign alloc_take_valid = alloc_take & alloc_valid;
 
@@ -175,7 +174,7 @@ module cpl_path (
     .state_write_enable    (state_write_enable),
     .state_write_address   (state_write_address),
     .state_write_data      (state_write_data),
-    .tag_busy              (check_busy),
+    .tag_busy              (tag_busy),
     .tag_first             (tag_first),
     .commit_valid          (commit_valid),
     .commit_end            (commit_end),
@@ -230,15 +229,6 @@ module cpl_path (
   end
 
   assign alloc_valid = offer_valid & ~offer_held;
-
-  // A tag handed out in the last cycle is shown to the checker as not yet
-  // busy. The only header that samples it then was captured before the tag
-  // was handed out, so it is stray and must be unexpected.
-  always_comb begin
-    for (int tag = 0; tag < 256; tag++) begin
-      check_busy[tag] = tag_busy[tag] & ~(alloc_done && alloc_done_tag == 8'(tag));
-    end
-  end
 
   // ---------------------------------------------------------------------------
   // Payload

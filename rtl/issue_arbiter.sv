@@ -95,7 +95,6 @@ module issue_arbiter #(
   logic [12:0]        pd_less_one_q;
   logic [12:0]        pd_less_two_q;
 
-  logic               take;
   logic               pending_posted;
   logic               pending_nonposted;
   logic               pending_nonposted_data;
@@ -115,29 +114,16 @@ module issue_arbiter #(
   logic               npd_ok;
   logic [THREADS-1:0] pd_ok;
 
-  assign take                   = advance && (grant != '0);
-  assign pending_posted         = (grant & posted) != '0;
-  assign pending_nonposted      = (grant & ~posted) != '0;
-  assign pending_nonposted_data = (grant & nonposted_data) != '0;
-  assign pending_one            = (grant & one_data_credit) != '0;
-  assign pending_two            = (grant & two_data_credits) != '0;
-
-  always_comb begin
-    taken_need_m1 = 8'h0;
-    for (int t = 0; t < THREADS; t++) begin
-      taken_need_m1 = taken_need_m1 | (grant[t] ? offer_data_need_m1[t] : 8'h0);
-    end
-  end
-
-  // subtracting need_m1 + 1 is adding its complement
+  // Subtracting need_m1 + 1 is adding its complement. A pending flag stands
+  // only beside a grant, so advance alone completes the take.
   assign taken_data = {5'h1F, ~taken_need_m1};
-  assign pd_spend   = take && pending_posted;
+  assign pd_spend   = advance && pending_posted;
 
   assign ph_ok        = pending_posted ? (ph_q >= 8'd2) : (ph_q != 8'd0);
   assign nph_ok       = pending_nonposted ? (nph_q >= 8'd2) : (nph_q != 8'd0);
   assign npd_ok       = pending_nonposted_data ? (npd_q >= 12'd2) : (npd_q != 12'd0);
 
-  // The three compares run beside the pending flags, which pick one late.
+  // The three compares run beside the pending flags, which pick one.
   function automatic logic covers(input logic [12:0] count, input logic [7:0] need_m1);
     covers = !count[12] && (count[11:0] > {4'h0, need_m1});
   endfunction
@@ -179,9 +165,9 @@ module issue_arbiter #(
       return_pd_q   <= rq_credit_pd;
       return_nph_q  <= rq_credit_nph;
       return_npd_q  <= rq_credit_npd;
-      ph_q          <= (take && pending_posted) ? ph_plus - 8'd1 : ph_plus;
-      nph_q         <= (take && pending_nonposted) ? nph_plus - 8'd1 : nph_plus;
-      npd_q         <= (take && pending_nonposted_data) ? npd_plus - 12'd1 : npd_plus;
+      ph_q          <= (advance && pending_posted) ? ph_plus - 8'd1 : ph_plus;
+      nph_q         <= (advance && pending_nonposted) ? nph_plus - 8'd1 : nph_plus;
+      npd_q         <= (advance && pending_nonposted_data) ? npd_plus - 12'd1 : npd_plus;
       pd_q          <= pd_spend ? (pd_plus + taken_data) : pd_plus;
       pd_less_one_q <= pd_spend ? (pd_less_one_plus + taken_data) : pd_less_one_plus;
       pd_less_two_q <= pd_spend ? (pd_less_two_plus + taken_data) : pd_less_two_plus;
@@ -244,6 +230,19 @@ module issue_arbiter #(
   assign winner     = open ? round_robin(eligible, at_or_above_q) : '0;
   assign alloc_take = (winner & ~posted) != '0;
 
+  // The granted request's class and data need are registered with the
+  // grant, so the counters and credit checks use them without first
+  // selecting them by the grant. A granted offer does not change until it is
+  // taken.
+  logic [7:0] winner_need_m1;
+
+  always_comb begin
+    winner_need_m1 = 8'h0;
+    for (int t = 0; t < THREADS; t++) begin
+      winner_need_m1 = winner_need_m1 | (winner[t] ? offer_data_need_m1[t] : 8'h0);
+    end
+  end
+
   always_comb begin
     taken_beats = 7'h0;
     for (int t = 0; t < THREADS; t++) begin
@@ -253,14 +252,26 @@ module issue_arbiter #(
 
   always_ff @(posedge core_clock) begin
     if (!core_reset_n) begin
-      grant      <= '0;
-      grant_tag  <= '0;
-      position_q    <= THREADS'(1);
-      at_or_above_q <= '1;
-      hold_q        <= '0;
+      grant                  <= '0;
+      grant_tag              <= '0;
+      taken_need_m1          <= '0;
+      pending_posted         <= 1'b0;
+      pending_nonposted      <= 1'b0;
+      pending_nonposted_data <= 1'b0;
+      pending_one            <= 1'b0;
+      pending_two            <= 1'b0;
+      position_q             <= THREADS'(1);
+      at_or_above_q          <= '1;
+      hold_q                 <= '0;
     end else if (advance) begin
-      grant     <= winner;
-      grant_tag <= alloc_tag;
+      grant                  <= winner;
+      grant_tag              <= alloc_tag;
+      taken_need_m1          <= winner_need_m1;
+      pending_posted         <= (winner & posted) != '0;
+      pending_nonposted      <= (winner & ~posted) != '0;
+      pending_nonposted_data <= (winner & nonposted_data) != '0;
+      pending_one            <= (winner & one_data_credit) != '0;
+      pending_two            <= (winner & two_data_credits) != '0;
       // the pointer moves past the winner, and its mask is kept beside it
       if (winner != '0) begin
         position_q    <= {winner[THREADS-2:0], winner[THREADS-1]};
@@ -310,6 +321,10 @@ module issue_arbiter #(
   // ---------------------------------------------------------------------------
 
   assert property (@(posedge core_clock) disable iff (!core_reset_n) $onehot0(winner));
+  assert property (@(posedge core_clock) disable iff (!core_reset_n)
+    pending_posted == ((grant & posted) != '0) && pending_nonposted == ((grant & ~posted) != '0) &&
+    pending_nonposted_data == ((grant & nonposted_data) != '0) &&
+    pending_one == ((grant & one_data_credit) != '0) && pending_two == ((grant & two_data_credits) != '0));
   assert property (@(posedge core_clock) disable iff (!core_reset_n) alloc_take |-> alloc_valid);
   assert property (@(posedge core_clock) disable iff (!core_reset_n) (winner != '0) |-> !hold);
 

@@ -37,7 +37,7 @@ module tag_alloc (
 
   logic         take;
   logic         release_request;
-  logic [255:0] take_hit;
+  logic [255:0] taken_hit;
   logic [255:0] commit_hit;
   logic [255:0] release_hit;
   logic [255:0] quarantine_hit;
@@ -53,7 +53,7 @@ module tag_alloc (
     end
   endfunction
 
-  assign take_hit       = decode(take, alloc_tag);
+  assign taken_hit      = decode(alloc_done, alloc_done_tag);
   assign commit_hit     = decode(commit_valid, commit_tag);
   assign release_hit    = decode(release_request, commit_tag);
   assign quarantine_hit = decode(quarantine_valid, quarantine_tag);
@@ -63,6 +63,12 @@ module tag_alloc (
   // Per-tag state
   // ---------------------------------------------------------------------------
 
+  // The flags take a tag one edge after it is handed out, from the
+  // registered take, so the arbiter's take, which comes late in its cycle,
+  // loads only the offer register and alloc_done. In the cycle between, the
+  // search below keeps the tag out, and the checker sees it as not yet busy,
+  // so a completion header captured before the tag was handed out is stray.
+  //
   // The four sources never name the same tag in one cycle: a taken tag is
   // free, a committed tag is busy and held from the scan, and the scan acts on
   // one tag at a time.
@@ -72,12 +78,13 @@ module tag_alloc (
       quarantined <= '0;
       first       <= '0;
     end else begin
-      busy        <= (busy | take_hit) & ~release_hit & ~quarantine_hit;
+      busy        <= (busy | taken_hit) & ~release_hit & ~quarantine_hit;
       quarantined <= (quarantined | quarantine_hit) & ~expire_hit;
-      first       <= (first | take_hit) & ~commit_hit;
+      first       <= (first | taken_hit) & ~commit_hit;
     end
   end
 
+  // TAGS_BUSY follows the flags
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       alloc_done     <= 1'b0;
@@ -86,7 +93,7 @@ module tag_alloc (
     end else begin
       alloc_done     <= take;
       alloc_done_tag <= alloc_tag;
-      tags_busy      <= tags_busy + 9'(take) - 9'(release_request) - 9'(expire_valid);
+      tags_busy      <= tags_busy + 9'(alloc_done) - 9'(release_request) - 9'(expire_valid);
     end
   end
 
@@ -106,7 +113,7 @@ module tag_alloc (
   logic [15:0]  group_valid;
   logic [3:0]   group_index [16];
 
-  assign free      = ~busy & ~quarantined;
+  assign free      = ~busy & ~taken_hit & ~quarantined;
   assign offer_hit = decode(alloc_valid, alloc_tag);
 
   always_comb begin
@@ -141,6 +148,7 @@ module tag_alloc (
   // ---------------------------------------------------------------------------
 
   logic [15:0] usable;
+  logic [15:0] skip;
   logic [15:0] upper;
   logic [15:0] pick;
   logic [15:0] chosen;
@@ -150,13 +158,10 @@ module tag_alloc (
   logic [7:0]  chosen_tag;
 
   // A candidate equal to the offer was found before that tag moved into the
-  // offer register one edge ago. It is skipped for this cycle.
-  always_comb begin
-    for (int group = 0; group < 16; group++) begin
-      usable[group] = group_valid[group] & ~(alloc_valid & (alloc_tag == {4'(group), group_index[group]}));
-    end
-  end
-
+  // offer register one edge ago. It is skipped for this cycle. Only the
+  // group just chosen can hold such a candidate, so the skip is registered
+  // with the offer instead of comparing the offer with every group.
+  assign usable       = group_valid & ~skip;
   assign upper        = usable & start_mask;
   assign pick         = (|upper) ? upper : usable;
   assign chosen_valid = |usable;
@@ -191,12 +196,27 @@ module tag_alloc (
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < 16; group++) begin
+      if (!reset_n) begin
+        skip[group] <= 1'b0;
+      end else begin
+        skip[group] <= (!alloc_valid || alloc_take) && chosen[group] && (search_index[group] == group_index[group]);
+      end
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
 
   offer_is_free: assert property (@(posedge clk) disable iff (!reset_n)
     alloc_valid |-> free[alloc_tag]);
+
+  // the registered skip names exactly the candidate equal to the offer
+  skip_is_offer: assert property (@(posedge clk) disable iff (!reset_n)
+    (group_valid & skip) == (group_valid & (16'(alloc_valid) << alloc_tag[7:4]) &
+                             {16{group_index[alloc_tag[7:4]] == alloc_tag[3:0]}}));
 
   release_of_busy: assert property (@(posedge clk) disable iff (!reset_n)
     commit_valid |-> busy[commit_tag]);

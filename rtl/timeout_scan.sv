@@ -59,8 +59,9 @@ module timeout_scan (
   // ---------------------------------------------------------------------------
 
   // A tag handed out is unsent until its request's first beat is accepted,
-  // and the scan skips it until then. A flag counts only while its tag is
-  // busy, so it needs no reset.
+  // and the scan skips it until then. The flag clears at the edge that sets
+  // the busy flag, and it counts only while its tag is busy, so it needs no
+  // reset.
   logic [255:0] sent;
 
   always_ff @(posedge clk) begin
@@ -102,11 +103,9 @@ module timeout_scan (
     end
   end
 
-  // A tag handed out one edge ago is busy but still shows the flag of its
-  // last request.
   always_ff @(posedge clk) begin
     visit_tag         <= pointer;
-    visit_busy        <= busy[pointer] & sent[pointer] & ~(alloc_done & (alloc_done_tag == pointer));
+    visit_busy        <= busy[pointer] & sent[pointer];
     visit_quarantined <= quarantined[pointer];
     visit_age         <= age[pointer];
   end
@@ -187,15 +186,15 @@ module timeout_scan (
   // Timeout events
   // ---------------------------------------------------------------------------
 
-  // Each timeout reads its tag's static entry through the checker's table
-  // port, which returns the data three cycles after the grant, and offers its
-  // event in that cycle. An event that the log can't take is looked up again.
-  // Five timeouts can be outstanding, enough for one a cycle, and a ring of
-  // five holds the tags waiting for a lookup.
-  localparam int DEPTH = 5;
+  // Each timeout joins the ring from its quarantine register, reads its
+  // tag's static entry through the checker's table port, which returns the
+  // data three cycles after the grant, and offers its event in that cycle.
+  // An event that the log can't take is looked up again. Six timeouts can be
+  // outstanding, enough for one a cycle, and a ring of six holds the tags
+  // waiting for a lookup.
+  localparam int DEPTH = 6;
 
   logic [2:0] token_count;
-  logic       accept;
   logic       retry;
   logic [7:0] ring_tag [DEPTH];
   logic [2:0] write_index;
@@ -206,16 +205,16 @@ module timeout_scan (
   logic [7:0] lookup_tag_2;
   logic [7:0] lookup_tag_3;
 
-  assign room        = (token_count < 3'(DEPTH));
-  assign outstanding = (token_count != 3'd0);
-  assign accept      = times_out & room;
+  // a timeout decided in the last cycle is counted from its quarantine flag
+  assign room        = (token_count + 3'(quarantine_valid) < 3'(DEPTH));
+  assign outstanding = (token_count != 3'd0) | quarantine_valid;
   assign retry       = lookup_done & ~timeout_taken;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       token_count <= 3'd0;
     end else begin
-      token_count <= token_count + 3'(accept) - 3'(lookup_done & timeout_taken);
+      token_count <= token_count + 3'(quarantine_valid) - 3'(lookup_done & timeout_taken);
     end
   end
 
@@ -236,9 +235,9 @@ module timeout_scan (
       read_index  <= 3'd0;
       waiting     <= 3'd0;
     end else begin
-      write_index <= accept ? ring_next(write_second) : write_second;
+      write_index <= quarantine_valid ? ring_next(write_second) : write_second;
       read_index  <= lookup_grant ? ring_next(read_index) : read_index;
-      waiting     <= waiting + 3'(retry) + 3'(accept) - 3'(lookup_grant);
+      waiting     <= waiting + 3'(retry) + 3'(quarantine_valid) - 3'(lookup_grant);
     end
   end
 
@@ -250,8 +249,8 @@ module timeout_scan (
         ring_tag[entry] <= 8'd0;
       end else if (retry && 3'(entry) == write_index) begin
         ring_tag[entry] <= lookup_tag_3;
-      end else if (accept && 3'(entry) == write_second) begin
-        ring_tag[entry] <= visit_tag;
+      end else if (quarantine_valid && 3'(entry) == write_second) begin
+        ring_tag[entry] <= quarantine_tag;
       end
     end
   end
