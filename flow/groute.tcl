@@ -49,18 +49,32 @@ file delete -force $pnr_dir/4_congestion_final.rpt
 global_route -end_incremental -congestion_report_file $pnr_dir/4_congestion_final.rpt
 check_placement
 
-# Detailed routing starts only from global routes without overflow.
-set overflow 0
-if {[file exists $pnr_dir/4_congestion_final.rpt]} {
-  set file [open $pnr_dir/4_congestion_final.rpt]
+# Detailed routing starts only from global routes without overflow. Where
+# the incremental route of the repaired nets leaves some, all nets are
+# routed again once.
+proc overflow_edges {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set count 0
+  set file [open $report]
   foreach line [split [read $file] "\n"] {
     if {[string match "violation type:*" $line]} {
-      incr overflow
+      incr count
     }
   }
   close $file
+  return $count
 }
-stage_log "groute: $overflow gcell edges over capacity"
+
+set overflow [overflow_edges $pnr_dir/4_congestion_final.rpt]
+stage_log "groute: $overflow gcell edges over capacity after the incremental route"
+if {$overflow > $route(max_overflow)} {
+  file delete -force $pnr_dir/4_congestion_final.rpt
+  global_route -congestion_report_file $pnr_dir/4_congestion_final.rpt
+  set overflow [overflow_edges $pnr_dir/4_congestion_final.rpt]
+  stage_log "groute: $overflow gcell edges over capacity after routing all nets again"
+}
 if {$overflow > $route(max_overflow)} {
   error "global routes overflow on $overflow gcell edges, over route(max_overflow)"
 }

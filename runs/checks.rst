@@ -31,5 +31,5 @@ check_floorplan.py    chains read without following repair buffers     FAIL: cha
 
 A missing file, an unreadable line or a missing row ends each check with
 FAIL and status 1, never with a pass. The check_distances.py line comes
-from its first limit of 40 um from every pin, since replaced by 25 um from
+from its first limit of 40 um from every pin, since replaced by 30 um from
 the nearest pin that a register drives.

@@ -9,16 +9,16 @@ import sys
 
 from check_clock import CheckError, read_rows
 
-# Manhattan distances in um. Each macro input register stands next to the
-# nearest of the pins it drives, within half a pin channel (14.3 um) of it
-# where the two macros of a pair share it, and legalization spreads the
-# registers of a channel by up to 10 um more; its distance to its other
-# pins follows from theirs and is reported but not held. A port
-# register stands inside the core edge, and under the north edge south of
-# the macro below the pin, whose depth the report gives; legalization
-# spreads a bus's registers along the edge.
-MACRO_INPUT_LIMIT_UM = 25.0
-PORT_LIMIT_UM = 15.0
+# Manhattan distances in um. The input registers of a pair's two macros
+# fill its pin channel (28.5 um) from both pin columns and spread along them
+# as they are legalized, so each stands within a channel's width of the
+# nearest pin that it drives; its distance to its other pins follows from
+# theirs and is reported but not held. The registers of a port bus of some
+# 400 pins in 110 um fill a band a few rows deep inside the core edge and
+# spread along it, and under the north edge they stand south of the macro
+# below the pin, whose depth the report gives.
+MACRO_INPUT_LIMIT_UM = 30.0
+PORT_LIMIT_UM = 20.0
 NORTH_SPREAD_UM = 40.0
 
 # Ports without a register of their own, by design
