@@ -51,6 +51,13 @@ mode and +6.6 ps in shift, hold buffers at 4.88% of the cell area, every
 group within 5.6 ps of its offset at both corners, and the router's static
 drop at 0.78% on VDD and 0.87% on VSS. Every own check passes.
 
+r15 builds the same flow from an empty folder, on the RTL of its day:
+setup +91.4 ps at SS, hold +9.0 ps at FF in the functional mode and +6.5
+ps in shift, hold buffers at 4.39%, core_clk registers at 252.4 to 293.7
+ps with 41.3 ps of skew, SLVT at 3.2%, no overflow and no router marker.
+Its incremental global route had first left one gcell edge over capacity,
+which the stage now clears by routing all nets again.
+
 3. Not checked
 ==============
 

@@ -35,6 +35,7 @@ r11   committed RTL on 4 x 256x64             final     n/r          n/r   +4.6 
 r12   r11 with handshake pins first           final     +29.8        0     +6.8         n/r        0     n/r
 r13   r12 with trc_clk balanced to core_clk   final     +70.9        0     +7.6         0          0     13306 um2, 57%
 r14   r13 on later RTL, FF schedule measured  final     +44.9        0     +6.6         0          0     13340 um2, 57%
+r15   r14 built from an empty folder          final     +91.4        0     +6.5         0          0     13329 um2, 57%
 ===== ======================================= ========= ============ ===== ============ ========== ===== ==================
 
 A dot means the run changed the routing only, so its timing and area are
