@@ -71,7 +71,9 @@
       "tb/requester_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=ready_toggle",
