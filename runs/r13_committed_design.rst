@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 =========================================
-r11 to r13: the committed design
+r11 to r16: the committed design
 =========================================
 
 1. Runs
@@ -58,10 +58,32 @@ ps with 41.3 ps of skew, SLVT at 3.2%, no overflow and no router marker.
 Its incremental global route had first left one gcell edge over capacity,
 which the stage now clears by routing all nets again.
 
-3. Not checked
+3. Sign-off
+===========
+
+r16 runs the same flow on the RTL of its day. The sign-off command, with
+``--only slack,electrical`` and then ``--only
+placement,macros,grid,routing,clocks``, passed every item it ran:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        45 of 45 items passed
+   figures: period_ns=1 setup_slack_ns=0.037074 hold_slack_ns=0.005299
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  clocks       16 of 16 items passed
+
+Its slack of 37.1 ps for setup and 5.3 ps for hold is the worst over both
+modes and corners; the router's own extraction gave 28.7 ps and 8.3 ps.
+The own checks passed on r16 with hold buffers at 4.95%, SLVT at 2.7% and
+the core_clk registers at 247.3 to 289.8 ps with 42.4 ps of skew.
+
+4. Not checked
 ==============
 
-``signoff run --only slack,electrical`` was started on r13 and stopped at
-once on two lists of open items (``tb/pending`` and ``signoff/pending``),
-so none of the slacks above is sign-off's. Static IR drop, DRC and LVS were
-not run. The SRAM views are typical only, so every figure is an estimate.
+Sign-off's ir, power, antenna, drc and lvs checks were not run here, since
+they are the central run's, and r13 to r15 were not run through sign-off.
+The SRAM views are typical only, so every timing figure is an estimate.

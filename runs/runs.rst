@@ -36,6 +36,7 @@ r12   r11 with handshake pins first           final     +29.8        0     +6.8 
 r13   r12 with trc_clk balanced to core_clk   final     +70.9        0     +7.6         0          0     13306 um2, 57%
 r14   r13 on later RTL, FF schedule measured  final     +44.9        0     +6.6         0          0     13340 um2, 57%
 r15   r14 built from an empty folder          final     +91.4        0     +6.5         0          0     13329 um2, 57%
+r16   r15 on later RTL, sign-off slack        final     +37.1        0     +5.3         0          0     13324 um2, 57%
 ===== ======================================= ========= ============ ===== ============ ========== ===== ==================
 
 A dot means the run changed the routing only, so its timing and area are
@@ -56,4 +57,4 @@ descriptor memory from the same four macros.
 * ``r09_power_grid.rst``: the grid's straps and the routing adjustment in
   r09.
 * ``r10_shift_mode_hold.rst``: hold in the scan shift mode in r10.
-* ``r13_committed_design.rst``: the committed design in r11 to r13.
+* ``r13_committed_design.rst``: the committed design in r11 to r16.
