@@ -57,6 +57,35 @@ stage  = "layout"
 reason = "scan flops and the 16 chains are inserted after global placement; the RTL ties scan_out low"
 
 # ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["rq_hdr[0]", "rq_hdr[1]", "rq_hdr[78]", "rq_hdr[79]",
+          "rq_hdr[116]", "rq_hdr[117]", "rq_hdr[118]",
+          "rq_hdr[119]", "rq_hdr[120]", "rq_hdr[121]", "rq_hdr[122]",
+          "rq_hdr[123]", "rq_hdr[124]", "rq_hdr[125]", "rq_hdr[126]",
+          "rq_hdr[127]"]
+reason = "request header bits that the format fixes: address bits 1:0 of a dword address, type bit 3, which the six request types leave zero, and the reserved bits 79 and 127:116"
+
+[[allow]]
+what   = "unread_input"
+names  = ["rc_hdr[7]", "rc_hdr[35]", "rc_hdr[60]", "rc_hdr[61]",
+          "rc_hdr[62]", "rc_hdr[63]", "rc_hdr[64]", "rc_hdr[65]",
+          "rc_hdr[66]", "rc_hdr[67]", "rc_hdr[68]", "rc_hdr[69]",
+          "rc_hdr[70]", "rc_hdr[71]", "rc_hdr[72]", "rc_hdr[73]",
+          "rc_hdr[74]", "rc_hdr[75]", "rc_hdr[76]", "rc_hdr[77]",
+          "rc_hdr[78]", "rc_hdr[79]", "rc_hdr[80]", "rc_hdr[81]",
+          "rc_hdr[82]", "rc_hdr[83]", "rc_hdr[84]", "rc_hdr[85]",
+          "rc_hdr[86]", "rc_hdr[87]", "rc_hdr[88]", "rc_hdr[89]",
+          "rc_hdr[90]", "rc_hdr[91]", "rc_hdr[92]", "rc_hdr[93]",
+          "rc_hdr[94]", "rc_hdr[95]", "s_axil_awprot", "s_axil_arprot",
+          "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]",
+          "s_axil_araddr[1]"]
+reason = "completion header fields that are reserved or not checked (bit 7, bit 35, the completer ID 75:60 and 95:76), AXI4-Lite protection bits, which the slave ignores, and the byte offset of the 32-bit register addresses"
+
+# ---------------------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------------------
 
