@@ -143,9 +143,9 @@ set_false_path -hold -from [get_clocks trc_clk] -to $trace_reset_sync
 # Scan ports
 # ---------------------------------------------------------------------------
 
-# Scan ports are timed in shift mode. Here they carry only a nominal delay so
-# that no port is left without one, each on its chain's clock (chains 0 to 13
-# in core_clk, 14 in cfg_clk, 15 in trc_clk), and the paths are cut below.
+# Scan ports are timed in shift mode. Here each carries a nominal delay on its
+# chain's clock (chains 0 to 13 in core_clk, 14 in cfg_clk, 15 in trc_clk).
+# The chain outputs stay timed, since they follow each chain's last flop.
 set core_scan_in   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
                                scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
 set core_scan_out  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
@@ -162,7 +162,3 @@ set_output_delay {*}$trc_outside  0 [get_ports {scan_out[15]}]
 # the scan inputs carry no data in this mode. The equivalence proof of the
 # placed netlist, with scan_en held low, shows that they reach nothing.
 set_false_path -from [get_ports {scan_in[*]}]
-# The chain outputs carry data only in scan shift, which shift.sdc times. In
-# this mode they follow each chain's last flop, and the chip reads nothing on
-# them; the interface specification gives them no function outside test.
-set_false_path -to [get_ports {scan_out[*]}]
