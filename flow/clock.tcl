@@ -121,37 +121,148 @@ proc arrival_summary {iterms} {
 # Tree
 # ---------------------------------------------------------------------------
 
-# Nets of a clock network from its port, through buffers, inverters, muxes
-# and clock gates, with the arrival at each net's driver.
-proc clock_tree_nets {port_name} {
-  set block [ord::get_db_block]
-  set start [[$block findBTerm $port_name] getNet]
-  set queue [list $start]
-  set seen [dict create [$start getName] 1]
-  set nets {}
+proc net_driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# Nets that a net drives through buffers alone, itself included. Clock
+# gates and muxes end the walk, since past them the clock is another one.
+proc buffer_tree_nets {source} {
+  set nets [list $source]
+  set queue [list $source]
   while {[llength $queue] > 0} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
-    lappend nets $net
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
-        continue
-      }
       set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+      if {![$iterm isInputSignal] || ![is_buffer $inst]} {
         continue
       }
-      foreach output [$inst getITerms] {
-        set next [$output getNet]
-        if {[$output isOutputSignal] && ![is_null $next] && ![dict exists $seen [$next getName]]} {
-          dict set seen [$next getName] 1
-          lappend queue $next
-        }
+      set next [[$inst findITerm Y] getNet]
+      if {![is_null $next] && [lsearch -exact $nets $next] < 0} {
+        lappend nets $next
+        lappend queue $next
       }
     }
   }
   return $nets
+}
+
+# The gate behind a clock port, which is the clock's test mux.
+proc gate_output_net {port_name} {
+  set net [[[ord::get_db_block] findBTerm $port_name] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal]} {
+          return [$output getNet]
+        }
+      }
+    }
+  }
+  error "no gate behind port $port_name"
+}
+
+# ---------------------------------------------------------------------------
+# Macro clock sources
+# ---------------------------------------------------------------------------
+
+# The one gate that a clock port reaches through buffers, its test mux.
+proc clock_mux {port_name} {
+  set gates {}
+  foreach net [buffer_tree_nets [[[ord::get_db_block] findBTerm $port_name] getNet]] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ![is_buffer $inst] && [lsearch -exact $gates [$inst getName]] < 0} {
+        lappend gates [$inst getName]
+      }
+    }
+  }
+  if {[llength $gates] != 1} {
+    error "$port_name reaches [llength $gates] gates through buffers, not one mux: $gates"
+  }
+  return [lindex $gates 0]
+}
+
+proc macro_clock_iterms {} {
+  set iterms {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [string match *clk [[$iterm getMTerm] getName]]} {
+        lappend iterms $iterm
+      }
+    }
+  }
+  return $iterms
+}
+
+# The instance that drives a macro clock pin once buffers are passed.
+proc macro_clock_source {iterm} {
+  set net [$iterm getNet]
+  while {![is_null $net]} {
+    set driver [net_driver_iterm $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![is_buffer $inst]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc macro_clock_sources {} {
+  set sources [dict create]
+  foreach iterm [macro_clock_iterms] {
+    dict set sources [$iterm getName] [macro_clock_source $iterm]
+  }
+  return $sources
+}
+
+# Every macro clock pin must reach its own clock's test mux through buffers
+# alone. With expected sources, each must also be the one it had before.
+proc check_macro_clocks {label {expected {}}} {
+  set muxes [dict create]
+  foreach port {core_clk cfg_clk trc_clk} {
+    dict set muxes [clock_mux $port] $port
+  }
+  set failed {}
+  set count 0
+  dict for {pin source} [macro_clock_sources] {
+    incr count
+    if {![dict exists $muxes $source]} {
+      lappend failed "$pin from $source"
+      stage_log "$label: macro clock $pin from $source, not a clock mux"
+      continue
+    }
+    if {$expected ne {} && [dict get $expected $pin] ne $source} {
+      lappend failed "$pin from $source"
+      stage_log "$label: macro clock $pin from $source, was [dict get $expected $pin]"
+      continue
+    }
+    stage_log "$label: macro clock $pin on [dict get $muxes $source]"
+  }
+  if {$count == 0} {
+    error "$label: no macro clock pins found"
+  }
+  if {$failed ne {}} {
+    error "$label: [llength $failed] of $count macro clock pins off their clock: [join $failed {, }]"
+  }
+  stage_log "$label: all $count macro clock pins on their clocks' trees"
 }
 
 # ---------------------------------------------------------------------------

@@ -20,6 +20,7 @@ set block [ord::get_db_block]
 
 # The scheduled macro clock pins are disconnected while the register tree is
 # built, so that the tree balances the registers alone.
+set clock_sources [macro_clock_sources]
 set schedule [read_skew_schedule $::env(SKEW_SCHEDULE)]
 set hung {}
 foreach item [scheduled_pins $schedule] {
@@ -74,20 +75,6 @@ proc report_schedule {schedule label} {
 # in the functional mode, but in scan shift all three trees run on scan_clk,
 # and a short trc_clk tree would then need hold buffers at every trc_clk
 # port and path.
-proc gate_output_net {port_name} {
-  set net [[[ord::get_db_block] findBTerm $port_name] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal]} {
-          return [$output getNet]
-        }
-      }
-    }
-  }
-  error "no gate behind port $port_name"
-}
-
 set core [core_nominal]
 foreach clock {cfg_clk trc_clk} {
   set tree  [arrival_summary [register_clock_iterms $clock]]
@@ -112,26 +99,20 @@ foreach clock {cfg_clk trc_clk} {
 # Scheduled SRAM clocks
 # ---------------------------------------------------------------------------
 
-# Each SRAM clock pin is fed from a node of the core tree through a chain of
-# its own buffers, one every cts(hang_repeater_distance) along the way, so
-# that the node sees one small load and the far macros get a sharp, early
-# edge. The node is chosen by its arrival: each trial is timed, and its
-# error corrects the estimate of the chain for the next. A second pass
-# re-aims every pin once the others are in place.
+# Each SRAM clock pin is fed through a chain of its own buffers, one every
+# cts(hang_repeater_distance) along the way, from a node of the buffer tree
+# of the net it had before the tree was built, so that the node sees one
+# small load and the far macros get a sharp, early edge. The node is chosen
+# by its arrival: each trial is timed, and its error corrects the estimate
+# of the chain for the next. A second pass re-aims every pin once the
+# others are in place.
 set buffer_master [[ord::get_db] findMaster $cts(macro_buffer)]
 
-proc net_driver_iterm {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc tree_candidates {} {
+# A node behind a clock gate would put a gated clock on the macro, so the
+# walk from the pin's own net passes buffers only.
+proc tree_candidates {source} {
   set candidates {}
-  foreach net [clock_tree_nets core_clk] {
+  foreach net [buffer_tree_nets $source] {
     set driver [net_driver_iterm $net]
     if {$driver eq "" || [string match *_clock_chain_* [[$driver getInst] getName]]} {
       continue
@@ -290,11 +271,11 @@ proc trim_chain {chain iterm target} {
 
 set chains [dict create]
 for {set pass 1} {$pass <= $cts(hang_passes)} {incr pass} {
-  set candidates [tree_candidates]
   set serial 0
   foreach item $hung {
-    lassign $item group name pin
+    lassign $item group name pin net_name
     set iterm [[$block findInst $name] findITerm $pin]
+    set candidates [tree_candidates [$block findNet $net_name]]
     set chain_name "${group}_$serial"
     incr serial
     if {[dict exists $chains $chain_name]} {
@@ -339,6 +320,7 @@ check_placement
 estimate_parasitics -placement
 
 report_schedule $schedule "repaired"
+check_macro_clocks clock $clock_sources
 report_worst_slack -max
 report_worst_slack -min
 report_tns

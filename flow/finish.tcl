@@ -22,6 +22,7 @@ foreach vt $flow(vts) {
 filler_placement $fillers
 global_connect
 check_placement
+check_macro_clocks final
 
 # ---------------------------------------------------------------------------
 # Outputs
