@@ -75,19 +75,20 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload",
-      "+test=ready_toggle",
-      "+test=two_threads",
-      "+test=forwarding",
-      "+test=io_cfg",
-      "+test=byte_enables",
-      "+test=timeout",
-      "+test=descriptors",
-      "+test=credits",
-      "+test=resets_core",
-      "+test=resets_domains",
-      "+test=faults_events"
-    ]
+      "+test=workload +seed=1",
+      "+test=ready_toggle +seed=2",
+      "+test=two_threads +seed=3",
+      "+test=forwarding +seed=4",
+      "+test=io_cfg +seed=5",
+      "+test=byte_enables +seed=6",
+      "+test=timeout +seed=7",
+      "+test=descriptors +seed=8",
+      "+test=credits +seed=9",
+      "+test=resets_core +seed=10",
+      "+test=resets_domains +seed=11",
+      "+test=faults_events +seed=12"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/reference.py",

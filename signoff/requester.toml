@@ -120,4 +120,4 @@ reason = "shift mode bypasses the reset synchronizers, so every register sees th
 # 256x128 (rtl/ram_256x128.sv), so each carries half of the 6 mW that the
 # specification gives a 256x128.
 macro_mw.fakeram_256x64 = 3.0
-workload = "test=workload"
+workload = "test=workload,seed=1"
