@@ -69,8 +69,14 @@ proc overflow_edges {report} {
 
 set overflow [overflow_edges $pnr_dir/4_congestion_final.rpt]
 stage_log "groute: $overflow gcell edges over capacity after the incremental route"
+# The router writes every marker that the database holds into the report,
+# the incremental route's included, so they are removed first.
 if {$overflow > $route(max_overflow)} {
   file delete -force $pnr_dir/4_congestion_final.rpt
+  set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {![is_null $markers]} {
+    odb::dbMarkerCategory_destroy $markers
+  }
   global_route -congestion_report_file $pnr_dir/4_congestion_final.rpt
   set overflow [overflow_edges $pnr_dir/4_congestion_final.rpt]
   stage_log "groute: $overflow gcell edges over capacity after routing all nets again"
