@@ -31,7 +31,12 @@ def main():
     technology.load(options.tech)
     load = technology.load_layout_options
     load.lefdef_config.lef_files = [str(Path(lef).resolve()) for lef in options.lef]
-    load.lefdef_config.macro_resolution_mode = 1
+
+    # Cells take no geometry from their LEF. An abstract is no layout: the
+    # SRAM abstracts set each M4 pin 24 nm from a supply stripe, which the
+    # DRC deck then reads as drawn metal. The SRAMs stay empty cells, and
+    # the standard cells take their GDS below.
+    load.lefdef_config.macro_resolution_mode = 2
 
     layout = db.Layout()
     layout.dbu = technology.dbu
