@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] clock.tcl]
 read_scene_libraries
 
 read_db $pnr_dir/6_eco.odb

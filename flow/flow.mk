@@ -46,7 +46,7 @@ CTS_INPUTS       = $(PNR_DIR)/2_place.odb $(FUNC_SDC) $(SKEW_SCHEDULE) flow/cts.
 GROUTE_INPUTS    = $(PNR_DIR)/3_cts.odb $(FUNC_SDC) $(SKEW_SCHEDULE) flow/groute.tcl flow/netlist.tcl flow/clock.tcl $(FLOW_COMMON)
 ROUTE_INPUTS     = $(PNR_DIR)/4_groute.odb $(FUNC_SDC) flow/route.tcl $(FLOW_COMMON)
 ECO_INPUTS       = $(PNR_DIR)/5_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(SKEW_SCHEDULE) flow/eco.tcl flow/clock.tcl flow/netlist.tcl $(FLOW_COMMON)
-FINISH_INPUTS    = $(PNR_DIR)/6_eco.odb flow/finish.tcl $(FLOW_COMMON)
+FINISH_INPUTS    = $(PNR_DIR)/6_eco.odb flow/finish.tcl flow/clock.tcl $(FLOW_COMMON)
 
 $(PNR_DIR)/1_floorplan.stamp: FORCE $(NETLIST)
 	@$(STAMP) $@ --text "$(call stage_settings,floorplan)" $(FLOORPLAN_INPUTS)
