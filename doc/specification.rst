@@ -21,78 +21,96 @@ to a FIFO that the trace memory controller reads on its own clock.
 The block is implemented flat as one level, ``requester``, in ASAP7 at
 1.0 GHz. It sits in a strip between the PCIe controller to the south and the
 trace memory controller to the north. What is seen at its ports and
-registers is specified in the interface specification (``doc/interface.rst``),
-and this document does not repeat it. Integration is described in
-``doc/integration.rst``.
+registers is specified in the interface specification, and this document
+does not repeat it. Integration is described in the integration notes.
 
-The main figures of the block are listed below.
+The main figures of the block are listed below. Layout figures come from
+run r16, the latest layout run of the committed design.
 
-=============================== ==========================================
+=============================== ==================================================
 Figure                          Value
-=============================== ==========================================
+=============================== ==================================================
 Main clock                      ``core_clk``, 1.0 GHz
 Request and completion rate     one 256-bit beat a cycle each way, 256 Gb/s
-Script threads (``THREADS``)    4, from the first synthesis
+Script threads (``THREADS``)    4
 Descriptors                     256 of 256 bits
 Tags                            256
-Macros                          10 (two 256x128, six 128x64, two 64x64)
-Synthesized cells               43,168 (estimate, ``THREADS = 4``)
-Placed instances                about 48,000 targeted
-Die                             310.8 x 77.7 um, 53 % starting utilization
-=============================== ==========================================
+Macros                          12 (four 256x64, six 128x64, two 64x64)
+Synthesized cells               44,230, 12,283 of them registers (commit d68406b)
+Placed instances                54,297 without fillers (run r16), against a
+                                target of about 48,000
+Die                             310.8 x 77.7 um
+Utilization                     53.7 % at the start, 57 % of the core after
+                                routing with the macros (run r16)
+=============================== ==================================================
 
 ``THREADS`` is the sizing parameter. The plan was 8 threads, and 4 to 12 are
-accepted. The first synthesis at 8 threads gave 53,651 cells, about 61,700
-placed with the usual 15 % of repair, clock and hold buffers. A thread costs
-about 2,300 cells, so 4 threads come nearest the 48,000 placed-instance
-target, and 4 is the top's default. With two runnable threads the block
-still issues every cycle (section 3).
+accepted. The first synthesis at 8 threads (commit 19a6a92) gave 53,651
+cells, about 61,700 placed with the usual 15 % of repair, clock and hold
+buffers. A thread costs about 2,300 cells, so 4 threads, the smallest
+accepted count, come nearest the 48,000 placed-instance target, and 4 is
+the top's default. With two runnable threads the block still issues every
+cycle (section 3).
+
+The block misses the placed-instance target by about 13 %. The RTL has
+grown by 1,062 cells since the first synthesis at 4 threads (43,168 cells),
+mostly for the timeout rules of section 5, and run r16 carries 5,066 hold
+buffers, 4.95 % of the cell area, which the scan shift mode's repair raised
+(run r10). The sign-off ceiling of 96,000 cells is met.
+
+Every timing, power and area figure that passes through an SRAM rests on
+the kit's typical-only SRAM views and is an estimate.
 
 2. Units
 ========
 
 Each unit is one module, and every SRAM, clock gate and synchronizer stands
-behind a wrapper. The table below gives the units with their estimated
-cells: the plan's estimate at ``THREADS = 8`` and the count of a synthesis
-that keeps the modules apart (``make cells``) at ``THREADS = 4``. All cell
-counts are estimates, and repair, hold and clock buffers add about 15 %
-after placement.
+behind a wrapper. The table below gives the units with their cells: the
+plan's estimate at ``THREADS = 8``, and the count of a synthesis that keeps
+the modules apart (``make cells``) at ``THREADS = 4`` on the RTL of commit
+d68406b, run at commit 2770480.
 
 ======================= ================================================== ============ ======== ===========
 Unit                    Function                                           Clock        Plan     Synthesis
 ======================= ================================================== ============ ======== ===========
-``cfg_axil``            AXI4-Lite slave, register file, descriptor         cfg_clk,     2,000    2,612
+``cfg_axil``            AXI4-Lite slave, register file, descriptor         cfg_clk,     2,000    2,606
                         staging, bridge to the core domain                 core_clk
-``desc_fetch``          descriptor memory port, fetch arbiter, read        core_clk     1,500    967
+``desc_fetch``          descriptor memory port, fetch arbiter, read        core_clk     1,500    950
                         register
-``thread_engine`` (x4)  list walk, repeat counts, address stride,          core_clk     2,300    2,346 to
-                        request fields, three-entry descriptor buffer                   each     2,413 each
-``issue_arbiter``       round robin over ready threads, credit counters    core_clk     1,200    1,018
+``thread_engine`` (x4)  list walk, repeat counts, address stride,          core_clk     2,300    2,512 to
+                        request fields, three-entry descriptor buffer                   each     2,551 each
+``issue_arbiter``       round robin over ready threads, credit counters    core_clk     1,200    937
                         and reservation
-``tag_alloc``           per-tag busy, quarantined and first-completion     core_clk     1,500    4,990
+``tag_alloc``           per-tag busy, quarantined and first-completion     core_clk     1,500    5,250
                         flags, free tag offer
-``req_build``           128-bit header, tag table write, beat sequencer,   core_clk     2,500    5,859
+``req_build``           128-bit header, tag table write, beat sequencer,   core_clk     2,500    5,729
                         output stage
-``pattern_gen`` (x2)    dword mix of seed and byte address, 8 lanes        core_clk     3,000    3,149 and
-                                                                                        each     3,057
-``dword_rotator``       staged 2:1 mux array, rotation by 0 to 7 dwords    core_clk     1,600    1,545
-                        (request side)
-``cpl_check``           header checks, running-state pipeline with         core_clk     3,500    2,611
+``pattern_gen`` (x2)    dword mix of seed and byte address, 8 lanes        core_clk     3,000    3,155 and
+                                                                                        each     2,986
+``dword_rotator``       staged 2:1 mux array, rotation by 0 to 7 dwords    core_clk     1,600    1,547
+                        (request side only)
+``cpl_check``           header checks, running-state pipeline with         core_clk     3,500    2,996
                         forwarding, event record
-``payload_compare``     completion data delay, byte compare                core_clk     700      2,994
-``timeout_scan``        per-tag age, timeouts, quarantine release          core_clk     1,800    4,465
-``event_log``           event merge, drop and event counters               core_clk     1,300    638
-``event_fifo``          Gray pointers, synchronizers, read side, ``ev_*``  core_clk,    800      1,385
+``payload_compare``     completion data delay, byte compare                core_clk     700      2,971
+``timeout_scan``        per-tag age and sent flag, timeouts, ring of six   core_clk     1,800    5,680
+                        timeout lookups, quarantine release
+``event_log``           event merge, drop and event counters               core_clk     1,300    797
+``event_fifo``          Gray pointers, synchronizers, read side, ``ev_*``  core_clk,    800      1,388
                                                                            trc_clk
 ======================= ================================================== ============ ======== ===========
 
-The flat synthesis at ``THREADS = 4`` gave 43,168 cells, 11,869 of them
-registers, and an estimated 49,600 placed instances. The tag allocator and
-the timeout scan came out about three times their estimate, because each
-holds 256 per-tag flags or 3-bit ages in flops with their decoders.
+The count that keeps the units apart totals 47,248 cells, and the flat
+synthesis of the same RTL 44,230, 12,283 of them registers. The flat
+synthesis meets the clock by 3 ps by its estimate of the layout. The tag
+allocator and the timeout scan came out more than three times their
+estimate, because each holds 256 per-tag flags or 3-bit ages in flops with
+their decoders, and the scan also holds a sent flag for each tag.
 
-The plan had a rotator on each side. The completion side needs none, since
-its pattern generator computes each lane at that lane's own byte address.
+The plan had a dword rotator on each side. The completion side has none.
+Its pattern generator works at each beat's 32-byte aligned address, so lane
+``i`` holds the pattern of that address plus ``4*i``, which is the lane
+that carries the dword in the address-aligned completion data. The request
+side keeps its staged rotator (section 3.2).
 
 3. Request path
 ===============
@@ -148,7 +166,12 @@ The request leaves through a two-entry output stage. Its advance is driven
 by ``rq_ready`` directly, so a beat moves in every cycle in which ready is
 high, and no beat is lost or repeated when ready falls. Everything upstream
 stalls on the stage's registered fill level. ``rq_ready`` reaches about 400
-register enables in about 500 ps.
+register enables, which takes an estimated 500 ps. No layout run reports
+this path apart from the block's worst slack.
+
+The first beat of every tagged request accepted on ``rq_*`` is registered
+at the output stage and passed to the completion path with its tag. It
+starts the tag's timeout age (section 5).
 
 4. Completion path
 ==================
@@ -221,8 +244,8 @@ bypass), so that a completion right after the last one is unexpected.
 ----------------------------
 
 Each busy tag has a running state: the bytes still expected and the address
-of the next byte expected. The per-tag first-completion flag is set when the
-tag is taken. While it is set and no commit is forwarded, S2 takes the
+of the next byte expected. The per-tag first-completion flag is set with the
+busy flag, one edge after the registered take (section 5). While it is set and no commit is forwarded, S2 takes the
 initial state from the static entry instead of the memory. For MRd this is
 the request's length and start address. IORd, IOWr, CfgRd0 and CfgWr0
 expect one completion with byte count 4 and lower address 0, and end on it
@@ -239,8 +262,10 @@ its completion, and any request on a status other than SC.
 -----------------
 
 The completion-side pattern generator regenerates the expected data of each
-beat from the static address and the running state, in its two pipeline
-registers. The data is delayed to match in a 256-bit pipeline whose
+beat in its two pipeline registers, from the static entry's seed and the
+beat's 32-byte aligned address, which the running state gives. Lane ``i``
+is generated at that address plus ``4*i``, which is the lane that the
+address-aligned completion data uses, so no rotator is needed. The data is delayed to match in a 256-bit pipeline whose
 registers are clock-gated by the beat flags of S0 to S3. The compare is by
 byte in D4, with 32 byte enables built from ``rc_dw_en`` and the request's
 first and last byte enables, because bytes outside the request are
@@ -256,63 +281,104 @@ in one cycle. A visit of the timeout scan reads a tag's state and age at one
 edge, decides in the cycle that follows and registers its decision at the
 next edge, and the allocator applies it one edge later.
 
-=================== ============================= ============================
+=================== ============================= ==================================
 Change              Source                        Applied
-=================== ============================= ============================
-free to busy        issue arbiter takes the       at the edge after the take
-                    offered tag
+=================== ============================= ==================================
+free to busy        issue arbiter takes the       at the second edge after the take:
+                    offered tag                   the take is registered at the
+                                                  first, and the flags follow from
+                                                  the register
 busy to free        commit in S3 that ends the    at the edge after S3
                     request
 busy to quarantined timeout scan, limit reached   two edges after the read
 quarantined to free timeout scan, limit reached   two edges after the read
-=================== ============================= ============================
+=================== ============================= ==================================
+
+The arbiter's take comes late in its cycle, so it loads only the offer
+register and the registered take. In the cycle between take and flags, the
+free search keeps the tag out, and the checker still sees it as not busy.
+``TAGS_BUSY`` counts a tag from the same edge as its busy flag.
 
 The scan makes one step every ``TIMEOUT.divider + 1`` cycles and visits one
-tag a step. A tag is held, and the visit
-skips it, while a completion header to it is in S0, an open multi-beat
-completion, S1, S2, S3 or the write register. The write register is in the
-set because a release in it has not reached the state that the visit read.
-A completion that ends its request therefore wins a race with its timeout.
-A busy tag that times out becomes quarantined for one more timeout period
-and then free, so that a late completion is reported as unexpected instead
-of matching a new request. A completion to a free or quarantined tag is
-reported as unexpected and changes no state.
+tag a step. A tag is held, and the visit skips it, while a completion
+header to it is in S0, an open multi-beat completion, S1, S2, S3 or the
+write register. The write register is in the set because a release in it
+has not reached the state that the visit read. A completion that ends its
+request therefore wins a race with its timeout. A busy tag that times out
+becomes quarantined for one more timeout period and then free, so that a
+late completion is reported as unexpected instead of matching a new
+request. A completion to a free or quarantined tag is reported as
+unexpected and changes no state.
+
+Each tag that times out joins a ring of six. Its static entry is looked up
+through the checker's table port, one lookup a cycle whenever the port is
+free, and its event is offered in the cycle the data arrives. An event that
+the event log can't take is looked up again. The scan stops stepping only
+while six timeouts wait for their events, and a quarantine does not end
+while a timeout event is outstanding, because that event's lookup would
+then read the entry of the tag's next request. With every tag timing out
+at ``TIMEOUT.divider = 1``, the scan therefore keeps its 512-cycle period.
 
 Two further rules come from the model checking (section 14):
 
 * A tag does not age, and the scan skips it, until its request's first beat
-  has been accepted on ``rq_*``. Otherwise a request held at ``rq_*`` by a
-  long stretch of low ``rq_ready`` can be timed out and quarantined before
-  it leaves, and its tag handed out again while it is still to be sent.
-* The allocator does not hand out a tag that a completion header in S0
-  holds. That header samples the tag's busy flag one edge later, and would
-  otherwise be checked as the first completion of the new request.
+  has been accepted on ``rq_*``. That beat clears the age and sets a per-tag
+  sent flag, and a busy tag counts for the scan only with its sent flag set.
+  Otherwise a request held at ``rq_*`` by a long stretch of low ``rq_ready``
+  can be timed out and quarantined before it leaves, and its tag handed out
+  again while it is still to be sent.
+* A completion header captured before its tag is handed out is unexpected.
+  Every header captured before the edge that registers the take reaches S2
+  before the busy flag is set, so the check finds the tag free. The offer is also held
+  back while a header to the offered tag is in S0, S1 or S2, from a flag
+  registered one cycle ahead from the ``rc_*`` port, S0 and S1, so that no
+  logic follows the arbiter's take. A new offer is not covered by that flag
+  in its first cycle, and the flag timing above covers that cycle.
 
 6. Memories
 ===========
 
-The ten macros are the kit's fake SRAMs. They are listed below with their
-sizes from the kit's LEF views.
+The twelve macros are the kit's fake SRAMs. They are listed below with
+their sizes from the kit's LEF views.
 
-=========================== ==================== ================================ ============ ===============
-Instances                   Macro                Organization                     Size (um)    Ports, clocks
-=========================== ==================== ================================ ============ ===============
-``u_desc_ram_[0:1]``        fakeram_256x128      256 descriptors x 256 bits,      16.72 x 84.0 1RW, core_clk
-                                                 low and high halves
-``u_tag_table_ram_[0:3]``   fakeregfile_128x64   256 tags x 128 bits, bank by     8.36 x 33.6  1R1W, both on
-                                                 tag[7], half by bit field                     core_clk
-``u_tag_state_ram_[0:1]``   fakeregfile_128x64   256 tags x 64 bits, bank by      8.36 x 33.6  1R1W, both on
-                                                 tag[7]                                        core_clk
-``u_event_fifo_ram_[0:1]``  fakeregfile_64x64    64 events x 128 bits             8.36 x 28.0  write core_clk,
-                                                                                               read trc_clk
-=========================== ==================== ================================ ============ ===============
+================================= ==================== ============================ ============ ===============
+Instances                         Macro                Organization                 Size (um)    Ports, clocks
+================================= ==================== ============================ ============ ===============
+``u_desc_ram_[0:1]``,             fakeram_256x64       256 descriptors x 256 bits;  16.72 x 42.0 1RW, core_clk
+``u_macro_low`` and                                    wrapper 0 holds the low and
+``u_macro_high`` in each                               wrapper 1 the high 128 bits,
+                                                       each macro 64 of them
+``u_tag_table_ram_[0:3]``         fakeregfile_128x64   256 tags x 128 bits, bank by 8.36 x 33.6  1R1W, both on
+                                                       tag[7], half by bit field                 core_clk
+``u_tag_state_ram_[0:1]``         fakeregfile_128x64   256 tags x 64 bits, bank by  8.36 x 33.6  1R1W, both on
+                                                       tag[7]                                    core_clk
+``u_event_fifo_ram_[0:1]``        fakeregfile_64x64    64 events x 128 bits         8.36 x 28.0  write core_clk,
+                                                                                                 read trc_clk
+================================= ==================== ============================ ============ ===============
 
 Each macro stands behind a wrapper (``ram_256x128``, ``regfile_128x64``,
-``regfile_64x64``). The regfile write masks are tied to ones. The 256x128
-RAMs have no write mask, so AXI4-Lite writes collect a descriptor's eight
-dwords in a 256-bit staging register, and a write to ``DESC_COMMIT`` writes
-both halves at one address in one port cycle. A fetch therefore sees a
-descriptor either whole before or whole after the commit.
+``regfile_64x64``). Each ``ram_256x128`` wrapper keeps the ports of a
+256x128 RAM and holds two ``fakeram_256x64``, on its low and high 64 bits,
+with the same address and controls. The regfile write masks are tied to
+ones. The descriptor RAMs have no write mask, so AXI4-Lite writes collect a
+descriptor's eight dwords in a 256-bit staging register, and a write to
+``DESC_COMMIT`` writes all four macros at one address in one port cycle. A
+fetch therefore sees a descriptor either whole before or whole after the
+commit.
+
+The statement of work asks for ten macros, with the descriptor memory on
+two ``fakeram_256x128``. The block deviates from it and builds the
+descriptor memory from four ``fakeram_256x64``, twelve macros in all. The
+256x128 macro is 84 um tall, more than the 75.6 um core, so it would have
+to be turned by 90 degrees. Its pins are M4 squares inside its own M4
+obstruction, and turned, they can be reached only by a V4 via that lands on
+that obstruction, because the kit allows M4 only along its horizontal
+tracks. Four attempts left 1,243 to 2,535 router markers at the descriptor
+pins (record of run r03). The 256x64 macro holds half the bits in the same
+width and is 42 um tall, so it stands upright, and the pairs routed with no
+marker (run r08 and every run of the committed design from r11 on). Each
+256x64 is counted at 3 mW in the IR-drop analysis, half of a 256x128's 6 mW
+(section 10.2).
 
 Every macro input is driven by a register placed next to its pins, except
 the read addresses of the completion side, which the S0 port registers
@@ -321,7 +387,7 @@ keeps its own behavioural models, in which a read at the edge of a write to
 the same word returns the old word.
 
 The Liberty views of the macros are typical only (218 ps clock to output,
-50 ps setup and hold). Timing through them carries a derate of 10 % (0.90
+50 ps setup and hold, the same for all three macros). Timing through them carries a derate of 10 % (0.90
 early, 1.10 late) at every corner, and every figure that depends on them is
 an estimate.
 
@@ -345,9 +411,12 @@ scan_clk    10.0 ns   shift mode only                                   100 / 8 
 Each functional clock passes a test clock multiplexer (``clock_mux``) that
 selects ``scan_clk`` while ``test_mode`` is high. The modes are ``func``
 (``test_mode`` and ``scan_en`` low) and ``shift`` (both high, every register
-on ``scan_clk``), each with its own constraints. The core_clk and cfg_clk
-trees are balanced to the same insertion delay, because paths between them
-are timed. The event FIFO's Gray-coded pointers are bounded by a maximum
+on ``scan_clk``), each with its own constraints. The cfg_clk and trc_clk
+trees are delayed at their roots to the mean insertion delay of core_clk.
+For cfg_clk this is needed because paths between it and core_clk are timed
+in the functional mode. trc_clk is asynchronous in the functional mode, but
+in the shift mode all three trees run on ``scan_clk``, so its tree is
+balanced as well. The event FIFO's Gray-coded pointers are bounded by a maximum
 delay of 0.8 ns without clock latency, so that a bit cannot settle after the
 next bit of the same pointer changes, and the asynchronous reset inputs by
 1.0 ns, each with its hold check removed.
@@ -410,10 +479,10 @@ The macro area is the sum below.
 ==================== ======= =============== ============
 Macro                Count   Size (um)       Area (um2)
 ==================== ======= =============== ============
-fakeram_256x128      2       16.72 x 84.0    2,809.0
+fakeram_256x64       4       16.72 x 42.0    2,809.0
 fakeregfile_128x64   6       8.36 x 33.6     1,685.4
 fakeregfile_64x64    2       8.36 x 28.0     468.2
-Total                10                      4,962.5
+Total                12                      4,962.5
 ==================== ======= =============== ============
 
 The first trial die was derived from the plan's register count. About 9,000
@@ -422,40 +491,45 @@ were estimated at about 7,000 um2. The core then needs (7,000 + 4,963) /
 0.53, about 22,600 um2, which is a 4:1 core of about 301 x 75 um and a die
 of 304 x 76 um with a core inset of about 1 um.
 
-The first synthesis corrected the estimate. At ``THREADS = 4`` it has
+The four 256x64 macros take the same area as the two 256x128 of the plan,
+so the macro area did not change with them.
+
+The first synthesis at ``THREADS = 4`` corrected the estimate. It has
 11,863 flops that the layout swaps to SDFHx1 (4,324 um2), and the scan
 netlist's cells take 7,334.9 um2. The core then needs about 23,200 um2, and
 the die became 310.8 x 77.7 um. Its core is 1.026 to 309.798 um by 1.080 to
-76.680 um (280 rows, 23,343.2 um2), and the floorplan stage of that run
-reports a starting utilization of 52.68 %. The floorplan check allows 53 %
-plus or minus 1 %.
+76.680 um (280 rows, 23,343.2 um2). The first floorplan at this size
+reported a starting utilization of 52.68 %, and run r16, on the RTL of
+commit d68406b, 53.70 % (cells 7,572.6 um2). The floorplan check allows
+53 % plus or minus 1 %.
 
 9.2 Macro row
 -------------
 
-All ten macros stand in one row along the north edge of the core, west to
-east in data-flow order, as listed below.
+All twelve macros stand upright in one row along the north edge of the
+core, west to east in data-flow order, in six mirrored pairs as listed
+below. In each pair the MY macro faces its pins east and the R0 macro west,
+into a pin channel between them.
 
 =================== ============================ =====================================
-Group               Place                        Orientation
+Group               Place                        Pairs
 =================== ============================ =====================================
-Descriptor RAMs     north-west, side by side,    R90, pins facing south into the
-                    168 x 16.7 um                logic, because 84 um is taller than
-                                                 the core
-Tag table RAMs      north, east of the           MY and R0, two mirrored pairs, pins
-                    descriptor RAMs              facing a channel inside each pair
-Tag-state RAMs      north-east                   MY and R0, one mirrored pair
-Event FIFO RAMs     north-east corner, below     MY and R0, one mirrored pair
+Descriptor RAMs     north-west                   two, one for each ``ram_256x128``
+                                                 wrapper, 42 um tall
+Tag table RAMs      north, east of the           two
+                    descriptor RAMs
+Tag-state RAMs      north-east                   one
+Event FIFO RAMs     north-east corner, below     one
                     the ``ev_*`` pins
 =================== ============================ =====================================
 
-The macros take 2 x 84 + 8 x 8.36 = 234.9 um of the row, and small gaps
-between them 3 um. The rest of the core width, about 70.9 um, is shared by
-the four pin channels of the regfile pairs, which are 17.712 um each. ASAP7
-rows shorter than 14 um beside a macro get no well tap, and the nearest
-tapped rows would then be further than sign-off allows, so every channel
-must be at least 14 um wide. On the first trial die the channels would have
-been about 16 um.
+The macros take 4 x 16.72 + 8 x 8.36 = 133.8 um of the row, and the gaps
+between them, 0.2 um for their obstructions, about 3.7 um. The rest of the
+core width is shared by the six pin channels, 28.56 um each in run r16.
+ASAP7 rows shorter than 14 um beside a macro get no well tap, and the
+nearest tapped rows would then be further than sign-off allows, so every
+channel must be at least 14 um wide. The floorplan also places a tap in
+every stretch of a row that no tap reaches.
 
 The logic fills the band south of the macros. Threads, fetch and the
 AXI4-Lite slave sit under the descriptor RAMs in the west. Issue, tag
@@ -463,16 +537,20 @@ allocation, request build and the request pattern generator sit in the
 centre, above the ``rq_*`` pins. The completion pipeline, the checker's
 pattern generator, compare, timeout scan and event log sit in the east,
 between the ``rc_*`` pins and the tag-state and event FIFO RAMs. The
-descriptor read is the one long span, about 170 um, and it is cut by the
-fetch read register. Soft placement blockages keep cells out of the pin
-channels, except the input registers and hold buffers of those macros.
+descriptor read, which crosses both descriptor pairs, is the one long span,
+and it is cut by the fetch read register. The input registers of each
+pair's macros, with the inverters behind them, are placed in an exclusive
+fence over its pin channel, and repair buffers are moved out of the fences
+before each legalization.
 
 9.3 Pins
 --------
 
-The pins are placed by edge as listed below. They are 24 nm wide and sit on
-the routing tracks, and the order along each edge is the dictionary order of
-the port names. North pins route over the macros on M5 to M7.
+The pins are placed by edge as listed below. They are 24 nm wide and 0.4 um
+deep and sit on the routing tracks. Each interface places its handshake and
+control pins first, together, and then its buses, so that a register that
+two handshake inputs reach through a gate stands near both. North pins
+route over the macros on M5 to M7.
 
 ========================================= ====== ======= ===================
 Ports                                     Edge   Layer   Span along edge (um)
@@ -491,8 +569,8 @@ Ports                                     Edge   Layer   Span along edge (um)
 
 Every port has one register behind it, placed by the port, except
 ``rq_ready`` and ``ev_ready``, which drive their output stage's advance
-directly. The registers of north-edge ports sit just south of the macro
-row.
+directly. A port's register is the one that it reaches through the fewest
+gates. The registers of north-edge ports sit just south of the macro row.
 
 10. Power grid
 ==============
@@ -508,26 +586,38 @@ Layer    Direction    Width (um)  Pitch (um)   Use
 ======== ============ =========== ============ ===========================
 M1       horizontal   0.018       row          rails
 M2       horizontal   0.018       row          follow-pins
-M5       vertical     0.120       10.80        core straps
-M6       horizontal   0.288       10.80        core straps
-M7       vertical     0.544       21.60        core straps, supply pins
-M5       vertical     0.120       2.40         over upright regfiles
-M6       horizontal   0.288       2.88         over turned descriptor RAMs
+M5       vertical     0.120       5.40         core straps
+M6       horizontal   0.288       5.40         core straps
+M7       vertical     0.544       10.80        core straps, supply pins
+M5       vertical     0.120       2.40         over every macro
 ======== ============ =========== ============ ===========================
 
-The regfiles' M4 supply pins are joined by M5 straps, which meet the core
-M6 straps. The turned descriptor RAMs' pins run north to south beside the M5
-straps, so M6 straps reach them through stacked vias.
+The pitch is that of one net's straps, and VDD and VSS alternate. Every
+macro stands upright, so its M4 supply pins run east to west and are joined
+by the M5 macro straps, which meet the core M6 straps. The M5 and M6 pitch
+of 5.4 um and the M7 pitch of 10.8 um come from run r09, where the router's
+own static analysis, with default activity and without the macros' power,
+put the drop at 4.12 % on VDD with straps at twice these pitches and at
+0.89 % with them. The straps take 2.2 % of the M5 tracks, 4.5 % of M6 and
+5 % of M7.
 
 10.2 IR-drop budget
 -------------------
 
 Static IR drop must stay within 3 % of the supply on each rail, measured
-from the block's M7 pins. The analysis adds 6 mW for each 256x128 macro,
-3 mW for each 128x64 and 2 mW for each 64x64, which is 34 mW for the ten
+from the block's M7 pins. The analysis adds 3 mW for each 256x64 macro,
+3 mW for each 128x64 and 2 mW for each 64x64, which is 34 mW for the twelve
 macros, to the power of the standard cells at the activity of the sustained
-workload run. Because the chip's own grid above the M7 pins adds its drop,
-the 3 % is the block's share only (see the integration notes).
+workload run. The 3 mW of a 256x64 is half of the 6 mW that the statement
+of work gives a 256x128, since each holds half its bits (section 6). The
+total is the same as for the planned ten macros. Because the chip's own
+grid above the M7 pins adds its drop, the 3 % is the block's share only
+(see the integration notes).
+
+The sign-off IR-drop check, with these macro figures and the workload's
+activity, has not been run on a layout of the committed design. The
+router's own analysis of run r14 gave 0.78 % on VDD and 0.87 % on VSS,
+without the macros' power, so it is an estimate only.
 
 11. Clock tree and skew schedule
 ================================
@@ -536,49 +626,72 @@ the 3 % is the block's share only (see the integration notes).
 ---------
 
 The core_clk root enters at the centre of the south edge. The register tree
-is built first with the SRAM clock pins set aside, and then each SRAM clock
-pin is hung on an upper node of that tree, so that it is early by a
-scheduled offset. For unscheduled core_clk registers the insertion delay is
-at most 350 ps and the skew at most 80 ps at SS. Every offset is within
-100 ps of the nominal insertion delay, and port registers are not
-scheduled.
+is built first, of SLVT buffers from BUFx8 to BUFx24, with the SRAM clock
+pins set aside. Each SRAM clock pin is then fed from a node of the core
+tree through its own chain of repeaters, never past a clock gate, so that
+it is early by a scheduled offset. For unscheduled core_clk registers the
+insertion delay must be at most 350 ps and the skew at most 80 ps at SS.
+Every offset is within 100 ps of the nominal insertion delay, and port
+registers are not scheduled. The cfg_clk and trc_clk roots are delayed by
+balance buffers to the mean insertion delay of core_clk (section 7).
+
+The tree of run r16 is summarized below, at SS from the router's
+extraction.
+
+======================================= ======================= ============
+Figure                                  Run r16                 Limit
+======================================= ======================= ============
+core_clk insertion delay                247.3 to 289.8 ps       350 ps
+core_clk skew among the registers       42.4 ps                 80 ps
+balance buffers, cfg_clk and trc_clk    5 and 6                 .
+SLVT share of instances                 2.7 %                   25 %
+======================================= ======================= ============
 
 11.2 Skew schedule
 ------------------
 
-The offset gives the same-cycle SRAM reads their time: the macro's 218 ps
-access time is 240 ps with its derate, and the descriptor read still
-crosses about 170 um. It also removes most of the 50 ps hold requirement at
-the macro inputs, because the input registers are clocked later than the
-macro. An offset made of tree buffers shrinks at FF (a BUFx12 takes about
-60 ps at SS and 33 ps at FF), so the schedule gives each group's offset at
-SS and its expected value at FF. The schedule is a committed file
-(``constraints/skew_schedule.csv``), which the flow applies by query. It is
-summarized below, in ps from the mean insertion delay of the unscheduled
-core_clk registers, negative for early.
+The offset gives the same-cycle SRAM reads their time, because the macro's
+218 ps access time is 240 ps with its derate and the descriptor read still
+crosses both descriptor pairs. It also removes most of the 50 ps hold
+requirement at the macro inputs, because the input registers are clocked
+later than the macro. The repeater chains are mostly wire, so at FF an
+early offset shrinks to about 0.62 of its SS value and a nominal one moves
+by a few ps. The schedule therefore gives each group's offset at SS and its
+expected value at FF, the latter measured on the extracted layouts of runs
+r13 and r14. The schedule is a committed file, which the flow applies by
+query. It is summarized below, in ps from the mean insertion delay of the
+unscheduled core_clk registers, negative for early, with the offsets that
+run r16 reached after routing.
 
-=================== ========== ====== ====== ==========================================
-Group               Pin        SS     FF     Reason
-=================== ========== ====== ====== ==========================================
-descriptor_read     clk        -60    -33    descriptor read crosses about 170 um to
-                                             the fetch read register
-tag_table_read      rclk       -60    -33    S0 tag sampled at edge 1, entry
-                                             registered at edge 2
-tag_table_write     wclk       0      0      written from registers beside the pins
-tag_state_read      rclk       -60    -33    running state registered at edge 2
-tag_state_write     wclk       0      0      write at edge 4, after the read, so a
-                                             read at the edge of a write returns the
-                                             old word
-event_fifo_write    wclk       0      0      written from registers beside the pins;
-                                             the trc_clk read side is not scheduled
-=================== ========== ====== ====== ==========================================
+=================== ================== ========== ====== ====== ============== ================================
+Group               Macro              Pin        SS     FF     r16 SS, FF     Reason
+=================== ================== ========== ====== ====== ============== ================================
+descriptor_read     fakeram_256x64     clk        -60    -37    -57.4, -32.8   descriptor read crosses both
+                                                                               pairs to the fetch read register
+tag_table_read      fakeregfile_128x64 rclk       -60    -38    -60.9, -36.4   S0 tag sampled at edge 1, entry
+                                                                               registered at edge 2
+tag_table_write     fakeregfile_128x64 wclk       0      0      -0.1, +5.6     written from registers beside
+                                                                               the pins
+tag_state_read      fakeregfile_128x64 rclk       -60    -40    -60.2, -39.2   running state registered at
+                                                                               edge 2
+tag_state_write     fakeregfile_128x64 wclk       0      +1     +3.2, -0.2     write at edge 4, after the read,
+                                                                               so a read at the edge of a write
+                                                                               returns the old word
+event_fifo_write    fakeregfile_64x64  wclk       0      +3     +4.5, +3.5     written from registers beside
+                                                                               the pins; the trc_clk read side
+                                                                               is not scheduled
+=================== ================== ========== ====== ====== ============== ================================
 
-After routing, each group must land within 15 ps of its intended offset,
-judged at each corner against that corner's value. Hold at the SRAM inputs
-is checked at FF with the smaller offset: the macro's 50 ps hold is 55 ps
-with its derate, the 33 ps offset gives back 33 ps of it, and with the 8 ps
-hold uncertainty the data path must supply 30 ps, from hold buffers where
-wire does not. Hold buffers must stay under 8 % of the standard-cell area.
+The r16 figures are those of the layout's clock check. After routing, each
+group must land within 15 ps of its intended offset, judged at each corner
+against that corner's value, and in run r16 the largest error is 5.6 ps.
+
+Hold at the SRAM inputs is checked at FF. The macro's 50 ps hold is 55 ps
+with its derate, and with the 8 ps hold uncertainty a nominal pin needs
+63 ps from its data path. A read group's early offset gives back at least
+37 ps of it at FF, so those data paths need about 26 ps. Both come from
+hold buffers where wire does not supply them. Hold buffers must stay under
+8 % of the standard-cell area, and in run r16 they take 4.95 %.
 
 12. Test
 ========
@@ -587,9 +700,9 @@ Scan replaces every register but the reset synchronizers with SDFHx1, which
 has only a QN output, so chains invert. There are 16 chains, none crossing a
 clock domain: 14 on core_clk, one on cfg_clk and one on trc_clk. The flops
 are swapped after the floorplan, and the chains are stitched by location
-after the first global placement. In the first layout run at
-``THREADS = 4`` the 14 core_clk chains hold 819 or 820 flops, the cfg_clk
-chain 95 and the trc_clk chain 290, 11,863 in all. Clock gates are ICGs
+after the first global placement. In run r16 the 14 core_clk chains hold
+849 or 850 flops, the cfg_clk chain 95 and the trc_clk chain 290, 12,277
+in all. Clock gates are ICGs
 whose test enable is ``scan_en``. The scan ports stand in the RTL, with
 ``scan_out`` tied low, and are declared as inserted in the sign-off
 configuration. The SRAMs are not tested by scan.
@@ -604,9 +717,9 @@ completion check rules, and writes cross-check vectors into ``tests/cases``.
 The tag protocol and the completion pipeline are model-checked (section 14)
 before the checker RTL is trusted.
 
-The top-level testbench is written from the interface specification by
-another author than the RTL's and is self-checking. Its twelve runs are
-listed below.
+The top-level testbench is written from the interface specification and is
+self-checking. Each of its twelve runs has its own seed, from 1 for
+``workload`` to 12 for ``faults_events`` in the order below.
 
 ================== ==========================================================
 Run                Covers
@@ -632,7 +745,9 @@ Run                Covers
 ``credits``        a maximum-payload write among small writes issues in time
 ``resets_core``    core reset in mid-traffic, mid-handshake and mid-access
 ``resets_domains`` trace and configuration resets, and all resets together
-``faults_events``  every fault kind, unexpected completions, a full FIFO
+``faults_events``  every fault kind, unexpected completions, stray
+                   completions to tags being freed and handed out again, a
+                   full FIFO
 ================== ==========================================================
 
 Sign-off runs the testbench on the RTL and the netlists, with coverage and
@@ -645,6 +760,21 @@ buffer area at FF, the SLVT share, the distances of macro input and port
 registers, and the placed design against the floorplan and scan plan. The
 block is flat, so no timing across a hierarchy is needed.
 
+The status of these checks on the committed design is as follows.
+
+* The sign-off's list of open items names one failing testbench run,
+  ``faults_events`` with seed 12, on a stray completion (section 14.3).
+* The mutant run catches 25 of 30 mutants against the 26 it must catch.
+  The survivors sit in the tag hand-out guard, the trace-side read pointer
+  reset, the test bypass of the reset synchronizer and the free-tag pick.
+  This too is an open item.
+* Run r16 passed the sign-off command's slack, electrical, placement,
+  macros, grid, routing and clocks checks, with 37.1 ps of setup and 5.3 ps
+  of hold slack over both modes and both corners, and every own check of
+  the layout. The ECO repairs hold in both modes at both corners.
+* The sign-off IR-drop, power, antenna, DRC and LVS checks have not been
+  run on a layout of the committed design.
+
 14. Formal models
 =================
 
@@ -655,8 +785,8 @@ Two Murphi models check the tag protocol and the completion pipeline. They
 are run by ``make model`` (outside CI), which fails if either verifier finds
 an error, misses one of its listed cases or runs past five minutes. Each is
 kept at the smallest size at which requests collide. The models check the
-design's rules, and the testbench sequences of section 14.3 check the RTL
-against them. The last runs gave the results below, with two threads.
+design's rules, not the RTL. The testbench runs that the design review
+names for each finding check the RTL against the same rules. The last runs gave the results below, with two threads.
 
 ================ =============================================== ========== ========
 Model            Size                                            States     Time
@@ -706,10 +836,14 @@ The models rest on the decisions below.
   request when its quarantine ends.
 * IORd, IOWr, CfgRd0 and CfgWr0 are one kind: one completion, byte count 4,
   lower address 0, and a static address whose low bits need not be zero.
-* The pipeline model takes the RTL's timing for the busy and
-  first-completion flags, which change one edge after S3. The plan left it
-  open.
-* A completion captured at or after the edge that sets its tag's busy flag
+* The pipeline model takes the RTL's timing for the release of the busy
+  and first-completion flags, one edge after S3. The plan left it open.
+* The pipeline model sets the flags at the edge after the take and keeps a
+  tag that a header in S0 holds from being handed out. The RTL sets them
+  one edge later, from the registered take (section 5), so a header in S0
+  at the take is stray in the RTL. The model has not been run with the
+  RTL's timing for the take.
+* A completion captured at or after the edge that registers its tag's take
   belongs to the new request, and one captured before it is stray. The
   round trip through the controller and the link is far longer than the
   pipeline, so only stray completions meet a tag that is being handed out.
@@ -717,27 +851,35 @@ The models rest on the decisions below.
 14.3 Findings
 -------------
 
-The models found three faults in the plan. Each is written as a rule in
-section 5 or 4.2, and each counterexample becomes a testbench sequence.
+The models found three faults in the plan. Each is fixed by a rule of
+section 4.2 or 5, and the design review lists the run that covers each.
 
 ======= =============================================== =================================
 Name    Counterexample                                  Rule that fixes it
 ======= =============================================== =================================
-TP-1    A read takes tag T. Its first beat waits at     A tag does not age until its
-        ``rq_*`` with ``rq_ready`` low. The scan times  request's first beat is accepted
-        T out, and a later visit ends the quarantine.   (section 5)
-        T is handed out to a second request while the
+TP-1    A read takes tag T. Its first beat waits at     A tag does not age, and the scan
+        ``rq_*`` with ``rq_ready`` low. The scan times  skips it, until its request's
+        T out, and a later visit ends the quarantine.   first beat is accepted (section
+        T is handed out to a second request while the   5, commit 1ecacf6)
         first one is still to be sent.
 CP-1    The last completion of tag T's request is in    Release bypass from S3 and the
-        S2, and another completion to T follows one or  write register (section 4.2)
-        two cycles later. It samples T as busy and is
+        S2, and another completion to T follows one or  write register (section 4.2),
+        two cycles later. It samples T as busy and is   which the model confirmed
         checked against the ended state, and can
         release T a second time.
-CP-2    A completion to free tag T is captured, and T   No tag is handed out while a
-        is handed out at the next edge. The completion  header in S0 holds it (section 5)
-        samples T as busy and is checked as the new
-        request's first completion, which it can end.
+CP-2    A completion to free tag T is captured, and T   A header captured before its
+        is handed out at the next edge. The completion  tag is handed out is unexpected:
+        samples T as busy and is checked as the new     the flags follow the registered
+        request's first completion, which it can end.   take, and the offer is held back
+                                                        while a header to it is in S0 to
+                                                        S2 (section 5, commits 52dc97b
+                                                        and d68406b)
 ======= =============================================== =================================
+
+CP-2 is not closed in the RTL. The ``faults_events`` run with seed 12 fails
+at cycle 6,700 on tag 194: a stray completion captured a few cycles before
+its tag is handed out is checked against the request that held the tag
+before, where it must be unexpected or checked against the new request.
 
 14.4 Broken variants
 --------------------
@@ -777,7 +919,7 @@ completions between capture and check, and the pipeline model has no
 timeouts, which never change the state of a tag that S0 to the write
 register hold. Multi-beat completions are modelled by their headers, since
 only the first beat of a completion touches the running state. These parts
-are covered by the testbench.
+are left to the testbench.
 
 15. References
 ==============
