@@ -12,9 +12,11 @@ Cranbrook-REQ requester: integration notes
 The requester is a hard block of 310.8 x 77.7 um in ASAP7, one for each of
 the chip's two link ports. It stands in the strip between the PCIe
 controller to the south and the trace memory controller to the north, and
-uses metal up to M7. Its function, ports, registers and formats are given
-in the interface specification (``doc/interface.rst``), and its design in the
-specification (``doc/specification.rst``).
+uses metal up to M7. It holds twelve SRAM macros of the kit: four
+``fakeram_256x64`` for the descriptor memory, six ``fakeregfile_128x64``
+and two ``fakeregfile_64x64``. Its function, ports, registers and formats
+are given in the interface specification, and its design in the design
+specification.
 
 2. Instantiation
 ================
@@ -25,7 +27,11 @@ views, and the block is placed in R0 or MY, which keep the controller
 interfaces on the south edge.
 
 For RTL simulation of the chip, the block's sources are ``rtl/*.sv`` with the
-behavioural macro models ``model/*.sv``. The reset synchronizers instantiate
+behavioural macro models ``model/*.sv``, one for each of the three macro
+types. The descriptor wrapper ``ram_256x128`` keeps the ports of a 256x128
+RAM and holds two ``fakeram_256x64``, so a chip-level memory list or test
+plan must name the 256x64 macro, not the 256x128 of the statement of work
+(design specification, section 6). The reset synchronizers instantiate
 ASAP7 cells, so the kit's cell models must be compiled as well.
 
 The ports are connected as listed below.
@@ -62,11 +68,13 @@ scan_clk    100 MHz   shift only
 =========== ========= ===========================================================
 
 Paths between core_clk and cfg_clk are timed inside the block, and its
-core_clk and cfg_clk trees are balanced to the same insertion delay.
+cfg_clk tree is delayed at its root to the insertion delay of core_clk.
 The chip must therefore bring both clocks to the block's pins with their
 rising edges aligned, and count any skew between the two pins against the
 block's timing. ``test_mode`` is static. When it is high, every register in
-the block runs on ``scan_clk``.
+the block runs on ``scan_clk`` through all three trees, so the trc_clk tree
+is balanced to core_clk in the same way, although trc_clk is asynchronous
+in the functional mode.
 
 4. Resets
 =========
@@ -83,10 +91,10 @@ clock after its reset input rises.
 =======
 
 The pins are placed by interface on three edges, as listed below. The pins
-are 24 nm wide and 0.4 um deep, on the routing tracks, and the order along
-each edge is the dictionary order of the port names. The flow writes the
-full pin order, with each pin's edge, layer and centre, to
-``build/pnr/requester.pins.csv``.
+are 24 nm wide and 0.4 um deep, on the routing tracks. Each interface
+places its handshake and control pins first, together, and then its buses.
+The flow writes the full pin order, with each pin's edge, layer and centre,
+to ``requester.pins.csv``, which is handed off with the views (section 8).
 
 ========================================= ====== ======= ======================
 Ports                                     Edge   Layer   Span from west (um)
@@ -129,16 +137,22 @@ Interface                           Clock     Max          Min         Mode
 ``rq_*`` out                        core_clk  400 ps       -20 ps      func
 ``s_axil_*`` in and out             cfg_clk   1.0 ns       0 ps        func
 ``ev_ready`` in, ``ev_*`` out       trc_clk   560 ps       0 ps        func
+``scan_out[*]`` out                 its chain 0 ps         0 ps        func
+                                    clock
 every port                          scan_clk  4.0 ns       0 ps        shift
 =================================== ========= ============ =========== =======
 
 Every input is taken to be driven by a BUFx4_ASAP7_75t_R, and every output
 to drive 4 fF. A stronger load or a weaker driver must be checked against
 the Liberty views. ``rq_ready`` and ``ev_ready`` drive their output stage's
-advance directly, about 500 ps for some 400 register enables, so they use
-most of what their 450 ps and 560 ps budgets leave and have no margin for a
-later arrival. The scan ports are timed only in shift mode. In func mode the
-chip reads nothing on ``scan_out``.
+advance directly, to some 400 register enables in an estimated 500 ps, so
+they use most of what their 450 ps and 560 ps budgets leave and have no
+margin for a later arrival.
+
+In func mode ``scan_in`` is not timed, because ``scan_en`` is low and no
+flop samples it. Each ``scan_out`` follows the last flop of its chain in
+every mode, so it keeps a nominal output delay on that chain's clock:
+core_clk for chains 0 to 13, cfg_clk for chain 14 and trc_clk for chain 15.
 
 6.2 Clock uncertainty
 ---------------------
@@ -155,16 +169,17 @@ budgeted by the chip.
 ---------------
 
 The block's supply pins are its vertical M7 straps, 0.544 um wide, which
-run across the whole block. The straps of each net repeat every 21.6 um, and
+run across the whole block. The straps of each net repeat every 10.8 um, and
 VDD and VSS alternate. The chip grid must connect to every strap, from M8.
 
 7.2 IR-drop share
 -----------------
 
 The block holds its static IR drop within 3 % of the supply on each rail,
-measured from its M7 pins. The analysis counts 6 mW for each 256x128 macro,
-3 mW for each 128x64 and 2 mW for each 64x64, 34 mW in all, with the
-standard cells at the activity of the sustained workload run. The drop of
+measured from its M7 pins. The analysis counts 3 mW for each of the four
+256x64 macros, half of the 6 mW given for the planned 256x128, 3 mW for
+each 128x64 and 2 mW for each 64x64, 34 mW in all, with the standard cells
+at the activity of the sustained workload run. The drop of
 the chip's grid from its bumps to these pins adds to the block's, so the
 chip's own IR-drop limit must leave the block its 3 % and keep the rest for
 the grid above it.
@@ -199,10 +214,20 @@ for them.
   Liberty views rest on that derate. The port arcs do not pass through a
   macro, because every port has a register behind it.
 * The macro power figures of section 7.2 are given, not measured, and the
-  IR drop rests on them.
-* Cell and instance counts come from synthesis and are estimates until the
-  routed block is counted.
-* The skew offsets at FF are expected values, derived from the SS offsets.
+  IR drop rests on them. The sign-off IR-drop check has not been run on a
+  layout of the committed design. The router's own analysis of run r14,
+  without the macros' power, gave 0.78 % on VDD and 0.87 % on VSS.
+* The skew offsets at FF were measured on the extracted layouts of runs
+  r13 and r14 and are applied as expected values.
+
+The latest layout of the committed design, run r16, holds 54,297 instances
+without fillers, 57 % of the core with the macros. It passed the sign-off
+slack check with 37.1 ps of setup and 5.3 ps of hold slack over both modes
+and both corners, with hold repaired in the shift mode as well, and the
+electrical, placement, macros, grid, routing and clocks checks. Its power,
+antenna, DRC and LVS checks have not been run.
 
 Until the block is signed off, its open items stand in
 ``signoff/pending``, and views built before then serve floorplanning only.
+One testbench run fails there on a stray completion, and the mutant run
+catches 25 of 30 mutants against the 26 it must catch.
