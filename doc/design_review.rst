@@ -9,11 +9,12 @@ Cranbrook-REQ requester: design review
 1. Result
 =========
 
-The plan was reviewed against the requirements by working concrete cases
-through it. Every fault found is listed below with its failing case, its
-severity, the fix now in the plan, and the testbench run or flow check that
-covers it. Testbench runs are named by their ``+test=`` value. A run that
-fails at present stands in ``signoff/pending`` with its figure.
+The requester's design is held against its requirements by concrete
+failing cases. Every fault found is listed below with its failing case, its
+severity, the fix now in the design, and the testbench run, model or layout
+run that covers it. Testbench runs are named by their ``+test=`` value and
+layout runs by their number. A check that fails at present stands in the
+sign-off's list of open items with its figure.
 
 ===== ============================================ ======== ============================================ ============================================
 No.   Failing case                                 Severity Fix                                          Test or run
@@ -56,9 +57,9 @@ DR-8  With data credits returning at link rate,    serious  Split at the maximum
 DR-9  Two descriptor entries and a five-cycle      serious  Three entries per thread, refill budgeted at ``two_threads`` (figure
       refill leave every fifth cycle empty with             five cycles against a need of six            ``two_threads_request_gbps``, at least 256)
       one request a descriptor (204.8 Gb/s).
-DR-10 Pin channels of 6 um get no well taps, and   serious  Channels of at least 14 um (17.7 um in the   the early sign-off check on the placed DEF
-      the nearest tapped rows are 34 um away                floorplan), or a tap placed by script in     in CI; the floorplan check of channel
-      against the 30 um allowed.                            each short row piece                         widths. No check that each channel row holds
+DR-10 Pin channels of 6 um get no well taps, and   serious  Channels of at least 14 um (six of 28.56 um  the early sign-off check on the placed DEF
+      the nearest tapped rows are 34 um away                in run r16), and a tap placed by script in   in CI; the floorplan check of channel
+      against the 30 um allowed.                            each row stretch that no tap reaches         widths. No check that each channel row holds
                                                                                                          a tap exists yet.
 DR-11 The cell area estimate of 5,650 um2 is below minor    Estimate raised to about 7,000 um2 and the   the floorplan check of starting utilization
       the named registers' own 3,300 um2.                   trial die to 304 x 76 um, corrected after    (53 % plus or minus 1 %)
@@ -74,8 +75,35 @@ DR-14 A Gray pointer bound equal to the core       minor    Gray pointers bounde
       one changes.                                                                                       spread after routing is not written yet.
 DR-15 The crossing check sees core_clk and cfg_clk minor    Both clocks listed as related in the         the sign-off crossings check
       as unrelated.                                         sign-off configuration, with the reason
-DR-16 The ``cells`` limit allows 144,000           minor    The plan states it, and the project's own    the cell count at each synthesis
-      synthesized cells, not the planned size.              count tracks 48,000 placed instances.
+DR-16 The ``cells`` limit is a ceiling, not the    minor    The limit of 96,000 is stated as twice the   the cell count at each synthesis and on the
+      planned size, so a block far above 48,000             planned size, and the project's own count    final netlist. Run r16 holds 54,297
+      placed instances would still pass it.                 tracks the 48,000 placed instances.          instances, about 13 % over the target.
+DR-17 The 256x128 descriptor RAM is 84 um tall,    serious  Each ``ram_256x128`` wrapper holds two       r03 (1,243 to 2,535 markers at the
+      above the 75.6 um core, and turned by 90              upright ``fakeram_256x64`` on its low and    descriptor pins in four attempts) and r08
+      degrees its M4 pins can be reached only by            high 64 bits, in mirrored pairs around a     (no marker); every run of the committed
+      a V4 via onto its own M4 obstruction. The             pin channel. Twelve macros in place of the   design from r11 on routed with none
+      router leaves over a thousand markers at              ten of the statement of work, each 256x64
+      the descriptor pins.                                  at 3 mW in the IR-drop analysis.
+DR-18 The plan's completion-side dword rotator     minor    The expected pattern is generated at each    ``byte_enables``, ``forwarding`` (split
+      spends about 1,500 cells and a pipeline               beat's 32-byte aligned address, so every     completions at 64-byte boundaries)
+      stage on data that needs no rotation,                 lane is in place. The request side keeps
+      since completion data is address-aligned.             the staged 2:1 mux rotator.
+DR-19 A read held at ``rq_*`` by low ``rq_ready``  serious  The first accepted beat clears the tag's     the tag protocol model and its variant that
+      times out, leaves quarantine, and its tag             age and sets its sent flag, and the scan     visits unsent requests; ``timeout``
+      is handed out again before the read is sent           skips an unsent tag (commit 1ecacf6).        (sixteen reads on reused tags time out
+      (TP-1).                                                                                            between one and two scans)
+DR-20 A completion one or two cycles after the     serious  Release bypass from S3 and the write         the pipeline model and its variants without
+      last one of its request samples the tag as            register. The model confirmed the bypass     the bypass and with the bypass from S3 only.
+      busy and can release it again (CP-1).                 and that both stages are needed.             No testbench run aims at these distances.
+DR-21 A stray completion to a free tag captured    serious  A header captured before its tag is handed   the pipeline model and its variant that
+      just before the tag is handed out is                  out is unexpected: the flags follow the      hands out a tag held in S0; ``faults_events``
+      checked as the new request's first                    registered take, and the offer is held back  (stray completions around hand-out), which
+      completion and can end it (CP-2).                     while a header to it is in S0 to S2          fails with seed 12 at cycle 6,700 on tag
+                                                            (commits 52dc97b, d68406b).                  194. Open.
+DR-22 With many tags timing out at divider 1, the  serious  Timeouts queue in a ring of six with one     ``timeout``
+      scan handles one timeout at a time and falls          lookup a cycle, and the scan stops stepping
+      behind its period: tag 240 timed out 1,062            only while six wait (commit 9490eff).
+      cycles after its request against two scans.
 ===== ============================================ ======== ============================================ ============================================
 
 A further case was checked and is not a fault: the shift mode's minimum
@@ -83,6 +111,8 @@ output delay of 0 ps on ``rq_*`` does not break the -20 ps budget, because
 that budget applies in func mode only, and in shift mode every port falls
 under the scan_clk budget, whose minimum is 0.
 
-Three more faults were found afterwards by model checking. They are listed
-with their fixes in the specification (``doc/specification.rst``, section
-14.3), and the testbench does not cover them yet.
+DR-19 to DR-21 are the model-checking findings TP-1, CP-1 and CP-2, whose
+counterexamples are given in the design specification (section 14.3).
+DR-21 is open. The checker still matches a stray completion captured a few
+cycles before its tag is handed out to the request that held the tag
+before.
