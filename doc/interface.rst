@@ -10,7 +10,7 @@ Cranbrook-REQ requester: interface
 ===========
 
 The requester runs scripts of PCIe memory, I/O and configuration requests
-held in a descriptor memory. Up to ``THREADS`` script threads (8 in this
+held in a descriptor memory. Up to ``THREADS`` script threads (4 in this
 block) walk linked lists of descriptors and offer requests. Requests leave on
 the ``rq_*`` interface at one 256-bit beat per cycle. Every completion beat
 that arrives on ``rc_*`` is checked against the request that its tag names
