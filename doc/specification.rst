@@ -37,8 +37,8 @@ Descriptors                     256 of 256 bits
 Tags                            256
 Macros                          12 (four 256x64, six 128x64, two 64x64)
 Synthesized cells               44,230, 12,283 of them registers (commit d68406b)
-Placed instances                54,297 without fillers (run r16), against a
-                                target of about 48,000
+Placed instances                54,297 cells without taps and fillers (run
+                                r16), against a target of about 48,000
 Die                             310.8 x 77.7 um
 Utilization                     53.7 % at the start, 57 % of the core after
                                 routing with the macros (run r16)
