@@ -220,12 +220,13 @@ for them.
 * The skew offsets at FF were measured on the extracted layouts of runs
   r13 and r14 and are applied as expected values.
 
-The latest layout of the committed design, run r16, holds 54,297 instances
-without fillers, 57 % of the core with the macros. It passed the sign-off
-slack check with 37.1 ps of setup and 5.3 ps of hold slack over both modes
-and both corners, with hold repaired in the shift mode as well, and the
-electrical, placement, macros, grid, routing and clocks checks. Its power,
-antenna, DRC and LVS checks have not been run.
+The latest layout of the committed design, run r16, holds 54,297 standard
+cells without taps and fillers, and with the macros they take 57 % of the
+core. It passed the sign-off slack check with 37.1 ps of setup and 5.3 ps
+of hold slack over both modes and both corners, with hold repaired in the
+shift mode as well, and the electrical, placement, macros, grid, routing
+and clocks checks. Its power, antenna, DRC and LVS checks have not been
+run.
 
 Until the block is signed off, its open items stand in
 ``signoff/pending``, and views built before then serve floorplanning only.
