@@ -27,7 +27,12 @@ check_vt_mix.py       a netlist that does not exist                    FAIL: mis
 check_distances.py    one register moved 99 um from its pin            FAIL: ... wdata_in[33]: register ... 99.0 um away
 check_floorplan.py    placement before the pin channels were fenced    FAIL: pin channel at x 177.8 holds 130 cells of other logic
 check_floorplan.py    chains read without following repair buffers     FAIL: chain 15 does not reach scan_out[15]
+check_macro_clocks    r16's final database                             1 of 20 macro clock pins off their clock: ...wclk from ...u_icg
+merge_gds.py          r16's DEF without the SRAM allowance             merge_gds: 3 cells have no layout, such as ['fakeram_256x64', ...
 ===================== ================================================ ===================================================================
+
+The last two rows come from r17. check_macro_clocks runs in the clock
+and finish stages and stops the stage; merge_gds.py ended with status 1.
 
 A missing file, an unreadable line or a missing row ends each check with
 FAIL and status 1, never with a pass. The check_distances.py line comes
