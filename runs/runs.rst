@@ -37,6 +37,7 @@ r13   r12 with trc_clk balanced to core_clk   final     +70.9        0     +7.6 
 r14   r13 on later RTL, FF schedule measured  final     +44.9        0     +6.6         0          0     13340 um2, 57%
 r15   r14 built from an empty folder          final     +91.4        0     +6.5         0          0     13329 um2, 57%
 r16   r15 on later RTL, sign-off slack        final     +37.1        0     +5.3         0          0     13324 um2, 57%
+r17   own-net SRAM clocks, empty SRAM cells   final     +70.6        0     +3.5         0          0     13347 um2, 57%
 ===== ======================================= ========= ============ ===== ============ ========== ===== ==================
 
 A dot means the run changed the routing only, so its timing and area are
@@ -45,7 +46,9 @@ on, the hold column is the worse of the functional and the scan shift
 mode. r08 to r10 run the netlist of a patched copy of
 the RTL in ``build/alt_rtl`` (``ram_256x128`` on two ``fakeram_256x64``) and
 are not the committed design. From r11 on the committed RTL builds the
-descriptor memory from the same four macros.
+descriptor memory from the same four macros. r16 and r17 give the sign-off
+command's slacks, and r17's electrical group failed on the scan enable's
+slew, as its record says.
 
 2. Records
 ==========
@@ -58,3 +61,5 @@ descriptor memory from the same four macros.
   r09.
 * ``r10_shift_mode_hold.rst``: hold in the scan shift mode in r10.
 * ``r13_committed_design.rst``: the committed design in r11 to r16.
+* ``r17_macro_clocks_and_abstracts.rst``: the macro clock sources, the
+  SRAM abstracts in the GDS and the sign-off groups of r17.
