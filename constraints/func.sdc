@@ -143,9 +143,9 @@ set_false_path -hold -from [get_clocks trc_clk] -to $trace_reset_sync
 # Scan ports
 # ---------------------------------------------------------------------------
 
-# Scan ports are timed in shift mode. Here each carries a nominal delay on its
-# chain's clock (chains 0 to 13 in core_clk, 14 in cfg_clk, 15 in trc_clk).
-# The chain outputs stay timed, since they follow each chain's last flop.
+# Scan ports are timed in shift mode. Here each is timed on its chain's clock
+# (chains 0 to 13 in core_clk, 14 in cfg_clk, 15 in trc_clk). The chain
+# outputs follow each chain's last flop and get half a core period outside.
 set core_scan_in   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
                                scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
 set core_scan_out  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
@@ -154,9 +154,12 @@ set core_scan_out  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] s
 set_input_delay  {*}$core_outside 0 $core_scan_in
 set_input_delay  {*}$cfg_outside  0 [get_ports {scan_in[14]}]
 set_input_delay  {*}$trc_outside  0 [get_ports {scan_in[15]}]
-set_output_delay {*}$core_outside 0 $core_scan_out
-set_output_delay {*}$cfg_outside  0 [get_ports {scan_out[14]}]
-set_output_delay {*}$trc_outside  0 [get_ports {scan_out[15]}]
+set_output_delay {*}$core_outside -max 500 $core_scan_out
+set_output_delay {*}$core_outside -min 0   $core_scan_out
+set_output_delay {*}$cfg_outside  -max 500 [get_ports {scan_out[14]}]
+set_output_delay {*}$cfg_outside  -min 0   [get_ports {scan_out[14]}]
+set_output_delay {*}$trc_outside  -max 500 [get_ports {scan_out[15]}]
+set_output_delay {*}$trc_outside  -min 0   [get_ports {scan_out[15]}]
 
 # With scan_en held low no scan flop samples its scan input, so the paths from
 # the scan inputs carry no data in this mode. The equivalence proof of the

@@ -31,6 +31,18 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ---------------------------------------------------------------------------
+# Port budgets of the project
+# ---------------------------------------------------------------------------
+
+# In functional mode the scan outputs follow each chain's last flop, and the
+# specification gives them no budget. They are timed on their chain's clock
+# with half a core period outside the block.
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.5]
+
+# ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
 
