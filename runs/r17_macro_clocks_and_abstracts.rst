@@ -96,7 +96,28 @@ core_clk registers at SS                  247.3 to 289.8    251.7 to 277.7
 Every own check passed on r17 (floorplan, clock, hold buffers, threshold
 voltage mix, distances).
 
-4. Not checked or failed
+4. Sign-off
+===========
+
+The sign-off command ran on r17 with ``--only
+slack,electrical,clocks,equiv,rtl,drc,lvs,routing``:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   FAIL  electrical   11 of 13 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  clocks       16 of 16 items passed
+   figures: wire_length_um=4.7337e+05 period_ns=1 setup_slack_ns=0.070612 hold_slack_ns=0.003511
+
+Its DRC ran on 52 of the 256 windows, and LVS and DRC took the SRAMs as
+black boxes with their LEF pins.
+
+5. Not checked or failed
 ========================
 
 The sign-off command's electrical group failed on r17: 28 pins in both
