@@ -38,6 +38,9 @@ module cpl_check (
   // per-tag state
   input  logic [255:0]  tag_busy,
   input  logic [255:0]  tag_first,
+  input  logic [255:0]  tag_sent,
+  input  logic          issue_valid,
+  input  logic [7:0]    issue_tag,
   output logic          commit_valid,
   output logic          commit_end,
   output logic [7:0]    commit_tag,
@@ -188,6 +191,7 @@ module cpl_check (
   logic [12:0]  s1_excess;
   logic         s1_req_id_bad;
   logic         s1_status_bad;
+  logic         s1_sent_late;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -210,6 +214,15 @@ module cpl_check (
     s1_excess       <= s0_excess[12:0];
     s1_req_id_bad   <= (s0_req_id != requester_id);
     s1_status_bad   <= (s0_status != 3'd0);
+  end
+
+  // A header is checked only if its request's first beat was accepted before
+  // the edge that captured it, since a completer answers a cycle after it
+  // takes the request at the earliest. The sent flag read in S1 also holds a
+  // first beat accepted at that edge, which shows as issue_valid in S0, so
+  // that one is marked here and taken out in S1.
+  always_ff @(posedge clk) begin
+    s1_sent_late <= issue_valid & (issue_tag == s0_read_tag);
   end
 
   assign s1_beat = s1_valid;
@@ -274,7 +287,7 @@ module cpl_check (
     s2_excess           <= s1_excess;
     s2_req_id_bad       <= s1_req_id_bad;
     s2_status_bad       <= s1_status_bad;
-    s2_busy             <= tag_busy[s1_tag];
+    s2_busy             <= tag_busy[s1_tag] & tag_sent[s1_tag] & ~s1_sent_late;
     s2_first            <= tag_first[s1_tag];
     s2_match_s3         <= (s1_tag == s2_tag);
     s2_match_w          <= (s1_tag == s3_tag);

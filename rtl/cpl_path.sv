@@ -64,6 +64,7 @@ module cpl_path (
   logic [255:0] tag_busy;
   logic [255:0] tag_quarantined;
   logic [255:0] tag_first;
+  logic [255:0] tag_sent;
   logic         alloc_done;
   logic [7:0]   alloc_done_tag;
   logic         offer_valid;
@@ -176,6 +177,9 @@ module cpl_path (
     .state_write_data      (state_write_data),
     .tag_busy              (tag_busy),
     .tag_first             (tag_first),
+    .tag_sent              (tag_sent),
+    .issue_valid           (issue_valid),
+    .issue_tag             (issue_tag),
     .commit_valid          (commit_valid),
     .commit_end            (commit_end),
     .commit_tag            (commit_tag),
@@ -290,6 +294,7 @@ module cpl_path (
     .quarantine_tag   (quarantine_tag),
     .expire_valid     (expire_valid),
     .expire_tag       (expire_tag),
+    .sent             (tag_sent),
     .lookup_request   (lookup_request),
     .lookup_tag       (lookup_tag),
     .lookup_grant     (lookup_grant),
@@ -387,6 +392,16 @@ module cpl_path (
   // a stray header in S0 when its tag is handed out is unexpected in S2
   stray_before_take: assert property (@(posedge core_clock) disable iff (!core_reset_n)
     $past(alloc_take_valid && u_cpl_check.s0_valid && u_cpl_check.s0_sop && u_cpl_check.s0_read_tag == alloc_tag, 2)
+      |-> u_cpl_check.unexpected);
+
+  // a header captured at the edge after its request's first beat is accepted
+  // is checked, one captured at that edge is unexpected
+  sent_before_capture: assert property (@(posedge core_clock) disable iff (!core_reset_n)
+    $past(issue_valid && rc_valid && rc_sop && rc_hdr[59:52] == issue_tag, 3)
+      |-> u_cpl_check.live);
+
+  sent_at_capture: assert property (@(posedge core_clock) disable iff (!core_reset_n)
+    $past(issue_valid && u_cpl_check.s0_valid && u_cpl_check.s0_sop && u_cpl_check.s0_read_tag == issue_tag, 2)
       |-> u_cpl_check.unexpected);
 
   // no tag is handed out while a commit to it can still be forwarded

@@ -23,6 +23,9 @@ module timeout_scan (
   output logic         expire_valid,
   output logic [7:0]   expire_tag,
 
+  // tags whose request's first beat is accepted
+  output logic [255:0] sent,
+
   // static entry lookup
   output logic         lookup_request,
   output logic [7:0]   lookup_tag,
@@ -59,11 +62,10 @@ module timeout_scan (
   // ---------------------------------------------------------------------------
 
   // A tag handed out is unsent until its request's first beat is accepted,
-  // and the scan skips it until then. The flag clears at the edge that sets
-  // the busy flag, and it counts only while its tag is busy, so it needs no
+  // and the scan skips it until then. The checker also treats a completion to
+  // an unsent tag as unexpected. The flag clears at the edge that sets the
+  // busy flag, and it counts only while its tag is busy, so it needs no
   // reset.
-  logic [255:0] sent;
-
   always_ff @(posedge clk) begin
     for (int tag = 0; tag < 256; tag++) begin
       if (alloc_take && alloc_tag == 8'(tag)) begin
