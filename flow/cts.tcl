@@ -311,7 +311,7 @@ report_schedule $schedule "tree"
 # Timing repair
 # ---------------------------------------------------------------------------
 
-repair_design -slew_margin $flow(slew_margin) -cap_margin $flow(cap_margin)
+repair_electrical
 repair_timing -setup -setup_margin $cts(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
 stage_log "fences: [evict_from_fences] cells moved out of the pin channels"

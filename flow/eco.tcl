@@ -77,10 +77,11 @@ proc touched_nets {before} {
 # Rounds
 # ---------------------------------------------------------------------------
 
-# Each round times the extracted layout, repairs setup in the first round
-# and hold in each, trims the scheduled SRAM clocks back to their offsets,
-# and routes again the nets that changed. Trimming comes last, after the repairs that can
-# load the tree, and a second round corrects what the route moved.
+# Each round times the extracted layout, repairs slew and load in both
+# modes, setup in the first round and hold in each, trims the scheduled SRAM
+# clocks back to their offsets, and routes again the nets that changed.
+# Trimming comes last, after the repairs that can load the tree, and a second
+# round corrects what the route moved.
 set schedule [read_skew_schedule $::env(SKEW_SCHEDULE)]
 for {set round 1} {$round <= $eco(rounds)} {incr round} {
   extract_and_time 6_eco_round$round
@@ -91,6 +92,7 @@ for {set round 1} {$round <= $eco(rounds)} {incr round} {
   set before [layout_snapshot]
   global_route -start_incremental
 
+  repair_electrical
   if {$round == 1} {
     repair_timing -setup -setup_margin $eco(setup_margin)
   }

@@ -38,7 +38,7 @@ trim_schedule $schedule $flow(chain_buffers) $flow(chain_delay_buffer) $route(of
 # Repair
 # ---------------------------------------------------------------------------
 
-repair_design -slew_margin $flow(slew_margin) -cap_margin $flow(cap_margin)
+repair_electrical
 repair_timing -setup -setup_margin $route(setup_margin)
 repair_timing -hold -hold_margin $route(hold_margin) -max_buffer_percent $route(hold_buffer_percent)
 

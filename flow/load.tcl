@@ -119,6 +119,26 @@ proc write_stage {name} {
   stage_log "wrote $pnr_dir/$name.odb"
 }
 
+# Both modes hold scan_en constant, and the timer computes no slew behind a
+# constant pin, so the repair would leave the scan enable tree unsized. The
+# case is lifted while the repair runs, and the SDCs are read again after it.
+proc repair_electrical {} {
+  global flow defined_scenes
+  set modes {}
+  foreach scene $defined_scenes {
+    set mode [lindex [split $scene _] 0]
+    if {$mode ni $modes} {
+      lappend modes $mode
+    }
+  }
+  foreach mode $modes {
+    set_mode $mode
+    unset_case_analysis [get_ports $flow(scan_enable_port)]
+  }
+  repair_design -slew_margin $flow(slew_margin) -cap_margin $flow(cap_margin)
+  define_timing_scenes $modes $::clock_tree_built
+}
+
 proc is_null {object} {
   return [expr {$object eq "" || $object eq "NULL"}]
 }

@@ -223,7 +223,7 @@ stage_log "ports: $moved registers moved in front of their pins"
 # ---------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design -slew_margin $flow(slew_margin) -cap_margin $flow(cap_margin)
+repair_electrical
 stage_log "fences: [evict_from_fences] cells moved out of the pin channels"
 detailed_placement
 check_placement
