@@ -65,7 +65,7 @@ $(SYNTH_UNITS): $(SYNTH_DIR)/units.stamp
 # Equivalence
 # ---------------------------------------------------------------------------
 
-EQUIV_WALL_S   ?= 3600
+EQUIV_WALL_S   ?= 300
 EQUIV_THREADS  ?= 4
 EQUIV_ENV       = EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_THREADS=$(EQUIV_THREADS) RTL_FILES="$(RTL_FILES)"
 
