@@ -45,6 +45,27 @@ gatesyn ref --top requester "${lib_words[@]}" "${ref_words[@]}" \
   exit 1
 }
 
+# x in the reference
+# The job lets the netlist give any value where the reference holds an x.
+# That is sound only for the x findings and the reads past an array's end
+# listed here, whose indexes stay in range (first_q's read is decoded below
+# THREADS, ring_tag's index wraps at 5). Any other one fails until it has
+# been looked at.
+known_x="x Const in requester
+x Index in requester
+x u_cpl_path.u_timeout_scan.lookup_tag
+read rtl/cfg_axil.sv first_q
+read rtl/timeout_scan.sv ring_tag"
+found_x=$( { grep '^x ' "$root/in/reference.found" || true
+  sed -n 's/^warning \([^:]*\):[0-9]*: this read of \([^ ]*\) can pass the end.*/read \1 \2/p' \
+    "$root/in/reference.found"; } | sort -u)
+unknown=$(comm -23 <(echo "$found_x" | grep . || true) <(echo "$known_x" | sort -u))
+if [ -n "$unknown" ]; then
+  echo "$unknown" | sed 's/^/  not looked at: /'
+  echo "equiv $name: FAIL, the reference holds an x that is not known to be unreachable"
+  exit 1
+fi
+
 # Netlist and hints
 if [ "$scan" = 1 ]; then
   python3 tools/drop_ports.py requester scan_out < "$netlist" > "$root/in/netlist.v"
