@@ -289,7 +289,9 @@ running state of the tag, in this order, and records every failure.
 ================ =========================================================
 Check            Passes when
 ================ =========================================================
-unexpected       the tag is busy
+unexpected       the tag is busy, and its request's first beat was accepted
+                 on ``rq_*`` at an edge before the one that captured the
+                 header
 req_id           ``req_id`` equals register ``REQUESTER_ID``
 status           ``status`` is SC
 byte_count       ``byte_count`` equals the bytes still expected
@@ -331,8 +333,8 @@ A timeout scan visits one tag each step and makes one step every
 raised by one at each visit. A busy tag's age is cleared when its request's
 first beat is accepted on ``rq_*``, and the scan skips the tag until then,
 so a request held back by ``rq_ready`` can't time out. A quarantined tag's
-age is cleared when it is quarantined. At the visit that brings a busy tag's age to ``TIMEOUT.limit``, the
-tag times out: a timeout event is written and the tag is quarantined. At the
+age is cleared when it is quarantined. At the visit that brings a busy
+tag's age to ``TIMEOUT.limit``, the tag times out: a timeout event is written and the tag is quarantined. At the
 visit that brings a quarantined tag's age to ``TIMEOUT.limit``, the tag
 becomes free. A completion to a quarantined tag is unexpected.
 
@@ -559,8 +561,8 @@ Tag release and tag allocation        A tag released in a cycle may be handed
                                       a completion header to it has been
                                       captured and not yet checked
 Completion to a free tag and          A completion whose header was captured
-allocation of that tag                before the tag was handed out is
-                                      unexpected
+allocation of that tag                before the tag's request sent its first
+                                      beat is unexpected and changes no state
 Last completion of a request and      The later completion is unexpected and
 another completion to its tag one or  changes no state
 two cycles later
