@@ -327,13 +327,21 @@ Two further rules come from the model checking (section 14):
   Otherwise a request held at ``rq_*`` by a long stretch of low ``rq_ready``
   can be timed out and quarantined before it leaves, and its tag handed out
   again while it is still to be sent.
-* A completion header captured before its tag is handed out is unexpected.
-  Every header captured before the edge that registers the take reaches S2
-  before the busy flag is set, so the check finds the tag free. The offer is also held
-  back while a header to the offered tag is in S0, S1 or S2, from a flag
-  registered one cycle ahead from the ``rc_*`` port, S0 and S1, so that no
-  logic follows the arbiter's take. A new offer is not covered by that flag
-  in its first cycle, and the flag timing above covers that cycle.
+* A completion header is unexpected unless its tag is busy and its
+  request's first beat was accepted on ``rq_*`` at an edge strictly before
+  the edge that captured the header. An unexpected header changes no state:
+  it makes no commit, no running-state write and no release, and its payload
+  is not compared. The checker reads the tag's sent flag in S1, which also
+  holds a first beat accepted at the capture edge; that beat is taken out by
+  comparing the tag issued at that edge with the S0 tag, and both terms fold
+  into the busy sample of S2. A completer sees a request at the edge that
+  accepts it, so its answer is captured one edge later at the earliest, and
+  no legal completion is rejected. A stray header captured around its tag's
+  hand-out is therefore unexpected. The offer is also held back while a
+  header to the offered tag is in S0, S1 or S2, from a flag registered one
+  cycle ahead from the ``rc_*`` port, S0 and S1, so that no logic follows
+  the arbiter's take. A new offer is not covered by that flag in its first
+  cycle, and the flag timing above covers that cycle.
 
 6. Memories
 ===========
@@ -762,12 +770,18 @@ block is flat, so no timing across a hierarchy is needed.
 
 The status of these checks on the committed design is as follows.
 
-* The sign-off's list of open items names one failing testbench run,
-  ``faults_events`` with seed 12, on a stray completion (section 14.3).
+* All twelve testbench runs pass, ``faults_events`` with seed 12 among
+  them (section 14.3).
 * The mutant run catches 25 of 30 mutants against the 26 it must catch.
   The survivors sit in the tag hand-out guard, the trace-side read pointer
   reset, the test bypass of the reset synchronizer and the free-tag pick.
-  This too is an open item.
+  This is the one open item of the sign-off.
+* The equivalence proofs of the synthesized and the placed netlist pass in
+  about 17 s each, with the reference's known unknown values taken as
+  don't-care. The timeout queue's ring of six entries is read with a 3-bit
+  index, so indexes 6 and 7 read unknown in the RTL, although the index
+  never leaves 0 to 5 after reset.
+* The formal models do not yet model the first-beat rule of section 5.
 * Run r16 passed the sign-off command's slack, electrical, placement,
   macros, grid, routing and clocks checks, with 37.1 ps of setup and 5.3 ps
   of hold slack over both modes and both corners, and every own check of
@@ -867,19 +881,25 @@ CP-1    The last completion of tag T's request is in    Release bypass from S3 a
         two cycles later. It samples T as busy and is   which the model confirmed
         checked against the ended state, and can
         release T a second time.
-CP-2    A completion to free tag T is captured, and T   A header captured before its
-        is handed out at the next edge. The completion  tag is handed out is unexpected:
-        samples T as busy and is checked as the new     the flags follow the registered
-        request's first completion, which it can end.   take, and the offer is held back
-                                                        while a header to it is in S0 to
-                                                        S2 (section 5, commits 52dc97b
-                                                        and d68406b)
+CP-2    A completion to free tag T is captured, and T   A header is unexpected unless
+        is handed out at the next edge. The completion  its tag is busy and its
+        samples T as busy and is checked as the new     request's first beat was
+        request's first completion, which it can end.   accepted at an edge before its
+                                                        capture, and the offer is held
+                                                        back while a header to it is in
+                                                        S0 to S2 (section 5, commits
+                                                        52dc97b, d68406b and f253250)
 ======= =============================================== =================================
 
-CP-2 is not closed in the RTL. The ``faults_events`` run with seed 12 fails
-at cycle 6,700 on tag 194: a stray completion captured a few cycles before
-its tag is handed out is checked against the request that held the tag
-before, where it must be unexpected or checked against the new request.
+CP-2 is closed in the RTL by the first-beat rule (commit f253250). Before
+it, a stray completion captured a few cycles before its tag's new request
+left was checked against the request that held the tag before. The
+``faults_events`` run with seed 12 now passes with 350 to 388 stray
+completions a run, each reported unexpected where expected, and two
+assertions check the edges on either side of the rule: a header captured
+at the edge after its request's first beat is accepted is checked, and one
+captured at that edge is unexpected. The models do not yet hold the
+first-beat rule.
 
 14.4 Broken variants
 --------------------
