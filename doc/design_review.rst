@@ -95,11 +95,12 @@ DR-19 A read held at ``rq_*`` by low ``rq_ready``  serious  The first accepted b
 DR-20 A completion one or two cycles after the     serious  Release bypass from S3 and the write         the pipeline model and its variants without
       last one of its request samples the tag as            register. The model confirmed the bypass     the bypass and with the bypass from S3 only.
       busy and can release it again (CP-1).                 and that both stages are needed.             No testbench run aims at these distances.
-DR-21 A stray completion to a free tag captured    serious  A header captured before its tag is handed   the pipeline model and its variant that
-      just before the tag is handed out is                  out is unexpected: the flags follow the      hands out a tag held in S0; ``faults_events``
-      checked as the new request's first                    registered take, and the offer is held back  (stray completions around hand-out), which
-      completion and can end it (CP-2).                     while a header to it is in S0 to S2          fails with seed 12 at cycle 6,700 on tag
-                                                            (commits 52dc97b, d68406b).                  194. Open.
+DR-21 A stray completion to a free tag captured    serious  A header is unexpected unless its tag is     ``faults_events`` (seed 12 passes with 350
+      just before the tag is handed out is                  busy and its request's first beat was        to 388 strays a run); assertions
+      checked as the new request's first                    accepted at an edge before its capture, and  ``sent_before_capture`` and
+      completion and can end it (CP-2).                     then changes no state. The offer is held     ``sent_at_capture`` in ``rtl/cpl_path.sv``;
+                                                            back while a header to it is in S0 to S2     the pipeline model and its variant that
+                                                            (commits 52dc97b, d68406b, f253250).         hands out a tag held in S0
 DR-22 With many tags timing out at divider 1, the  serious  Timeouts queue in a ring of six with one     ``timeout``
       scan handles one timeout at a time and falls          lookup a cycle, and the scan stops stepping
       behind its period: tag 240 timed out 1,062            only while six wait (commit 9490eff).
@@ -113,6 +114,9 @@ under the scan_clk budget, whose minimum is 0.
 
 DR-19 to DR-21 are the model-checking findings TP-1, CP-1 and CP-2, whose
 counterexamples are given in the design specification (section 14.3).
-DR-21 is open. The checker still matches a stray completion captured a few
-cycles before its tag is handed out to the request that held the tag
-before.
+DR-21 is fixed. A completion is checked only if its tag is busy and its
+request's first beat left at an edge before the header's capture, so a stray
+captured around its tag's hand-out is unexpected and changes no state.
+``faults_events`` and the assertions ``sent_before_capture`` and
+``sent_at_capture`` cover the fix. The formal models do not yet hold this
+rule.
