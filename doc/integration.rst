@@ -230,5 +230,5 @@ run.
 
 Until the block is signed off, its open items stand in
 ``signoff/pending``, and views built before then serve floorplanning only.
-One testbench run fails there on a stray completion, and the mutant run
+Every testbench run passes. The one open item is the mutant run, which
 catches 25 of 30 mutants against the 26 it must catch.
