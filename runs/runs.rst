@@ -38,6 +38,7 @@ r14   r13 on later RTL, FF schedule measured  final     +44.9        0     +6.6 
 r15   r14 built from an empty folder          final     +91.4        0     +6.5         0          0     13329 um2, 57%
 r16   r15 on later RTL, sign-off slack        final     +37.1        0     +5.3         0          0     13324 um2, 57%
 r17   own-net SRAM clocks, empty SRAM cells   final     +70.6        0     +3.5         0          0     13347 um2, 57%
+r18   scan enable tree repaired, RTL f253250  final     +61.6        0     +5.3         0          0     13477 um2, 58%
 ===== ======================================= ========= ============ ===== ============ ========== ===== ==================
 
 A dot means the run changed the routing only, so its timing and area are
@@ -46,9 +47,9 @@ on, the hold column is the worse of the functional and the scan shift
 mode. r08 to r10 run the netlist of a patched copy of
 the RTL in ``build/alt_rtl`` (``ram_256x128`` on two ``fakeram_256x64``) and
 are not the committed design. From r11 on the committed RTL builds the
-descriptor memory from the same four macros. r16 and r17 give the sign-off
-command's slacks, and r17's electrical group failed on the scan enable's
-slew, as its record says.
+descriptor memory from the same four macros. r16 to r18 give the sign-off
+command's slacks. r17's electrical group failed on the scan enable's
+slew, as its record says, and r18 passes it.
 
 2. Records
 ==========
@@ -63,3 +64,4 @@ slew, as its record says.
 * ``r13_committed_design.rst``: the committed design in r11 to r16.
 * ``r17_macro_clocks_and_abstracts.rst``: the macro clock sources, the
   SRAM abstracts in the GDS and the sign-off groups of r17.
+* ``r18_scan_enable_slew.rst``: the scan enable tree's slew in r18.
