@@ -65,3 +65,4 @@ slew, as its record says, and r18 passes it.
 * ``r17_macro_clocks_and_abstracts.rst``: the macro clock sources, the
   SRAM abstracts in the GDS and the sign-off groups of r17.
 * ``r18_scan_enable_slew.rst``: the scan enable tree's slew in r18.
+* ``signoff_runs.rst``: the whole sign-off runs on r15 and r18.
