@@ -120,3 +120,31 @@ captured around its tag's hand-out is unexpected and changes no state.
 ``faults_events`` and the assertions ``sent_before_capture`` and
 ``sent_at_capture`` cover the fix. The formal models do not yet hold this
 rule.
+
+2. Second set of cases
+======================
+
+A second reading of the plan gave six more cases. The table below gives
+each one's status against the design as it stands.
+
+===== ============================================ ================================================================
+Case  Failing case                                 Status
+===== ============================================ ================================================================
+R2-1  Header and data credits reserved for two     Already handled: one thread at a time owns a class's reservation,
+      threads each wait for the other's type       covering every credit type it lacks, and releases it when granted
+                                                   (``credits``)
+R2-2  A completion one or two cycles behind the    Already handled by the release bypass (DR-20); no testbench run
+      one that ended its request sees the tag      aims at these distances yet, which stays open
+      busy
+R2-3  A tag held back by ``rq_ready`` times out    Fixed as DR-19 (commit 1ecacf6)
+      and is reused before its request leaves
+R2-4  After a core reset alone, completions of     Still open. The interface frees every tag on a core reset, and
+      requests from before the reset match new     a quarantine of every tag after the reset is not built
+      requests on the same tags
+R2-5  A core reset alone loses the credit count    Still open. The credit counters restart at zero and rely on the
+      shared with the controller                   controller returning its credits, which a controller that is
+                                                   not reset with the block does not do; no handshake is built
+R2-6  A core reset can let the trace side read a   Still open. The pointer and the reset indication cross through
+      stale event when the pointer and the reset   separate synchronizers; the bench's reset runs pass, but no test
+      indication cross a cycle apart               aims at the one-cycle skew between them
+===== ============================================ ================================================================
