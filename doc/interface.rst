@@ -31,61 +31,63 @@ and dword lane ``i`` of a 256-bit bus is bits ``32*i+31`` to ``32*i``.
 The ports are listed below by interface. Directions are seen from the
 requester.
 
-=================== ===== ======= ========= ==============================================
-Port                Dir   Width   Clock     Description
-=================== ===== ======= ========= ==============================================
-``core_clk``        in    1       .         Main clock, 1.0 GHz
-``core_rst_n``      in    1       async     Core reset, active low
-``cfg_clk``         in    1       .         Configuration clock, ``core_clk`` / 2, rising
-                                            edges aligned
-``cfg_rst_n``       in    1       async     Configuration reset, active low
-``trc_clk``         in    1       .         Trace clock, 800 MHz, asynchronous
-``trc_rst_n``       in    1       async     Trace reset, active low
-``rq_valid``        out   1       core_clk  Request beat valid
-``rq_ready``        in    1       core_clk  Controller accepts the beat
-``rq_sop``          out   1       core_clk  First beat of a request
-``rq_eop``          out   1       core_clk  Last beat of a request
-``rq_hdr``          out   128     core_clk  Request header, valid with ``rq_sop``
-``rq_data``         out   256     core_clk  Write data, address-aligned
-``rq_dw_en``        out   8       core_clk  Valid dword lanes of ``rq_data``
-``rq_credit_ph``    in    4       core_clk  Posted header credits returned
-``rq_credit_pd``    in    4       core_clk  Posted data credits returned
-``rq_credit_nph``   in    4       core_clk  Non-posted header credits returned
-``rq_credit_npd``   in    4       core_clk  Non-posted data credits returned
-``rc_valid``        in    1       core_clk  Completion beat valid
-``rc_sop``          in    1       core_clk  First beat of a completion
-``rc_eop``          in    1       core_clk  Last beat of a completion
-``rc_hdr``          in    96      core_clk  Completion header, valid with ``rc_sop``
-``rc_data``         in    256     core_clk  Completion data, address-aligned
-``rc_dw_en``        in    8       core_clk  Valid dword lanes of ``rc_data``
-``s_axil_awvalid``  in    1       cfg_clk   AXI4-Lite write address channel
-``s_axil_awready``  out   1       cfg_clk
-``s_axil_awaddr``   in    16      cfg_clk
-``s_axil_awprot``   in    3       cfg_clk   Ignored
-``s_axil_wvalid``   in    1       cfg_clk   AXI4-Lite write data channel
-``s_axil_wready``   out   1       cfg_clk
-``s_axil_wdata``    in    32      cfg_clk
-``s_axil_wstrb``    in    4       cfg_clk
-``s_axil_bvalid``   out   1       cfg_clk   AXI4-Lite write response channel
-``s_axil_bready``   in    1       cfg_clk
-``s_axil_bresp``    out   2       cfg_clk
-``s_axil_arvalid``  in    1       cfg_clk   AXI4-Lite read address channel
-``s_axil_arready``  out   1       cfg_clk
-``s_axil_araddr``   in    16      cfg_clk
-``s_axil_arprot``   in    3       cfg_clk   Ignored
-``s_axil_rvalid``   out   1       cfg_clk   AXI4-Lite read data channel
-``s_axil_rready``   in    1       cfg_clk
-``s_axil_rdata``    out   32      cfg_clk
-``s_axil_rresp``    out   2       cfg_clk
-``ev_valid``        out   1       trc_clk   Event valid
-``ev_ready``        in    1       trc_clk   Event accepted
-``ev_data``         out   128     trc_clk   Event record
-``scan_clk``        in    1       .         Scan shift clock, 100 MHz
-``test_mode``       in    1       static    Selects ``scan_clk`` for every register
-``scan_en``         in    1       scan_clk  Scan shift enable
-``scan_in``         in    16      scan_clk  Scan chain inputs
-``scan_out``        out   16      scan_clk  Scan chain outputs
-=================== ===== ======= ========= ==============================================
+====================== ===== ======= ========= ==============================================
+Port                   Dir   Width   Clock     Description
+====================== ===== ======= ========= ==============================================
+``core_clk``           in    1       .         Main clock, 1.0 GHz
+``core_rst_n``         in    1       async     Core reset, active low
+``cfg_clk``            in    1       .         Configuration clock, ``core_clk`` / 2, rising
+                                               edges aligned
+``cfg_rst_n``          in    1       async     Configuration reset, active low
+``trc_clk``            in    1       .         Trace clock, 800 MHz, asynchronous
+``trc_rst_n``          in    1       async     Trace reset, active low
+``rq_valid``           out   1       core_clk  Request beat valid
+``rq_ready``           in    1       core_clk  Controller accepts the beat
+``rq_sop``             out   1       core_clk  First beat of a request
+``rq_eop``             out   1       core_clk  Last beat of a request
+``rq_hdr``             out   128     core_clk  Request header, valid with ``rq_sop``
+``rq_data``            out   256     core_clk  Write data, address-aligned
+``rq_dw_en``           out   8       core_clk  Valid dword lanes of ``rq_data``
+``rq_credit_ph``       in    4       core_clk  Posted header credits returned
+``rq_credit_pd``       in    4       core_clk  Posted data credits returned
+``rq_credit_nph``      in    4       core_clk  Non-posted header credits returned
+``rq_credit_npd``      in    4       core_clk  Non-posted data credits returned
+``rq_credit_init``     out   1       core_clk  Credit initialization request (2.4)
+``rq_credit_init_ack`` in    1       core_clk  Credit initialization acknowledge (2.4)
+``rc_valid``           in    1       core_clk  Completion beat valid
+``rc_sop``             in    1       core_clk  First beat of a completion
+``rc_eop``             in    1       core_clk  Last beat of a completion
+``rc_hdr``             in    96      core_clk  Completion header, valid with ``rc_sop``
+``rc_data``            in    256     core_clk  Completion data, address-aligned
+``rc_dw_en``           in    8       core_clk  Valid dword lanes of ``rc_data``
+``s_axil_awvalid``     in    1       cfg_clk   AXI4-Lite write address channel
+``s_axil_awready``     out   1       cfg_clk
+``s_axil_awaddr``      in    16      cfg_clk
+``s_axil_awprot``      in    3       cfg_clk   Ignored
+``s_axil_wvalid``      in    1       cfg_clk   AXI4-Lite write data channel
+``s_axil_wready``      out   1       cfg_clk
+``s_axil_wdata``       in    32      cfg_clk
+``s_axil_wstrb``       in    4       cfg_clk
+``s_axil_bvalid``      out   1       cfg_clk   AXI4-Lite write response channel
+``s_axil_bready``      in    1       cfg_clk
+``s_axil_bresp``       out   2       cfg_clk
+``s_axil_arvalid``     in    1       cfg_clk   AXI4-Lite read address channel
+``s_axil_arready``     out   1       cfg_clk
+``s_axil_araddr``      in    16      cfg_clk
+``s_axil_arprot``      in    3       cfg_clk   Ignored
+``s_axil_rvalid``      out   1       cfg_clk   AXI4-Lite read data channel
+``s_axil_rready``      in    1       cfg_clk
+``s_axil_rdata``       out   32      cfg_clk
+``s_axil_rresp``       out   2       cfg_clk
+``ev_valid``           out   1       trc_clk   Event valid
+``ev_ready``           in    1       trc_clk   Event accepted
+``ev_data``            out   128     trc_clk   Event record
+``scan_clk``           in    1       .         Scan shift clock, 100 MHz
+``test_mode``          in    1       static    Selects ``scan_clk`` for every register
+``scan_en``            in    1       scan_clk  Scan shift enable
+``scan_in``            in    16      scan_clk  Scan chain inputs
+``scan_out``           out   16      scan_clk  Scan chain outputs
+====================== ===== ======= ========= ==============================================
 
 In functional operation ``test_mode`` and ``scan_en`` are held low. The scan
 chains are inserted after synthesis, so ``scan_out`` is driven low in the RTL.
@@ -116,12 +118,11 @@ Once ``ev_valid`` is high it stays high, with ``ev_data`` unchanged, until
 
 Credits are counted as in PCIe flow control. A header credit is one request
 and a data credit is 16 bytes (four dwords) of payload. The four credit
-counters start at zero when core logic leaves reset, and each cycle the
-values on ``rq_credit_ph``, ``rq_credit_pd``, ``rq_credit_nph`` and
-``rq_credit_npd`` (0 to 15) are added to them. The controller therefore
-returns its advertised credits after reset as ordinary returns. The counters
-hold 8 bits for headers and 12 bits for data, and the controller must never
-return more credits than it advertised.
+counters start at zero when core logic leaves reset. Once the credit
+initialization of 2.4 has ended, the values on ``rq_credit_ph``,
+``rq_credit_pd``, ``rq_credit_nph`` and ``rq_credit_npd`` (0 to 15) are added
+to them at each edge. The counters hold 8 bits for headers and 12 bits for
+data, and the controller must never return more credits than it advertised.
 
 The table below gives the credits that each request type consumes when its
 first beat is accepted into the output stage.
@@ -141,6 +142,33 @@ When the round-robin pointer reaches a thread that lacks only credits, that
 credit type is reserved for the thread until its need is met, so no other
 thread takes credits of that type first. A request whose data credit need
 exceeds 4095 can't occur, because a request carries at most 4096 bytes.
+
+2.4 Credit initialization
+-------------------------
+
+A core reset clears the credit counters, while the controller may still
+count credits as given to the block. The two sides therefore agree on a
+fresh start with a four-phase handshake on ``rq_credit_init`` and
+``rq_credit_init_ack`` after every core reset. Both signals are sampled at
+rising edges of ``core_clk``.
+
+1. ``rq_credit_init`` is low while core logic is in reset. Once core logic
+   has left reset and ``rq_credit_init_ack`` is sampled low, the block
+   raises ``rq_credit_init``.
+2. On ``rq_credit_init`` high, the controller drops its count of credits
+   given to the block, stops returning credits, and raises
+   ``rq_credit_init_ack``.
+3. On ``rq_credit_init_ack`` high, the block lowers ``rq_credit_init``. From
+   the next edge on, it counts returns.
+4. On ``rq_credit_init`` low with ``rq_credit_init_ack`` high, the
+   controller lowers ``rq_credit_init_ack`` and returns every credit that it
+   can then grant as ordinary returns, over as many cycles as it needs.
+
+Returns are ignored from the start of a core reset to the edge at which
+``rq_credit_init`` falls, so no credit is counted twice. The block issues no
+request before the handshake has ended, because its counters are zero
+until then. A controller that holds ``rq_credit_init_ack`` high stalls the
+block in step 1, and one that never raises it stalls the block in step 3.
 
 3. Request format
 =================
@@ -334,9 +362,21 @@ raised by one at each visit. A busy tag's age is cleared when its request's
 first beat is accepted on ``rq_*``, and the scan skips the tag until then,
 so a request held back by ``rq_ready`` can't time out. A quarantined tag's
 age is cleared when it is quarantined. At the visit that brings a busy
-tag's age to ``TIMEOUT.limit``, the tag times out: a timeout event is written and the tag is quarantined. At the
-visit that brings a quarantined tag's age to ``TIMEOUT.limit``, the tag
-becomes free. A completion to a quarantined tag is unexpected.
+tag's age to ``TIMEOUT.limit``, the tag times out: a timeout event is
+written and the tag is quarantined. At the visit that brings a quarantined
+tag's age to ``TIMEOUT.limit``, the tag becomes free. A completion to a
+quarantined tag is unexpected.
+
+A core reset quarantines all 256 tags with their ages at zero, because
+requests issued before the reset may still be answered. The scan frees
+them as after a timeout, about one timeout period after the reset at the
+``TIMEOUT`` value then in force, and ``TAGS_BUSY`` reads 256 until the
+first is freed. Completions to requests from before the reset are reported
+as unexpected in that time. Posted writes don't wait for it, since they
+take no tag. Where no request can be outstanding, for example at power-up,
+software can end the quarantine within 300 cycles by writing ``TIMEOUT``
+with ``divider`` 0 and ``limit`` 1, waiting until ``TAGS_BUSY`` reads 0,
+and then writing its own value.
 
 A completion whose header has been captured when the scan visits its tag
 holds the tag. The scan skips the tag in that step, so such a completion is
@@ -451,7 +491,7 @@ and ``s_axil_arready`` are low while configuration or core logic is in
 reset.
 
 10.2 Register map
-----------------
+-----------------
 
 The registers are listed below. RW registers reset to zero unless a reset
 value is given. RO counters are 32 bits, wrap, and are cleared by the core
@@ -505,8 +545,10 @@ each reset does alone.
 Reset          Effect
 ============== ================================================================
 core_rst_n     Every core register returns to its reset value: threads stop,
-               ``THREAD_ENABLE`` and counters clear, all tags become free,
-               credits return to zero, and the event FIFO is emptied.
+               ``THREAD_ENABLE`` and counters clear, all tags are
+               quarantined (6.5), credits return to zero until the credit
+               initialization of 2.4 has ended, and the event FIFO is
+               emptied.
                ``rq_valid`` is low and ``rc_*`` beats are ignored while core
                logic is in reset. Descriptor memory contents are kept. An
                AXI4-Lite access accepted before the reset and not yet answered
@@ -522,6 +564,8 @@ trc_rst_n      ``ev_valid`` goes low and the event FIFO is emptied. Events
 Events that were in the FIFO, or in the ``ev_*`` output register, when a
 reset emptied them are lost without being counted as dropped. Without a
 reset, events made equal events delivered on ``ev_*`` plus events dropped.
+No reset makes ``ev_*`` deliver an event twice, or an entry of the FIFO
+that was read or emptied before the reset.
 
 11.2 Minimum reset length
 -------------------------
