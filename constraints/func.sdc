@@ -57,8 +57,9 @@ foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
 
 set core_outside [at_mean_arrival core_clk]
 
-set request_outputs [get_ports {rq_valid rq_sop rq_eop rq_hdr[*] rq_data[*] rq_dw_en[*]}]
-set request_inputs  [get_ports {rq_ready rq_credit_ph[*] rq_credit_pd[*] rq_credit_nph[*] rq_credit_npd[*]}]
+set request_outputs [get_ports {rq_valid rq_sop rq_eop rq_hdr[*] rq_data[*] rq_dw_en[*] rq_credit_init}]
+set request_inputs  [get_ports {rq_ready rq_credit_ph[*] rq_credit_pd[*] rq_credit_nph[*] rq_credit_npd[*]
+                                rq_credit_init_ack}]
 set completion      [get_ports {rc_valid rc_sop rc_eop rc_hdr[*] rc_data[*] rc_dw_en[*]}]
 
 set_input_delay  {*}$core_outside -max 450 $request_inputs

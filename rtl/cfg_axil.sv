@@ -239,6 +239,7 @@ module cfg_axil #(
   logic [2:0]              stage_select;
   logic                    write_now;
   logic [31:0]             read_value;
+  logic [7:0]              first_value;
 
   logic [THREADS-1:0]      enable_q;
   logic [THREADS-1:0]      enable_next;
@@ -279,6 +280,15 @@ module cfg_axil #(
   // Read multiplexer
   // ---------------------------------------------------------------------------
 
+  always_comb begin
+    first_value = first_q[0];
+    for (int t = 1; t < THREADS; t++) begin
+      if (op_word[3:0] == 4'(t)) begin
+        first_value = first_q[t];
+      end
+    end
+  end
+
   // decoded from a copy of the address taken at the start, a cycle early
   always_comb begin
     read_value = 32'h0;
@@ -300,7 +310,7 @@ module cfg_axil #(
       WORD_DESC_INDEX:   read_value = {24'h0, desc_index_q};
       default: begin
         if (read_first) begin
-          read_value = {24'h0, first_q[op_word[3:0]]};
+          read_value = {24'h0, first_value};
         end else if (read_stage) begin
           read_value = stage_q[op_word[2:0]];
         end

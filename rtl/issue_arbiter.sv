@@ -13,6 +13,8 @@ module issue_arbiter #(
   input  logic [3:0]                rq_credit_pd,
   input  logic [3:0]                rq_credit_nph,
   input  logic [3:0]                rq_credit_npd,
+  output logic                      rq_credit_init,
+  input  logic                      rq_credit_init_ack,
 
   // offers
   input  logic [THREADS-1:0]        offer_valid,
@@ -73,6 +75,31 @@ module issue_arbiter #(
   assign multi_beat       = offer_multi_beat;
   assign one_data_credit  = offer_data_one;
   assign two_data_credits = offer_data_two;
+
+  // ---------------------------------------------------------------------------
+  // Credit initialization
+  // ---------------------------------------------------------------------------
+
+  // Four-phase handshake after each core reset. The request rises only once
+  // the acknowledge is low, so an acknowledge left high from before the reset
+  // is never taken for a new one. Returns count from the edge after the
+  // request falls.
+  logic init_request_q;
+  logic credits_open_q;
+
+  always_ff @(posedge core_clock) begin
+    if (!core_reset_n) begin
+      init_request_q <= 1'b0;
+      credits_open_q <= 1'b0;
+    end else if (init_request_q) begin
+      init_request_q <= !rq_credit_init_ack;
+      credits_open_q <= rq_credit_init_ack;
+    end else if (!credits_open_q && !rq_credit_init_ack) begin
+      init_request_q <= 1'b1;
+    end
+  end
+
+  assign rq_credit_init = init_request_q;
 
   // ---------------------------------------------------------------------------
   // Credit counters
@@ -161,10 +188,10 @@ module issue_arbiter #(
       pd_less_one_q <= -13'sd1;
       pd_less_two_q <= -13'sd2;
     end else begin
-      return_ph_q   <= rq_credit_ph;
-      return_pd_q   <= rq_credit_pd;
-      return_nph_q  <= rq_credit_nph;
-      return_npd_q  <= rq_credit_npd;
+      return_ph_q   <= credits_open_q ? rq_credit_ph : 4'd0;
+      return_pd_q   <= credits_open_q ? rq_credit_pd : 4'd0;
+      return_nph_q  <= credits_open_q ? rq_credit_nph : 4'd0;
+      return_npd_q  <= credits_open_q ? rq_credit_npd : 4'd0;
       ph_q          <= (advance && pending_posted) ? ph_plus - 8'd1 : ph_plus;
       nph_q         <= (advance && pending_nonposted) ? nph_plus - 8'd1 : nph_plus;
       npd_q         <= (advance && pending_nonposted_data) ? npd_plus - 12'd1 : npd_plus;

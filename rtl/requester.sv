@@ -25,6 +25,8 @@ module requester #(
   input  logic [3:0]    rq_credit_pd,
   input  logic [3:0]    rq_credit_nph,
   input  logic [3:0]    rq_credit_npd,
+  output logic          rq_credit_init,
+  input  logic          rq_credit_init_ack,
 
   // completion in
   input  logic          rc_valid,
@@ -337,6 +339,8 @@ module requester #(
     .rq_credit_pd         (rq_credit_pd),
     .rq_credit_nph        (rq_credit_nph),
     .rq_credit_npd        (rq_credit_npd),
+    .rq_credit_init       (rq_credit_init),
+    .rq_credit_init_ack   (rq_credit_init_ack),
     .offer_valid          (offer_valid),
     .offer_data_need_m1   (offer_data_need_m1),
     .offer_beats_m1       (offer_beats_m1),

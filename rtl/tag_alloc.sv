@@ -72,10 +72,12 @@ module tag_alloc (
   // The four sources never name the same tag in one cycle: a taken tag is
   // free, a committed tag is busy and held from the scan, and the scan acts on
   // one tag at a time.
+  // Completions to requests from before a core reset can still arrive, so
+  // the reset quarantines every tag for one timeout period.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       busy        <= '0;
-      quarantined <= '0;
+      quarantined <= '1;
       first       <= '0;
     end else begin
       busy        <= (busy | taken_hit) & ~release_hit & ~quarantine_hit;
@@ -89,7 +91,7 @@ module tag_alloc (
     if (!reset_n) begin
       alloc_done     <= 1'b0;
       alloc_done_tag <= 8'd0;
-      tags_busy      <= 9'd0;
+      tags_busy      <= 9'd256;
     end else begin
       alloc_done     <= take;
       alloc_done_tag <= alloc_tag;

@@ -173,10 +173,12 @@ module timeout_scan (
     age_write_value <= reached ? 3'd0 : age_raised[2:0];
   end
 
-  // Ages of free tags are never read, so they need no reset.
+  // A core reset quarantines every tag, so every age starts at zero.
   always_ff @(posedge clk) begin
     for (int tag = 0; tag < 256; tag++) begin
-      if (alloc_take && alloc_tag == 8'(tag)) begin
+      if (!reset_n) begin
+        age[tag] <= 3'd0;
+      end else if (alloc_take && alloc_tag == 8'(tag)) begin
         age[tag] <= 3'd0;
       end else if (age_write && age_write_tag == 8'(tag)) begin
         age[tag] <= age_write_value;
@@ -229,7 +231,15 @@ module timeout_scan (
   // off the ring's write logic.
   assign write_second   = retry ? ring_next(write_index) : write_index;
   assign lookup_request = (waiting != 3'd0);
-  assign lookup_tag     = ring_tag[read_index];
+
+  always_comb begin
+    lookup_tag = ring_tag[0];
+    for (int entry = 1; entry < DEPTH; entry++) begin
+      if (read_index == 3'(entry)) begin
+        lookup_tag = ring_tag[entry];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
