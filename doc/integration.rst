@@ -40,8 +40,9 @@ The ports are connected as listed below.
 Ports                                   Connect to
 ======================================= =============================================
 ``core_clk``, ``core_rst_n``            controller user clock and its reset
-``rq_*``, ``rq_credit_*``               controller request interface and credit
-                                        returns
+``rq_*``, ``rq_credit_*``               controller request interface, credit
+                                        returns and the credit initialization
+                                        handshake (interface, section 2.4)
 ``rc_*``                                controller completion interface
 ``s_axil_*``, ``cfg_clk``,              configuration bus, on the clock of section 3
 ``cfg_rst_n``
@@ -86,6 +87,12 @@ at least 40 ns, and the three resets need no order. A reset of one domain
 alone leaves the others running, as given in the interface specification
 (section 11). Each port accepts transfers again at most 8 cycles of its own
 clock after its reset input rises.
+
+After a core reset the block sends no request until the controller has
+answered the credit initialization handshake (interface, section 2.4). All
+tags then stay quarantined for one timeout period, so reads wait while
+posted writes go on. At power-up, software can end that quarantine early
+as section 6.5 of the interface describes.
 
 5. Pins
 =======

@@ -138,6 +138,14 @@ non-posted) may reserve the credit types that it lacks, and the other
 threads of that class leave those types alone until its need is met, so a
 large write is not starved by small ones.
 
+After each core reset the arbiter runs the credit initialization handshake
+of the interface specification (section 2.4) with two flops, a request flag
+that drives ``rq_credit_init`` and an open flag. Returns are registered as
+zero until the open flag is set, so those that the controller sends during
+the reset or before it has seen the request are never counted. The
+request rises only after the acknowledge has been seen low, which keeps an
+acknowledge left over from before the reset from ending the new handshake.
+
 The tag allocator always holds the next free tag in its offer register, so
 allocation costs no cycle. Only MRd, IORd, IOWr, CfgRd0 and CfgWr0 take a
 tag. For each of them the static tag table entry is loaded into the register
@@ -292,6 +300,8 @@ busy to free        commit in S3 that ends the    at the edge after S3
                     request
 busy to quarantined timeout scan, limit reached   two edges after the read
 quarantined to free timeout scan, limit reached   two edges after the read
+any to quarantined  core reset                    at each edge in reset, ages
+                                                  cleared with it
 =================== ============================= ==================================
 
 The arbiter's take comes late in its cycle, so it loads only the offer
@@ -445,6 +455,23 @@ other domain's reset through a two-stage synchronizer (``sync_bit``), for
 assertion as well as release, so every register changes only on its own
 clock. What a reset of one domain does alone is given in the interface
 specification (section 11.1).
+
+A core reset sets every tag's quarantined flag and clears every age in the
+timeout scan, so the scan frees the tags one timeout period later, as after
+a timeout (section 5). ``TAGS_BUSY`` then reads 256.
+
+The event FIFO's read side must stop before it can see the write pointer
+cleared by a core reset, or it would take the old pointer and the cleared
+one for a non-empty FIFO and read a stale entry. Two things order the two
+crossings. The core reset indication enters its synchronizer one core_clk
+edge before the cleared pointer leaves its register, because the pointer
+resets synchronously at the edge after the indication falls. Both paths are
+bounded at 800 ps, so the indication arrives at least 200 ps ahead, less
+the clock skew between the two launching registers. And the read enable is
+registered from the synchronized pointer, so a pointer seen one trc_clk
+cycle before the reset indication still issues no read, because the
+indication blocks the read in the cycle that follows. The project's Gray
+pointer check measures the lead on the layout (section 13).
 
 8.2 Minimum length
 ------------------
