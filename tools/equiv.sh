@@ -47,15 +47,9 @@ gatesyn ref --top requester "${lib_words[@]}" "${ref_words[@]}" \
 
 # x in the reference
 # The job lets the netlist give any value where the reference holds an x.
-# That is sound only for the x findings and the reads past an array's end
-# listed here, whose indexes stay in range (first_q's read is decoded below
-# THREADS, ring_tag's index wraps at 5). Any other one fails until it has
-# been looked at.
-known_x="x Const in requester
-x Index in requester
-x u_cpl_path.u_timeout_scan.lookup_tag
-read rtl/cfg_axil.sv first_q
-read rtl/timeout_scan.sv ring_tag"
+# That is sound only for the x findings listed here. Any other one, and any
+# read that can pass an array's end, fails until it has been looked at.
+known_x="x Const in requester"
 found_x=$( { grep '^x ' "$root/in/reference.found" || true
   sed -n 's/^warning \([^:]*\):[0-9]*: this read of \([^ ]*\) can pass the end.*/read \1 \2/p' \
     "$root/in/reference.found"; } | sort -u)
