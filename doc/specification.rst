@@ -832,7 +832,7 @@ names for each finding check the RTL against the same rules. The last runs gave 
 ================ =============================================== ========== ========
 Model            Size                                            States     Time
 ================ =============================================== ========== ========
-Tag protocol     2 tags, 3 requests live at once, reads of 1 or  33,314     2 s
+Tag protocol     2 tags, 3 requests live at once, reads of 1 or  105,246    4 s
                  2 completion pieces, 2 completions between
                  capture and check
 Pipeline         3 tags, any completion or idle cycle at every   759,770    21 s
@@ -842,8 +842,10 @@ Pipeline         3 tags, any completion or idle cycle at every   759,770    21 s
 The tag protocol model holds the messages between the tag allocator, the
 timeout scan, the completion checker and the completer: allocation, the
 request, completions (split, without data, with a status other than SC),
-timeout, quarantine, release and late completions. A message that the
-receiving state does not expect is an error. It checks that no tag is held
+timeout, quarantine, release, late completions and a core reset at any
+point, after which every tag is quarantined while the completer may still
+answer earlier requests. A message that the receiving state does not
+expect is an error. It checks that no tag is held
 by two requests, that a correct completion never raises a header fault, that
 a request ends exactly at its last completion, that a busy tag always has a
 completion or an answer still to come, and that from every state all tags
@@ -955,13 +957,16 @@ Timeout that frees without        tag handed out while another request holds it
 quarantine
 Config requests started like      header fault on a correct completion
 memory reads
+Core reset that frees every tag   tag handed out while another request holds it
+(before R2-4)
 ================================= ==================================================
 
 14.5 What the models leave out
 ------------------------------
 
 The models hold no payload, byte enables or pattern, no event path or event
-FIFO, no credits and no resets. The tag protocol model has at most two
+FIFO and no credits. Of the resets they hold only the core reset's effect
+on the tags, in the tag protocol model. The tag protocol model has at most two
 completions between capture and check, and the pipeline model has no
 timeouts, which never change the state of a tag that S0 to the write
 register hold. Multi-beat completions are modelled by their headers, since

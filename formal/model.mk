@@ -56,6 +56,7 @@ VARIANT_MESSAGE_tag_protocol_scan_unsent       := allocator: a tag was handed ou
 VARIANT_MESSAGE_tag_protocol_scan_held         := checker: a completion captured while its request was live was called unexpected
 VARIANT_MESSAGE_tag_protocol_no_quarantine     := allocator: a tag was handed out while another request holds it
 VARIANT_MESSAGE_tag_protocol_config_init       := checker: a header fault was reported for a correct completion
+VARIANT_MESSAGE_tag_protocol_reset_frees       := allocator: a tag was handed out while another request holds it
 VARIANT_MESSAGE_cpl_pipeline_no_write_hold     := S2 saw a stale running state
 VARIANT_MESSAGE_cpl_pipeline_oldest_first      := S2 saw a stale running state
 VARIANT_MESSAGE_cpl_pipeline_flag_first        := S2 saw a stale running state

@@ -65,6 +65,9 @@ var
   pipe:     array [Position] of Completion;
   pipeFill: Fill;
 
+  -- observer: a core reset has happened
+  resetSeen: boolean;
+
 -- ---------------------------------------------------------------------------
 -- Helpers
 -- ---------------------------------------------------------------------------
@@ -177,9 +180,11 @@ begin
     -- A completion later than the end of quarantine can't be told from
     -- one of the tag's next request, so the completer is taken to have
     -- given up by now.
-    if request[owner[t]].phase = Outstanding
-       | request[owner[t]].phase = Silent then
-      Drop(owner[t]);
+    if !isundefined(owner[t]) then
+      if request[owner[t]].phase = Outstanding
+         | request[owner[t]].phase = Silent then
+        Drop(owner[t]);
+      endif;
     endif;
     tagState[t] := Free;
     undefine owner[t];
@@ -257,6 +262,7 @@ end;
 
 startstate "reset"
 begin
+  resetSeen := false;
   for t: Tag do
     tagState[t] := Free;
     undefine owner[t];
@@ -390,7 +396,7 @@ ruleset t: Tag do
   rule "scan visits tag"
     tagState[t] != Free
     & !Holds(t)
-    & request[owner[t]].phase != Allocated
+    & (isundefined(owner[t]) | request[owner[t]].phase != Allocated)
   ==>
   begin
     if tagState[t] = Busy then
@@ -401,11 +407,49 @@ ruleset t: Tag do
   endrule;
 endruleset;
 
+-- ---------------------------------------------------------------------------
+-- Core reset
+-- ---------------------------------------------------------------------------
+
+-- The reset empties the checker pipeline and the output stage, and every
+-- tag is quarantined. A request that has left rq stays with the completer,
+-- which may still answer it, so its completions may be called unexpected.
+-- A free tag has no owner, and the quarantine ends it as any other.
+rule "core reset"
+  true
+==>
+begin
+  for t: Tag do
+    if !isundefined(owner[t]) then
+      if request[owner[t]].phase = Allocated then
+        undefine owner[t];
+      endif;
+    endif;
+    tagState[t] := Quarantined;
+    undefine entry[t];
+  endfor;
+  for r: Slot do
+    if request[r].phase = Allocated then
+      undefine request[r];
+      request[r].phase := Idle;
+    elsif request[r].phase = Outstanding | request[r].phase = Silent then
+      request[r].timedOut := true;
+    endif;
+  endfor;
+  for p: Position do
+    undefine pipe[p];
+  endfor;
+  pipeFill := 0;
+  resetSeen := true;
+endrule;
+
 ruleset r: Slot do
   rule "request retires"
     request[r].phase = Answered
     & !InPipe(r)
-    & !(exists t: Tag do tagState[t] != Free & owner[t] = r endexists)
+    & !(exists t: Tag do
+          tagState[t] != Free & !isundefined(owner[t]) & owner[t] = r
+        endexists)
   ==>
   begin
     undefine request[r];
@@ -450,6 +494,9 @@ cover "two requests outstanding at the completer"
   exists r: Slot do exists s: Slot do
     r != s & request[r].phase = Outstanding & request[s].phase = Outstanding
   endexists endexists;
+
+cover "completion of a request from before a core reset waits for the checker"
+  resetSeen & pipeFill > 0 & tagState[pipe[0].tag] = Quarantined;
 
 cover "completion held while its tag is quarantined"
   exists t: Tag do tagState[t] = Quarantined & Holds(t) endexists;
