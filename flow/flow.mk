@@ -188,6 +188,23 @@ pnr-check-floorplan: $(PLACED_DEF)
 
 pnr-checks: pnr-check-floorplan pnr-check-clock pnr-check-hold pnr-check-vt pnr-check-distances
 
+# Event FIFO pointer buses and reset indications, one session per corner,
+# since with both corners loaded one corner's delays leak into the other.
+# Four threads are enough for the few dozen paths that it times.
+GRAY_DIR = build/checks/gray
+
+$(GRAY_DIR)/gray_%.csv: private PNR_THREADS := 4
+$(GRAY_DIR)/gray_%.csv: $(FINAL_ODB) $(PNR_DIR)/final_%.spef $(FUNC_SDC) scripts/gray_report.tcl flow/load.tcl
+	@mkdir -p $(@D)
+	@REPORT_DB=$(FINAL_ODB) REPORT_CORNER=$* REPORT_SPEF=$(PNR_DIR)/final_$*.spef REPORT_OUT=$@.part \
+	  $(LAYOUT_RUN) scripts/gray_report.tcl > $(GRAY_DIR)/gray_$*.log 2>&1 \
+	  || { tail -n 20 $(GRAY_DIR)/gray_$*.log; exit 1; }
+	@mv $@.part $@
+
+.PHONY: gray-check
+gray-check: $(GRAY_DIR)/gray_slow.csv $(GRAY_DIR)/gray_fast.csv
+	@$(PYTHON) scripts/check_gray.py --slow $(word 1,$^) --fast $(word 2,$^) --summary $(GRAY_DIR)/summary.txt
+
 # The name that CI gives the floorplan and scan check.
 .PHONY: layout-check
 layout-check: pnr-check-floorplan
@@ -197,7 +214,7 @@ layout-check: pnr-check-floorplan
 # ---------------------------------------------------------------------------
 
 SIGNOFF_BUILD  = pnr-finish $(FINAL_GDS) $(VIEW_FILES)
-SIGNOFF_CHECKS = pnr-checks
+SIGNOFF_CHECKS = pnr-checks gray-check
 
 .PHONY: pnr-floorplan pnr-place pnr-cts pnr-groute pnr-route pnr-eco pnr-finish pnr pnr-views
 pnr-floorplan: $(PNR_DIR)/1_floorplan.odb

@@ -1,0 +1,152 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# check_gray.py  Event FIFO Gray pointer buses on the final layout
+# ===========================================================================
+
+import argparse
+import csv
+import sys
+from pathlib import Path
+
+# The functional SDC's bound on the pointer bits. A slower bit could still
+# be settling when the pointer changes again.
+DELAY_LIMIT_PS = 800.0
+
+# Half the core_clk period, so that the arrival windows of two successive
+# pointer values stay apart at the synchronizers.
+SPREAD_LIMIT_PS = 500.0
+
+# The reset indication must reach its synchronizer before any bit of the
+# cleared pointer, so that the far side is in reset before it can act on
+# that pointer. The registered read enable adds one trc_clk cycle on top.
+LEAD_LIMIT_PS = 0.0
+
+POINTER_WIDTH = 7
+
+# Pointer bus, its launching clock, and the reset indication that leaves
+# one edge of that clock ahead of the cleared pointer
+BUSES = (
+    ("write_gray", "core_clk", "core_reset"),
+    ("read_gray", "trc_clk", "trace_reset"),
+)
+
+COLUMNS = ["kind", "group", "bit", "clock", "period_ps", "launch",
+           "late_delay_ps", "early_arrival_ps", "late_arrival_ps"]
+NUMBERS = ("period_ps", "late_delay_ps", "early_arrival_ps", "late_arrival_ps")
+KINDS = ("pointer", "indication")
+
+
+class CheckError(Exception):
+    pass
+
+
+def read_report(path):
+    """Rows of one corner's report, keyed by group."""
+    if not Path(path).is_file():
+        raise CheckError(f"missing {path}")
+    lines = [line for line in Path(path).read_text().splitlines() if line.strip() and not line.startswith("#")]
+    if not lines:
+        raise CheckError(f"{path} holds no table")
+    if lines[0].split(",") != COLUMNS:
+        raise CheckError(f"{path}: unexpected header {lines[0]}")
+    groups = {}
+    for line in lines[1:]:
+        fields = next(csv.reader([line]))
+        if len(fields) != len(COLUMNS):
+            raise CheckError(f"{path}: unreadable line {line}")
+        row = dict(zip(COLUMNS, fields))
+        try:
+            row["bit"] = int(row["bit"])
+            for key in NUMBERS:
+                row[key] = float(row[key])
+        except ValueError as error:
+            raise CheckError(f"{path}: unreadable line {line}") from error
+        if row["kind"] not in KINDS or not row["launch"]:
+            raise CheckError(f"{path}: unreadable line {line}")
+        groups.setdefault(row["group"], []).append(row)
+    return groups
+
+
+def group_rows(groups, name, kind, clock, path):
+    rows = groups.get(name, [])
+    if not rows:
+        raise CheckError(f"{path} has no {name} rows")
+    for row in rows:
+        if row["kind"] != kind or row["clock"] != clock:
+            raise CheckError(f"{path}: {name} bit {row['bit']} is a {row['kind']} on {row['clock']}, "
+                             f"not a {kind} on {clock}")
+        if row["period_ps"] <= 0.0:
+            raise CheckError(f"{path}: {name} has no clock period")
+    return rows
+
+
+def check_corner(label, path):
+    """Summary lines and failures of one corner."""
+    groups = read_report(path)
+    expected = {bus for bus, _, _ in BUSES} | {indication for _, _, indication in BUSES}
+    unknown = sorted(set(groups) - expected)
+    if unknown:
+        raise CheckError(f"{path}: unknown groups {unknown}")
+
+    lines = []
+    failures = []
+    for bus, clock, indication in BUSES:
+        bits = group_rows(groups, bus, "pointer", clock, path)
+        numbers = sorted(row["bit"] for row in bits)
+        if numbers != list(range(POINTER_WIDTH)):
+            raise CheckError(f"{path}: {bus} has bits {numbers}, not 0 to {POINTER_WIDTH - 1}")
+        resets = group_rows(groups, indication, "indication", clock, path)
+        if len(resets) != 1:
+            raise CheckError(f"{path}: {indication} has {len(resets)} rows, not 1")
+        reset = resets[0]
+
+        worst = max(bits, key=lambda row: row["late_delay_ps"])
+        spread = worst["late_delay_ps"] - min(row["late_delay_ps"] for row in bits)
+        earliest = min(bits, key=lambda row: row["early_arrival_ps"])
+        lead = reset["period_ps"] + earliest["early_arrival_ps"] - reset["late_arrival_ps"]
+
+        bus_failures = []
+        if worst["late_delay_ps"] > DELAY_LIMIT_PS:
+            bus_failures.append(f"worst delay {worst['late_delay_ps']:.1f} ps over {DELAY_LIMIT_PS:.0f} ps")
+        if spread > SPREAD_LIMIT_PS:
+            bus_failures.append(f"spread {spread:.1f} ps over {SPREAD_LIMIT_PS:.0f} ps")
+        if lead <= LEAD_LIMIT_PS:
+            bus_failures.append(f"lead {lead:.1f} ps, not above {LEAD_LIMIT_PS:.0f} ps")
+
+        verdict = "FAIL" if bus_failures else "PASS"
+        lines.append(f"{bus:<10} {label:<6} {worst['late_delay_ps']:8.1f} {worst['bit']:>4} {spread:8.1f} "
+                     f"{lead:8.1f}  {verdict}")
+        failures += [f"{bus} at {label}: {failure}" for failure in bus_failures]
+    return lines, failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description="event FIFO Gray pointer buses on the final layout")
+    parser.add_argument("--slow", required=True, help="report at SS")
+    parser.add_argument("--fast", required=True, help="report at FF")
+    parser.add_argument("--summary", help="file that takes a copy of the printed lines")
+    options = parser.parse_args()
+
+    output = [f"{'bus':<10} {'corner':<6} {'worst ps':>8} {'bit':>4} {'spread':>8} {'lead':>8}  result"]
+    failures = []
+    try:
+        for label, path in (("SS", options.slow), ("FF", options.fast)):
+            lines, corner_failures = check_corner(label, path)
+            output += lines
+            failures += corner_failures
+    except CheckError as error:
+        output.append(f"check_gray: FAIL: {error}")
+        failures.append(str(error))
+    else:
+        output += [f"check_gray: FAIL: {failure}" for failure in failures]
+        if not failures:
+            output.append("check_gray: PASS")
+
+    print("\n".join(output))
+    if options.summary:
+        Path(options.summary).write_text("\n".join(output) + "\n")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
