@@ -27,14 +27,80 @@ check_vt_mix.py       a netlist that does not exist                    FAIL: mis
 check_distances.py    one register moved 99 um from its pin            FAIL: ... wdata_in[33]: register ... 99.0 um away
 check_floorplan.py    placement before the pin channels were fenced    FAIL: pin channel at x 177.8 holds 130 cells of other logic
 check_floorplan.py    chains read without following repair buffers     FAIL: chain 15 does not reach scan_out[15]
+check_gray.py         write_gray bit 4 at 820 ps at SS                 FAIL: write_gray at SS: worst delay 820.0 ps over 800 ps
+check_gray.py         read_gray bit 5 at 760 ps at SS                  FAIL: read_gray at SS: spread 537.4 ps over 500 ps
+check_gray.py         core reset indication arriving at 1400 ps at SS  FAIL: write_gray at SS: lead -79.4 ps, not above 0 ps
+check_gray.py         report without read_gray bit 6                   FAIL: ...: read_gray has bits [0, 1, 2, 3, 4, 5], not 0 to 6
+check_gray.py         a period written as a word                       FAIL: ...: unreadable line ...,core_clk,one thousand,...
+gray_report.tcl       SDC without the write_gray max delay             a late path to ...write_gray[0]... is not bounded by a max delay
+gray_report.tcl       floorplan database with the final SPEF           _077108_/Y drives a net without parasitics
 check_macro_clocks    r16's final database                             1 of 20 macro clock pins off their clock: ...wclk from ...u_icg
 merge_gds.py          r16's DEF without the SRAM allowance             merge_gds: 3 cells have no layout, such as ['fakeram_256x64', ...
 ===================== ================================================ ===================================================================
 
 The last two rows come from r17. check_macro_clocks runs in the clock
 and finish stages and stops the stage; merge_gds.py ended with status 1.
+The check_gray.py and gray_report.tcl rows come from r18 and are
+described in section 2.
 
 A missing file, an unreadable line or a missing row ends each check with
 FAIL and status 1, never with a pass. The check_distances.py line comes
 from its first limit of 40 um from every pin, since replaced by 30 um from
 the nearest pin that a register drives.
+
+2. Event FIFO pointer buses
+===========================
+
+``make gray-check`` measures the two Gray pointer buses of the event FIFO
+and the two reset indications beside them on the final layout. The router
+times each corner in a session of its own, with that corner's SPEF and the
+functional SDC, and writes ``build/checks/gray/gray_slow.csv`` and
+``gray_fast.csv`` (``scripts/gray_report.tcl``). ``scripts/check_gray.py``
+then prints one line per bus and corner to ``summary.txt``. ``make signoff``
+runs it with the other own checks.
+
+A bit's delay is its late delay from the launching flop's clock pin to the
+D pin of its synchronizer's first stage, without clock latency, as the
+SDC's max delay counts it. The spread of a bus is its largest bit delay
+less its smallest. The reset indication of the launching side leaves one
+clock edge ahead of the cleared pointer, so the lead of a bus is the
+launching clock's period plus the earliest bit arrival less the latest
+indication arrival, both with clock latency and from the same edge. The
+SDC's hold false paths on these crossings are lifted in the session so
+that the early search reaches them.
+
+The limits are the following.
+
+=========== ========= ==============================================================
+Figure      Limit     Reason
+=========== ========= ==============================================================
+Worst delay 800 ps    The functional SDC's bound on the pointer bits
+Spread      500 ps    Half the core_clk period, so that two successive pointer
+                      values arrive in windows that stay apart
+Lead        above 0   The far side is in reset before any bit of the cleared
+                      pointer reaches it, and the registered read enable adds
+                      one trc_clk cycle on top
+=========== ========= ==============================================================
+
+The check passes on the layout of r18 with the figures below, from
+``make gray-check``, which took 6 s for both corners.
+
+========== ====== =========== ===== ======== ========
+Bus        Corner Worst delay Bit   Spread   Lead
+========== ====== =========== ===== ======== ========
+write_gray SS     160.6 ps    1     41.2 ps  631.1 ps
+read_gray  SS     239.5 ps    2     25.1 ps  996.5 ps
+write_gray FF     72.5 ps     1     16.3 ps  788.3 ps
+read_gray  FF     109.5 ps    2     8.5 ps   1132.8 ps
+========== ====== =========== ===== ======== ========
+
+Both SPEF files hold the one extraction that the kit's rules give, so the
+corners differ in their cell libraries only. The launching flops of each
+bus see clock arrivals within 0.6 ps of each other at either corner, and
+the spread leaves that skew out, as the SDC does.
+
+The lead takes the reset indication as launched by a clock edge. On
+assertion the reset synchronizer's output flop is set through its set pin
+at any time before the edge that clears the pointer, so the margin can be
+smaller than the lead by up to one period less the reset's own path to the
+pointer flops. That case is not measured by this check.
