@@ -463,15 +463,16 @@ a timeout (section 5). ``TAGS_BUSY`` then reads 256.
 The event FIFO's read side must stop before it can see the write pointer
 cleared by a core reset, or it would take the old pointer and the cleared
 one for a non-empty FIFO and read a stale entry. Two things order the two
-crossings. The core reset indication enters its synchronizer one core_clk
-edge before the cleared pointer leaves its register, because the pointer
-resets synchronously at the edge after the indication falls. Both paths are
-bounded at 800 ps, so the indication arrives at least 200 ps ahead, less
-the clock skew between the two launching registers. And the read enable is
-registered from the synchronized pointer, so a pointer seen one trc_clk
-cycle before the reset indication still issues no read, because the
-indication blocks the read in the cycle that follows. The project's Gray
-pointer check measures the lead on the layout (section 13).
+crossings. The core reset indication falls as soon as the reset is
+asserted, and the cleared pointer leaves its register at a later core_clk
+edge, because the pointer resets synchronously. And the read enable is
+registered from the synchronized pointer, so a pointer captured one
+trc_clk edge ahead of the reset indication still issues no read, because
+the indication blocks the read in the cycle that follows. The pointer can
+therefore arrive first by up to one trc_clk period less the setup and
+metastability window. The project's Gray pointer check measures both leads
+on the layout, from a clock edge and from an asynchronous assertion
+(``make gray-check``).
 
 8.2 Minimum length
 ------------------

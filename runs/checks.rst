@@ -21,7 +21,7 @@ check_clock.py        core_clk registers up to 365 ps at SS            FAIL: ins
 check_clock.py        report without its registers rows                FAIL: garbage.csv has no registers core_clk
 check_clock.py        r07's layout against the first FF values         FAIL: tag_state_write at FF: +15.5 ps, +15.5 ps from +0.0
 check_hold_buffers.py hold buffer area set to 900 um2                  FAIL: hold buffers over budget
-check_hold_buffers.py report without the hold slack row               FAIL: nohold.csv has no slack hold
+check_hold_buffers.py report without the hold slack row                FAIL: nohold.csv has no slack hold
 check_vt_mix.py       netlist of two SLVT and one RVT cell             FAIL: SLVT share over the limit
 check_vt_mix.py       a netlist that does not exist                    FAIL: missing build/pnr/nothing.v
 check_distances.py    one register moved 99 um from its pin            FAIL: ... wdata_in[33]: register ... 99.0 um away
@@ -32,6 +32,7 @@ check_gray.py         read_gray bit 5 at 760 ps at SS                  FAIL: rea
 check_gray.py         core reset indication arriving at 1400 ps at SS  FAIL: write_gray at SS: lead -79.4 ps, not above 0 ps
 check_gray.py         report without read_gray bit 6                   FAIL: ...: read_gray has bits [0, 1, 2, 3, 4, 5], not 0 to 6
 check_gray.py         a period written as a word                       FAIL: ...: unreadable line ...,core_clk,one thousand,...
+check_gray.py         trace reset indication 600 ps later at SS        FAIL: read_gray at SS: lead at an asynchronous assertion -853.5 ps, not above -750 ps
 gray_report.tcl       SDC without the write_gray max delay             a late path to ...write_gray[0]... is not bounded by a max delay
 gray_report.tcl       floorplan database with the final SPEF           _077108_/Y drives a net without parasitics
 check_macro_clocks    r16's final database                             1 of 20 macro clock pins off their clock: ...wclk from ...u_icg
@@ -71,28 +72,36 @@ that the early search reaches them.
 
 The limits are the following.
 
-=========== ========= ==============================================================
-Figure      Limit     Reason
-=========== ========= ==============================================================
-Worst delay 800 ps    The functional SDC's bound on the pointer bits
-Spread      500 ps    Half the core_clk period, so that two successive pointer
-                      values arrive in windows that stay apart
-Lead        above 0   The far side is in reset before any bit of the cleared
-                      pointer reaches it, and the registered read enable adds
-                      one trc_clk cycle on top
-=========== ========= ==============================================================
+============= ========== ==============================================================
+Figure        Limit      Reason
+============= ========== ==============================================================
+Worst delay   800 ps     The functional SDC's bound on the pointer bits
+Spread        500 ps     Half the core_clk period, so that two successive pointer
+                         values arrive in windows that stay apart
+Lead          above 0    The far side is in reset before any bit of the cleared
+                         pointer reaches it, and the registered read enable adds
+                         one trc_clk cycle on top
+Asynchronous  above the  The cleared pointer can leave at the first edge after the
+lead          receiving  reset is asserted, so it may arrive first, but it is then
+              period     captured at most one edge ahead of the indication, which
+              less       the registered read enable covers
+              250 ps,
+              negated
+============= ========== ==============================================================
 
 The check passes on the layout of r18 with the figures below, from
-``make gray-check``, which took 6 s for both corners.
+``make gray-check``, which took 6 s for both corners. The limit of the
+asynchronous lead is -1000 ps for write_gray, received on trc_clk, and
+-750 ps for read_gray, received on core_clk.
 
-========== ====== =========== ===== ======== ========
-Bus        Corner Worst delay Bit   Spread   Lead
-========== ====== =========== ===== ======== ========
-write_gray SS     160.6 ps    1     41.2 ps  631.1 ps
-read_gray  SS     239.5 ps    2     25.1 ps  996.5 ps
-write_gray FF     72.5 ps     1     16.3 ps  788.3 ps
-read_gray  FF     109.5 ps    2     8.5 ps   1132.8 ps
-========== ====== =========== ===== ======== ========
+========== ====== =========== ===== ======== ========= ============
+Bus        Corner Worst delay Bit   Spread   Lead      Asynchronous
+========== ====== =========== ===== ======== ========= ============
+write_gray SS     160.6 ps    1     41.2 ps  631.1 ps  -368.9 ps
+read_gray  SS     239.5 ps    2     25.1 ps  996.5 ps  -253.5 ps
+write_gray FF     72.5 ps     1     16.3 ps  788.3 ps  -211.7 ps
+read_gray  FF     109.5 ps    2     8.5 ps   1132.8 ps -117.2 ps
+========== ====== =========== ===== ======== ========= ============
 
 Both SPEF files hold the one extraction that the kit's rules give, so the
 corners differ in their cell libraries only. The launching flops of each
@@ -101,6 +110,6 @@ the spread leaves that skew out, as the SDC does.
 
 The lead takes the reset indication as launched by a clock edge. On
 assertion the reset synchronizer's output flop is set through its set pin
-at any time before the edge that clears the pointer, so the margin can be
-smaller than the lead by up to one period less the reset's own path to the
-pointer flops. That case is not measured by this check.
+at any time before the edge that clears the pointer, so the asynchronous
+lead is the lead less one launching period, taken with the set pin's delay
+equal to the clock pin's. The set-to-output arc is not timed separately.

@@ -21,13 +21,22 @@ SPREAD_LIMIT_PS = 500.0
 # that pointer. The registered read enable adds one trc_clk cycle on top.
 LEAD_LIMIT_PS = 0.0
 
+# The reset synchronizer's output falls as soon as the reset is asserted,
+# so the cleared pointer can leave on the very next edge instead of one
+# period later. The pointer may then arrive first, but by less than one
+# period of the receiving clock less 250 ps for setup and metastability, so
+# that it is captured at most one edge ahead of the indication, which the
+# registered read enable covers.
+ASYNC_MARGIN_PS = 250.0
+
 POINTER_WIDTH = 7
 
-# Pointer bus, its launching clock, and the reset indication that leaves
-# one edge of that clock ahead of the cleared pointer
+# Pointer bus, its launching clock, the reset indication that leaves one
+# edge of that clock ahead of the cleared pointer, and the receiving clock's
+# period in ps
 BUSES = (
-    ("write_gray", "core_clk", "core_reset"),
-    ("read_gray", "trc_clk", "trace_reset"),
+    ("write_gray", "core_clk", "core_reset", 1250.0),
+    ("read_gray", "trc_clk", "trace_reset", 1000.0),
 )
 
 COLUMNS = ["kind", "group", "bit", "clock", "period_ps", "launch",
@@ -83,14 +92,14 @@ def group_rows(groups, name, kind, clock, path):
 def check_corner(label, path):
     """Summary lines and failures of one corner."""
     groups = read_report(path)
-    expected = {bus for bus, _, _ in BUSES} | {indication for _, _, indication in BUSES}
+    expected = {bus for bus, _, _, _ in BUSES} | {indication for _, _, indication, _ in BUSES}
     unknown = sorted(set(groups) - expected)
     if unknown:
         raise CheckError(f"{path}: unknown groups {unknown}")
 
     lines = []
     failures = []
-    for bus, clock, indication in BUSES:
+    for bus, clock, indication, receive_period in BUSES:
         bits = group_rows(groups, bus, "pointer", clock, path)
         numbers = sorted(row["bit"] for row in bits)
         if numbers != list(range(POINTER_WIDTH)):
@@ -104,6 +113,8 @@ def check_corner(label, path):
         spread = worst["late_delay_ps"] - min(row["late_delay_ps"] for row in bits)
         earliest = min(bits, key=lambda row: row["early_arrival_ps"])
         lead = reset["period_ps"] + earliest["early_arrival_ps"] - reset["late_arrival_ps"]
+        async_lead = lead - reset["period_ps"]
+        async_limit = -(receive_period - ASYNC_MARGIN_PS)
 
         bus_failures = []
         if worst["late_delay_ps"] > DELAY_LIMIT_PS:
@@ -112,10 +123,13 @@ def check_corner(label, path):
             bus_failures.append(f"spread {spread:.1f} ps over {SPREAD_LIMIT_PS:.0f} ps")
         if lead <= LEAD_LIMIT_PS:
             bus_failures.append(f"lead {lead:.1f} ps, not above {LEAD_LIMIT_PS:.0f} ps")
+        if async_lead <= async_limit:
+            bus_failures.append(f"lead at an asynchronous assertion {async_lead:.1f} ps, "
+                                f"not above {async_limit:.0f} ps")
 
         verdict = "FAIL" if bus_failures else "PASS"
         lines.append(f"{bus:<10} {label:<6} {worst['late_delay_ps']:8.1f} {worst['bit']:>4} {spread:8.1f} "
-                     f"{lead:8.1f}  {verdict}")
+                     f"{lead:8.1f} {async_lead:8.1f}  {verdict}")
         failures += [f"{bus} at {label}: {failure}" for failure in bus_failures]
     return lines, failures
 
@@ -127,7 +141,7 @@ def main():
     parser.add_argument("--summary", help="file that takes a copy of the printed lines")
     options = parser.parse_args()
 
-    output = [f"{'bus':<10} {'corner':<6} {'worst ps':>8} {'bit':>4} {'spread':>8} {'lead':>8}  result"]
+    output = [f"{'bus':<10} {'corner':<6} {'worst ps':>8} {'bit':>4} {'spread':>8} {'lead':>8} {'async':>8}  result"]
     failures = []
     try:
         for label, path in (("SS", options.slow), ("FF", options.fast)):
