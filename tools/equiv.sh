@@ -46,9 +46,10 @@ gatesyn ref --top requester "${lib_words[@]}" "${ref_words[@]}" \
 }
 
 # x in the reference
-# The job lets the netlist give any value where the reference holds an x.
-# That is sound only for the x findings listed here. Any other one, and any
-# read that can pass an array's end, fails until it has been looked at.
+# The job runs with golden_x free, so an x in the reference is no licence.
+# Still, any x finding other than the one listed here, and any read that
+# can pass an array's end, fails before the proof until it has been looked
+# at.
 known_x="x Const in requester"
 found_x=$( { grep '^x ' "$root/in/reference.found" || true
   sed -n 's/^warning \([^:]*\):[0-9]*: this read of \([^ ]*\) can pass the end.*/read \1 \2/p' \
