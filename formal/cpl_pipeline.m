@@ -13,13 +13,15 @@ type
   -- version count, so any stale state that S2 uses is an error.
   State: boolean;
 
-  -- gen is an observer field: the tag's allocation count, modulo two, when
-  -- the completion was captured
+  -- gen and sent are observer fields: the tag's allocation count, modulo
+  -- two, when the completion was captured, and whether its request's first
+  -- beat had been accepted at an earlier edge
   Capture: record
     valid: boolean;
     tag:   Tag;
     last:  boolean;
     gen:   boolean;
+    sent:  boolean;
   end;
 
   ReadStage: record
@@ -27,8 +29,10 @@ type
     tag:      Tag;
     last:     boolean;
     gen:      boolean;
+    sent:     boolean;
     readData: State;
     initial:  State;
+    late:     boolean;
   end;
 
   CheckStage: record
@@ -36,6 +40,7 @@ type
     tag:      Tag;
     last:     boolean;
     gen:      boolean;
+    sent:     boolean;
     readData: State;
     initial:  State;
     first:    boolean;
@@ -48,6 +53,12 @@ type
     tag:    Tag;
     state:  State;
     ended:  boolean;
+  end;
+
+  -- first beat of a request accepted on rq_*, registered
+  Issue: record
+    valid: boolean;
+    tag:   Tag;
   end;
 
 var
@@ -64,10 +75,14 @@ var
   staticEntry: array [Tag] of State;
   firstFlag:   array [Tag] of boolean;
   tagBusy:     array [Tag] of boolean;
+  tagSent:     array [Tag] of boolean;
+  issue:       Issue;
 
   -- observer
   live:       array [Tag] of boolean;
   generation: array [Tag] of boolean;
+  accepted:   array [Tag] of boolean;
+  answered:   array [Tag] of boolean;
 
 -- ---------------------------------------------------------------------------
 -- Helpers
@@ -137,11 +152,29 @@ begin
     endif;
 
     -- observer
-    if busy != (live[t] & s2.gen = generation[t]) then
+    if busy & live[t] & s2.gen = generation[t] & !s2.sent then
+      error "S2 checked a completion captured before the first beat of its request";
+    endif;
+    if busy != (live[t] & s2.gen = generation[t] & s2.sent) then
       error "S2 saw the wrong tag state";
     endif;
     if busy & !merged then
       error "S2 saw a stale running state";
+    endif;
+
+    -- An unexpected completion must leave the request as it was, so the
+    -- first one checked still starts from the static entry.
+    if busy & !answered[t]
+       & (!s2.first | Forward(s3, t) | Forward(writeReg, t)
+          | Forward(writeHold, t)) then
+      error "S2 started a request from a state other than its static entry";
+    endif;
+
+    if busy then
+      answered[t] := true;
+      if s2.last then
+        live[t] := false;
+      endif;
     endif;
 
     -- every older state of this tag is now stale
@@ -160,9 +193,6 @@ begin
       nextS3.tag    := t;
       nextS3.state  := true;
       nextS3.ended  := s2.last;
-      if s2.last then
-        live[t] := false;
-      endif;
     endif;
   endif;
 
@@ -177,17 +207,25 @@ begin
     memory[s3.tag] := s3.state;
   endif;
 
-  -- per-tag flops are sampled into S2 before this edge changes them
+  -- Per-tag flops are sampled into S2 before this edge changes them.  The
+  -- sent flag then holds first beats accepted up to the capture edge, and
+  -- S1 takes out the one at that edge.
   undefine nextS2;
   nextS2.valid := s1.valid;
   if s1.valid then
     nextS2.tag      := s1.tag;
     nextS2.last     := s1.last;
     nextS2.gen      := s1.gen;
+    nextS2.sent     := s1.sent;
     nextS2.readData := s1.readData;
     nextS2.initial  := s1.initial;
     nextS2.first    := firstFlag[s1.tag];
-    nextS2.busy     := tagBusy[s1.tag];
+    nextS2.busy     := tagBusy[s1.tag] & tagSent[s1.tag] & !s1.late;
+  endif;
+
+  -- the registered first beat sets the sent flag
+  if issue.valid then
+    tagSent[issue.tag] := true;
   endif;
 
   -- the commit in S3 updates the per-tag flops
@@ -210,8 +248,10 @@ begin
     s1.tag      := s0.tag;
     s1.last     := s0.last;
     s1.gen      := s0.gen;
+    s1.sent     := s0.sent;
     s1.readData := readData;
     s1.initial  := readInitial;
+    s1.late     := issue.valid & issue.tag = s0.tag;
   endif;
 
   undefine s0;
@@ -219,49 +259,78 @@ begin
 end;
 
 -- The static entry is written with the request's initial state, and the
--- previous request's last state stays in the memory, stale.
+-- previous request's last state stays in the memory, stale.  The sent flag
+-- clears with the busy flag, and the first beat follows at a later edge.
 procedure Allocate(t: Tag);
 begin
   tagBusy[t]     := true;
   firstFlag[t]   := true;
+  tagSent[t]     := false;
   staticEntry[t] := true;
   memory[t]      := false;
   live[t]        := true;
   generation[t]  := !generation[t];
+  accepted[t]    := false;
+  answered[t]    := false;
 end;
 
+-- The issue register still holds the first beat of the edge before.
 procedure Arrive(t: Tag; last: boolean);
 begin
+  cover "header captured one edge after its request's first beat"
+    issue.valid & issue.tag = t;
+
   s0.valid := true;
   s0.tag   := t;
   s0.last  := last;
   s0.gen   := generation[t];
+  s0.sent  := accepted[t];
+end;
+
+procedure Accept(t: Tag);
+begin
+  issue.valid := true;
+  issue.tag   := t;
+  accepted[t] := true;
+end;
+
+procedure NoBeat();
+begin
+  undefine issue;
+  issue.valid := false;
 end;
 
 -- ---------------------------------------------------------------------------
 -- Initial state
 -- ---------------------------------------------------------------------------
 
-startstate "reset"
-begin
-  undefine s0;
-  s0.valid := false;
-  undefine s1;
-  s1.valid := false;
-  undefine s2;
-  s2.valid := false;
-  ClearWrite(s3);
-  ClearWrite(writeReg);
-  ClearWrite(writeHold);
-  for t: Tag do
-    memory[t]      := false;
-    staticEntry[t] := false;
-    firstFlag[t]   := false;
-    tagBusy[t]     := false;
-    live[t]        := false;
-    generation[t]  := false;
-  endfor;
-end;
+-- The sent flags have no reset, so they start at either value.
+ruleset initialSent: boolean do
+  startstate "reset"
+  begin
+    undefine s0;
+    s0.valid := false;
+    undefine s1;
+    s1.valid := false;
+    undefine s2;
+    s2.valid := false;
+    ClearWrite(s3);
+    ClearWrite(writeReg);
+    ClearWrite(writeHold);
+    NoBeat();
+    for t: Tag do
+      memory[t]      := false;
+      staticEntry[t] := false;
+      firstFlag[t]   := false;
+      tagBusy[t]     := false;
+      tagSent[t]     := initialSent;
+      live[t]        := false;
+      generation[t]  := false;
+      accepted[t]    := false;
+      answered[t]    := false;
+    endfor;
+  end;
+endruleset;
 
 -- ---------------------------------------------------------------------------
 -- Clock
@@ -276,16 +345,46 @@ begin
   return !tagBusy[t] & !(s0.valid & s0.tag = t);
 end;
 
+-- A request's first beat is accepted once, at any edge after the one that
+-- handed out its tag.
+function Unsent(t: Tag): boolean;
+begin
+  return live[t] & !accepted[t];
+end;
+
 rule "idle edge"
 begin
   Advance();
+  NoBeat();
 endrule;
+
+ruleset b: Tag do
+  rule "idle edge, first beat"
+    Unsent(b)
+  ==>
+  begin
+    Advance();
+    Accept(b);
+  endrule;
+endruleset;
 
 ruleset t: Tag; last: boolean do
   rule "completion edge"
   begin
     Advance();
     Arrive(t, last);
+    NoBeat();
+  endrule;
+endruleset;
+
+ruleset t: Tag; last: boolean; b: Tag do
+  rule "completion edge, first beat"
+    Unsent(b)
+  ==>
+  begin
+    Advance();
+    Arrive(t, last);
+    Accept(b);
   endrule;
 endruleset;
 
@@ -296,6 +395,18 @@ ruleset a: Tag do
   begin
     Advance();
     Allocate(a);
+    NoBeat();
+  endrule;
+endruleset;
+
+ruleset a: Tag; b: Tag do
+  rule "idle edge, allocation, first beat"
+    Allocatable(a) & Unsent(b)
+  ==>
+  begin
+    Advance();
+    Allocate(a);
+    Accept(b);
   endrule;
 endruleset;
 
@@ -307,6 +418,19 @@ ruleset t: Tag; last: boolean; a: Tag do
     Advance();
     Allocate(a);
     Arrive(t, last);
+    NoBeat();
+  endrule;
+endruleset;
+
+ruleset t: Tag; last: boolean; a: Tag; b: Tag do
+  rule "completion edge, allocation, first beat"
+    Allocatable(a) & Unsent(b)
+  ==>
+  begin
+    Advance();
+    Allocate(a);
+    Arrive(t, last);
+    Accept(b);
   endrule;
 endruleset;
 
@@ -341,3 +465,9 @@ cover "completion two cycles after the last of its request"
 cover "three tags in S0 to S2"
   s0.valid & s1.valid & s2.valid
   & s0.tag != s1.tag & s1.tag != s2.tag & s0.tag != s2.tag;
+
+cover "completion to a busy tag captured before its request's first beat"
+  s2.valid & live[s2.tag] & s2.gen = generation[s2.tag] & !s2.sent;
+
+cover "first beat at the capture edge already in the sent flag"
+  s1.valid & s1.late & tagBusy[s1.tag] & tagSent[s1.tag];
