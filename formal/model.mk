@@ -63,6 +63,8 @@ VARIANT_MESSAGE_cpl_pipeline_flag_first        := S2 saw a stale running state
 VARIANT_MESSAGE_cpl_pipeline_no_release_bypass := S2 saw the wrong tag state
 VARIANT_MESSAGE_cpl_pipeline_release_s3_only   := S2 saw the wrong tag state
 VARIANT_MESSAGE_cpl_pipeline_allocate_held     := S2 saw the wrong tag state
+VARIANT_MESSAGE_cpl_pipeline_sent_at_capture   := S2 checked a completion captured before the first beat of its request
+VARIANT_MESSAGE_cpl_pipeline_stray_commit      := S2 started a request from a state other than its static entry
 
 VARIANT_NAMES := $(basename $(notdir $(wildcard formal/variants/*.patch)))
 
