@@ -828,7 +828,9 @@ are run by ``make model`` (outside CI), which fails if either verifier finds
 an error, misses one of its listed cases or runs past five minutes. Each is
 kept at the smallest size at which requests collide. The models check the
 design's rules, not the RTL. The testbench runs that the design review
-names for each finding check the RTL against the same rules. The last runs gave the results below, with two threads.
+names for each finding check the RTL against the same rules. The last runs,
+of the models as of commit f2b93db, gave the results below, with two
+threads.
 
 ================ =============================================== ========== ========
 Model            Size                                            States     Time
@@ -836,8 +838,9 @@ Model            Size                                            States     Time
 Tag protocol     2 tags, 3 requests live at once, reads of 1 or  105,246    4 s
                  2 completion pieces, 2 completions between
                  capture and check
-Pipeline         3 tags, any completion or idle cycle at every   759,770    21 s
-                 edge, any allocation of a free tag
+Pipeline         3 tags, any completion or idle cycle at every   2,212,538  102 s
+                 edge, any allocation of a free tag, any first
+                 beat of a request not yet sent
 ================ =============================================== ========== ========
 
 The tag protocol model holds the messages between the tag allocator, the
@@ -854,14 +857,24 @@ can become free again while the completer answers.
 
 The pipeline model runs the completion pipeline edge by edge with all its
 tables: the tag-state memory with its early read, the static table, S0 to
-S3, the write and write-hold registers, and the per-tag busy and
-first-completion flags. It has only the bypasses stated in section 4. It
-checks that every completion sees the state left by the one before, and
+S3, the write and write-hold registers, and the per-tag busy,
+first-completion and sent flags. A request's first beat is accepted on
+``rq_*`` at any edge after its tag is handed out, and it reaches the sent
+flag through the registered beat one edge later. Completions to any tag,
+busy or free, sent or not, can be captured at every edge. The model has
+only the bypasses stated in section 4 and the first-beat rule of section 5.
+It checks that every completion sees the state left by the one before, and
 that S2 sees a tag as busy exactly when the request is still live in
-arrival order. Its listed cases show that distances 1 to 4, a second
-completion while the first-completion flag is still set, completions one and
-two cycles after the last one of their request, and three tags in S0 to S2
-are all reached.
+arrival order and its first beat was accepted before the capture edge. It
+also checks that the first completion checked for each request starts from
+the static entry, which shows that an unexpected completion before the
+first beat has changed no state. Its listed cases show that the following
+are all reached: distances 1 to 4, a second completion while the
+first-completion flag is still set, completions one and two cycles after
+the last one of their request, three tags in S0 to S2, a completion to a
+busy tag captured before its request's first beat, one captured at the edge
+of the first beat while the sent flag already holds that beat, and one
+captured at the edge after the first beat.
 
 14.2 Decisions
 --------------
@@ -887,10 +900,15 @@ The models rest on the decisions below.
   one edge later, from the registered take (section 5), so a header in S0
   at the take is stray in the RTL. The model has not been run with the
   RTL's timing for the take.
-* A completion captured at or after the edge that registers its tag's take
-  belongs to the new request, and one captured before it is stray. The
-  round trip through the controller and the link is far longer than the
-  pipeline, so only stray completions meet a tag that is being handed out.
+* A completion answers a request only if it is captured after the edge
+  that accepted the request's first beat, and any other completion is
+  stray. A completer sees the request at that edge, so only stray
+  completions meet a tag that is being handed out or is not yet sent.
+* The first beat is accepted at any edge after the one that sets the tag's
+  busy flag. In the RTL the request passes the request builder's stages and
+  the output stage after the take, so the sent flag's clear, at the busy
+  flag's edge, never meets its set. The sent flags start at either value,
+  because they have no reset.
 
 14.3 Findings
 -------------
@@ -928,8 +946,16 @@ left was checked against the request that held the tag before. The
 completions a run, each reported unexpected where expected, and two
 assertions check the edges on either side of the rule: a header captured
 at the edge after its request's first beat is accepted is checked, and one
-captured at that edge is unexpected. The models do not yet hold the
-first-beat rule.
+captured at that edge is unexpected.
+
+The pipeline model holds the first-beat rule from commit f2b93db and
+passes with it. It also passes when a tag that the header in S0 holds may
+be handed out (2,873,838 states, no error, 166 s with two threads),
+because the first-beat rule alone makes that header unexpected. The hold
+on the offer is therefore not needed to close CP-2 in the model. It stays
+in the RTL and in the model, and the variant that shows CP-2 now drops
+both the hold and the first-beat rule. The tag protocol model does not
+hold the first-beat rule.
 
 14.4 Broken variants
 --------------------
@@ -938,29 +964,34 @@ first-beat rule.
 its model, and requires the verifier to fail with the expected error. The
 variants and the errors they give are listed below.
 
-================================= ==================================================
-Variant                           Error found
-================================= ==================================================
-Forwarding without the write-hold stale running state at distance 3
-register
-Forwarding oldest stage first     stale running state, three completions in a row
-First-completion flag ahead of    stale running state at distance 1 after a first
-the forwarding                    completion
-No release bypass (the plan)      wrong tag state one cycle after the last completion
-Release bypass from S3 only       wrong tag state two cycles after the last
-                                  completion
-Allocation of a tag held in S0    wrong tag state (CP-2)
-Scan that visits unsent requests  tag handed out while another request holds it
-(the plan)                        (TP-1)
-Scan that visits held tags        completion captured while its request was live
-                                  reported unexpected
-Timeout that frees without        tag handed out while another request holds it
-quarantine
-Config requests started like      header fault on a correct completion
-memory reads
-Core reset that frees every tag   tag handed out while another request holds it
-(before R2-4)
-================================= ==================================================
+================================================ ====================================
+Variant                                          Error found
+================================================ ====================================
+Forwarding without the write-hold register       stale running state at distance 3
+Forwarding oldest stage first                    stale running state, three
+                                                 completions in a row
+First-completion flag ahead of the forwarding    stale running state at distance 1
+                                                 after a first completion
+No release bypass (the plan)                     wrong tag state one cycle after the
+                                                 last completion
+Release bypass from S3 only                      wrong tag state two cycles after the
+                                                 last completion
+No hold in S0 and no first-beat rule (the plan)  wrong tag state (CP-2)
+Sent flag read as of the capture edge            completion captured at the edge of
+                                                 its request's first beat checked
+Sent flag kept out of the commit enable          first checked completion of a
+                                                 request not started from the static
+                                                 entry, after a stray one committed
+Scan that visits unsent requests (the plan)      tag handed out while another request
+                                                 holds it (TP-1)
+Scan that visits held tags                       completion captured while its
+                                                 request was live reported unexpected
+Timeout that frees without quarantine            tag handed out while another request
+                                                 holds it
+Config requests started like memory reads        header fault on a correct completion
+Core reset that frees every tag (before R2-4)    tag handed out while another request
+                                                 holds it
+================================================ ====================================
 
 14.5 What the models leave out
 ------------------------------
@@ -970,9 +1001,10 @@ FIFO and no credits. Of the resets they hold only the core reset's effect
 on the tags, in the tag protocol model. The tag protocol model has at most two
 completions between capture and check, and the pipeline model has no
 timeouts, which never change the state of a tag that S0 to the write
-register hold. Multi-beat completions are modelled by their headers, since
-only the first beat of a completion touches the running state. These parts
-are left to the testbench.
+register hold. It holds the offer back only while a header to the tag is
+in S0, where the RTL holds it for S0 to S2. Multi-beat completions are
+modelled by their headers, since only the first beat of a completion
+touches the running state. These parts are left to the testbench.
 
 15. References
 ==============
