@@ -126,6 +126,44 @@ cells-final: $(FINAL_NETLIST)
 	@cat build/checks/cells_final.txt
 
 # ---------------------------------------------------------------------------
+# Reset runs with synchronizer jitter
+# ---------------------------------------------------------------------------
+
+# The reset runs again with tb/cdc/sync_bit.sv in place of the RTL
+# synchronizer, so that a change near a destination edge may resolve one
+# cycle late. A run passes on BENCH PASS, and fails as well when no
+# synchronizer delayed a change, since the model would then prove nothing.
+.PHONY: cdc-jitter
+
+CDC_TESTS   ?= fifo_reset_skew resets_core resets_domains
+CDC_SEEDS   ?= 31 32 33 34
+CDC_PERCENT ?= 50
+CDC_DIR     := build/tb_reset/cdc
+CDC_CELLS   := $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020 \
+                 OA_RVT_TT_201020,$(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_$(group).v)
+CDC_FILES   := $(MODEL_FILES) $(filter-out rtl/sync_bit.sv,$(RTL_FILES)) tb/cdc/sync_bit.sv $(CDC_CELLS) \
+               $(filter %_pkg.sv,$(TB_FILES)) $(filter-out %_pkg.sv,$(TB_FILES))
+
+cdc-jitter:
+	@mkdir -p $(CDC_DIR)
+	@failed=0; \
+	for test in $(CDC_TESTS); do \
+	  for seed in $(CDC_SEEDS); do \
+	    log=$(CDC_DIR)/$$test.$$seed.log; \
+	    $(SIM_RUN) requester_tb $(CDC_FILES) +test=$$test +seed=$$seed +jitter_percent=$(CDC_PERCENT) > $$log 2>&1; \
+	    status=$$?; \
+	    delayed=$$(awk '/^SYNC JITTER / { sum += $$(NF - 1) } END { print sum + 0 }' $$log); \
+	    if [ $$status = 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log && [ $$delayed -gt 0 ]; then \
+	      verdict=PASS; \
+	    else \
+	      verdict=FAIL; failed=1; grep -m 5 'BENCH FAIL\|rror' $$log; \
+	    fi; \
+	    echo "cdc-jitter: $$test seed $$seed: $$verdict, $$delayed synchronizer changes delayed"; \
+	  done; \
+	done; \
+	exit $$failed
+
+# ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 
