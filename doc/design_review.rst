@@ -133,18 +133,30 @@ Case  Failing case                                 Status
 R2-1  Header and data credits reserved for two     Already handled: one thread at a time owns a class's reservation,
       threads each wait for the other's type       covering every credit type it lacks, and releases it when granted
                                                    (``credits``)
-R2-2  A completion one or two cycles behind the    Already handled by the release bypass (DR-20); no testbench run
-      one that ended its request sees the tag      aims at these distances yet, which stays open
-      busy
+R2-2  A completion one or two cycles behind the    Already handled by the release bypass (DR-20). The directed run
+      one that ended its request sees the tag      ``cpl_close`` sends a correct completion one and two cycles after
+      busy                                         a UR or CA completion that ended the read, and a duplicate IOWr
+                                                   completion at the same distances; each later one is unexpected
+                                                   and the tag is released once
 R2-3  A tag held back by ``rq_ready`` times out    Fixed as DR-19 (commit 1ecacf6)
       and is reused before its request leaves
-R2-4  After a core reset alone, completions of     Still open. The interface frees every tag on a core reset, and
-      requests from before the reset match new     a quarantine of every tag after the reset is not built
-      requests on the same tags
-R2-5  A core reset alone loses the credit count    Still open. The credit counters restart at zero and rely on the
-      shared with the controller                   controller returning its credits, which a controller that is
-                                                   not reset with the block does not do; no handshake is built
-R2-6  A core reset can let the trace side read a   Still open. The pointer and the reset indication cross through
-      stale event when the pointer and the reset   separate synchronizers; the bench's reset runs pass, but no test
-      indication cross a cycle apart               aims at the one-cycle skew between them
+R2-4  After a core reset alone, completions of     Fixed (commit 7e5f441). A core reset quarantines every tag with
+      requests from before the reset match new     its age at zero, so completions to earlier requests are
+      requests on the same tags                    unexpected for one timeout period (interface, section 6.5).
+                                                   ``reset_quarantine`` and the tag protocol model's core reset
+                                                   show it, and the model fails with a reset that frees the tags
+R2-5  A core reset alone loses the credit count    Fixed (commit 7e5f441). A four-phase handshake on
+      shared with the controller                   ``rq_credit_init`` and ``rq_credit_init_ack`` follows every core
+                                                   reset, and returns count only after it (interface, section 2.4).
+                                                   ``credit_init`` covers an idle block holding every credit,
+                                                   writes still in the link, returns during the reset and the
+                                                   handshake, and a stale acknowledge
+R2-6  A core reset can let the trace side read a   Already handled. The reset indication falls as the reset is
+      stale event when the pointer and the reset   asserted, before the pointer clears, and the read enable is
+      indication cross a cycle apart               registered from the synchronized pointer, so a pointer seen one
+                                                   trc_clk edge early issues no read. ``fifo_reset_skew`` resets
+                                                   the core 24 times with both pointers at 20 to 28, and
+                                                   ``make cdc-jitter`` runs it on a synchronizer model that delays
+                                                   changes by one cycle. ``make gray-check`` measures the lead on
+                                                   the layout
 ===== ============================================ ================================================================

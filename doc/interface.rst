@@ -513,7 +513,8 @@ Address   Name                Type Description
 0x001C    EVENT_DROPS         RO   Events dropped (7.2)
 0x0020    REQ_COUNT           RO   Requests issued (first beats accepted)
 0x0024    CPL_BEATS           RO   Completion beats checked (6.4)
-0x0028    READS_DONE          RO   Requests ended by their last completion
+0x0028    READS_DONE          RO   Requests ended by a completion, whatever its
+                                   status, but not by a timeout
 0x002C    EVENT_COUNT         RO   Events made (7.2)
 0x0030    TAGS_BUSY           RO   Tags busy or quarantined, 0 to 256
 0x0034    CYCLES              RO   Core cycle counter (7.1)
