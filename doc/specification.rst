@@ -824,8 +824,8 @@ The status of these checks on the committed design is as follows.
 -----------
 
 Two Murphi models check the tag protocol and the completion pipeline. They
-are run by ``make model`` (outside CI), which fails if either verifier finds
-an error, misses one of its listed cases or runs past five minutes. Each is
+are run by ``make model``, which CI runs too. It fails if either verifier
+finds an error, misses one of its listed cases or runs past five minutes. Each is
 kept at the smallest size at which requests collide. The models check the
 design's rules, not the RTL. The testbench runs that the design review
 names for each finding check the RTL against the same rules. The last runs,
