@@ -133,9 +133,10 @@ cells-final: $(FINAL_NETLIST)
 # synchronizer, so that a change near a destination edge may resolve one
 # cycle late. A run passes on BENCH PASS, and fails as well when no
 # synchronizer delayed a change, since the model would then prove nothing.
+# resets_domains goes on with fifo_reset_skew, so the latter is not listed.
 .PHONY: cdc-jitter
 
-CDC_TESTS   ?= fifo_reset_skew resets_core resets_domains
+CDC_TESTS   ?= resets_core resets_domains
 CDC_SEEDS   ?= 31 32 33 34
 CDC_PERCENT ?= 50
 CDC_DIR     := build/tb_reset/cdc
