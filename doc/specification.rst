@@ -770,7 +770,11 @@ Run                Covers
                    fill every cycle
 ``forwarding``     completions to one tag one to four cycles apart (A A,
                    A B A, A B C A, A B C D A), first completions, split
-                   completions, random interleaving, tag reuse
+                   completions, random interleaving, tag reuse; then
+                   ``cpl_close``: a correct completion one and two cycles
+                   behind a UR or CA completion that ended its read, and a
+                   duplicate IOWr completion, each unexpected, with the
+                   tag released once
 ``io_cfg``         I/O and configuration requests end on their one
                    completion, with no event and every tag free after bursts
 ``byte_enables``   every first and last byte enable, over dwords written with
@@ -779,12 +783,46 @@ Run                Covers
                    of the last completion around the timeout visit
 ``descriptors``    a descriptor committed while its thread runs is seen whole
 ``credits``        a maximum-payload write among small writes issues in time
-``resets_core``    core reset in mid-traffic, mid-handshake and mid-access
-``resets_domains`` trace and configuration resets, and all resets together
+``resets_core``    core reset in mid-traffic, mid-handshake and mid-access;
+                   then ``reset_quarantine``: every tag quarantined for one
+                   timeout period after a core reset, old completions
+                   unexpected, new reads held back; and ``credit_init``:
+                   the credit handshake with an idle block holding every
+                   credit, writes in the link, returns during the reset and
+                   the handshake, and a stale acknowledge, after which the
+                   block sends exactly what its credits allow
+``resets_domains`` trace and configuration resets, and all resets together;
+                   then ``fifo_reset_skew``: 24 core resets at random clock
+                   phases with both event FIFO pointers at 20 to 28, after
+                   which no event from before the reset reaches ``ev_*``
+                   but the one held there
 ``faults_events``  every fault kind, unexpected completions, stray
                    completions to tags being freed and handed out again, a
                    full FIFO
 ================== ==========================================================
+
+Each run that goes on with a second task checks first that the block is
+idle and its registers as the testbench holds them, and the four tasks can
+also be run alone by their names. Every run ends the quarantine that
+follows power-up and each core reset by writing a short ``TIMEOUT``, as
+software may (interface, section 6.5), and the controller model follows the
+credit handshake exactly.
+
+``make cdc-jitter`` runs ``resets_core`` and ``resets_domains`` again with
+four seeds on a synchronizer model (``tb/cdc/sync_bit.sv``) that lets a
+change arriving within 800 ps of an edge resolve one cycle late, at random
+and for each bit apart, and fails if no change was delayed. It shows the
+one-cycle skews between separately synchronized signals that zero-delay
+simulation hides.
+
+The testbench has these known weaknesses. The credit check is made when a
+request appears on ``rq_*``, later than its grant, so a count that runs a
+few returns ahead is caught only by the exact checks on a stalled link.
+``cpl_close`` polls ``TAGS_BUSY`` and misses a dip shorter than about 18
+cycles. ``reset_quarantine`` allows one tag to be freed early, since a scan
+visit may fall before its ``TIMEOUT`` write. The jitter model delays only
+changes near an edge, each bit on its own. In ``fifo_reset_skew`` a stale
+event that matches a new one's tag is told apart by its time field alone.
 
 Sign-off runs the testbench on the RTL and the netlists, with coverage and
 mutants, and checks equivalence, crossings, timing in both modes at both
@@ -793,8 +831,9 @@ project's own checks cover the rest: a scan shift simulation through every
 chain, a four-state simulation in which no control output is unknown after
 reset, the skew schedule, insertion delay and skew at SS and FF, the hold
 buffer area at FF, the SLVT share, the distances of macro input and port
-registers, and the placed design against the floorplan and scan plan. The
-block is flat, so no timing across a hierarchy is needed.
+registers, the delay, bit spread and reset lead of the event FIFO's Gray
+pointer buses, and the placed design against the floorplan and scan plan.
+The block is flat, so no timing across a hierarchy is needed.
 
 The status of these checks on the committed design is as follows.
 
