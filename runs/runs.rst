@@ -29,7 +29,7 @@ r05   descriptor pin stubs as special wires   route     .            .     .    
 r06   4 x 256x64 upright, development netlist route     .            .     .            .          10    .
 r07   4 threads, die 310.8 x 77.7, SLVT tree  ECO       +71.1 *est*  0     +10.9 *est*  41 edges   1260  13069 um2, 56%
 r08   r07 with the descriptors on 4 x 256x64  final     +39.4        0     +10.5        443 edges  0     13133 um2, 56%
-r09   r08 with a denser grid, lower adjustment final     +41.4        0     +9.0         111 edges  0     13142 um2, 56%
+r09   r08, denser grid, lower adjustment      final     +41.4        0     +9.0         111 edges  0     13142 um2, 56%
 r10   r09 with shift mode in the ECO's repair  final     +34.9        0     +9.5         95 edges   0     13129 um2, 56%
 r11   committed RTL on 4 x 256x64             final     n/r          n/r   +4.6         n/r        0     n/r
 r12   r11 with handshake pins first           final     +29.8        0     +6.8         n/r        0     n/r
@@ -39,6 +39,7 @@ r15   r14 built from an empty folder          final     +91.4        0     +6.5 
 r16   r15 on later RTL, sign-off slack        final     +37.1        0     +5.3         0          0     13324 um2, 57%
 r17   own-net SRAM clocks, empty SRAM cells   final     +70.6        0     +3.5         0          0     13347 um2, 57%
 r18   scan enable tree repaired, RTL f253250  final     +61.6        0     +5.3         0          0     13477 um2, 58%
+r19   reset and credit RTL, make signoff      final     +87.7        0     +5.8         0          0     13509 um2, 58%
 ===== ======================================= ========= ============ ===== ============ ========== ===== ==================
 
 A dot means the run changed the routing only, so its timing and area are
@@ -47,7 +48,7 @@ on, the hold column is the worse of the functional and the scan shift
 mode. r08 to r10 run the netlist of a patched copy of
 the RTL in ``build/alt_rtl`` (``ram_256x128`` on two ``fakeram_256x64``) and
 are not the committed design. From r11 on the committed RTL builds the
-descriptor memory from the same four macros. r16 to r18 give the sign-off
+descriptor memory from the same four macros. r16 to r19 give the sign-off
 command's slacks. r17's electrical group failed on the scan enable's
 slew, as its record says, and r18 passes it.
 
@@ -65,4 +66,6 @@ slew, as its record says, and r18 passes it.
 * ``r17_macro_clocks_and_abstracts.rst``: the macro clock sources, the
   SRAM abstracts in the GDS and the sign-off groups of r17.
 * ``r18_scan_enable_slew.rst``: the scan enable tree's slew in r18.
-* ``signoff_runs.rst``: the whole sign-off runs on r15 and r18.
+* ``r19_reset_cases.rst``: the reset quarantine and credit handshake RTL
+  in r19, the first layout built by ``make signoff`` from a clean clone.
+* ``signoff_runs.rst``: the whole sign-off runs on r15, r18 and r19.

@@ -60,3 +60,41 @@ checks passed           20          26
 Power and IR drop rest on the typical-only SRAM views and on the macro
 power of the limits, so both are estimates. DRC was judged on 52 of the
 die's 256 windows, as the command draws them.
+
+3. Third run, layout r19
+========================
+
+The third run is part of ``make signoff``, run once from a clean clone of
+commit dc2b7ec with ``SIGNOFF_FLAGS='--record -j 8'``. The whole target,
+layout included, took 26 minutes. The command passed 25 checks, and power
+and ir are open as ``signoff/pending`` lists them:
+
+.. code-block:: text
+
+   PASS  bench        18 of 18 items passed, 696 s
+   PASS  coverage     3 of 3 items passed, 813 s
+   PASS  gatesim      24 of 24 items passed, 1073 s
+   PASS  mutants      2 of 2 items passed, 1245 s
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN requester (not signed off): 25 passed; open: power, ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Coverage reached 99.05% of lines and 97.45% of branches. The mutant check
+caught 27 of 30 drawn mutants and 17 of 20 in control logic. The lock
+check had no copy of the locked limits beside the clone, so it compared
+nothing, and the figures it recorded are those in ``runs/signoff.csv``.
+The side configuration gave 110.67 mW at TT and 1.63% and 1.41% of IR
+drop on the same layout.
+
+======================= =========== =========== ===========
+Figure                  r15         r18         r19
+======================= =========== =========== ===========
+setup slack, ns         0.037       0.062       0.088
+hold slack, ns          0.005       0.005       0.006
+cell area, um2          8449.7      8514.6      8546.2
+wire length, um         467,960     464,100     460,790
+checks passed           20          26          25
+======================= =========== =========== ===========
+
+r19 passes one check fewer than r18 because the clone had no lock to
+compare, not because a check failed.
