@@ -835,26 +835,30 @@ registers, the delay, bit spread and reset lead of the event FIFO's Gray
 pointer buses, and the placed design against the floorplan and scan plan.
 The block is flat, so no timing across a hierarchy is needed.
 
-The status of these checks on the committed design is as follows.
+The status of these checks on the committed design, from ``make signoff``
+on commit dc2b7ec (layout run r19), is as follows.
 
-* All twelve testbench runs pass, ``faults_events`` with seed 12 among
-  them (section 14.3).
-* The mutant run catches 25 of 30 mutants against the 26 it must catch.
-  The survivors sit in the tag hand-out guard, the trace-side read pointer
-  reset, the test bypass of the reset synchronizer and the free-tag pick.
-  This is the one open item of the sign-off.
-* The equivalence proofs of the synthesized and the placed netlist pass in
-  about 17 s each, with the reference's known unknown values taken as
-  don't-care. The timeout queue's ring of six entries is read with a 3-bit
-  index, so indexes 6 and 7 read unknown in the RTL, although the index
-  never leaves 0 to 5 after reset.
-* The formal models do not yet model the first-beat rule of section 5.
-* Run r16 passed the sign-off command's slack, electrical, placement,
-  macros, grid, routing and clocks checks, with 37.1 ps of setup and 5.3 ps
-  of hold slack over both modes and both corners, and every own check of
-  the layout. The ECO repairs hold in both modes at both corners.
-* The sign-off IR-drop, power, antenna, DRC and LVS checks have not been
-  run on a layout of the committed design.
+* All twelve testbench runs pass, and so do they on the synthesized and
+  the final netlist from four starts each. Coverage is 99.05% of lines and
+  97.45% of branches.
+* The mutant check catches 27 of 30 drawn mutants and 17 of 20 in control
+  logic, above its bars of 26 and 14. The survivors are the trace-side
+  read pointer's reset, the tag hand-out guard's compare, the free-tag
+  pick, a thread's offer load, an arbiter reservation owner bit and a
+  read answer while core logic is in reset.
+* The equivalence proofs of the synthesized and the placed netlist pass
+  with every unknown value of the reference matched for each value it can
+  take.
+* The sign-off command's slack, electrical, clocks, routing, DRC and LVS
+  checks pass on r19, with +87.7 ps of setup and +5.8 ps of hold slack
+  over both modes and both corners, and so does every own check.
+* The power and IR-drop checks can't run with the locked macro power and
+  stand open. A side configuration passes them on the same layout.
+
+The RTL was frozen at commit f253250 and has changed once since, at
+7e5f441, for the review cases R2-4 and R2-5 (``doc/design_review.rst``).
+A later RTL change needs a reason from a report, a review case or a failing
+test, and CI runs the coverage and mutant checks on every landing.
 
 14. Formal models
 =================
