@@ -767,6 +767,9 @@ Run                Covers
 ``ready_toggle``   every beat exactly once under random and alternating
                    ``rq_ready``, and the throughput with ready toggling
 ``two_threads``    two threads on lists of one request a descriptor still
+                   fill every cycle, across a configuration reset; two
+                   threads of one-beat reads fill every cycle; and with
+                   free tags only in groups 3 and 8, reads and writes still
                    fill every cycle
 ``forwarding``     completions to one tag one to four cycles apart (A A,
                    A B A, A B C A, A B C D A), first completions, split
@@ -782,7 +785,11 @@ Run                Covers
 ``timeout``        timeout events, quarantine, late completions, and a sweep
                    of the last completion around the timeout visit
 ``descriptors``    a descriptor committed while its thread runs is seen whole
-``credits``        a maximum-payload write among small writes issues in time
+``credits``        a maximum-payload write among small writes issues in
+                   time; a waiting IOWr keeps the header and data credits it
+                   reserved against three read threads; a write leaves a
+                   fixed time after its data credits return, and three data
+                   credits allow one two-credit write, never two
 ``resets_core``    core reset in mid-traffic, mid-handshake and mid-access;
                    then ``reset_quarantine``: every tag quarantined for one
                    timeout period after a core reset, old completions
@@ -790,12 +797,15 @@ Run                Covers
                    the credit handshake with an idle block holding every
                    credit, writes in the link, returns during the reset and
                    the handshake, and a stale acknowledge, after which the
-                   block sends exactly what its credits allow
+                   block sends exactly what its credits allow, with the
+                   controller taking up a smaller pool (24, 200, 20, 6) at
+                   the task's first core reset
 ``resets_domains`` trace and configuration resets, and all resets together;
                    then ``fifo_reset_skew``: 24 core resets at random clock
-                   phases with both event FIFO pointers at 20 to 28, after
-                   which no event from before the reset reaches ``ev_*``
-                   but the one held there
+                   phases with both event FIFO pointers away from zero,
+                   after which no event from before the reset reaches
+                   ``ev_*`` but the one held there; then the test mode
+                   access on scan_clk
 ``faults_events``  every fault kind, unexpected completions, stray
                    completions to tags being freed and handed out again, a
                    full FIFO
@@ -822,7 +832,14 @@ few returns ahead is caught only by the exact checks on a stalled link.
 cycles. ``reset_quarantine`` allows one tag to be freed early, since a scan
 visit may fall before its ``TIMEOUT`` write. The jitter model delays only
 changes near an edge, each bit on its own. In ``fifo_reset_skew`` a stale
-event that matches a new one's tag is told apart by its time field alone.
+event that matches a new one's tag is told apart by its time field alone,
+and in the merged run its first round starts with the FIFO pointers where
+``resets_domains`` left them. The data credit timing check of ``credits``
+expects a fixed latency, which rests on the round-robin order and on a
+thread offering at most every second cycle, a tighter reading than the
+interface gives. The free-tag pick is tested with free tags in groups 3
+and 8 only. The reservation check's bound of three reads comes from the
+three reader threads of that run.
 
 Sign-off runs the testbench on the RTL and the netlists, with coverage and
 mutants, and checks equivalence, crossings, timing in both modes at both
@@ -841,11 +858,15 @@ on commit dc2b7ec (layout run r19), is as follows.
 * All twelve testbench runs pass, and so do they on the synthesized and
   the final netlist from four starts each. Coverage is 99.05% of lines and
   97.45% of branches.
-* The mutant check catches 27 of 30 drawn mutants and 17 of 20 in control
-  logic, above its bars of 26 and 14. The survivors are the trace-side
-  read pointer's reset, the tag hand-out guard's compare, the free-tag
-  pick, a thread's offer load, an arbiter reservation owner bit and a
-  read answer while core logic is in reset.
+* The mutant check catches 29 of 30 drawn mutants and 19 of 20 in control
+  logic, above its bars of 26 and 14, since ``two_threads`` and
+  ``credits`` gained their last parts (on r19 itself it caught 27 and 17).
+  The two survivors change no port for resets of the minimum length. A
+  trace-side read pointer that keeps its value for the first edge of its
+  reset reaches the write side only after the write side is in reset
+  itself, and a pending descriptor read that a configuration reset marks
+  instead of clearing is dropped while ``cfg_alive`` is low, which lasts
+  at least 40 core cycles.
 * The equivalence proofs of the synthesized and the placed netlist pass
   with every unknown value of the reference matched for each value it can
   take.
