@@ -860,7 +860,8 @@ on commit dc2b7ec (layout run r19), is as follows.
   97.45% of branches.
 * The mutant check catches 29 of 30 drawn mutants and 19 of 20 in control
   logic, above its bars of 26 and 14, since ``two_threads`` and
-  ``credits`` gained their last parts (on r19 itself it caught 27 and 17).
+  ``credits`` gained their last parts (the run of ``make signoff`` on
+  r19, before them, caught 27 and 17).
   The two survivors change no port for resets of the minimum length. A
   trace-side read pointer that keeps its value for the first edge of its
   reset reaches the write side only after the write side is in reset

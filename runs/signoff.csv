@@ -7,7 +7,9 @@ requester,bench_request_gbps,256
 requester,bench_toggle_alternate_request_gbps,128
 requester,bench_toggle_random_request_gbps,131.725
 requester,bench_two_threads_cfg_reset_request_gbps,256
+requester,bench_two_threads_read_request_gbps,256
 requester,bench_two_threads_request_gbps,256
+requester,bench_two_threads_two_groups_request_gbps,256
 requester,cell_area_um2,8546.24
 requester,core_area_um2,23343.2
 requester,die_area_um2,24149.2

@@ -98,3 +98,29 @@ checks passed           20          26          25
 
 r19 passes one check fewer than r18 because the clone had no lock to
 compare, not because a check failed.
+
+4. Fourth run, layout r19, final bench
+======================================
+
+The fourth run took 15 minutes on the same r19 layout, with the bench of
+commit 807e833, from a clone that had the locked limits beside it, with
+``--record -j 12``. The lock check compared the limits and passed, and
+the command passed 26 checks in all:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        18 of 18 items passed, 514 s
+   PASS  gatesim      24 of 24 items passed, 798 s
+   PASS  mutants      2 of 2 items passed, 893 s
+   OPEN  power        0 of 1 items passed, 702 s
+   OPEN  ir           0 of 1 items passed, 702 s
+   SIGNOFF OPEN requester (not signed off): 26 passed; open: power, ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The mutant check caught 29 of 30 drawn mutants and 19 of 20 in control
+logic, and coverage stayed at 99.05% of lines and 97.45% of branches. The
+gate-level runs include the new throughput and credit parts of
+``two_threads`` and ``credits``. ``runs/signoff.csv`` holds this run's
+figures, two of them new (the two-thread read and two-group throughput,
+256 Gb/s each). The layout figures are those of the third run.
+
