@@ -73,7 +73,6 @@ The sign-off command passed 25 checks and left power and ir open, as
    PASS  gatesim      24 of 24 items passed, 1073 s
    PASS  drc          3 of 3 items passed, 1074 s
    PASS  mutants      2 of 2 items passed, 1245 s
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    SIGNOFF OPEN requester (not signed off): 25 passed; open: power, ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 The lock check did not run in this clone, because the clone had no copy

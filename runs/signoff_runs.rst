@@ -75,7 +75,6 @@ and ir are open as ``signoff/pending`` lists them:
    PASS  coverage     3 of 3 items passed, 813 s
    PASS  gatesim      24 of 24 items passed, 1073 s
    PASS  mutants      2 of 2 items passed, 1245 s
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   record       21 figures were written to runs/signoff.csv, not compared
    SIGNOFF OPEN requester (not signed off): 25 passed; open: power, ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
