@@ -128,8 +128,6 @@ reason = "shift mode bypasses the reset synchronizers, so every register sees th
 # ---------------------------------------------------------------------------
 
 [power]
-# The descriptor memory is built of four 256x64 macros in place of two
-# 256x128 (rtl/ram_256x128.sv), so each carries half of the 6 mW that the
-# specification gives a 256x128.
-macro_mw.fakeram_256x64 = 3.0
+# The macro power of each fakeram_256x64 (3 mW, half of a 256x128's 6 mW)
+# comes from the included limits.
 workload = "test=workload,seed=1"
