@@ -99,7 +99,8 @@ module issue_arbiter #(
     end
   end
 
-  assign rq_credit_init = init_request_q;
+  // The request falls with the reset itself, as rq_valid does
+  assign rq_credit_init = init_request_q && core_reset_n;
 
   // ---------------------------------------------------------------------------
   // Credit counters
