@@ -91,6 +91,10 @@ Port                   Dir   Width   Clock     Description
 
 In functional operation ``test_mode`` and ``scan_en`` are held low. The scan
 chains are inserted after synthesis, so ``scan_out`` is driven low in the RTL.
+A scan test leaves every register in an arbitrary state. Every reset must
+therefore be asserted before ``test_mode`` falls and held for its minimum
+length (11.2) after it, because the credit initialization (2.4) and the tag
+quarantine (6.5) follow only a core reset.
 
 2.2 Handshakes
 --------------
@@ -100,7 +104,8 @@ and ``rq_ready`` are both high. The requester never makes ``rq_valid`` depend
 on ``rq_ready`` in the same cycle, and it holds every ``rq_*`` output
 unchanged while ``rq_valid`` is high and ``rq_ready`` is low. Beats of one
 request are never interleaved with those of another, but ``rq_valid`` can be
-low between them. ``rq_hdr`` is meaningful only on a beat with ``rq_sop``
+low between them. Only a core reset can end a request before its
+``rq_eop`` (2.4). ``rq_hdr`` is meaningful only on a beat with ``rq_sop``
 high, and ``rq_data`` and ``rq_dw_en`` are zero on a request that carries no
 data.
 
@@ -152,12 +157,15 @@ fresh start with a four-phase handshake on ``rq_credit_init`` and
 ``rq_credit_init_ack`` after every core reset. Both signals are sampled at
 rising edges of ``core_clk``.
 
-1. ``rq_credit_init`` is low while core logic is in reset. Once core logic
-   has left reset and ``rq_credit_init_ack`` is sampled low, the block
+1. ``rq_credit_init`` falls as soon as ``core_rst_n`` is asserted, as
+   ``rq_valid`` does, and is low while core logic is in reset. Once core
+   logic has left reset and ``rq_credit_init_ack`` is sampled low, the block
    raises ``rq_credit_init``.
 2. On ``rq_credit_init`` high, the controller drops its count of credits
    given to the block, stops returning credits, and raises
-   ``rq_credit_init_ack``.
+   ``rq_credit_init_ack``. A core reset can end a request after some of its
+   beats were accepted and before its ``rq_eop``. The controller discards
+   such a request, and its credits return with the rest in step 4.
 3. On ``rq_credit_init_ack`` high, the block lowers ``rq_credit_init``. From
    the next edge on, it counts returns.
 4. On ``rq_credit_init`` low with ``rq_credit_init_ack`` high, the
@@ -373,7 +381,12 @@ them as after a timeout, about one timeout period after the reset at the
 ``TIMEOUT`` value then in force, and ``TAGS_BUSY`` reads 256 until the
 first is freed. Completions to requests from before the reset are reported
 as unexpected in that time. Posted writes don't wait for it, since they
-take no tag. Where no request can be outstanding, for example at power-up,
+take no tag. ``TIMEOUT`` is a core register, so the reset also returns it
+to its reset value, and the quarantine then lasts 6.3 to 7.3 ms at 1 GHz.
+Where completers can take longer than that, software must write its own
+``TIMEOUT`` before the first tag is freed, and best as its first write
+after the reset, because the scan compares each age with the value in
+force at the visit. Where no request can be outstanding, for example at power-up,
 software can end the quarantine within 300 cycles by writing ``TIMEOUT``
 with ``divider`` 0 and ``limit`` 1, waiting until ``TAGS_BUSY`` reads 0,
 and then writing its own value.
