@@ -130,6 +130,73 @@ dict for {name register} $followers {
 }
 stage_log "macro inputs: $moved registers moved beside their pins"
 
+# ---------------------------------------------------------------------------
+# Port registers
+# ---------------------------------------------------------------------------
+
+# The register behind each port is moved in front of its pin: just inside
+# the south and west edges, and on the north edge just south of the macro
+# row, under which those pins' wires pass on M5 to M7. Inputs that reach
+# more registers than place(port_register_fanout), such as the ready ports
+# that drive their output stage's advance, stay where placement put them,
+# and so do the scan ports' registers, which are functional registers at
+# the ends of the chains.
+set core [$block getCoreArea]
+set inset [um $place(port_register_inset)]
+set moved 0
+set held {}
+foreach bterm [$block getBTerms] {
+  set excepted 0
+  foreach pattern $place(port_register_exceptions) {
+    if {[string match $pattern [$bterm getName]]} {
+      set excepted 1
+    }
+  }
+  set registers [port_registers $bterm]
+  if {$excepted || [llength $registers] == 0 || [llength $registers] > $place(port_register_fanout)} {
+    continue
+  }
+  lassign [centre [$bterm getBBox]] pin_x pin_y
+  switch [edge_of $bterm] {
+    south { set spot [list $pin_x [expr {[$core yMin] + $inset}]] }
+    west  { set spot [list [expr {[$core xMin] + $inset}] $pin_y] }
+    east  { set spot [list [expr {[$core xMax] - $inset}] $pin_y] }
+    north {
+      set spot [list $pin_x [expr {[macro_row_floor $pin_x] - $inset}]]
+    }
+  }
+  foreach register $registers {
+    if {[dict exists $spots [$register getName]]} {
+      continue
+    }
+    set master [$register getMaster]
+    lassign $spot x y
+    $register setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+    lappend held $register
+    incr moved
+  }
+}
+stage_log "ports: $moved registers moved in front of their pins"
+
+# Logic in front of the moved registers stays where the first placement put
+# it, up to 85 um from the south edge's port registers, and its wires then
+# crowd the bottom rows. The placement is refined with the moved registers
+# and their pin buffers held, so that their fan-in follows them.
+foreach name [concat [dict keys $placed_at] [dict keys $followers]] {
+  lappend held [$block findInst $name]
+}
+foreach cell $held {
+  $cell setPlacementStatus FIRM
+}
+global_placement -incremental -density $place(density) -timing_driven
+foreach cell $held {
+  $cell setPlacementStatus PLACED
+}
+
+# ---------------------------------------------------------------------------
+# Pin channel fences
+# ---------------------------------------------------------------------------
+
 # Each pin channel becomes an exclusive fence whose only members are the
 # cells that drive its macros' pins, so that legalization and repair keep
 # all other logic out.
@@ -171,52 +238,6 @@ foreach blockage [$block getBlockages] {
   }
 }
 stage_log "macro inputs: $fenced cells fenced into $index pin channels"
-
-# ---------------------------------------------------------------------------
-# Port registers
-# ---------------------------------------------------------------------------
-
-# The register behind each port is moved in front of its pin: just inside
-# the south and west edges, and on the north edge just south of the macro
-# row, under which those pins' wires pass on M5 to M7. Inputs that reach
-# more registers than place(port_register_fanout), such as the ready ports
-# that drive their output stage's advance, stay where placement put them,
-# and so do the scan ports' registers, which are functional registers at
-# the ends of the chains.
-set core [$block getCoreArea]
-set inset [um $place(port_register_inset)]
-set moved 0
-foreach bterm [$block getBTerms] {
-  set excepted 0
-  foreach pattern $place(port_register_exceptions) {
-    if {[string match $pattern [$bterm getName]]} {
-      set excepted 1
-    }
-  }
-  set registers [port_registers $bterm]
-  if {$excepted || [llength $registers] == 0 || [llength $registers] > $place(port_register_fanout)} {
-    continue
-  }
-  lassign [centre [$bterm getBBox]] pin_x pin_y
-  switch [edge_of $bterm] {
-    south { set spot [list $pin_x [expr {[$core yMin] + $inset}]] }
-    west  { set spot [list [expr {[$core xMin] + $inset}] $pin_y] }
-    east  { set spot [list [expr {[$core xMax] - $inset}] $pin_y] }
-    north {
-      set spot [list $pin_x [expr {[macro_row_floor $pin_x] - $inset}]]
-    }
-  }
-  foreach register $registers {
-    if {[dict exists $spots [$register getName]]} {
-      continue
-    }
-    set master [$register getMaster]
-    lassign $spot x y
-    $register setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
-    incr moved
-  }
-}
-stage_log "ports: $moved registers moved in front of their pins"
 
 # ---------------------------------------------------------------------------
 # Design repair

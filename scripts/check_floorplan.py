@@ -363,18 +363,19 @@ def check_chains(placed, chain_file, settings, failures):
     stitched = set()
     sync_patterns = setting_list(settings, "place(sync_first_stage)")
     def through_buffers(net):
-        """The nets that net reaches through buffers, repair buffers included."""
-        reached, queue = {net}, [net]
+        """The nets that net reaches through buffers and inverter pairs, repair buffers included."""
+        reached, queue = {(net, 0)}, [(net, 0)]
         while queue:
-            current = queue.pop()
+            current, inverted = queue.pop()
             for inst, pin in placed["nets"].get(current, []):
                 master = placed["components"].get(inst, ("",))[0]
-                if pin == "A" and master.startswith("BUF"):
+                if pin == "A" and master.startswith(("BUF", "INV")):
                     output = pins_on.get((inst, "Y"))
-                    if output and output not in reached:
-                        reached.add(output)
-                        queue.append(output)
-        return reached
+                    step = (output, inverted ^ master.startswith("INV"))
+                    if output and step not in reached:
+                        reached.add(step)
+                        queue.append(step)
+        return {current for current, inverted in reached if not inverted}
 
     for index, members in sorted(chains.items()):
         members.sort()
