@@ -799,7 +799,12 @@ Run                Covers
                    the handshake, and a stale acknowledge, after which the
                    block sends exactly what its credits allow, with the
                    controller taking up a smaller pool (24, 200, 20, 6) at
-                   the task's first core reset
+                   the task's first core reset; then three core resets
+                   inside 16-beat writes, with ``rq_ready`` held low,
+                   random and high, after which no beat of the cut write
+                   appears, the next request starts afresh from another
+                   descriptor, ``REQ_COUNT`` counts the cut write until
+                   the reset, and the pool closes after the handshake
 ``resets_domains`` trace and configuration resets, and all resets together;
                    then ``fifo_reset_skew``: 24 core resets at random clock
                    phases with both event FIFO pointers away from zero,
@@ -816,7 +821,21 @@ idle and its registers as the testbench holds them, and the four tasks can
 also be run alone by their names. Every run ends the quarantine that
 follows power-up and each core reset by writing a short ``TIMEOUT``, as
 software may (interface, section 6.5), and the controller model follows the
-credit handshake exactly.
+credit handshake exactly. Before each such write the run reads ``TIMEOUT``
+at its reset value, and ``credit_init`` runs with another value, so that a
+block that kept it through a core reset would fail.
+
+``rq_valid`` and ``rq_credit_init`` must be low at every ``core_clk`` edge
+at which ``core_rst_n`` is low, the first one included. An edge at the very
+instant of the assertion races with the reset and is left out, and each run
+prints how many it left out (none in the twelve runs). The check at the
+first edge fails in ``resets_core`` (seed 10) on the RTL of commit cfb518b,
+where ``rq_credit_init`` fell only at that edge. The first beat offered
+after a core reset must have ``rq_sop`` high. The controller model discards
+a request that a core reset cut before ``rq_eop``, takes its credits back
+from the link at once and returns them with the rest after the credit
+initialization. Its pool of pending, held and in-flight credits is checked
+whenever every credit is home.
 
 ``make cdc-jitter`` runs ``resets_core`` and ``resets_domains`` again with
 four seeds on a synchronizer model (``tb/cdc/sync_bit.sv``) that lets a
@@ -839,7 +858,15 @@ expects a fixed latency, which rests on the round-robin order and on a
 thread offering at most every second cycle, a tighter reading than the
 interface gives. The free-tag pick is tested with free tags in groups 3
 and 8 only. The reservation check's bound of three reads comes from the
-three reader threads of that run.
+three reader threads of that run. The quarantine at the reset value of
+``TIMEOUT`` (6.3 to 7.3 ms) is not simulated, since every run cuts it
+short, and only the quarantine at the short ``TIMEOUT`` of
+``reset_quarantine`` is measured. A single core reset, the one that hits
+the handshake in ``credit_init``, is asserted with ``rq_credit_init`` high.
+A cut request is known to be gone only by the ``rq_sop`` of the next beat
+and by the script check of its header, and only the directed writes of
+``credit_init`` restart the thread at another descriptor, where a replay of
+the cut header would fail.
 
 Sign-off runs the testbench on the RTL and the netlists, with coverage and
 mutants, and checks equivalence, crossings, timing in both modes at both
