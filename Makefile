@@ -177,7 +177,7 @@ SIGNOFF_CHECKS ?= cells-final
 signoff:
 	@mkdir -p build/checks
 	@failed=0; \
-	for target in synth equiv $(SIGNOFF_BUILD) equiv-place views; do \
+	for target in synth equiv $(SIGNOFF_BUILD) equiv-place handoff; do \
 	  $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; failed=1; }; \
 	done; \
 	$(MAKE) --no-print-directory signoff-run || failed=1; \

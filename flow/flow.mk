@@ -127,26 +127,83 @@ doc/layout.png: $(FINAL_DEF) scripts/layout_picture.py
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-VIEW_SDC   = $(PNR_DIR)/views/func_no_driving_cell.sdc
-PIN_ORDER  = $(PNR_DIR)/requester.pins.csv
-VIEW_FILES = $(PNR_DIR)/views/requester.lef $(PNR_DIR)/views/requester_ss.lib $(PNR_DIR)/views/requester_ff.lib \
-             $(PIN_ORDER)
+HANDOFF_DIR = build/handoff
+VIEWS_WORK  = build/views_work
+PIN_ORDER   = $(PNR_DIR)/requester.pins.csv
+FINAL_SPEF  = $(PNR_DIR)/final_slow.spef $(PNR_DIR)/final_fast.spef
+HANDOFF_SDC = $(foreach mode,func shift,$(foreach tag,ss ff,$(HANDOFF_DIR)/requester_$(mode)_$(tag).sdc))
+HANDOFF_LIB = $(addprefix $(HANDOFF_DIR)/,requester_ss.lib requester_ff.lib requester_shift_ss.lib requester_shift_ff.lib)
+
+HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,requester.gds requester.lef requester.v requester_ss.spef \
+                  requester_ff.spef skew_schedule.csv requester.pins.csv) $(HANDOFF_LIB) $(HANDOFF_SDC)
+VIEW_FILES    = $(HANDOFF_FILES)
+
+# Four threads are plenty for one corner of one block.
+$(HANDOFF_FILES): private PNR_THREADS := 4
 
 # The floorplan writes the pin order that goes with the views.
 $(PIN_ORDER): $(PNR_DIR)/1_floorplan.odb
 	@test -f $@
 
-$(VIEW_SDC): $(FUNC_SDC)
+# Copies of the final files
+$(HANDOFF_DIR)/requester.gds: $(FINAL_GDS)
+$(HANDOFF_DIR)/requester.v: $(FINAL_NETLIST)
+$(HANDOFF_DIR)/requester_ss.spef: $(PNR_DIR)/final_slow.spef
+$(HANDOFF_DIR)/requester_ff.spef: $(PNR_DIR)/final_fast.spef
+$(HANDOFF_DIR)/skew_schedule.csv: $(SKEW_SCHEDULE)
+$(HANDOFF_DIR)/requester.pins.csv: $(PIN_ORDER)
+$(addprefix $(HANDOFF_DIR)/,requester.gds requester.v requester_ss.spef requester_ff.spef skew_schedule.csv \
+  requester.pins.csv):
+	@mkdir -p $(@D)
+	@cp $< $@.part && mv $@.part $@
+
+# Abstract: every used layer blocked, then each pin opened to the router
+$(HANDOFF_DIR)/requester.lef: $(FINAL_ODB) flow/views.tcl flow/load.tcl scripts/abstract_lef.py
+	@mkdir -p $(@D) $(VIEWS_WORK)
+	@VIEW_LEF=$(VIEWS_WORK)/requester_raw.lef $(LAYOUT_RUN) flow/views.tcl > $(VIEWS_WORK)/lef.log 2>&1 \
+	  || { tail -n 20 $(VIEWS_WORK)/lef.log; exit 1; }
+	@$(PYTHON) scripts/abstract_lef.py $(VIEWS_WORK)/requester_raw.lef $@.part \
+	    --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --top-layer M7
+	@mv $@.part $@
+
+# Liberty: one session for each mode and corner
+$(VIEWS_WORK)/%_no_driving_cell.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	@grep -v 'set_driving_cell' $< > $@
 
-$(PNR_DIR)/views/requester_ss.lib $(PNR_DIR)/views/requester.lef &: $(FINAL_ODB) $(VIEW_SDC) flow/views.tcl
-	@VIEW_CORNER=slow VIEW_SDC=$(VIEW_SDC) $(LAYOUT_RUN) flow/views.tcl > $(PNR_DIR)/views/slow.log 2>&1 \
-	  || { tail -n 20 $(PNR_DIR)/views/slow.log; exit 1; }
+corner_of = $(if $(filter ss,$(1)),slow,fast)
 
-$(PNR_DIR)/views/requester_ff.lib: $(FINAL_ODB) $(VIEW_SDC) flow/views.tcl
-	@VIEW_CORNER=fast VIEW_SDC=$(VIEW_SDC) $(LAYOUT_RUN) flow/views.tcl > $(PNR_DIR)/views/fast.log 2>&1 \
-	  || { tail -n 20 $(PNR_DIR)/views/fast.log; exit 1; }
+define liberty_rule
+$(HANDOFF_DIR)/$(3): $(FINAL_ODB) $(FINAL_SPEF) $(VIEWS_WORK)/$(1)_no_driving_cell.sdc flow/views.tcl flow/load.tcl
+	@mkdir -p $$(@D)
+	@VIEW_CORNER=$(call corner_of,$(2)) VIEW_SDC=$(VIEWS_WORK)/$(1)_no_driving_cell.sdc \
+	  VIEW_SPEF=$(PNR_DIR)/final_$(call corner_of,$(2)).spef VIEW_LIBERTY=$$@ \
+	  $$(LAYOUT_RUN) flow/views.tcl > $(VIEWS_WORK)/liberty_$(1)_$(2).log 2>&1 \
+	  || { tail -n 20 $(VIEWS_WORK)/liberty_$(1)_$(2).log; exit 1; }
+endef
+$(eval $(call liberty_rule,func,ss,requester_ss.lib))
+$(eval $(call liberty_rule,func,ff,requester_ff.lib))
+$(eval $(call liberty_rule,shift,ss,requester_shift_ss.lib))
+$(eval $(call liberty_rule,shift,ff,requester_shift_ff.lib))
+
+STA_RUN ?= sta -no_init -no_splash -exit -threads 4
+
+# Plain SDC: the committed SDC read on the final netlist in OpenSTA, with
+# its port budgets resolved to numbers at one corner. The session's log
+# holds the committed SDC's slacks, which the views check compares.
+define sdc_rule
+$(HANDOFF_DIR)/requester_$(1)_$(2).sdc: $(FINAL_NETLIST) $(FINAL_SPEF) constraints/$(1).sdc scripts/views_timing.tcl
+	@mkdir -p $$(@D) $(VIEWS_WORK)
+	@VIEW_ROLE=committed VIEW_MODE=$(1) VIEW_CORNER=$(call corner_of,$(2)) VIEW_SDC=constraints/$(1).sdc \
+	  VIEW_NETLIST=$(FINAL_NETLIST) VIEW_SPEF=$(PNR_DIR)/final_$(call corner_of,$(2)).spef VIEW_PLAIN=$$@ \
+	  $(STA_RUN) scripts/views_timing.tcl > $(VIEWS_WORK)/committed_$(1)_$(2).log 2>&1 \
+	  || { grep VIEWS $(VIEWS_WORK)/committed_$(1)_$(2).log || tail -n 20 $(VIEWS_WORK)/committed_$(1)_$(2).log; exit 1; }
+	@grep -q '^VIEWS done' $(VIEWS_WORK)/committed_$(1)_$(2).log && test -f $$@
+endef
+$(foreach mode,func shift,$(foreach tag,ss ff,$(eval $(call sdc_rule,$(mode),$(tag)))))
+
+.PHONY: handoff
+handoff: $(HANDOFF_FILES)
 
 # ---------------------------------------------------------------------------
 # Own checks
