@@ -39,6 +39,13 @@ repair_tie_fanout
 
 buffer_ports -inputs -outputs -buffer_cell $place(port_buffer)
 
+# Hold repair on the reset removal paths can take a reset input's buffer
+# away and hang the synchronizers on the port's own net, so the nets between
+# the reset inputs and their buffers are kept as placed here.
+foreach port [get_ports *_rst_n] {
+  set_dont_touch [get_nets -of_objects $port]
+}
+
 # ---------------------------------------------------------------------------
 # Macro input registers
 # ---------------------------------------------------------------------------
