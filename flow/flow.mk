@@ -206,6 +206,28 @@ $(foreach mode,func shift,$(foreach tag,ss ff,$(eval $(call sdc_rule,$(mode),$(t
 handoff: $(HANDOFF_FILES)
 
 # ---------------------------------------------------------------------------
+# Views check
+# ---------------------------------------------------------------------------
+
+# The wrapper that holds the block as a macro against flat timing, the
+# plain SDC against the committed one, and the LEF pins against the DEF.
+# views-check-bad runs it on copies with one slower arc and one moved pin,
+# and passes only if the check fails on them.
+VIEWS_CHECK_DIR = build/checks/views
+VIEWS_CHECK     = $(PYTHON) scripts/check_views.py --handoff $(HANDOFF_DIR) --def $(FINAL_DEF) --db $(FINAL_ODB) \
+                    --netlist $(FINAL_NETLIST) --spef-slow $(PNR_DIR)/final_slow.spef \
+                    --spef-fast $(PNR_DIR)/final_fast.spef --committed $(VIEWS_WORK) \
+                    --work $(VIEWS_WORK)/check --report $(VIEWS_CHECK_DIR)/views.txt \
+                    --router "$(PNR) -no_init -no_splash -exit -threads 1" --jobs 4
+
+.PHONY: views-check views-check-bad
+views-check: $(HANDOFF_FILES) $(FINAL_DEF) scripts/check_views.py scripts/views_timing.tcl
+	@$(VIEWS_CHECK)
+
+views-check-bad: views-check
+	@$(VIEWS_CHECK) --bad-copy
+
+# ---------------------------------------------------------------------------
 # Own checks
 # ---------------------------------------------------------------------------
 
@@ -271,7 +293,7 @@ layout-check: pnr-check-floorplan
 # ---------------------------------------------------------------------------
 
 SIGNOFF_BUILD  = pnr-finish $(FINAL_GDS) $(VIEW_FILES)
-SIGNOFF_CHECKS = pnr-checks gray-check
+SIGNOFF_CHECKS = pnr-checks gray-check views-check
 
 .PHONY: pnr-floorplan pnr-place pnr-cts pnr-groute pnr-route pnr-eco pnr-finish pnr pnr-views
 pnr-floorplan: $(PNR_DIR)/1_floorplan.odb
