@@ -40,6 +40,7 @@ r16   r15 on later RTL, sign-off slack        final     +37.1        0     +5.3 
 r17   own-net SRAM clocks, empty SRAM cells   final     +70.6        0     +3.5         0          0     13347 um2, 57%
 r18   scan enable tree repaired, RTL f253250  final     +61.6        0     +5.3         0          0     13477 um2, 58%
 r19   reset and credit RTL, make signoff      final     +87.7        0     +5.8         0          0     13509 um2, 58%
+r20   fan-in placed after the port registers final     +116.3       0     +5.4         0          0     13481 um2, 58%
 ===== ======================================= ========= ============ ===== ============ ========== ===== ==================
 
 A dot means the run changed the routing only, so its timing and area are
@@ -48,7 +49,7 @@ on, the hold column is the worse of the functional and the scan shift
 mode. r08 to r10 run the netlist of a patched copy of
 the RTL in ``build/alt_rtl`` (``ram_256x128`` on two ``fakeram_256x64``) and
 are not the committed design. From r11 on the committed RTL builds the
-descriptor memory from the same four macros. r16 to r19 give the sign-off
+descriptor memory from the same four macros. r16 to r20 give the sign-off
 command's slacks. r17's electrical group failed on the scan enable's
 slew, as its record says, and r18 passes it.
 
@@ -68,4 +69,6 @@ slew, as its record says, and r18 passes it.
 * ``r18_scan_enable_slew.rst``: the scan enable tree's slew in r18.
 * ``r19_reset_cases.rst``: the reset quarantine and credit handshake RTL
   in r19, the first layout built by ``make signoff`` from a clean clone.
+* ``r20_port_register_placement.rst``: the placement around the moved
+  port registers and the reset inputs' buffers in r20.
 * ``signoff_runs.rst``: the whole sign-off runs on r15, r18 and r19.
