@@ -160,3 +160,65 @@ R2-6  A core reset can let the trace side read a   Already handled. The reset in
                                                    changes by one cycle. ``make gray-check`` measures the lead on
                                                    the layout
 ===== ============================================ ================================================================
+
+3. Changes since the plan
+=========================
+
+Four changes to the architecture came after the plan's review: the
+descriptor memory on four ``fakeram_256x64`` (DR-17), no completion-side
+rotator (DR-18), the quarantine of every tag after a core reset (R2-4) and
+the credit initialization handshake on ``rq_credit_init`` and
+``rq_credit_init_ack`` (R2-5). They were read against the requirements and
+the specification by a reader who had no part in them, with two short
+simulations of the issue arbiter. The table below gives the five cases
+found, none of them serious.
+
+===== ============================================ ======== ============================================ ============================================
+Case  Failing case                                 Severity Fix or reason                                Test or run
+===== ============================================ ======== ============================================ ============================================
+R3-1  ``core_rst_n`` falls 0.3 ns after an edge    minor    ``rq_credit_init`` is gated by the core      the bench's reset check in every run holds
+      with ``rq_credit_init`` high. The request             reset as ``rq_valid`` is (commit 3e7ca73),   ``rq_credit_init`` and ``rq_valid`` low at
+      stays high until the next edge, so the                and interface section 2.4 says it falls      every edge in reset, the first included;
+      controller samples it from a block in                 with the reset                               ``resets_core`` fails on the RTL before the
+      reset. The handshake recovers.                                                                     fix
+R3-2  Software sets a 20 ms ``TIMEOUT``. A core    minor    Interface section 6.5 now says that the      ``reset_quarantine`` and ``credit_init``
+      reset returns it to the reset value, so               reset returns ``TIMEOUT`` to its reset       read ``TIMEOUT`` at its reset value after
+      tags are freed after 6.3 to 7.3 ms and a              value and that software must write its own   each core reset. The 6.3 ms quarantine
+      20 ms completion to an earlier read                   before the first tag is freed. The register  itself is not simulated (specification,
+      matches a new one.                                    stays in the core domain, like every other   section 13)
+                                                            control register.
+R3-3  A core reset after beat 2 of a four-beat     minor    Interface sections 2.2 and 2.4 now say that  ``credit_init`` case (v): three resets
+      MWr ends the request without ``rq_eop``.              only a core reset can cut a request, and     inside 16-beat writes, with the credit pool,
+      The interface did not say what the                   that the controller discards it with its     ``REQ_COUNT`` and ``rq_sop`` on the next
+      controller does with it.                              credits at step 2                            beat checked
+R3-4  The design documents and the pending list    minor    Documents and pending list brought up to     sign-off with the amended limits (runs/)
+      still gave the IR drop as not run, and the            date, and power and ir run on the layout
+      descriptor record called a 256x64 the same            with 3 mW a ``fakeram_256x64``
+      area as a 256x128.
+R3-5  A scan pattern loads ``credits_open_q`` and  minor    Interface section 2.1 now requires every     None: outside functional use. Integration
+      ``ph_q``, and ``test_mode`` falls with no             reset to be asserted while ``test_mode``     notes, section 5.1, repeat the rule
+      reset. The block sends writes that the                falls and held for its minimum length
+      controller never granted.
+===== ============================================ ======== ============================================ ============================================
+
+The cases below were worked through and held.
+
+* Descriptor memory: a 256x64 is 42.0 um tall against the 75.6 um core,
+  four of them take the 2,809 um2 of two 256x128, and the macro row leaves
+  six pin channels of 28.56 um against the 14 um minimum. ``DESC_COMMIT``
+  writes all four macros in one cycle, so a fetch sees the old or the new
+  descriptor whole. Four macros at 3 mW equal two at 6 mW.
+* Completion data without a rotator: lane addresses built from a 32-byte
+  aligned base never carry past bit 11, the block steps once per valid
+  beat, a 4096-byte read's last byte wraps correctly, and IORd data is
+  expected at lane ``start[4:2]`` in the RTL and the reference model.
+* Tag quarantine: the reset values (all quarantined, ``TAGS_BUSY`` 256,
+  ages zero), a ``TIMEOUT`` write that takes effect at the next visit, tags
+  held by completions in flight, a reset between a tag's take and its
+  hand-out, and a completion in the first cycle after the reset, which is
+  unexpected.
+* Credit handshake: a return sampled at the edge where ``rq_credit_init``
+  falls is ignored and one at the next edge counts (simulated), a reset in
+  each phase and a stale acknowledge recover, nothing issues before the
+  handshake ends, and both new ports are in the request port groups of the
+  constraints and the pin plan.

@@ -60,7 +60,8 @@ descriptor RAMs cannot be wired in R90 within the kit's rules.
 ===============
 
 A ``fakeram_256x64`` holds half of a ``fakeram_256x128`` (256 words of 64
-bits) in the same area, 16.72 x 42 um, so it stands upright in the core.
+bits) in half its area, 16.72 x 42 um against 16.72 x 84 um, so it stands
+upright in the core.
 r08 changes only the wrapper ``ram_256x128`` in a copy of the RTL, to two
 ``fakeram_256x64`` on the low and high 64 bits with the same address and
 controls, and sets ``flow(macros)``, ``floorplan(macro_row)`` and the
