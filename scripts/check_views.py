@@ -4,21 +4,22 @@
 # ===========================================================================
 """Check the hand-off views of the block against its final layout.
 
-    check_views.py --handoff DIR --def FINAL.def --flat DIR --work DIR
-                   --report FILE [--bad-copy]
+    check_views.py --handoff DIR --def FINAL.def --db FINAL.odb --netlist FINAL.v
+                   --spef-slow SPEF --spef-fast SPEF --committed DIR --work DIR
+                   --report FILE --router COMMAND [--bad-copy]
 
 Three parts, each at SS and FF and in both modes:
   sdc     the plain SDC, read in a fresh sta session on the final netlist,
-          times the same worst slacks as the committed SDC
+          times the same slacks as the committed SDC, whose session log
+          (committed_MODE_TAG.log in --committed) wrote it
   model   a wrapper that holds the block as a macro (LEF and Liberty)
           times each interface's worst setup and hold slack within the
-          allowed difference of flat timing
+          allowed difference of the router's flat timing with the same
+          budgets
   pins    every LEF pin has the layer and rectangle of the final DEF's pin
           of that name, and lies clear of the LEF's obstructions
-The flat slacks come from the session that wrote the plain SDC (DIR
---flat, files flat_MODE_TAG.txt). --bad-copy runs the check on copies of
-the views with one Liberty arc 50 ps slower and one LEF pin moved, and
-passes only if the check fails on them.
+--bad-copy runs the check on copies of the views with one Liberty arc 50 ps
+slower and one LEF pin moved, and passes only if it fails on both.
 """
 
 import argparse
