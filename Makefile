@@ -172,7 +172,6 @@ cdc-jitter:
 # and the project's own checks. Each part runs even if one before it failed,
 # and the target fails if any did.
 SIGNOFF_BUILD  ?= $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)
-SIGNOFF_CHECKS ?= cells-final
 
 signoff:
 	@mkdir -p build/checks
@@ -181,7 +180,7 @@ signoff:
 	  $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; failed=1; }; \
 	done; \
 	$(MAKE) --no-print-directory signoff-run || failed=1; \
-	for target in scan-check xcheck xcheck-final $(SIGNOFF_CHECKS); do \
+	for target in scan-check xcheck xcheck-final cells-final $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; failed=1; }; \
 	done; \
 	exit $$failed

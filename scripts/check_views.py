@@ -469,9 +469,20 @@ def check(options, handoff, work, modes, corners):
                 else:
                     difference = modelled - flat
                     verdict = "pass" if abs(difference) <= limit + PRINT_STEP_PS else "FAIL"
+                # The sign-off timer reads the flat layout in OpenSTA, so the model may be
+                # more pessimistic than that, but no more optimistic than the allowance.
+                signoff_flat = plain.get(key, (None,))[0]
+                if modelled is not None:
+                    if signoff_flat is None:
+                        verdict = "FAIL"
+                        faults.append(f"model {name} {' '.join(key)}: no flat OpenSTA slack to compare")
+                    elif modelled - signoff_flat > limit + PRINT_STEP_PS:
+                        verdict = "FAIL"
+                        faults.append(f"model {name} {' '.join(key)}: model {modelled} above the flat OpenSTA "
+                                      f"slack {signoff_flat} by more than {limit} ps")
                 rows.append((key[0], key[1], key[2], tag.upper(), mode, flat, modelled, difference, limit,
-                             plain.get(key, (None,))[0], verdict))
-                if verdict == "FAIL":
+                             signoff_flat, verdict))
+                if verdict == "FAIL" and difference is not None and abs(difference) > limit + PRINT_STEP_PS:
                     faults.append(f"model {name} {' '.join(key)}: flat {flat}, model {modelled} "
                                   f"(at {model[key][1]}), allowed {limit} ps")
             for key in sorted(key for key in set(model) - set(layout) if key[0] != "all"):
@@ -489,7 +500,8 @@ def number(value, digits=3):
 def write_report(path, rows, sdc_rows, compared, pin_faults, faults, revision, allowed_note):
     lines = [f"Views check of build/handoff against the final layout, at {revision}", ""]
     lines.append("Model against flat timing (slacks in ps; flat: the router's timer on the final database and")
-    lines.append("SPEF; model: the wrapper in OpenSTA; OpenSTA: flat in sta, for reference, not judged)")
+    lines.append("SPEF; model: the wrapper in OpenSTA; OpenSTA: flat in sta, which the model may not exceed")
+    lines.append("by more than the allowance)")
     lines.append("")
     header = (f"{'Interface':<9} {'Dir':<4} {'Check':<6} {'Corner':<6} {'Mode':<6} {'Flat':>9} {'Model':>9} "
               f"{'Diff':>7} {'Allowed':>8} {'OpenSTA':>9}  Result")
