@@ -37,9 +37,20 @@ gray_report.tcl       SDC without the write_gray max delay             a late pa
 gray_report.tcl       floorplan database with the final SPEF           _077108_/Y drives a net without parasitics
 check_macro_clocks    r16's final database                             1 of 20 macro clock pins off their clock: ...wclk from ...u_icg
 merge_gds.py          r16's DEF without the SRAM allowance             merge_gds: 3 cells have no layout, such as ['fakeram_256x64', ...
+check_floorplan.py    r20's placement, one inverter of a pair on a     FAIL: chain 2: u_desc_fetch.ram_write[1]$_SDFF_PP0_/SI is not on
+                      scan net made a buffer                           the chain's previous output
+check_views.py        Liberty at SS with rc_valid's setup arc 50 ps    FAULT model func_ss rc in setup: flat 120.314, model 70.419
+                      slower                                           (at rc_sop), allowed 2.45 ps
+check_views.py        LEF with the pin rq_valid moved by 48 nm         FAULT pins rq_valid: LEF [('M5', (60144, 0, 60168, 400))] against
+                                                                       DEF [('M5', (60096, 0, 60120, 400))]
+check_views.py        a session log that is missing                    FAIL: CheckError: missing ..._func_ss.log
 ===================== ================================================ ===================================================================
 
-The last two rows come from r17. check_macro_clocks runs in the clock
+The last two rows above the r20 rows come from r17. The check_floorplan.py
+row from r20 shows the chain walk through inverter pairs, which counts
+the inversions and fails on an odd count. The check_views.py rows come
+from ``make views-check-bad`` on the r20 layout, which plants both faults
+in copies of the views and passes only if the check fails on them. check_macro_clocks runs in the clock
 and finish stages and stops the stage; merge_gds.py ended with status 1.
 The check_gray.py and gray_report.tcl rows come from r18 and are
 described in section 2.
