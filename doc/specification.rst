@@ -651,9 +651,9 @@ grid above the M7 pins adds its drop, the 3 % is the block's share only
 (see the integration notes).
 
 The sign-off IR-drop check, with these macro figures and the workload's
-activity, has not been run on a layout of the committed design. The
-router's own analysis of run r14 gave 0.78 % on VDD and 0.87 % on VSS,
-without the macros' power, so it is an estimate only.
+activity, gave 1.63 % on VDD and 1.41 % on VSS on layout r19, the worst at
+the event FIFO macros near the east edge, with 110.7 mW at TT. The macro
+power is given rather than measured, so the drop is an estimate.
 
 11. Clock tree and skew schedule
 ================================
@@ -904,8 +904,10 @@ on commit dc2b7ec (layout run r19), is as follows.
 * The power and IR-drop checks can't run with the locked macro power and
   stand open. A side configuration passes them on the same layout.
 
-The RTL was frozen at commit f253250 and has changed once since, at
-7e5f441, for the review cases R2-4 and R2-5 (``doc/design_review.rst``).
+The RTL was frozen at commit f253250 and has changed twice since, at
+7e5f441 for the review cases R2-4 and R2-5, and at 3e7ca73 for R3-1,
+which lowers ``rq_credit_init`` with the core reset itself
+(``doc/design_review.rst``).
 A later RTL change needs a reason from a report, a review case or a failing
 test, and CI runs the coverage and mutant checks on every landing.
 
