@@ -16,15 +16,18 @@ uses metal up to M7. It holds twelve SRAM macros of the kit: four
 ``fakeram_256x64`` for the descriptor memory, six ``fakeregfile_128x64``
 and two ``fakeregfile_64x64``. Its function, ports, registers and formats
 are given in the interface specification, and its design in the design
-specification.
+specification. These notes give what the chip needs to place, connect,
+clock, power and time the block from its views alone.
 
 2. Instantiation
 ================
 
 The top module is ``requester``. Its one parameter, ``THREADS``, is 4 in the
 hardened block and must not be overridden. Both link ports use the same
-views, and the block is placed in R0 or MY, which keep the controller
-interfaces on the south edge.
+views. The block is placed in R0 or MY, which keep the controller
+interfaces on the south edge and the trace interface on the north edge.
+MY mirrors the pin order along the edges, and ``requester.pins.csv``
+gives the R0 positions.
 
 For RTL simulation of the chip, the block's sources are ``rtl/*.sv`` with the
 behavioural macro models ``model/*.sv``, one for each of the three macro
@@ -42,19 +45,108 @@ Ports                                   Connect to
 ``core_clk``, ``core_rst_n``            controller user clock and its reset
 ``rq_*``, ``rq_credit_*``               controller request interface, credit
                                         returns and the credit initialization
-                                        handshake (interface, section 2.4)
+                                        handshake (section 5.2)
 ``rc_*``                                controller completion interface
-``s_axil_*``, ``cfg_clk``,              configuration bus, on the clock of section 3
+``s_axil_*``, ``cfg_clk``,              configuration bus, on the clock of section 4
 ``cfg_rst_n``
 ``ev_*``, ``trc_clk``, ``trc_rst_n``    trace memory controller
 ``scan_clk``, ``test_mode``,            chip test controller; ``test_mode`` and
 ``scan_en``, ``scan_in[15:0]``,         ``scan_en`` low in functional operation
-``scan_out[15:0]``
-``VDD``, ``VSS``                        the block's M7 straps (section 7)
+``scan_out[15:0]``                      (section 10)
+``VDD``, ``VSS``                        the block's M7 straps (section 8)
 ======================================= =============================================
 
-3. Clocks
+3. Views
+========
+
+``make handoff`` builds every view below into ``build/handoff/`` from a
+clean checkout, and ``make signoff`` builds them as part of its run. No
+view is committed. The views come from the final routed database of the
+same run, and each Liberty file is written in a session with its corner
+alone loaded.
+
+The table below lists the files.
+
+============================== ==============================================================
+File                           Contents
+============================== ==============================================================
+``requester.gds``              routed block with the cells' layouts, macros as abstracts
+``requester.lef``              abstract: pins on their edge and layer, the M7 supply straps
+                               as pins, and obstructions on M1 to M7 opened one pitch
+                               around each pin
+``requester_ss.lib``           timing model of the boundary at SS, functional mode
+``requester_ff.lib``           the same at FF
+``requester_shift_ss.lib``     timing model at SS, scan shift mode
+``requester_shift_ff.lib``     the same at FF
+``requester.v``                routed netlist with the scan chains
+``requester_ss.spef``          parasitics for the slow corner
+``requester_ff.spef``          parasitics for the fast corner, the same values, since the
+                               kit has one set of extraction rules
+``requester_func_ss.sdc``      plain SDC of the functional mode, budgets resolved at SS
+``requester_func_ff.sdc``      the same, resolved at FF
+``requester_shift_ss.sdc``     plain SDC of the scan shift mode, resolved at SS
+``requester_shift_ff.sdc``     the same, resolved at FF
+``skew_schedule.csv``          scheduled offsets of the SRAM clock pins (section 4.3)
+``requester.pins.csv``         pin order with each pin's edge, layer and centre
+============================== ==============================================================
+
+The handed-off SDC files are plain SDC. The committed constraints count
+the port budgets from the block's mean clock arrival with a helper of the
+sign-off tools, and the hand-off files give the same budgets as numbers
+for each mode and corner, with the case analysis, clock uncertainties and
+exceptions of the committed files. A chip-level timer reads them with the
+final netlist and SPEF without any file of the sign-off installation.
+
+3.1 Views check
+---------------
+
+``make views-check``, which ``make signoff`` runs, instantiates the block
+from its LEF and each Liberty file as a hard macro in a wrapper whose
+ports are the block's, applies the plain SDC's budgets of that mode and
+corner, and takes the worst setup and hold slack of each interface
+(``rq``, ``rc``, ``s_axil``, ``ev`` and ``scan``, inputs and outputs
+apart) in both modes at SS and FF. It compares each with the flat timing
+of the final database and SPEF in the router's timer, which wrote the
+models, and with the flat timing in OpenSTA, the sign-off timer. The model
+must lie within the allowance of the router's flat slack either way, and
+it may be more pessimistic than OpenSTA's but not more optimistic than the
+allowance. The check also compares every LEF pin with the final DEF's pin
+of the same name in layer and rectangle, and reads each plain SDC in a
+fresh OpenSTA session, where it must give the committed SDC's worst
+slacks within 0.01 ps.
+
+The allowance of each row is the sum of three terms, computed from the
+Liberty file of each run:
+
+* the interpolation error of the model's tables, h²/8 times each table's
+  curvature over the 10 to 20 ps of slew that the port drivers give and
+  over the first load interval, where the outputs' 4 fF lies (0 to 0.45 ps);
+* the clock latency that the model folds into each arc, taken as the
+  steepest slope of a clock tree path against its input slew times 5 ps
+  of slew difference between the flat port net and the model's lumped
+  pin (1.2 to 1.9 ps);
+* 1 ps for the port drive cells, whose delay the two timers compute apart.
+
+It comes to 2.2 to 3.3 ps a row. The 5 ps of slew and the 1 ps are
+assumed, not measured. The router's flat timing itself differs from
+OpenSTA's by up to 12 ps (``rc`` inputs, setup at SS) and 52 ps (``scan``
+outputs, hold in shift mode at SS), in each case with the router, and so
+the models, the more pessimistic. The cause was not found.
+
+The check does not cover the following: only the worst slack of each
+interface is compared, so a wrong arc on a pin that is not the worst
+would not show; the reset, clock, ``test_mode`` and ``scan_en`` pins are
+not compared; the models leave out exceptions with ``-through`` or
+``-to``, such as the bounds on the reset paths; and no router has reached
+the opened pins of the LEF at a top. ``make views-check-bad`` shows the
+check failing on a Liberty copy with one arc 50 ps slower and a LEF copy
+with one pin moved by 48 nm (``runs/checks.rst``).
+
+4. Clocks
 =========
+
+4.1 Clocks at the pins
+----------------------
 
 The block needs the clocks listed below at its pins.
 
@@ -72,13 +164,52 @@ Paths between core_clk and cfg_clk are timed inside the block, and its
 cfg_clk tree is delayed at its root to the insertion delay of core_clk.
 The chip must therefore bring both clocks to the block's pins with their
 rising edges aligned, and count any skew between the two pins against the
-block's timing. ``test_mode`` is static. When it is high, every register in
-the block runs on ``scan_clk`` through all three trees, so the trc_clk tree
-is balanced to core_clk in the same way, although trc_clk is asynchronous
-in the functional mode.
+block's timing. trc_clk is synchronized wherever it meets core_clk, so
+its phase at the pin is free. The constraints drive every input, the
+clock pins included, from a BUFx4_ASAP7_75t_R, so the chip's tree must
+deliver an edge at least as fast as that cell's into the pin.
 
-4. Resets
-=========
+4.2 Latency inside the block
+----------------------------
+
+The block's own trees place the registers about 266 ps after the clock
+pin at SS and 171 ps at FF, within a skew of about 29 ps among the
+unscheduled registers that no clock gate drives. The Liberty views fold this latency into every
+arc, so the chip times the block's ports against its own clock at the
+block's pin and must not add it again. The measured figures of the
+release layout are these:
+
+========= ====== ======================= ======================= =========
+Clock     Corner Registers, mean (ps)    Registers, range (ps)   Count
+========= ====== ======================= ======================= =========
+core_clk  SS     266.0                   243.7 to 293.0          11,897
+core_clk  FF     171.3                   158.8 to 184.6          11,897
+cfg_clk   SS     259.9                   258.2 to 261.3          97
+cfg_clk   FF     164.7                   163.8 to 165.7          97
+trc_clk   SS     257.2                   255.3 to 258.4          292
+trc_clk   FF     163.1                   161.4 to 164.6          292
+========= ====== ======================= ======================= =========
+
+The core_clk range includes the registers behind clock gates. The
+figures come from ``make pnr-check-clock`` in the ``make signoff`` run of
+commit bf2f906 (layout r20).
+
+4.3 Skew schedule
+-----------------
+
+Five groups of SRAM clock pins are clocked early or late on purpose, so
+that the SRAM loops close at 1 GHz. The schedule is
+``constraints/skew_schedule.csv``: each group's offset from the mean
+arrival at the unscheduled registers, at SS and at FF, with its reason.
+The schedule lies wholly inside the block and changes no port's timing.
+The chip needs it only to read the block's flat timing, where a group's
+early clock shows as negative skew on the paths into its macros.
+
+5. Resets and start-up
+======================
+
+5.1 Resets
+----------
 
 Each reset is active low and may be asserted at any time without regard to
 its clock. The block releases it through its own two-stage synchronizer, so
@@ -88,20 +219,35 @@ alone leaves the others running, as given in the interface specification
 (section 11). Each port accepts transfers again at most 8 cycles of its own
 clock after its reset input rises.
 
-After a core reset the block sends no request until the controller has
-answered the credit initialization handshake (interface, section 2.4). All
-tags then stay quarantined for one timeout period, so reads wait while
-posted writes go on. At power-up, software can end that quarantine early
-as section 6.5 of the interface describes.
+Every reset must be asserted before ``test_mode`` falls and held for its
+40 ns after it, because a scan test leaves every register in an arbitrary
+state and only a core reset starts the credit initialization and the tag
+quarantine (interface, section 2.1).
 
-5. Pins
-=======
+5.2 Credit initialization and tag quarantine
+--------------------------------------------
+
+After a core reset the block sends no request until the controller has
+answered the four-phase credit initialization handshake on
+``rq_credit_init`` and ``rq_credit_init_ack`` (interface, section 2.4).
+The controller must implement it: a controller that never raises the
+acknowledge stalls the block. A core reset can cut a request between its
+beats, and the controller discards such a request with its credits when
+``rq_credit_init`` rises.
+
+All tags then stay quarantined for one timeout period at the reset value
+of ``TIMEOUT``, 6.3 to 7.3 ms, so reads wait while posted writes go on.
+Software that needs a longer timeout must write ``TIMEOUT`` first after
+the reset. At power-up, software can end the quarantine early as section
+6.5 of the interface describes.
+
+6. Pins, orientation and keep-outs
+==================================
 
 The pins are placed by interface on three edges, as listed below. The pins
 are 24 nm wide and 0.4 um deep, on the routing tracks. Each interface
 places its handshake and control pins first, together, and then its buses.
-The flow writes the full pin order, with each pin's edge, layer and centre,
-to ``requester.pins.csv``, which is handed off with the views (section 8).
+``requester.pins.csv`` gives each pin's edge, layer and centre.
 
 ========================================= ====== ======= ======================
 Ports                                     Edge   Layer   Span from west (um)
@@ -118,13 +264,18 @@ Ports                                     Edge   Layer   Span from west (um)
 ``scan_in``, ``scan_out``                                south edge
 ========================================= ====== ======= ======================
 
-The east edge has no pins. The abstract view blocks M1 to M7 over the whole
-block, so the chip routes over it on M8 and M9 only.
+The east edge has no pins, so another block may abut it. The abstract
+view blocks M1 to M7 over the whole block, so the chip routes over it on
+M8 and M9 only, and reaches the pins from outside the south, north and
+west edges. The block needs no placement halo of its own, since its rows
+are tapped within the block. The chip must leave room to route to the
+pins along each edge that has them: the south edge holds 779 pins at a
+pitch of 0.24 to 0.29 um on M5, the north edge 254 and the west edge 35.
 
-6. Timing at the boundary
+7. Timing at the boundary
 =========================
 
-6.1 Budgets
+7.1 Budgets
 -----------
 
 The port budgets are given below. Each is measured from the block's mean
@@ -161,7 +312,7 @@ flop samples it. Each ``scan_out`` follows the last flop of its chain in
 every mode, so it keeps a nominal output delay on that chain's clock:
 core_clk for chains 0 to 13, cfg_clk for chain 14 and trc_clk for chain 15.
 
-6.2 Clock uncertainty
+7.2 Clock uncertainty
 ---------------------
 
 The block is closed with the setup uncertainties of 30 ps on core_clk,
@@ -169,73 +320,102 @@ The block is closed with the setup uncertainties of 30 ps on core_clk,
 uncertainty on each, and 5 % OCV. Jitter and skew beyond these must be
 budgeted by the chip.
 
-7. Power
+7.3 Slack at the boundary
+-------------------------
+
+The worst slack of each interface on the release layout, from the flat
+timing of the final netlist and SPEF with the committed constraints, is
+given below with the same figure from the Liberty views. The views check
+(section 3.1) compares the two at every interface, corner and mode.
+
+============== ================================ ================================
+Interface      Setup at SS, flat / model (ps)   Hold at FF, flat / model (ps)
+============== ================================ ================================
+``rq_*`` out   223.2 / 223.8                    35.1 / 35.1
+``rq_*`` in    137.3 / 136.9                    55.3 / 55.5
+``rc_*`` in    120.4 / 120.4                    46.4 / 46.7
+``s_axil`` in  452.4 / 450.6                    6.8 / 7.0
+``s_axil`` out 336.8 / 337.3                    136.9 / 137.4
+``ev_*`` in    212.8 / 209.0                    36.2 / 36.7
+``ev_*`` out   387.6 / 387.4                    61.9 / 62.3
+``scan_out``   164.0 / 164.6                    64.0 / 63.9
+============== ================================ ================================
+
+The flat figures are OpenSTA's, in the functional mode. They come from
+``make views-check`` in the ``make signoff`` run of commit bf2f906 (layout
+r20), whose report ``build/checks/views/views.txt`` also holds the shift
+mode, both corners for each check and the router's flat timing. Every row
+passed. The largest difference from the router's flat timing was 2.96 ps
+against an allowance of 3.30 ps, at the ``scan`` outputs' setup in shift
+mode at SS.
+
+8. Power
 ========
 
-7.1 Supply pins
+8.1 Supply pins
 ---------------
 
 The block's supply pins are its vertical M7 straps, 0.544 um wide, which
 run across the whole block. The straps of each net repeat every 10.8 um, and
 VDD and VSS alternate. The chip grid must connect to every strap, from M8.
 
-7.2 IR-drop share
------------------
+8.2 Current and IR-drop share
+-----------------------------
+
+On the sustained workload run at TT, 0.7 V and 1 GHz, the block draws
+110.4 mW, or about 158 mA on each rail (sign-off power check of the
+``make signoff`` run of commit bf2f906). Of that, 88.3 mW is the macros'
+share, which rests on the specification's macro power (3 mW for each
+256x64, 3 mW for each 128x64 and 2 mW for each 64x64) and the kit's
+typical-only macro views, so the figure is an estimate.
 
 The block holds its static IR drop within 3 % of the supply on each rail,
-measured from its M7 pins. The analysis counts 3 mW for each of the four
-256x64 macros, half of the 6 mW given for the planned 256x128, 3 mW for
-each 128x64 and 2 mW for each 64x64, 34 mW in all, with the standard cells
-at the activity of the sustained workload run. The drop of
-the chip's grid from its bumps to these pins adds to the block's, so the
-chip's own IR-drop limit must leave the block its 3 % and keep the rest for
-the grid above it.
+measured from its M7 pins. The sign-off analysis of layout r20 gave
+1.63 % on VDD and 1.41 % on VSS, the worst at the event FIFO
+macros near the east edge. The drop of the chip's grid from its bumps to
+these pins adds to the block's, so the chip's own IR-drop limit must leave
+the block its 3 % and keep the rest for the grid above it.
 
-8. Views
-========
+9. Scan
+=======
 
-The views listed below are handed off, built by ``make`` from a clean
-checkout.
+The block has 16 scan chains, stitched by location after placement.
+They hold 12,280 of the 12,286 registers. The six others are the reset
+synchronizers' flops, whose asynchronous set has no scan equivalent in
+the kit. ``scan_clk`` drives every
+register through the three trees while ``test_mode`` is high, and
+``scan_en`` selects shift. The chains are listed below.
 
-=============================== ====================================================
-View                            Contents
-=============================== ====================================================
-GDS                             routed block with the cells' layouts
-LEF                             abstract with pins, supply straps and obstructions
-Liberty, SS and FF              timing models of the routed block at both corners
-Netlist                         routed Verilog netlist with scan chains
-SPEF, SS and FF                 extracted parasitics at both corners
-SDC                             ``constraints/func.sdc`` and ``constraints/shift.sdc``,
-                                with the skew schedule ``constraints/skew_schedule.csv``
-Pin order                       ``requester.pins.csv``, written by the floorplan
-=============================== ====================================================
+============ ========== ======================
+Chains       Clock      Length (flops)
+============ ========== ======================
+0 to 13      core_clk   849 or 850 each
+14           cfg_clk    95
+15           trc_clk    290
+============ ========== ======================
 
-9. Estimates and open items
-===========================
+The scan flops have only an inverting output, so the value seen at
+``scan_out`` after a shift is inverted once for each flop of the chain.
+``make scan-check`` shifts a pattern through every chain of the final
+netlist in simulation. The reset inputs act directly on every register
+in shift mode, bypassing the synchronizers, so they must stay high while
+a pattern shifts.
 
-The following figures are estimates, and the chip's margins should allow
-for them.
+10. Not checked
+===============
 
-* The macros' Liberty views are typical only. Timing through them carries a
-  10 % derate at both corners, so the block's internal closure and its
+The chip should allow for the following.
+
+* The macros' Liberty views are typical only. Timing through them carries
+  a 10 % derate at both corners, so the block's internal closure and its
   Liberty views rest on that derate. The port arcs do not pass through a
   macro, because every port has a register behind it.
-* The macro power figures of section 7.2 are given, not measured, and the
-  IR drop rests on them. The sign-off IR-drop check has not been run on a
-  layout of the committed design. The router's own analysis of run r14,
-  without the macros' power, gave 0.78 % on VDD and 0.87 % on VSS.
-* The skew offsets at FF were measured on the extracted layouts of runs
-  r13 and r14 and are applied as expected values.
-
-The latest layout of the committed design, run r16, holds 54,297 standard
-cells without taps and fillers, and with the macros they take 57 % of the
-core. It passed the sign-off slack check with 37.1 ps of setup and 5.3 ps
-of hold slack over both modes and both corners, with hold repaired in the
-shift mode as well, and the electrical, placement, macros, grid, routing
-and clocks checks. Its power, antenna, DRC and LVS checks have not been
-run.
-
-Until the block is signed off, its open items stand in
-``signoff/pending``, and views built before then serve floorplanning only.
-Every testbench run passes. The one open item is the mutant run, which
-catches 25 of 30 mutants against the 26 it must catch.
+* Power and IR drop rest on the specification's macro power, not on a
+  measured figure.
+* The skew offsets at FF are measured on each layout and held to the
+  schedule within the tolerance of the clock check, not designed per
+  corner.
+* The block has no ATPG patterns. The scan chains were shifted in
+  simulation only.
+* Crosstalk and electromigration were not analysed. The kit has no
+  antenna rules, so no antenna check applies.

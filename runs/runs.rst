@@ -71,4 +71,4 @@ slew, as its record says, and r18 passes it.
   in r19, the first layout built by ``make signoff`` from a clean clone.
 * ``r20_port_register_placement.rst``: the placement around the moved
   port registers and the reset inputs' buffers in r20.
-* ``signoff_runs.rst``: the whole sign-off runs on r15, r18 and r19.
+* ``signoff_runs.rst``: the whole sign-off runs on r15, r18, r19 and r20.

@@ -123,3 +123,141 @@ gate-level runs include the new throughput and credit parts of
 figures, two of them new (the two-thread read and two-group throughput,
 256 Gb/s each). The layout figures are those of the third run.
 
+
+5. Power and IR drop with the amended limits, layout r19
+========================================================
+
+The specification's limits now give 3 mW to each ``fakeram_256x64``, half
+of the 6 mW of a 256x128, in place of the entry for ``fakeram_256x128``
+that matched no macro of the layout. The configuration's own line for the
+same power was dropped, since the included limits now hold it. A run of
+``--only power,ir`` on the r19 layout then passed both checks, and failed
+only on the two pending rows that no longer had anything to cover:
+
+.. code-block:: text
+
+   FAIL  power        5 of 6 items passed, 329 s
+           fail pending/*: nothing fails under the pending row requester:power: remove the row
+   FAIL  ir           2 of 3 items passed, 448 s
+           fail pending/*: nothing fails under the pending row requester:ir: remove the row
+   figures: power_mw=110.67
+
+The pending list and the side configuration ``requester_power.toml`` were
+removed (commit 5b57474). The drop was 1.63 % on VDD and 1.41 % on VSS.
+
+6. Sixth run, make signoff from a clean clone, layout r20
+=========================================================
+
+6.1 Verdict
+-----------
+
+``make signoff SIGNOFF_FLAGS='--record -j 12'`` ran once from a clean clone
+of commit bf2f906, placed beside the locked limits so that the lock check
+compared them. It rebuilt synthesis, the equivalence proofs, every layout
+stage to the GDS (layout r20), the hand-off views, the sign-off command and
+every own check in 26 minutes 47 seconds, with no step failing. The
+command passed every check that had anything to judge:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        45 of 45 items passed, 265 s
+   PASS  power        5 of 5 items passed, 763 s
+   PASS  ir           2 of 2 items passed, 847 s
+   PASS  mutants      2 of 2 items passed, 987 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS requester: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The own checks printed the following.
+
+.. code-block:: text
+
+   scan: 16 chains, 12280 flops, lengths 95 to 850
+   xcheck rtl: PASS
+   xcheck netlist: PASS
+   check_floorplan: PASS
+   check_clock: PASS
+   hold buffers: 5310 cells, 428.6 um2 of 8518.8 um2, 5.03% against 8%; worst hold slack at FF 5.3 ps
+   check_vt_mix: PASS
+   check_distances: PASS
+   check_gray: PASS
+   LEF pins against the final DEF: 1070 pins compared, 0 faults
+   VIEWS CHECK: PASS
+
+6.2 Checks with nothing to judge
+--------------------------------
+
+Six checks reported that they had nothing to judge, each with the reason
+quoted below.
+
+=========== ================================================================
+Check       Stated reason
+=========== ================================================================
+frozen      the configuration freezes nothing
+antenna     the kit has no antenna rules
+rebuilt     no [[rebuilt]] view is listed
+levels      no macro is a hardened block with a gds and no netlist
+faults      no [[fault]] is listed for this run
+record      24 figures were written to runs/signoff.csv, not compared
+=========== ================================================================
+
+The configuration freezes nothing, because no ECO follows the routed
+database. No view is committed, so none is compared with a rebuilt one.
+The block holds no hardened block of its own. No fault special to this
+project is planted. The record check compares nothing in a run with
+``--record``, which writes ``runs/signoff.csv``.
+
+6.3 Worst paths
+---------------
+
+The table below gives the worst setup path at SS and the worst hold path
+at FF of each mode, from the command's reports.
+
+====== ============ ================================================ ================================================ ==========
+Mode   Check        Start                                            End                                              Slack
+====== ============ ================================================ ================================================ ==========
+func   setup, SS    ``u_cpl_path.u_expected_pattern.mix_q[7][21]``   ``u_cpl_path.u_expected_pattern.sum_q[7][31]``   +116.3 ps
+func   hold, FF     ``u_cpl_path.u_cpl_check.s0_byte_count[2]``      ``u_req_build.g_header[3].header[76]``, SI       +5.4 ps
+shift  setup, SS    ``cfg_rst_n``                                    ``s_axil_wready``                                +1,218.1 ps
+shift  hold, FF     ``u_cpl_path.u_cpl_check.s0_byte_count[2]``      ``u_req_build.g_header[3].header[76]``, SI       +5.4 ps
+====== ============ ================================================ ================================================ ==========
+
+The functional setup path is the pattern generator's adder, from a mixed
+word to its 32-bit sum. The shift setup path runs from the configuration
+reset, which bypasses its synchronizer in shift mode, to an AXI4-Lite
+ready output, against the 10 ns scan_clk period.
+
+Both hold figures come from the same scan hop. The launching flop's clock
+arrives at 141.6 ps at FF, and the capturing register sits behind the
+clock gate of ``g_header[3]``, whose branch arrives at 180.0 ps, 38 ps
+later. The ECO's hold repair stops at its margin of 2 ps, and extraction
+adds the rest. The timer checks the hop in the functional mode too,
+where the scan enable is held low by case analysis. In r19
+the worst hold was +5.8 ps in shift mode, set by the input ``rc_hdr[47]``
+at its minimum delay of 0 ps to ``u_cpl_path.u_cpl_check.s0_req_id[11]``,
+whose clock arrived 35 ps after the mean arrival that the budget counts
+from.
+
+6.4 Figures
+-----------
+
+The table below compares the record of this run with that of r19. Every
+figure rests on the typical-only SRAM views and is an estimate.
+
+=========================== ============ ============
+Figure                      r19          r20
+=========================== ============ ============
+setup slack, ns             0.0877       0.1163
+hold slack, ns              0.0058       0.0054
+cell area, um2              8546.2       8518.8
+wire length, um             460,789      452,091
+power at TT, mW             110.67       110.43
+IR drop, VDD, VSS, %        1.63, 1.41   1.63, 1.41
+synthesized cells           44,022       44,009
+coverage, lines, branches % 99.05, 97.45 99.05, 97.69
+mutants caught of 30, 20   29, 19       29, 19
+checks passed               26           28
+=========================== ============ ============
+
+The two mutant survivors are those of r19 (specification, section 13).
+``runs/signoff.csv`` holds this run's figures.
