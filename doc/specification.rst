@@ -880,15 +880,14 @@ pointer buses, and the placed design against the floorplan and scan plan.
 The block is flat, so no timing across a hierarchy is needed.
 
 The status of these checks on the committed design, from ``make signoff``
-on commit dc2b7ec (layout run r19), is as follows.
+on commit bf2f906 (layout run r20), is as follows. The sign-off command
+gave SIGNOFF PASS with the locked limits compared.
 
 * All twelve testbench runs pass, and so do they on the synthesized and
   the final netlist from four starts each. Coverage is 99.05% of lines and
-  97.45% of branches.
+  97.69% of branches.
 * The mutant check catches 29 of 30 drawn mutants and 19 of 20 in control
-  logic, above its bars of 26 and 14, since ``two_threads`` and
-  ``credits`` gained their last parts (the run of ``make signoff`` on
-  r19, before them, caught 27 and 17).
+  logic, above its bars of 26 and 14.
   The two survivors change no port for resets of the minimum length. A
   trace-side read pointer that keeps its value for the first edge of its
   reset reaches the write side only after the write side is in reset
@@ -898,11 +897,11 @@ on commit dc2b7ec (layout run r19), is as follows.
 * The equivalence proofs of the synthesized and the placed netlist pass
   with every unknown value of the reference matched for each value it can
   take.
-* The sign-off command's slack, electrical, clocks, routing, DRC and LVS
-  checks pass on r19, with +87.7 ps of setup and +5.8 ps of hold slack
-  over both modes and both corners, and so does every own check.
-* The power and IR-drop checks can't run with the locked macro power and
-  stand open. A side configuration passes them on the same layout.
+* The sign-off command's slack, electrical, clocks, routing, DRC, LVS,
+  power and IR-drop checks pass on r20, with +116.3 ps of setup and
+  +5.4 ps of hold slack over both modes and both corners, 110.4 mW at TT
+  and 1.63 % of IR drop, and so does every own check, the views check
+  included.
 
 The RTL was frozen at commit f253250 and has changed twice since, at
 7e5f441 for the review cases R2-4 and R2-5, and at 3e7ca73 for R3-1,
