@@ -191,9 +191,9 @@ R3-3  A core reset after beat 2 of a four-beat     minor    Interface sections 2
       MWr ends the request without ``rq_eop``.              only a core reset can cut a request, and     inside 16-beat writes, with the credit pool,
       The interface did not say what the                   that the controller discards it with its     ``REQ_COUNT`` and ``rq_sop`` on the next
       controller does with it.                              credits at step 2                            beat checked
-R3-4  The design documents and the pending list    minor    Documents and pending list brought up to     sign-off with the amended limits (runs/)
-      still gave the IR drop as not run, and the            date, and power and ir run on the layout
-      descriptor record called a 256x64 the same            with 3 mW a ``fakeram_256x64``
+R3-4  The design documents and the pending list    minor    Documents and pending list brought up to     power and ir pass with the amended limits
+      still gave the IR drop as not run, and the            date, and power and ir run on the layout     (``runs/signoff_runs.rst``, sections 5
+      descriptor record called a 256x64 the same            with 3 mW a ``fakeram_256x64``               and 6)
       area as a 256x128.
 R3-5  A scan pattern loads ``credits_open_q`` and  minor    Interface section 2.1 now requires every     None: outside functional use. Integration
       ``ph_q``, and ``test_mode`` falls with no             reset to be asserted while ``test_mode``     notes, section 5.1, repeat the rule
