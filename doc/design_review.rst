@@ -189,7 +189,7 @@ R3-2  Software sets a 20 ms ``TIMEOUT``. A core    minor    Interface section 6.
                                                             control register.
 R3-3  A core reset after beat 2 of a four-beat     minor    Interface sections 2.2 and 2.4 now say that  ``credit_init`` case (v): three resets
       MWr ends the request without ``rq_eop``.              only a core reset can cut a request, and     inside 16-beat writes, with the credit pool,
-      The interface did not say what the                   that the controller discards it with its     ``REQ_COUNT`` and ``rq_sop`` on the next
+      The interface did not say what the                    that the controller discards it with its     ``REQ_COUNT`` and ``rq_sop`` on the next
       controller does with it.                              credits at step 2                            beat checked
 R3-4  The design documents and the pending list    minor    Documents and pending list brought up to     power and ir pass with the amended limits
       still gave the IR drop as not run, and the            date, and power and ir run on the layout     (``runs/signoff_runs.rst``, sections 5

@@ -40,7 +40,7 @@ r16   r15 on later RTL, sign-off slack        final     +37.1        0     +5.3 
 r17   own-net SRAM clocks, empty SRAM cells   final     +70.6        0     +3.5         0          0     13347 um2, 57%
 r18   scan enable tree repaired, RTL f253250  final     +61.6        0     +5.3         0          0     13477 um2, 58%
 r19   reset and credit RTL, make signoff      final     +87.7        0     +5.8         0          0     13509 um2, 58%
-r20   fan-in placed after the port registers final     +116.3       0     +5.4         0          0     13481 um2, 58%
+r20   fan-in placed after port registers      final     +116.3       0     +5.4         0          0     13481 um2, 58%
 ===== ======================================= ========= ============ ===== ============ ========== ===== ==================
 
 A dot means the run changed the routing only, so its timing and area are

@@ -255,7 +255,7 @@ power at TT, mW             110.67       110.43
 IR drop, VDD, VSS, %        1.63, 1.41   1.63, 1.41
 synthesized cells           44,022       44,009
 coverage, lines, branches % 99.05, 97.45 99.05, 97.69
-mutants caught of 30, 20   29, 19       29, 19
+mutants caught of 30, 20    29, 19       29, 19
 checks passed               26           28
 =========================== ============ ============
 
