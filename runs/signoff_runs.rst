@@ -261,3 +261,31 @@ checks passed               26           28
 
 The two mutant survivors are those of r19 (specification, section 13).
 ``runs/signoff.csv`` holds this run's figures.
+
+7. Release run, layout r20
+==========================
+
+The release run of the sign-off command, ``signoff run
+signoff/requester.toml --release -j 12``, ran in the same clean clone as
+the sixth run, beside the locked limits, after it was brought to commit
+eb7c575. Between bf2f906 and eb7c575 only documents, run records,
+``runs/signoff.csv`` and ``tools/README.rst`` changed, so the build of the
+sixth run stood for this commit. The run took 19 minutes and applied the
+release bars, under which an open item fails. Nothing was open:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        18 of 18 items passed, 502 s
+   PASS  power        5 of 5 items passed, 741 s
+   PASS  ir           2 of 2 items passed, 832 s
+   PASS  mutants      2 of 2 items passed, 880 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       26 of 26 items passed, 0 s
+   figures: ... power_mw=110.43 period_ns=1 setup_slack_ns=0.1163 hold_slack_ns=0.005359 ...
+   SIGNOFF PASS requester: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compared the run's 26 main figures with those that the
+sixth run wrote to ``runs/signoff.csv`` and found each within its bound.
+The five checks with nothing to judge gave the reasons quoted in section
+6.2. Commit eb7c575 is release 1.0.
