@@ -190,7 +190,13 @@ trc_clk   SS     257.2                   255.3 to 258.4          292
 trc_clk   FF     163.1                   161.4 to 164.6          292
 ========= ====== ======================= ======================= =========
 
-The core_clk range includes the registers behind clock gates. The
+In the Liberty views the latency shows in every arc, which counts from
+the block's clock pin. At the tables' first index, the clock-to-output
+delay of ``rq_valid`` is 506 to 561 ps at SS and 289 to 321 ps at FF, and
+``rc_valid`` needs 108 to 131 ps of setup and 131 to 135 ps of hold at SS
+(20 to 32 ps and 107 ps at FF), as the 266 ps of tree at SS moves the
+sampling edge later. The core_clk range includes the registers behind
+clock gates. The
 figures come from ``make pnr-check-clock`` in the ``make signoff`` run of
 commit bf2f906 (layout r20).
 
