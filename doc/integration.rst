@@ -128,10 +128,11 @@ Liberty file of each run:
 * 1 ps for the port drive cells, whose delay the two timers compute apart.
 
 It comes to 2.2 to 3.3 ps a row. The 5 ps of slew and the 1 ps are
-assumed, not measured. The router's flat timing itself differs from
-OpenSTA's by up to 12 ps (``rc`` inputs, setup at SS) and 52 ps (``scan``
-outputs, hold in shift mode at SS), in each case with the router, and so
-the models, the more pessimistic. The cause was not found.
+assumed, not measured. The router's flat timing itself is up to 49.5 ps
+more pessimistic than OpenSTA's at the ``scan`` outputs' hold in shift
+mode at SS, 10.7 ps at FF, and within 6 ps elsewhere on layout r20, so
+the models are too. At no row were the models more than 2.5 ps more
+optimistic than OpenSTA. The cause of the difference was not found.
 
 The check does not cover the following: only the worst slack of each
 interface is compared, so a wrong arc on a pin that is not the worst
