@@ -44,13 +44,17 @@ check_views.py        Liberty at SS with rc_valid's setup arc 50 ps    FAULT mod
 check_views.py        LEF with the pin rq_valid moved by 48 nm         FAULT pins rq_valid: LEF [('M5', (60144, 0, 60168, 400))] against
                                                                        DEF [('M5', (60096, 0, 60120, 400))]
 check_views.py        a session log that is missing                    FAIL: CheckError: missing ..._func_ss.log
+check_views.py        Liberty at SS with every rc_* setup arc 50 ps    FAULT model func_ss rc in setup: model 170.419 above the flat
+                      faster, on r20                                   OpenSTA slack 120.351 by more than 2.45 ps
 ===================== ================================================ ===================================================================
 
 The last two rows above the r20 rows come from r17. The check_floorplan.py
 row from r20 shows the chain walk through inverter pairs, which counts
 the inversions and fails on an odd count. The check_views.py rows come
 from ``make views-check-bad`` on the r20 layout, which plants both faults
-in copies of the views and passes only if the check fails on them. check_macro_clocks runs in the clock
+in copies of the views and passes only if the check fails on them. The
+last row was run by hand on a copy of r20's views, to show the
+comparison with flat OpenSTA failing on optimistic models. check_macro_clocks runs in the clock
 and finish stages and stops the stage; merge_gds.py ended with status 1.
 The check_gray.py and gray_report.tcl rows come from r18 and are
 described in section 2.
