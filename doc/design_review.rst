@@ -168,10 +168,10 @@ Four changes to the architecture came after the plan's review: the
 descriptor memory on four ``fakeram_256x64`` (DR-17), no completion-side
 rotator (DR-18), the quarantine of every tag after a core reset (R2-4) and
 the credit initialization handshake on ``rq_credit_init`` and
-``rq_credit_init_ack`` (R2-5). They were read against the requirements and
-the specification by a reader who had no part in them, with two short
-simulations of the issue arbiter. The table below gives the five cases
-found, none of them serious.
+``rq_credit_init_ack`` (R2-5). A reading of them against the requirements
+and the specification, apart from their design and with two short
+simulations of the issue arbiter, gave the five cases in the table below,
+none of them serious.
 
 ===== ============================================ ======== ============================================ ============================================
 Case  Failing case                                 Severity Fix or reason                                Test or run
