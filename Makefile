@@ -22,6 +22,7 @@ FORCE:
 include tools/tools.mk
 -include flow/flow.mk
 -include formal/model.mk
+-include eco/eco.mk
 
 # ---------------------------------------------------------------------------
 # Synthesis
