@@ -625,3 +625,63 @@ Last completion of a request and      The later completion is unexpected and
 another completion to its tag one or  changes no state
 two cycles later
 ===================================== ===========================================
+
+13. Revision for ECO 1
+======================
+
+Release 1.1 is release 1.0 with ECO 1, which reports poisoned completions.
+Sections 1 to 12 describe release 1.0 and stand unchanged for it. In
+release 1.1 they hold with the changes of this section, and nothing else
+differs at the ports or registers.
+
+13.1 Completion header
+----------------------
+
+Bit 76 of ``rc_hdr``, reserved in 4.1, becomes the field below. Bits 95:77
+stay reserved.
+
+========== =========== ==========================================================
+Bits       Field       Description
+========== =========== ==========================================================
+76         poisoned    High when the completion's data is poisoned (EP)
+========== =========== ==========================================================
+
+``rc_hdr[76]`` is timed like the other ``rc_*`` inputs and is captured by a
+port register of its own.
+
+13.2 Header check
+-----------------
+
+The table of 6.2 gains one check, after ``lower_addr``.
+
+================ =========================================================
+Check            Passes when
+================ =========================================================
+poisoned         ``poisoned`` is low
+================ =========================================================
+
+It is checked and reported as the other header checks are: only for a
+completion to a busy tag (one that passes the ``unexpected`` check), only on
+the completion's first beat, and as a completion fault event (7.1). A
+poisoned completion is otherwise handled as one that is not poisoned. Its
+running state, the end of its request (6.3), the compare of its payload and
+its count in ``CPL_BEATS`` (6.4) are those of release 1.0, and each other
+check that fails is reported in the same event. An unexpected completion is
+reported as in release 1.0, with bit 22 clear, whether it is poisoned or
+not. This covers a completion to a free or quarantined tag.
+
+13.3 Event record
+-----------------
+
+Bit 22 of the record of 7.1, zero in release 1.0, becomes the field below.
+Bits 31:23 stay zero.
+
+========== =========== ==========================================================
+Bits       Field       Description
+========== =========== ==========================================================
+22         poisoned    Completion fault: the completion was poisoned
+========== =========== ==========================================================
+
+A completion fault event is made for each beat in which any check of 6.2,
+13.2 or 6.4 failed, so a poisoned completion to a busy tag always makes an
+event on its first beat.
