@@ -222,3 +222,96 @@ The cases below were worked through and held.
   each phase and a stale acknowledge recover, nothing issues before the
   handshake ends, and both new ports are in the request port groups of the
   constraints and the pin plan.
+
+4. ECO 1: poisoned completions
+==============================
+
+ECO 1 makes ``rc_hdr[76]`` the poisoned bit of a completion, checks it after
+``lower_addr`` and reports it in bit 22 of a completion fault event
+(interface, section 13). A reading of the change, apart from its design,
+held the patched completion checker against that revision and against
+sections 4.1, 6.2 to 6.5, 7.1, 7.2 and 12 of release 1.0, and followed the
+bit through the event merge and the event FIFO to ``ev_data``. Where a
+reading alone did not settle a case, it was simulated. Release 1.0's twelve
+testbench runs were repeated on the changed RTL. They were then run on a
+temporary copy of the testbench whose completer poisons 30 to 50 % of
+completions and whose checker model expects bit 22, together with
+``cpl_close``, ``reset_quarantine`` and a mode that puts up to five faults
+on one completion. A short simulation of the event log alone covered the
+merge with a timeout. Nothing from these simulations is committed, and the
+testbench's own poisoned cases come with ECO 1's testbench change.
+
+No fault was found. The cases below were worked through and held.
+
+* Forwarding window. The bit is not part of the running state, so S2's
+  forwarding from S3, W and H carries only the bytes still expected and the
+  next address, and each completion's bit moves from S0 to S3 with its own
+  header. In the runs of the copy every one of 14,441 headers in S2 held its
+  own captured bit. Among them were 262 pairs of completions to one tag with
+  different bits and a live second one, captured 1 cycle (23 pairs), 2
+  (137), 3 (35) and 4 cycles (67) apart. Simulated.
+* Unexpected completions. The flags are masked by ``live``, so a completion
+  to a free tag, to a tag whose request has not sent its first beat, or to a
+  quarantined tag makes a kind 3 event with bits 16 to 22 clear. In the copy
+  1,091 poisoned unexpected completions did so: strays in ``faults_events``,
+  late completions after a timeout in ``timeout``, tags quarantined by a core
+  reset in ``resets_core`` and ``reset_quarantine``, and the completions of
+  ``cpl_close`` one and two cycles after the one that ended the read, one of
+  them right behind a poisoned last completion. Simulated, except the tag
+  whose request has not sent its first beat, which was read.
+* Several failures at once. The six header flags are formed in S2 in one
+  cycle and registered together, so a poisoned completion that fails other
+  checks makes one event on its first beat with every failing bit set. With
+  up to five faults on a completion (``faults_events``, seeds 12 and 31),
+  status, byte count, lower address, overrun and poisoned (bits 17, 18, 19,
+  21 and 22) were reported in one event, and so were byte count, lower
+  address, payload, overrun and poisoned (bits 18 to 22). A status other
+  than SC turns off the payload compare as in release 1.0, so a payload
+  fault never appears beside a status fault. Simulated.
+* Poisoned completions of several beats. ``live`` is high only on a header,
+  so bit 22 is set in the first beat's event alone, and a payload mismatch
+  in a later beat makes an event with bit 20 set and bit 22 clear. The copy
+  made 40 such later-beat events. Simulated.
+* Running state, end of a request and counters. The bit feeds only the S3
+  flags. The bytes still expected, the next address, the release, the
+  compare enable, ``CPL_BEATS`` and ``READS_DONE`` are those of release 1.0,
+  and the copy's runs checked both counters against the model. Read and
+  simulated.
+* I/O and configuration requests. A poisoned completion of IORd, IOWr,
+  CfgRd0 or CfgWr0 still ends its request, and CfgRd0 payload is neither
+  compared nor counted. In the copy's ``io_cfg`` 280 poisoned completions
+  made 280 events with bit 22. Simulated.
+* Core reset between capture and report. The flags in S3, D4 and D5 are
+  reset. The bit's registers in S0 to S2 are not, but ``live`` needs
+  ``s2_valid``, which is reset, and after the reset the bit and ``s0_valid``
+  are loaded at the same edge, so a stale bit reaches no event. The copy's
+  ``resets_core`` passed on seeds 10 and 23. Whether a reset fell on a
+  poisoned header in flight was not checked, so this case rests on the
+  reading.
+* Timeout scan borrowing S0. A lookup is granted only in a cycle without a
+  header at ``rc_*``. The S0 bit register loads in every cycle, but only a
+  header in S2 reaches the flags, so bit 76 high in an idle cycle, a later
+  beat or a lookup cycle sets nothing. Release 1.0's testbench drives random
+  ``rc_hdr`` in idle cycles and later beats and fails any event with bits
+  31:22 set, and its twelve runs passed on the changed RTL. Simulated.
+* Event path. The event log takes the checker's record whole, the timeout
+  and parked records hold zeros in bits 31:16, and bits 31:0 pass to the
+  FIFO unchanged. The simulation of the event log sent a poisoned record
+  beside a timeout, while the park loaded, while it was full, and into a
+  full FIFO. Bit 22 reached the FIFO input each time, the parked timeouts
+  had it clear, and ``EVENT_COUNT`` rose by 6 with ``EVENT_DROPS`` by 1. In
+  the copy's runs about 9,300 events with bit 22 reached ``ev_data``, with
+  random ``ev_ready`` in ``ready_toggle``, and in the runs that passed each
+  matched the model. Simulated.
+* Record layout. Bit 22 is the sixth flag, bits 31:23 are the nine zero
+  bits and the record stays 96 bits. The changed checker has no Verilator
+  lint warnings, as before. Read.
+
+Four runs of the copy failed on checks written for release 1.0 that expect
+well-formed traffic to make no event. These are ``workload`` (events in the
+workload), ``io_cfg`` (the count of I/O fault events), ``timeout`` (the
+sweep's completion, which is checked normally and so reports the bit) and
+``resets_domains``, where poisoned events met the full FIFO of the capacity
+check and were dropped and counted. Each extra event was the one section 13
+asks for. ECO 1's testbench change must allow for these events where it
+poisons those runs.
