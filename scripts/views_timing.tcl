@@ -38,6 +38,50 @@ proc corner_library {family vt} {
   return [lindex $found 0]
 }
 
+# OpenSTA drops an arc without a condition once another arc between the
+# same pins has a condition that holds. The kit's clock gates carry the
+# rising edge from CLK to GCLK in such an arc alone, beside a falling arc
+# under ENA+(!ENA*SE), so with scan_en held high no rising clock passed a
+# gate and the registers behind the gates went untimed in shift mode. The
+# sta sessions read the sequential cells from a temporary copy whose GCLK
+# arcs carry no condition, which times the gates as the router does.
+proc read_gate_liberty {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+
+  set condition {(timing \(\) \{[^\{]*)\n[ \t]*(?:when|sdf_cond) : "[^"]*";}
+  set removed 0
+  foreach range [lreverse [regexp -all -indices -inline {\n  cell \(ICG\w+\) \{} $text]] {
+    set first [string first "pin (GCLK)" $text [lindex $range 1]]
+    set last [string first "\n    pin (" $text $first]
+    set next_cell [string first "\n  cell (" $text $first]
+    if {$first < 0 || ($next_cell >= 0 && $next_cell < $first)} {
+      error "clock gate without a GCLK pin in $path"
+    }
+    if {$last < 0 || ($next_cell >= 0 && $next_cell < $last)} {
+      set last $next_cell
+    }
+    set pin [string range $text $first [expr {$last - 1}]]
+    while {[set count [regsub -all $condition $pin {\1} pin]] > 0} {
+      incr removed $count
+    }
+    set text [string replace $text $first [expr {$last - 1}] $pin]
+  }
+  if {$removed == 0} {
+    error "no clock gate arc condition found in $path"
+  }
+
+  set handle [file tempfile copy /tmp/views_gates.lib]
+  puts -nonewline $handle $text
+  close $handle
+  try {
+    read_liberty $copy
+  } finally {
+    file delete $copy
+  }
+}
+
 # ---------------------------------------------------------------------------
 # Design
 # ---------------------------------------------------------------------------
@@ -58,7 +102,11 @@ if {[catch {
   } else {
     foreach vt $flow(vts) {
       foreach {family release} $flow(cell_libraries) {
-        read_liberty [corner_library $family $vt]
+        if {$family eq "SEQ"} {
+          read_gate_liberty [corner_library $family $vt]
+        } else {
+          read_liberty [corner_library $family $vt]
+        }
       }
     }
     foreach macro $flow(macros) {
@@ -103,6 +151,24 @@ set interfaces {rq rq_* rc rc_* s_axil s_axil_* ev ev_* scan {scan_in[*] scan_ou
 if {[catch {
   puts "VIEWS worst setup [worst_slack max out]"
   puts "VIEWS worst hold [worst_slack min out]"
+
+  # Each clock gate passes every edge that reaches its CLK pin
+  if {$role in {committed plain}} {
+    foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+      set arrival {}
+      foreach pin [get_pins -of_objects $gate] {
+        foreach edge {rise fall} {
+          dict set arrival [get_property $pin lib_pin_name] $edge [get_property $pin arrival_max_$edge]
+        }
+      }
+      foreach edge {rise fall} {
+        if {[dict get $arrival CLK $edge] ne "-INF" && [dict get $arrival GCLK $edge] eq "-INF"} {
+          error "no $edge clock edge passes clock gate [get_full_name $gate]"
+        }
+      }
+    }
+  }
+
   foreach {name pattern} $interfaces {
     foreach direction {in out} {
       set kind [dict get {in input out output} $direction]
