@@ -92,3 +92,39 @@ $(SIM_CELLS):
 	@mkdir -p $(dir $@)
 	@gatesyn models $(foreach lib,$(call slow_libs,RVT LVT SLVT),--lib $(lib)) -o $@ > $@.log 2>&1 \
 	  || { cat $@.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# ECO 1
+# ---------------------------------------------------------------------------
+
+# The patched copy of the sources is synthesized by the same script, run
+# from the copy's folder so that it reads the copy's RTL.
+ECO1_SYNTH_DIR     := build/eco1/synth
+ECO1_SYNTH_NETLIST := $(ECO1_SYNTH_DIR)/requester.v
+ECO1_RTL_FILES      = $(sort $(wildcard build/eco1/src/rtl/*.sv))
+
+$(ECO1_SYNTH_DIR)/synth.stamp: FORCE build/eco1/src/design.json
+	@mkdir -p $(@D)
+	@$(STAMP) $@ --text "$(SYNTH_SETTINGS)" tools/synth.tcl constraints/func.sdc build/eco1/src/rtl/*.sv
+
+$(ECO1_SYNTH_NETLIST): $(ECO1_SYNTH_DIR)/synth.stamp
+	@rm -f $@
+	@mkdir -p build/eco1/src/constraints
+	@cp constraints/func.sdc build/eco1/src/constraints/func.sdc
+	@echo "synthesis of ECO 1: $(SYNTH_FLAVOURS), $(SYNTH_JOBS) threads"
+	@cd build/eco1/src && gatesyn --run-record $(CURDIR)/$(ECO1_SYNTH_DIR)/run.json $(CURDIR)/tools/synth.tcl \
+	    out=$(CURDIR)/$(ECO1_SYNTH_DIR) threads=$(SYNTH_JOBS) flavours="$(SYNTH_FLAVOURS)" $(SYNTH_PARAMETERS) \
+	    > $(CURDIR)/$(ECO1_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(CURDIR)/$(ECO1_SYNTH_DIR)/synth.log; echo "synthesis of ECO 1: FAIL"; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001" $(ECO1_SYNTH_DIR)/synth.log | sed 's/^Note: //'
+
+# The patched RTL against its synthesized netlist
+build/equiv/eco1_synth/pass: $(ECO1_SYNTH_NETLIST) tools/equiv.sh tools/equiv.yaml
+	@EQUIV_LIBS="$(call slow_libs,$(SYNTH_FLAVOURS)) $(MACRO_LIBS)" $(EQUIV_ENV) RTL_FILES="$(ECO1_RTL_FILES)" \
+	  tools/equiv.sh eco1_synth $(ECO1_SYNTH_NETLIST) $(ECO1_SYNTH_DIR)/stages 0
+
+# The ECO's final netlist against the patched RTL, with scan held off as
+# for the release's placed netlist
+build/equiv/eco1_final/pass: build/eco1/pnr/final.v $(ECO1_SYNTH_NETLIST) tools/equiv.sh tools/equiv.yaml tools/drop_ports.py
+	@EQUIV_LIBS="$(call slow_libs,RVT LVT SLVT) $(MACRO_LIBS)" $(EQUIV_ENV) RTL_FILES="$(ECO1_RTL_FILES)" \
+	  tools/equiv.sh eco1_final build/eco1/pnr/final.v $(ECO1_SYNTH_DIR)/stages 1
