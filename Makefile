@@ -109,22 +109,26 @@ endif
 # Own checks
 # ---------------------------------------------------------------------------
 
+# ECO layouts run the same checks with their own netlists and folders.
+CHECKS_DIR ?= build/checks
+
 scan-check: $(FINAL_NETLIST) $(SIM_CELLS)
 	@$(PYTHON) scripts/scan_shift.py --netlist $(FINAL_NETLIST) --cells $(SIM_CELLS) \
-	    --models "$(MODEL_FILES)" --simulator $(SIM_RUN) --chains 16 --work build/checks/scan
+	    --models "$(MODEL_FILES)" --simulator $(SIM_RUN) --chains 16 --work $(CHECKS_DIR)/scan
 
 xcheck: $(SYNTH_NETLIST) $(SIM_CELLS)
 	@$(PYTHON) scripts/xcheck.py --rtl "$(RTL_FILES)" --netlist $(SYNTH_NETLIST) --cells $(SIM_CELLS) \
-	    --models "$(MODEL_FILES)" --simulator $(SIM_RUN) --work build/checks/xcheck
+	    --models "$(MODEL_FILES)" --simulator $(SIM_RUN) --work $(CHECKS_DIR)/xcheck
 
 xcheck-final: $(FINAL_NETLIST) $(SIM_CELLS)
 	@$(PYTHON) scripts/xcheck.py --netlist $(FINAL_NETLIST) --cells $(SIM_CELLS) \
-	    --models "$(MODEL_FILES)" --simulator $(SIM_RUN) --work build/checks/xcheck_final
+	    --models "$(MODEL_FILES)" --simulator $(SIM_RUN) --work $(CHECKS_DIR)/xcheck_final
 
 # Vt mix of the final layout: SLVT at most 25% of instances
 cells-final: $(FINAL_NETLIST)
-	@$(PYTHON) scripts/cell_count.py $(FINAL_NETLIST) > build/checks/cells_final.txt || { cat build/checks/cells_final.txt; exit 1; }
-	@cat build/checks/cells_final.txt
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/cell_count.py $(FINAL_NETLIST) > $(CHECKS_DIR)/cells_final.txt || { cat $(CHECKS_DIR)/cells_final.txt; exit 1; }
+	@cat $(CHECKS_DIR)/cells_final.txt
 
 # ---------------------------------------------------------------------------
 # Reset runs with synchronizer jitter
@@ -170,18 +174,23 @@ cdc-jitter:
 # ---------------------------------------------------------------------------
 
 # Every stage to GDS and the views, ECOs included, then the sign-off command
-# and the project's own checks. Each part runs even if one before it failed,
+# on every configuration and the project's own checks on every layout. Each part runs even if one before it failed,
 # and the target fails if any did.
 SIGNOFF_BUILD  ?= $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)
+ECO_BUILD        = eco1-build
+ECO_SIGNOFF_RUNS = eco1-signoff-run
+ECO_CHECKS       = eco1-checks
 
 signoff:
 	@mkdir -p build/checks
 	@failed=0; \
-	for target in synth equiv $(SIGNOFF_BUILD) equiv-place handoff; do \
+	for target in synth equiv $(SIGNOFF_BUILD) equiv-place handoff $(ECO_BUILD); do \
 	  $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; failed=1; }; \
 	done; \
-	$(MAKE) --no-print-directory signoff-run || failed=1; \
-	for target in scan-check xcheck xcheck-final cells-final $(SIGNOFF_CHECKS); do \
+	for target in signoff-run $(ECO_SIGNOFF_RUNS); do \
+	  $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; failed=1; }; \
+	done; \
+	for target in scan-check xcheck xcheck-final cells-final $(SIGNOFF_CHECKS) $(ECO_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; failed=1; }; \
 	done; \
 	exit $$failed
