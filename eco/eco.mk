@@ -97,6 +97,8 @@ $(ECO1_PNR)/6_eco.odb: $(ECO1_PNR)/6_eco.stamp
 $(ECO1_PNR)/7_final.odb: $(ECO1_PNR)/7_final.stamp
 	$(call eco1_stage,7_final,flow/finish.tcl)
 
+# The release's rules name the same files when they run on the ECO's folder.
+ifneq ($(PNR_DIR),$(ECO1_PNR))
 $(ECO1_DEF) $(ECO1_NETLIST) $(ECO1_SPEF): $(ECO1_FINAL_ODB)
 	@test -f $@
 
@@ -106,6 +108,7 @@ $(ECO1_GDS): $(ECO1_DEF) scripts/merge_gds.py
 	    $(addprefix --cells ,$(PLATFORM_GDS)) --allow-empty 'fake.*' > $(ECO1_PNR)/gds.log 2>&1 \
 	  || { tail -n 20 $(ECO1_PNR)/gds.log; exit 1; }
 	@mv $@.part $@
+endif
 
 .PHONY: eco1-patch eco1-route eco1-repair eco1-finish eco1-layout
 eco1-patch:  $(ECO1_PNR)/patch.tcl

@@ -671,15 +671,6 @@ class Patch:
                 for pin, net in pin_bits(instance):
                     if base_pin(pin) in cell.inputs and net in loads:
                         loads[net].discard((name, pin))
-        self.touched = set()
-        for net, entries in loads.items():
-            before = set((instance.name, pin) for instance, pin in self.routed.loads.get(net, []))
-            if entries != before:
-                self.touched.add(net)
-        for name in removed:
-            for pin, net in pin_bits(self.routed.instances[name]):
-                if net is not None and constant(net) is None:
-                    self.touched.add(net)
         return sorted(removed)
 
     # -----------------------------------------------------------------------
@@ -829,6 +820,33 @@ class Patch:
     # Output
     # -----------------------------------------------------------------------
 
+    def lost_loads(self, removed):
+        """Loads that each routed net loses to the sweep and the reconnected points."""
+        lost = defaultdict(int)
+        for name in removed:
+            instance = self.routed.instances[name]
+            for pin, net in pin_bits(instance):
+                if base_pin(pin) in self.routed.cells[instance.master].inputs and net is not None:
+                    lost[net] += 1
+        for name, pin, net in self.reconnect:
+            if name in self.routed.instances:
+                old = self.routed.pin_net(self.routed.instances[name], pin)
+                if old is not None:
+                    lost[old] += 1
+        return lost
+
+    def touched_nets(self, removed):
+        """New nets, and routed nets that gain or lose a terminal."""
+        touched = set(self.lost_loads(removed))
+        for name in removed:
+            for pin, net in pin_bits(self.routed.instances[name]):
+                if net is not None and constant(net) is None:
+                    touched.add(net)
+        for master, connections in self.new_instances.values():
+            touched.update(net for net in connections.values() if net is not None)
+        touched.update(net for _, _, net in self.reconnect)
+        return touched
+
     def buffer_class(self, net):
         """Nets that carry the same value as a net through non-inverting buffers."""
         root = net
@@ -855,8 +873,10 @@ class Patch:
                     frontier.append(instance.pins.get("Y"))
         return members
 
-    def retarget(self, placed):
-        """Each new load of a buffered net taps the copy of that net nearest to it."""
+    def retarget(self, placed, removed):
+        """Each new load of a buffered net takes a copy of that net that lost a
+        load to the patch, else a leaf of its buffer tree near it."""
+        free = self.lost_loads(removed)
         moved = 0
         classes = {}
         for name, (master, connections) in self.new_instances.items():
@@ -877,8 +897,13 @@ class Patch:
                     where = self.places[driver.name]
                     distance = abs(where[0] - spot[0]) + abs(where[1] - spot[1])
                     hold = 20000 if driver.name.startswith("hold") else 0
-                    return (distance + hold + 2000 * len(self.routed.loads.get(member, [])), member)
+                    # a trunk net delays every sink below it, a leaf only its own
+                    trunk = 100000 if any(re.match(r"^(BUF|HB)", load.master)
+                                          for load, _ in self.routed.loads.get(member, [])) else 0
+                    loads = 2000 * len(self.routed.loads.get(member, []))
+                    return (free[member] <= 0, distance + hold + trunk + loads, member)
                 best = min(members, key=cost)
+                free[best] -= 1
                 if best != net:
                     connections[pin] = best
                     self.reused.add(best)
@@ -900,16 +925,7 @@ class Patch:
             for pin, net in connections.items():
                 if pin in cell.inputs and net in self.reused:
                     gained[net].append((name, pin))
-        lost = defaultdict(int)
-        for name in removed:
-            instance = self.routed.instances[name]
-            for pin, net in pin_bits(instance):
-                if base_pin(pin) in self.routed.cells[instance.master].inputs and net in self.reused:
-                    lost[net] += 1
-        for name, pin, net in self.reconnect:
-            old = self.routed.pin_net(self.routed.instances[name], pin)
-            if old in self.reused:
-                lost[old] += 1
+        lost = self.lost_loads(removed)
         self.isolated = []
         for net in sorted(gained):
             added = len(gained[net]) - lost[net]
@@ -949,7 +965,10 @@ class Patch:
         for name in sorted(self.new_instances):
             master, connections = self.new_instances[name]
             x, y = placed[name]
-            lines.append(f"eco_add_instance {tcl_word(name)} {master} {x} {y}")
+            # the database keeps a register's bus brackets escaped, as the
+            # netlist reader stored the start registers
+            stored = name.replace("[", "\\[").replace("]", "\\]")
+            lines.append(f"eco_add_instance {tcl_word(stored)} {master} {x} {y}")
             for pin, net in sorted(connections.items()):
                 if net is not None:
                     lines.append(f"eco_connect {tcl_word(name)} {pin} {tcl_word(net)}")
@@ -1003,9 +1022,10 @@ def main():
         placed = patch.place()
         patch.registers(placed)
         placed = patch.place()
-        patch.retarget(placed)
         removed = patch.sweep()
+        patch.retarget(placed, removed)
         placed = patch.isolate(removed, placed)
+        touched = patch.touched_nets(removed)
     except PatchError as error:
         print(f"eco_patch: FAIL, {error}")
         return 1
@@ -1023,7 +1043,7 @@ def main():
     report += [f"  {count:5} {master}" for master, count in sorted(gates.items())]
     report.append(f"routed nets reused {len(patch.reused)}, each proved equal by the solver "
                   f"({patch.proofs} proofs tried, {patch.refuted} refuted)")
-    report.append(f"nets touched {len(patch.touched)} (new nets, and routed nets that gain or lose a terminal)")
+    report.append(f"nets touched {len(touched)} (new nets, and routed nets that gain or lose a terminal)")
     report.append(f"new loads moved to a nearer copy of a buffered net {patch.retargeted}")
     report.append(f"isolation buffers {len(patch.isolated)}, on reused nets that gain two or more loads "
                   f"or one far load")
