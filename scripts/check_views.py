@@ -497,8 +497,8 @@ def number(value, digits=3):
     return "none" if value is None else f"{value:.{digits}f}"
 
 
-def write_report(path, rows, sdc_rows, compared, pin_faults, faults, revision, allowed_note):
-    lines = [f"Views check of build/handoff against the final layout, at {revision}", ""]
+def write_report(path, rows, sdc_rows, compared, pin_faults, faults, revision, allowed_note, handoff):
+    lines = [f"Views check of {handoff} against the final layout, at {revision}", ""]
     lines.append("Model against flat timing (slacks in ps; flat: the router's timer on the final database and")
     lines.append("SPEF; model: the wrapper in OpenSTA; OpenSTA: flat in sta, which the model may not exceed")
     lines.append("by more than the allowance)")
@@ -588,7 +588,7 @@ def main():
             rows, sdc_rows, compared, pin_faults, faults = check(
                 options, handoff, work, MODES, CORNERS)
             print(write_report(options.report, rows, sdc_rows, compared, pin_faults, faults, revision,
-                               ALLOWED_NOTE))
+                               ALLOWED_NOTE, handoff))
             return 1 if faults else 0
 
         good = parse_log(work / "model_func_ss.log")
@@ -600,7 +600,7 @@ def main():
         rows, sdc_rows, compared, pin_faults, faults = check(
             options, bad / "views", bad, ("func",), (("slow", "ss"),))
         text = write_report(Path(options.report).with_name("views_bad_copy.txt"), rows, sdc_rows, compared,
-                            pin_faults, faults, revision, ALLOWED_NOTE)
+                            pin_faults, faults, revision, ALLOWED_NOTE, bad / "views")
         print("\n".join(line for line in text.splitlines() if line.startswith(("FAULT", "VIEWS CHECK"))))
         caught_arc = any(fault.startswith(f"model func_ss rc in setup") for fault in faults)
         caught_pin = any(fault.startswith(f"pins {moved}:") for fault in faults)
