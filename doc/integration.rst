@@ -128,11 +128,21 @@ Liberty file of each run:
 * 1 ps for the port drive cells, whose delay the two timers compute apart.
 
 It comes to 2.2 to 3.3 ps a row. The 5 ps of slew and the 1 ps are
-assumed, not measured. The router's flat timing itself is up to 49.5 ps
-more pessimistic than OpenSTA's at the ``scan`` outputs' hold in shift
-mode at SS, 10.7 ps at FF, and within 6 ps elsewhere on layout r20, so
-the models are too. At no row were the models more than 2.5 ps more
-optimistic than OpenSTA. The cause of the difference was not found.
+assumed, not measured. On layout r20 the router's flat timing is within
+2.4 ps of OpenSTA's in shift mode at SS and within 5.7 ps elsewhere, and
+at no row were the models more than 2.5 ps more optimistic than OpenSTA.
+
+OpenSTA disables the rising-edge arc of the ``ICGx1`` clock gate, which
+carries no condition, whenever another arc of the same pins has a true
+condition. In shift mode ``scan_en`` holds the gate's test enable high,
+so OpenSTA passed only the falling edge and left the registers behind the
+26 clock gates untimed. The views check's OpenSTA sessions therefore read
+the clock gate's arcs without their conditions, and fail if a gate passes
+only one clock edge. The router times these registers, as does the
+sign-off command. Before this was found, the router looked up to 49.5 ps
+more pessimistic than OpenSTA at the ``scan`` outputs' hold in shift mode
+(``runs/r21_views_pessimism.rst``). A chip-level OpenSTA run in shift mode
+needs the same care.
 
 The check does not cover the following: only the worst slack of each
 interface is compared, so a wrong arc on a pin that is not the worst
@@ -426,3 +436,50 @@ The chip should allow for the following.
   simulation only.
 * Crosstalk and electromigration were not analysed. The kit has no
   antenna rules, so no antenna check applies.
+
+11. Release 1.1
+===============
+
+Release 1.1 is release 1.0 with ECO 1, which reports poisoned completions
+(interface, section 13). It is laid out as an ECO on release 1.0's routed
+layout r20, so the outline, the pins and their order, the supply straps,
+the placement of every cell of r20 and the clock tree stay as they are
+(``runs/eco1_poisoned.rst``). The chip sees the changes below.
+
+* ``rc_hdr[76]`` is read. In release 1.0 it was unconnected inside the
+  block and had no arc. In release 1.1 it has a port register of its own
+  beside its pin, like every other ``rc_*`` input, with the ``rc_*``
+  budget of section 7.1, and the controller must drive it with the
+  completion's poisoned bit, or low.
+* Bit 22 of a completion fault event is set for a poisoned completion to a
+  busy tag. Bits 31:23 stay zero. Trace software must decode it.
+* ``make eco1-handoff``, which ``make signoff`` runs, builds the same set
+  of views as section 3 into ``build/eco1/handoff/`` from the ECO's final
+  database. The LEF's pins and straps are those of release 1.0. The GDS,
+  netlist, SPEF, Liberty files and plain SDC files are new, and the
+  Liberty files have setup and hold arcs on ``rc_hdr[76]``.
+* Six registers join the scan chains of ``core_clk``, so chains 0 to 13
+  hold 849 to 853 flops each, and the chains hold 12,286 of the 12,292
+  registers.
+
+The worst slack of each interface in release 1.1 is given below, as in
+section 7.3, from ``make eco1-checks`` on the ECO's layout (views check,
+functional mode).
+
+============== ================================ ================================
+Interface      Setup at SS, flat / model (ps)   Hold at FF, flat / model (ps)
+============== ================================ ================================
+``rq_*`` out   223.2 / 223.8                    35.0 / 35.0
+``rq_*`` in    137.4 / 137.0                    55.4 / 55.7
+``rc_*`` in    114.3 / 114.4                    46.6 / 46.9
+``s_axil`` in  452.4 / 450.6                    6.8 / 7.0
+``s_axil`` out 336.8 / 337.3                    136.9 / 137.4
+``ev_*`` in    212.9 / 209.2                    36.2 / 36.7
+``ev_*`` out   387.5 / 387.2                    61.9 / 62.3
+``scan_out``   164.0 / 164.6                    63.8 / 63.8
+============== ================================ ================================
+
+The ``rc_*`` inputs lose 6.1 ps of setup slack at SS. The worst of them
+is ``rc_sop`` in both releases, and in release 1.1 its paths reach the
+timeout scan's registers through logic that the ECO replaced. Every row
+passed the views check.
