@@ -910,6 +910,56 @@ which lowers ``rq_credit_init`` with the core reset itself
 A later RTL change needs a reason from a report, a review case or a failing
 test, and CI runs the coverage and mutant checks on every landing.
 
+ECO 1 (interface, section 13) leaves this RTL and testbench as they are
+and changes patched copies of them (``eco/eco1``). Its poisoned cases go
+into runs that already exist, so the twelve runs and their seeds are
+unchanged. Each event is checked against the testbench's checker model,
+and after each directed group the run checks the number of events and of
+events with bit 22, then ``EVENT_COUNT``, ``CPL_BEATS``, ``READS_DONE`` and
+``TAGS_BUSY``. Every other completion drives ``rc_hdr[76]`` low on its
+first beat. The cases and their runs are given below.
+
+================================================ ==================
+Case                                             Run
+================================================ ==================
+Poisoned first completion of a split read        ``faults_events``
+Poisoned later completions of a split read, one  ``faults_events``
+over two beats and one that ends the read
+Poisoned with status CA and a byte count fault,  ``faults_events``
+with a corrupted payload that is not compared
+(bits 22, 17, 18)
+Poisoned with status SC, a byte count fault and  ``faults_events``
+payload faults in beats 0 and 2 (bits 22, 18
+and 20, then bit 20 alone)
+Poisoned with requester ID and lower address     ``faults_events``
+faults, and with an overrun on the last
+completion
+Poisoned completions to free tags, unexpected    ``faults_events``
+without bit 22
+Poisoned completions at random among faulty and  ``faults_events``
+stray completions
+Poisoned CfgWr0, IOWr, CfgRd0 and IORd           ``io_cfg``
+completions, the IORd with a payload fault
+Poisoned late completions to tags quarantined    ``timeout``
+after a timeout, unexpected without bit 22
+================================================ ==================
+
+Under the ECO's configuration (``signoff/requester_eco1.toml``) all twelve
+runs pass, ``workload`` gives 256 Gb/s each way, coverage is 99.06 % of
+lines and 97.69 % of branches, and the mutant check catches 29 of 30 drawn
+mutants and 19 of 20 in control logic. The two survivors are those of
+release 1.0, and no drawn mutant falls in the poisoned path. On release
+1.0's RTL, ``io_cfg`` and ``faults_events`` fail on the missing bit 22.
+A variant of the patched RTL, tried outside the repository, that also
+reports the bit on unexpected completions fails ``faults_events`` and
+``timeout``, so the cases of unexpected poisoned completions can fail. The cross-check vectors of ``tests/cases`` hold no poisoned
+completion, so bit 22 in the testbench's checker model is held to the
+reference model only by the model's own self-test and by the directed
+counts. Stray completions were poisoned 40 % of the time, but none was
+checked against a newly issued request. In ``timeout`` the loop of late
+completions picks tags at random and may send none on another seed; the
+completion after the partial read's timeout always runs.
+
 14. Formal models
 =================
 
