@@ -46,6 +46,15 @@ check_views.py        LEF with the pin rq_valid moved by 48 nm         FAULT pin
 check_views.py        a session log that is missing                    FAIL: CheckError: missing ..._func_ss.log
 check_views.py        Liberty at SS with every rc_* setup arc 50 ps    FAULT model func_ss rc in setup: model 170.419 above the flat
                       faster, on r20                                   OpenSTA slack 120.351 by more than 2.45 ps
+views_timing.tcl      the kit's sequential libraries unchanged, so     VIEWS error: no rise clock edge passes clock gate
+                      that OpenSTA drops the clock gates' rising       ...u_entry_gate.u_icg
+                      edge in shift mode
+equiv.sh (ECO 1)      e1a's final netlist, whose patch missed points   equiv eco1_final: FAIL (exit 1); Found difference for PO:
+                      that change only when no payload byte differs    u_cpl_path.u_event_fifo_ram_1.u_macro.wdata_in[47]
+equiv.sh (ECO 1)      e1c's final netlist, with one output of a        Verdict: REJECTED (exit 3): candidate-undriven-net ...
+                      carried full adder left undriven                 eco1_net_342 has no source and is compared
+eco_patch.py          e1g's final netlist given as the routed one      eco_patch: FAIL, no changed point: the new netlist equals
+                                                                       the routed one
 ===================== ================================================ ===================================================================
 
 The last two rows above the r20 rows come from r17. The check_floorplan.py
@@ -57,7 +66,8 @@ last row was run by hand on a copy of r20's views, to show the
 comparison with flat OpenSTA failing on optimistic models. check_macro_clocks runs in the clock
 and finish stages and stops the stage; merge_gds.py ended with status 1.
 The check_gray.py and gray_report.tcl rows come from r18 and are
-described in section 2.
+described in section 2. The views_timing.tcl row comes from r21, and the
+rows of ECO 1 from the attempts that ``runs/eco1_poisoned.rst`` lists.
 
 A missing file, an unreadable line or a missing row ends each check with
 FAIL and status 1, never with a pass. The check_distances.py line comes
