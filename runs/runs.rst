@@ -41,6 +41,7 @@ r17   own-net SRAM clocks, empty SRAM cells   final     +70.6        0     +3.5 
 r18   scan enable tree repaired, RTL f253250  final     +61.6        0     +5.3         0          0     13477 um2, 58%
 r19   reset and credit RTL, make signoff      final     +87.7        0     +5.8         0          0     13509 um2, 58%
 r20   fan-in placed after port registers      final     +116.3       0     +5.4         0          0     13481 um2, 58%
+e1    ECO 1 on r20: poisoned completions      final     +116.3       0     +5.5         n/r        0     13487 um2, 58%
 ===== ======================================= ========= ============ ===== ============ ========== ===== ==================
 
 A dot means the run changed the routing only, so its timing and area are
@@ -51,7 +52,8 @@ the RTL in ``build/alt_rtl`` (``ram_256x128`` on two ``fakeram_256x64``) and
 are not the committed design. From r11 on the committed RTL builds the
 descriptor memory from the same four macros. r16 to r20 give the sign-off
 command's slacks. r17's electrical group failed on the scan enable's
-slew, as its record says, and r18 passes it.
+slew, as its record says, and r18 passes it. e1 is ECO 1 on r20's routed
+database, which routes only the nets that it touched.
 
 2. Records
 ==========
@@ -71,4 +73,9 @@ slew, as its record says, and r18 passes it.
   in r19, the first layout built by ``make signoff`` from a clean clone.
 * ``r20_port_register_placement.rst``: the placement around the moved
   port registers and the reset inputs' buffers in r20.
-* ``signoff_runs.rst``: the whole sign-off runs on r15, r18, r19 and r20.
+* ``r21_views_pessimism.rst``: the views check's OpenSTA timing of the
+  clock gates in shift mode, on r20's views.
+* ``eco1_poisoned.rst``: ECO 1 on r20, its patch, attempts e1a to e1h and
+  figures.
+* ``signoff_runs.rst``: the whole sign-off runs on r15, r18, r19, r20 and
+  e1.
