@@ -4,31 +4,36 @@
 # ===========================================================================
 """eco_patch.py --synth NEW.v --routed FINAL.v --def FINAL.def --lib LIB... --tcl OUT.tcl --report OUT.txt
 
-Finds the registers, macro inputs and output ports whose next-state
-function differs between the routed netlist and a new synthesized netlist,
-and writes a Tcl script for the router that carries only the new logic of
-those points into the routed database.
+Finds the registers, macro inputs and output ports whose next state
+changes between a routed netlist and a new synthesized netlist, and writes
+a Tcl edit list for the router that carries only the new logic of those
+points into the routed database, with a report of what it did.
 
-Both netlists are simulated on the same random values of their inputs,
-register outputs and macro outputs, which pair by name. A point has
-changed where its input's signature differs. The new logic of a changed
-point is copied gate by gate from the new netlist, back from the point,
-until a net is reached whose signature equals a net of the routed netlist;
-that net is used as it stands. Gates that then drive nothing are removed.
-New registers become scan flops, each stitched into the chain of the
-nearest scan flop of its clock, and take the clock leaf nearest to them.
+A point has changed where its logic in the new netlist reaches a leaf that
+the routed netlist lacks (a new register, or an input that was unread), or
+where the two netlists give it different signatures: both are simulated on
+the same random values of their inputs, register outputs and macro outputs,
+which pair by name. The new logic of a changed point is copied gate by gate
+from the new netlist, back from the point, and stops at each net that the
+SMT solver proves equal to a net of the routed netlist for every value of
+the leaves. Signatures only propose those candidates. Gates that then drive
+nothing are removed.
 
-Signatures are random simulation, not proof: the router's netlist after
-the patch must be proved equal to the new RTL. Constant signatures are
-never matched, and seven biases of the random values, down to one in 256,
-expose wide AND and OR terms.
+New registers become scan flops, each stitched into the chain after the
+nearest scan flop of its clock and clocked from the nearest leaf of its
+tree that holds no scheduled register. A new load of a buffered net takes
+a branch that lost a load to the patch, else a leaf near it, and a reused
+net that gains two loads, or one far away, gets an isolation buffer beside
+its driver.
+
+The router's netlist after the patch must still be proved equal to the new
+RTL; the solver decides only which nets are reused.
 """
 
 import argparse
 import fnmatch
 import gzip
 import hashlib
-import math
 import re
 import subprocess
 import sys
