@@ -241,7 +241,17 @@ on one completion. A short simulation of the event log alone covered the
 merge with a timeout. Nothing from these simulations is committed, and the
 testbench's own poisoned cases come with ECO 1's testbench change.
 
-No fault was found. The cases below were worked through and held.
+The table below enters the reading. No fault was found, so it has no case
+of its own, and the cases below it were worked through and held.
+
+========== ================================ ======== ======================================
+Change     Read against                     Faults   Test or run
+========== ================================ ======== ======================================
+ECO 1      interface 13, and 4.1, 6.2 to    none     ``faults_events``, ``io_cfg`` and
+           6.5, 7.1, 7.2 and 12 of release           ``timeout`` of ECO 1's testbench
+           1.0                                       (specification, section 13)
+========== ================================ ======== ======================================
+
 
 * Forwarding window. The bit is not part of the running state, so S2's
   forwarding from S3, W and H carries only the bytes still expected and the
@@ -313,5 +323,5 @@ workload), ``io_cfg`` (the count of I/O fault events), ``timeout`` (the
 sweep's completion, which is checked normally and so reports the bit) and
 ``resets_domains``, where poisoned events met the full FIFO of the capacity
 check and were dropped and counted. Each extra event was the one section 13
-asks for. ECO 1's testbench change must allow for these events where it
-poisons those runs.
+asks for. ECO 1's testbench change therefore drives the bit low outside
+its directed poisoned cases (specification, section 13).
