@@ -23,3 +23,27 @@ requester,setup_slack_ns,0.116299
 requester,synth_cells,44009
 requester,timed_endpoints,51966
 requester,wire_length_um,452091
+requester_eco1,bench_completion_gbps,256
+requester_eco1,bench_cycles,6562
+requester_eco1,bench_event_alternate_share,1
+requester_eco1,bench_large_write_wait_cycles,38
+requester_eco1,bench_request_gbps,256
+requester_eco1,bench_toggle_alternate_request_gbps,128
+requester_eco1,bench_toggle_random_request_gbps,128.847
+requester_eco1,bench_two_threads_cfg_reset_request_gbps,256
+requester_eco1,bench_two_threads_read_request_gbps,256
+requester_eco1,bench_two_threads_request_gbps,256
+requester_eco1,bench_two_threads_two_groups_request_gbps,256
+requester_eco1,cell_area_um2,8524.36
+requester_eco1,core_area_um2,23343.2
+requester_eco1,die_area_um2,24149.2
+requester_eco1,excepted_endpoints,60
+requester_eco1,exceptions,15
+requester_eco1,hold_slack_ns,0.005471
+requester_eco1,max_delays_ns,1.8
+requester_eco1,period_ns,1
+requester_eco1,power_mw,110.447
+requester_eco1,setup_slack_ns,0.116304
+requester_eco1,synth_cells,43863
+requester_eco1,timed_endpoints,51992
+requester_eco1,wire_length_um,455001

@@ -289,3 +289,78 @@ The record check compared the run's 26 main figures with those that the
 sixth run wrote to ``runs/signoff.csv`` and found each within its bound.
 The five checks with nothing to judge gave the reasons quoted in section
 6.2. Commit eb7c575 is release 1.0.
+
+8. Seventh run, make signoff with ECO 1, layouts r20 and e1
+===========================================================
+
+8.1 Verdicts
+------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran once from a clean clone of
+commit 0f36fc0, placed beside the locked limits. It rebuilt release 1.0
+from its RTL to layout r20 and its views, then ECO 1: the patched copy of
+the sources, its synthesis and equivalence proof, the patch on r20's final
+database, layout e1 to its GDS, the proof of e1's netlist against the
+patched RTL, and e1's views. It then ran the sign-off command on both
+configurations and every own check on both layouts, in 51 minutes 5
+seconds, with no step failing. r20 and e1 came out byte for byte the same
+DEF as in the working builds before it.
+
+.. code-block:: text
+
+   equiv eco1_synth: PASS
+   eco_patch: 156 changed points, 6 new registers, 381 cells added, 365 removed, 281 nets reused
+   equiv eco1_final: PASS
+   SIGNOFF PASS requester: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  frozen       7 of 7 items passed, 278 s
+   PASS  goals        11 of 11 items passed, 0 s
+   SIGNOFF PASS requester_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Release 1.0's configuration gave the figures of the sixth run, and its own
+checks printed the lines of section 6.1. The own checks on e1
+(``make eco1-checks``) printed the following.
+
+.. code-block:: text
+
+   scan: 16 chains, 12286 flops, lengths 95 to 853
+   xcheck rtl: PASS
+   xcheck netlist: PASS
+   check_clock: PASS
+   hold buffers: 5315 cells, 429.0 um2 of 8524.4 um2, 5.03% against 8%; worst hold slack at FF 5.4 ps
+   instances 54460: RVT 49880 (91.6%), LVT 2769 (5.1%), SLVT 1811 (3.3%) against 25%
+   check_distances: PASS
+   check_gray: PASS
+   LEF pins against the final DEF: 1070 pins compared, 0 faults
+   VIEWS CHECK: PASS
+
+8.2 Checks with nothing to judge
+--------------------------------
+
+The configurations' N/A reasons are those of section 6.2, except that
+``frozen`` has something to judge under ECO 1's configuration and passes:
+ports, pins, pin order, outline, placement and clock tree are those of
+r20, with the 365 removed cells and the six new clock sinks excepted by
+name. ``record`` wrote the figures of both configurations to
+``runs/signoff.csv``.
+
+8.3 Figures
+-----------
+
+The worst paths of e1 are those of r20 (``runs/eco1_poisoned.rst``,
+section 4). The table below compares the two records.
+
+=========================== ============ ============
+Figure                      r20          e1
+=========================== ============ ============
+setup slack, ns             0.1163       0.1163
+hold slack, ns              0.0054       0.0055
+cell area, um2              8518.8       8524.4
+wire length, um             452,091      455,001
+power at TT, mW             110.43       110.45
+synthesized cells           44,009       43,863
+cells added, removed        .            388, 365
+nets rerouted               .            1,137
+coverage, lines, branches % 99.05, 97.69 99.06, 97.69
+mutants caught of 30, 20    29, 19       29, 19
+checks passed               28           29
+=========================== ============ ============
