@@ -364,3 +364,31 @@ coverage, lines, branches % 99.05, 97.69 99.06, 97.69
 mutants caught of 30, 20    29, 19       29, 19
 checks passed               28           29
 =========================== ============ ============
+
+9. Release run of ECO 1, layout e1
+==================================
+
+The release run of the sign-off command on ECO 1's configuration,
+``signoff run signoff/requester_eco1.toml --release``, ran in the same
+clean clone as the seventh run, beside the locked limits, after it was
+brought to commit 04d4fb3. Between 0f36fc0 and 04d4fb3 only documents,
+run records and ``runs/signoff.csv`` changed, so the build of the seventh
+run stood for this commit. The run took 18 minutes and applied the release
+bars, under which an open item fails. Nothing was open:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 211 s
+   PASS  frozen       7 of 7 items passed, 276 s
+   PASS  power        5 of 5 items passed, 952 s
+   PASS  mutants      2 of 2 items passed, 956 s
+   PASS  ir           2 of 2 items passed, 1054 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  record       26 of 26 items passed, 0 s
+   figures: ... power_mw=110.45 period_ns=1 setup_slack_ns=0.1163 hold_slack_ns=0.005471 ...
+   SIGNOFF PASS requester_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check compared the run's 26 main figures with those that the
+seventh run wrote and found each within its bound, and every goal of the
+ECO held. Commit 04d4fb3 is release 1.1.
