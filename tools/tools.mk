@@ -42,7 +42,9 @@ SYNTH_SETTINGS  = $(shell gatesyn --version) flavours=$(SYNTH_FLAVOURS) $(SYNTH_
 $(SYNTH_DIR)/synth.stamp: FORCE
 	@$(STAMP) $@ --text "$(SYNTH_SETTINGS)" $(SYNTH_INPUTS)
 
-$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
+# The rule names the release's netlist, not SYNTH_NETLIST, since the ECOs'
+# checks set SYNTH_NETLIST to their own netlist, which has a rule below.
+$(SYNTH_DIR)/requester.v: $(SYNTH_DIR)/synth.stamp
 	@rm -f $@
 	@echo "synthesis: $(SYNTH_FLAVOURS), $(SYNTH_JOBS) threads"
 	@gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl out=$(SYNTH_DIR) threads=$(SYNTH_JOBS) \
@@ -128,3 +130,37 @@ build/equiv/eco1_synth/pass: $(ECO1_SYNTH_NETLIST) tools/equiv.sh tools/equiv.ya
 build/equiv/eco1_final/pass: build/eco1/pnr/final.v $(ECO1_SYNTH_NETLIST) tools/equiv.sh tools/equiv.yaml tools/drop_ports.py
 	@EQUIV_LIBS="$(call slow_libs,RVT LVT SLVT) $(MACRO_LIBS)" $(EQUIV_ENV) RTL_FILES="$(ECO1_RTL_FILES)" \
 	  tools/equiv.sh eco1_final build/eco1/pnr/final.v $(ECO1_SYNTH_DIR)/stages 1
+
+# ---------------------------------------------------------------------------
+# ECO 2
+# ---------------------------------------------------------------------------
+
+# The copy with both ECOs' patches, synthesized as ECO 1's is
+ECO2_SYNTH_DIR     := build/eco2/synth
+ECO2_SYNTH_NETLIST := $(ECO2_SYNTH_DIR)/requester.v
+ECO2_RTL_FILES      = $(sort $(wildcard build/eco2/src/rtl/*.sv))
+
+$(ECO2_SYNTH_DIR)/synth.stamp: FORCE build/eco2/src/design.json
+	@mkdir -p $(@D)
+	@$(STAMP) $@ --text "$(SYNTH_SETTINGS)" tools/synth.tcl constraints/func.sdc build/eco2/src/rtl/*.sv
+
+$(ECO2_SYNTH_NETLIST): $(ECO2_SYNTH_DIR)/synth.stamp
+	@rm -f $@
+	@mkdir -p build/eco2/src/constraints
+	@cp constraints/func.sdc build/eco2/src/constraints/func.sdc
+	@echo "synthesis of ECO 2: $(SYNTH_FLAVOURS), $(SYNTH_JOBS) threads"
+	@cd build/eco2/src && gatesyn --run-record $(CURDIR)/$(ECO2_SYNTH_DIR)/run.json $(CURDIR)/tools/synth.tcl \
+	    out=$(CURDIR)/$(ECO2_SYNTH_DIR) threads=$(SYNTH_JOBS) flavours="$(SYNTH_FLAVOURS)" $(SYNTH_PARAMETERS) \
+	    > $(CURDIR)/$(ECO2_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(CURDIR)/$(ECO2_SYNTH_DIR)/synth.log; echo "synthesis of ECO 2: FAIL"; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001" $(ECO2_SYNTH_DIR)/synth.log | sed 's/^Note: //'
+
+# The patched RTL against its synthesized netlist
+build/equiv/eco2_synth/pass: $(ECO2_SYNTH_NETLIST) tools/equiv.sh tools/equiv.yaml
+	@EQUIV_LIBS="$(call slow_libs,$(SYNTH_FLAVOURS)) $(MACRO_LIBS)" $(EQUIV_ENV) RTL_FILES="$(ECO2_RTL_FILES)" \
+	  tools/equiv.sh eco2_synth $(ECO2_SYNTH_NETLIST) $(ECO2_SYNTH_DIR)/stages 0
+
+# The ECO's final netlist against the patched RTL, scan held off
+build/equiv/eco2_final/pass: build/eco2/pnr/final.v $(ECO2_SYNTH_NETLIST) tools/equiv.sh tools/equiv.yaml tools/drop_ports.py
+	@EQUIV_LIBS="$(call slow_libs,RVT LVT SLVT) $(MACRO_LIBS)" $(EQUIV_ENV) RTL_FILES="$(ECO2_RTL_FILES)" \
+	  tools/equiv.sh eco2_final build/eco2/pnr/final.v $(ECO2_SYNTH_DIR)/stages 1
