@@ -66,6 +66,9 @@ ECO1_REPAIR_INPUTS = $(ECO1_PNR)/5_route.odb flow/eco1_repair.tcl $(FUNC_SDC) $(
                      $(ECO1_STAGE_COMMON)
 ECO1_FINISH_INPUTS = $(ECO1_PNR)/6_eco.odb flow/finish.tcl $(ECO1_STAGE_COMMON)
 
+# The release's stage rules name the same files when the ECO's checks run
+# them on the ECO's folder, where the ECO's database is taken as it stands.
+ifneq ($(PNR_DIR),$(ECO1_PNR))
 $(ECO1_PNR)/patch.stamp: FORCE $(ECO1_SYNTH_NETLIST) $(FINAL_ODB)
 	@mkdir -p $(@D)
 	@$(STAMP) $@ $(ECO1_PATCH_INPUTS)
@@ -97,8 +100,6 @@ $(ECO1_PNR)/6_eco.odb: $(ECO1_PNR)/6_eco.stamp
 $(ECO1_PNR)/7_final.odb: $(ECO1_PNR)/7_final.stamp
 	$(call eco1_stage,7_final,flow/finish.tcl)
 
-# The release's rules name the same files when they run on the ECO's folder.
-ifneq ($(PNR_DIR),$(ECO1_PNR))
 $(ECO1_DEF) $(ECO1_NETLIST) $(ECO1_SPEF): $(ECO1_FINAL_ODB)
 	@test -f $@
 
@@ -138,11 +139,12 @@ ECO1_CHECKS = scan-check xcheck xcheck-final cells-final pnr-check-clock pnr-che
               pnr-check-distances gray-check views-check
 
 eco1-handoff: $(ECO1_FINAL_ODB) $(ECO1_GDS) $(PIN_ORDER)
-	@$(ECO1_MAKE) handoff
+	+@$(ECO1_MAKE) handoff
 
-# Each check runs even if one before it failed, and the target fails if any did.
+# Each check runs even if one before it failed, and the target fails if any
+# did. The recursive calls run under make -n as well, which then lists them.
 eco1-checks: $(ECO1_FINAL_ODB) $(PIN_ORDER)
-	@failed=0; \
+	+@failed=0; \
 	for target in $(ECO1_CHECKS); do \
 	  echo "ECO 1 check $$target"; \
 	  $(ECO1_MAKE) $$target || { echo "make eco1-checks: $$target failed"; failed=1; }; \
