@@ -173,13 +173,14 @@ cdc-jitter:
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# Every stage to GDS and the views, ECOs included, then the sign-off command
-# on every configuration and the project's own checks on every layout. Each part runs even if one before it failed,
-# and the target fails if any did.
+# Every stage to GDS and the views, both ECOs included, then the sign-off
+# command on every configuration and the project's own checks on every
+# layout. Each part runs even if one before it failed, and the target fails
+# if any did.
 SIGNOFF_BUILD  ?= $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)
-ECO_BUILD        = eco1-build
-ECO_SIGNOFF_RUNS = eco1-signoff-run
-ECO_CHECKS       = eco1-checks
+ECO_BUILD        = eco1-build eco2-build
+ECO_SIGNOFF_RUNS = eco1-signoff-run eco2-signoff-run
+ECO_CHECKS       = eco1-checks eco2-checks
 
 signoff:
 	@mkdir -p build/checks

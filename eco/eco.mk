@@ -1,10 +1,15 @@
 # ===========================================================================
-# eco.mk  Make rules of ECO 1 on release 1.0
+# eco.mk  Make rules of ECO 1 and ECO 2
 # ===========================================================================
 
 # Included by the top-level Makefile after flow/flow.mk. Release 1.0's RTL
-# and scripts stay as they are; ECO 1 works on a patched copy of the sources
-# and on a copy of release 1.0's final database, all under build/eco1.
+# and scripts stay as they are. ECO 1 works on a patched copy of the sources
+# and on a copy of release 1.0's final database, all under build/eco1, and
+# ECO 2 likewise on ECO 1's final database, under build/eco2.
+
+# ===========================================================================
+# ECO 1 on release 1.0
+# ===========================================================================
 
 ECO1_DIR      := build/eco1
 ECO1_SRC      := $(ECO1_DIR)/src
@@ -155,3 +160,176 @@ eco1-build: eco1-src eco1-synth eco1-equiv-synth eco1-layout eco1-equiv eco1-han
 
 eco1-signoff-run:
 	signoff run signoff/requester_eco1.toml $(SIGNOFF_FLAGS)
+
+# ===========================================================================
+# ECO 2 on release 1.1
+# ===========================================================================
+
+ECO2_DIR      := build/eco2
+ECO2_SRC      := $(ECO2_DIR)/src
+ECO2_PATCHES  := eco/eco2/rtl.patch
+ECO2_SOURCES   = $(ECO1_SOURCES)
+
+# ---------------------------------------------------------------------------
+# Patched copy of the sources
+# ---------------------------------------------------------------------------
+
+# ECO 1's patches go in first. ECO 2's patch adds a file to design.json, so
+# the copy's own design.json is patched and then given the copy's paths.
+$(ECO2_DIR)/src.stamp: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(ECO2_SOURCES) $(ECO1_PATCHES) $(ECO2_PATCHES)
+
+$(ECO2_SRC)/design.json: $(ECO2_DIR)/src.stamp
+	@rm -rf $(ECO2_SRC) $(ECO2_SRC).part
+	@mkdir -p $(ECO2_SRC).part
+	@cp --parents $(ECO2_SOURCES) $(ECO2_SRC).part/
+	@for patch in $(ECO1_PATCHES) $(ECO2_PATCHES); do \
+	  patch -p1 -s -d $(ECO2_SRC).part --no-backup-if-mismatch < $$patch || { echo "eco2: $$patch does not apply"; exit 1; }; \
+	done
+	@$(PYTHON) -c 'import json, sys; \
+	  design = json.load(open(sys.argv[2])); \
+	  prefix = sys.argv[1] + "/"; \
+	  design["files"] = [prefix + name for name in design["files"]]; \
+	  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
+	  design["model"] = prefix + design["model"]; \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO2_SRC) $(ECO2_SRC).part/design.json
+	@mv $(ECO2_SRC).part $(ECO2_SRC)
+	@echo "eco2: sources patched with $(notdir $(ECO1_PATCHES)) of ECO 1 and $(notdir $(ECO2_PATCHES))"
+
+.PHONY: eco2-src
+eco2-src: $(ECO2_SRC)/design.json
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+
+# The 20 SRAM clock gates of the resynthesized netlist are placed, wired and
+# routed into a copy of ECO 1's final database, then the ECO's repair and
+# its own finish stage run.
+ECO2_PNR       := $(ECO2_DIR)/pnr
+ECO2_START      = $(ECO1_FINAL_ODB)
+ECO2_FINAL_ODB  = $(ECO2_PNR)/7_final.odb
+ECO2_DEF        = $(ECO2_PNR)/final.def
+ECO2_NETLIST    = $(ECO2_PNR)/final.v
+ECO2_GDS        = $(ECO2_PNR)/final.gds
+ECO2_SPEF       = $(ECO2_PNR)/final_slow.spef $(ECO2_PNR)/final_fast.spef
+ECO2_GATES      = $(ECO2_PNR)/gates.csv
+ECO2_SCHEDULE   = eco/eco2/skew_schedule.csv
+ECO2_RUN        = PNR_DIR=$(ECO2_PNR) ECO_START=$(ECO2_START) ECO_GATES=$(ECO2_GATES) \
+                  SKEW_SCHEDULE=$(ECO2_SCHEDULE) $(LAYOUT_RUN)
+
+ECO2_GATE_INPUTS   = $(ECO2_SYNTH_NETLIST) scripts/eco2_gates.py scripts/netlist.py
+ECO2_STAGE_COMMON  = flow/eco2_common.tcl flow/eco1_common.tcl flow/load.tcl flow/clock.tcl flow/netlist.tcl \
+                     flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC) $(ECO2_SCHEDULE) $(ECO2_GATES)
+ECO2_ROUTE_INPUTS  = $(ECO2_START) $(ECO1_PNR)/final_slow.spef flow/eco2_patch.tcl $(ECO2_STAGE_COMMON)
+ECO2_REPAIR_INPUTS = $(ECO2_PNR)/5_route.odb flow/eco2_repair.tcl $(ECO2_STAGE_COMMON)
+ECO2_FINISH_INPUTS = $(ECO2_PNR)/6_eco.odb flow/eco2_finish.tcl $(ECO2_STAGE_COMMON)
+
+$(ECO2_PNR)/gates.stamp: FORCE $(ECO2_SYNTH_NETLIST)
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(ECO2_GATE_INPUTS)
+
+$(ECO2_GATES): $(ECO2_PNR)/gates.stamp
+	@$(PYTHON) scripts/eco2_gates.py --synth $(ECO2_SYNTH_NETLIST) --out $@
+
+# The release's stage rules name the same files when ECO 2's checks run
+# them on its folder, where its database is taken as it stands.
+ifneq ($(PNR_DIR),$(ECO2_PNR))
+$(ECO2_PNR)/5_route.stamp: FORCE $(ECO2_GATES) $(ECO2_START) $(ECO1_PNR)/final_slow.spef
+	@$(STAMP) $@ $(ECO2_ROUTE_INPUTS)
+$(ECO2_PNR)/6_eco.stamp: FORCE $(ECO2_PNR)/5_route.odb
+	@$(STAMP) $@ --text "$(call stage_settings,eco)" $(ECO2_REPAIR_INPUTS)
+$(ECO2_PNR)/7_final.stamp: FORCE $(ECO2_PNR)/6_eco.odb
+	@$(STAMP) $@ --text "$(call stage_settings,finish)" $(ECO2_FINISH_INPUTS)
+
+define eco2_stage
+	@echo "ECO 2 layout stage $(1)"
+	@$(ECO2_RUN) $(2) > $(ECO2_PNR)/$(1).log 2>&1 || { tail -n 30 $(ECO2_PNR)/$(1).log; exit 1; }
+	@grep '^FLOW:' $(ECO2_PNR)/$(1).log || true
+endef
+
+$(ECO2_PNR)/5_route.odb: $(ECO2_PNR)/5_route.stamp
+	$(call eco2_stage,5_route,flow/eco2_patch.tcl)
+
+$(ECO2_PNR)/6_eco.odb: $(ECO2_PNR)/6_eco.stamp
+	$(call eco2_stage,6_eco,flow/eco2_repair.tcl)
+
+$(ECO2_PNR)/7_final.odb: $(ECO2_PNR)/7_final.stamp
+	$(call eco2_stage,7_final,flow/eco2_finish.tcl)
+
+$(ECO2_DEF) $(ECO2_NETLIST) $(ECO2_SPEF): $(ECO2_FINAL_ODB)
+	@test -f $@
+
+$(ECO2_GDS): $(ECO2_DEF) scripts/merge_gds.py
+	@$(PYTHON_EXE) scripts/merge_gds.py $(ECO2_DEF) $@.part --top requester \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(PLATFORM_LEFS)) \
+	    $(addprefix --cells ,$(PLATFORM_GDS)) --allow-empty 'fake.*' > $(ECO2_PNR)/gds.log 2>&1 \
+	  || { tail -n 20 $(ECO2_PNR)/gds.log; exit 1; }
+	@mv $@.part $@
+endif
+
+.PHONY: eco2-gates eco2-route eco2-repair eco2-finish eco2-layout
+eco2-gates:  $(ECO2_GATES)
+eco2-route:  $(ECO2_PNR)/5_route.odb
+eco2-repair: $(ECO2_PNR)/6_eco.odb
+eco2-finish: $(ECO2_FINAL_ODB)
+eco2-layout: $(ECO2_FINAL_ODB) $(ECO2_GDS)
+
+# ---------------------------------------------------------------------------
+# Equivalence, views and own checks
+# ---------------------------------------------------------------------------
+
+.PHONY: eco2-synth eco2-equiv-synth eco2-equiv eco2-handoff eco2-checks eco2-signoff-run eco2-build
+eco2-synth:       $(ECO2_SYNTH_NETLIST)
+eco2-equiv-synth: build/equiv/eco2_synth/pass
+eco2-equiv:       build/equiv/eco2_final/pass
+
+# The release's rules run again on ECO 2's layout with its folders and its
+# own skew schedule, as for ECO 1.
+ECO2_MAKE = $(MAKE) --no-print-directory -o $(ECO2_FINAL_ODB) -o $(ECO2_SYNTH_NETLIST) -o $(PIN_ORDER) \
+  PNR_DIR=$(ECO2_PNR) HANDOFF_DIR=$(ECO2_DIR)/handoff VIEWS_WORK=$(ECO2_DIR)/views_work \
+  VIEWS_CHECK_DIR=$(ECO2_DIR)/checks/views GRAY_DIR=$(ECO2_DIR)/checks/gray CHECKS_DIR=$(ECO2_DIR)/checks \
+  PIN_ORDER=$(PIN_ORDER) SYNTH_NETLIST=$(ECO2_SYNTH_NETLIST) RTL_FILES="$(ECO2_RTL_FILES)" \
+  SKEW_SCHEDULE=$(ECO2_SCHEDULE)
+
+ECO2_CHECKS = $(ECO1_CHECKS) eco2-clock-check eco2-clock-check-bad
+
+# Every macro clock pin through its own gate to its clock's test mux.
+# eco2-clock-check-bad wires one pin past its gate in the session and
+# passes only if the check then fails on that pin.
+ECO2_CLOCK_DIR = $(ECO2_DIR)/checks/gated_clock
+ECO2_BREAK_PIN = u_tag_table_ram_0.u_macro/rclk
+gated_clock_check = PNR_DIR=$(ECO2_PNR) REPORT_DB=$(ECO2_FINAL_ODB) ECO_GATES=$(ECO2_GATES) BREAK_PIN=$(1) \
+                      $(LAYOUT_RUN) scripts/gated_clock_check.tcl > $(ECO2_CLOCK_DIR)/$(2).log 2>&1
+
+.PHONY: eco2-clock-check eco2-clock-check-bad
+eco2-clock-check: $(ECO2_FINAL_ODB) $(ECO2_GATES) scripts/gated_clock_check.tcl flow/eco2_common.tcl flow/clock.tcl
+	@mkdir -p $(ECO2_CLOCK_DIR)
+	@$(call gated_clock_check,,check) || { tail -n 20 $(ECO2_CLOCK_DIR)/check.log; echo "eco2-clock-check: FAIL"; exit 1; }
+	@grep '^gated clock check: PASS' $(ECO2_CLOCK_DIR)/check.log
+
+eco2-clock-check-bad: eco2-clock-check
+	@if $(call gated_clock_check,$(ECO2_BREAK_PIN),bad); then \
+	  tail -n 5 $(ECO2_CLOCK_DIR)/bad.log; echo "eco2-clock-check-bad: FAIL, the check passed with $(ECO2_BREAK_PIN) off its gate"; \
+	  exit 1; \
+	fi
+	@grep -F '$(ECO2_BREAK_PIN)' $(ECO2_CLOCK_DIR)/bad.log | grep -v 'for the failing run\| through ' | head -n 3 | grep . \
+	  || { tail -n 20 $(ECO2_CLOCK_DIR)/bad.log; echo "eco2-clock-check-bad: FAIL, the check ended without naming $(ECO2_BREAK_PIN)"; exit 1; }
+	@echo "eco2-clock-check-bad: PASS, the check failed with $(ECO2_BREAK_PIN) off its gate"
+
+eco2-handoff: $(ECO2_FINAL_ODB) $(ECO2_GDS) $(PIN_ORDER)
+	+@$(ECO2_MAKE) handoff
+
+eco2-checks: $(ECO2_FINAL_ODB) $(PIN_ORDER)
+	+@failed=0; \
+	for target in $(ECO2_CHECKS); do \
+	  echo "ECO 2 check $$target"; \
+	  $(ECO2_MAKE) $$target || { echo "make eco2-checks: $$target failed"; failed=1; }; \
+	done; \
+	exit $$failed
+
+eco2-build: eco2-src eco2-synth eco2-equiv-synth eco2-layout eco2-equiv eco2-handoff
+
+eco2-signoff-run:
+	signoff run signoff/requester_eco2.toml $(SIGNOFF_FLAGS)
