@@ -277,6 +277,46 @@ eco2-finish: $(ECO2_FINAL_ODB)
 eco2-layout: $(ECO2_FINAL_ODB) $(ECO2_GDS)
 
 # ---------------------------------------------------------------------------
+# Slew at the SRAM clock pins
+# ---------------------------------------------------------------------------
+
+# Slew at the output of every ICGx8DC gate and at every macro clock pin of
+# the layout in PNR_DIR, in both modes at SS, TT and FF, one session each.
+# The kit has one set of extraction rules, so the slow SPEF serves every
+# corner. A layout without the 20 gates fails, so the check is ECO 2's.
+SLEW_GATE    = ICGx8DC_ASAP7_75t_R
+SLEW_DIR     = $(PNR_DIR)/checks/slew
+SLEW_REPORTS = $(foreach mode,func shift,$(foreach corner,slow typical fast,$(SLEW_DIR)/slew_$(mode)_$(corner).csv))
+SLEW_LIMITS  = signoff/requester.limits.toml
+slew_check   = $(PYTHON) scripts/check_slew.py $(SLEW_REPORTS) --limits $(1) $(addprefix --macro-lib ,$(MACRO_LIBS)) \
+                 --gates 20 --macro-pins 20 --summary $(2)
+
+$(SLEW_DIR)/slew_%.csv: private PNR_THREADS := 4
+$(SLEW_DIR)/slew_%.csv: $(FINAL_ODB) $(PNR_DIR)/final_slow.spef $(FUNC_SDC) $(SHIFT_SDC) scripts/slew_report.tcl \
+  flow/load.tcl flow/clock.tcl
+	@mkdir -p $(@D)
+	@REPORT_DB=$(FINAL_ODB) REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)) \
+	  REPORT_SPEF=$(PNR_DIR)/final_slow.spef REPORT_GATE=$(SLEW_GATE) REPORT_OUT=$@.part \
+	  $(LAYOUT_RUN) scripts/slew_report.tcl > $(SLEW_DIR)/slew_$*.log 2>&1 \
+	  || { tail -n 20 $(SLEW_DIR)/slew_$*.log; exit 1; }
+	@mv $@.part $@
+
+.PHONY: pnr-check-slew pnr-check-slew-bad
+pnr-check-slew: $(SLEW_REPORTS) scripts/check_slew.py
+	@$(call slew_check,$(SLEW_LIMITS),$(SLEW_DIR)/summary.txt)
+
+# The same reports against a copy of the limits that sets the clock slew
+# at 5 ps, below every figure. It passes only if the check fails.
+pnr-check-slew-bad: $(SLEW_REPORTS) scripts/check_slew.py
+	@mkdir -p $(SLEW_DIR)/bad
+	@sed '/^\[limits\]/a clock_slew_ps = 5' $(SLEW_LIMITS) > $(SLEW_DIR)/bad/limits.toml
+	@if $(call slew_check,$(SLEW_DIR)/bad/limits.toml,$(SLEW_DIR)/bad/summary.txt) > $(SLEW_DIR)/bad/check.log; then \
+	  cat $(SLEW_DIR)/bad/check.log; echo "pnr-check-slew-bad: FAIL, the check passed at 5 ps"; exit 1; \
+	fi
+	@grep -m 1 'slew .* over 5.0 ps' $(SLEW_DIR)/bad/check.log
+	@echo "pnr-check-slew-bad: PASS, the check failed at 5 ps"
+
+# ---------------------------------------------------------------------------
 # Equivalence, views and own checks
 # ---------------------------------------------------------------------------
 
@@ -293,7 +333,7 @@ ECO2_MAKE = $(MAKE) --no-print-directory -o $(ECO2_FINAL_ODB) -o $(ECO2_SYNTH_NE
   PIN_ORDER=$(PIN_ORDER) SYNTH_NETLIST=$(ECO2_SYNTH_NETLIST) RTL_FILES="$(ECO2_RTL_FILES)" \
   SKEW_SCHEDULE=$(ECO2_SCHEDULE)
 
-ECO2_CHECKS = $(ECO1_CHECKS) eco2-clock-check eco2-clock-check-bad
+ECO2_CHECKS = $(ECO1_CHECKS) pnr-check-slew eco2-clock-check eco2-clock-check-bad
 
 # Every macro clock pin through its own gate to its clock's test mux.
 # eco2-clock-check-bad wires one pin past its gate in the session and
