@@ -55,6 +55,17 @@ equiv.sh (ECO 1)      e1c's final netlist, with one output of a        Verdict: 
                       carried full adder left undriven                 eco1_net_342 has no source and is compared
 eco_patch.py          e1g's final netlist given as the routed one      eco_patch: FAIL, no changed point: the new netlist equals
                                                                        the routed one
+check_slew.py         e1's final database, which has no ICGx8DC gate   FAIL: func at SS: 0 gate pins, not 20
+check_slew.py         the scratch database, with a copy of the limits  FAIL: func at TT: scratch_gate_0/GCLK slew 40.6 ps over 5.0 ps
+                      that sets clock_slew_ps = 5
+check_slew.py         a report of the scratch database with one gate's FAIL: shift at TT: scratch_gate_0/GCLK has no rise slew
+                      rising slew written as none
+slew_report.tcl       the scratch database read with e1's SPEF         scratch_gate_0/GCLK is on net scratch_gated_0, which has no
+                                                                       driver or no parasitics
+gated_clock_check.tcl e1's final database                              check: 20 of 20 macro clock pins fail the gated clock check
+gated_clock_check.tcl the scratch database with the gates' own names,  FLOW: check: u_tag_table_ram_0.u_macro/rclk driven by
+                      and BREAK_PIN u_tag_table_ram_0.u_macro/rclk     u_clock_mux_core.u_mux, not by
+                                                                       u_tag_table_ram_0.u_read_gate.u_icg
 ===================== ================================================ ===================================================================
 
 The last two rows above the r20 rows come from r17. The check_floorplan.py
@@ -68,6 +79,21 @@ and finish stages and stops the stage; merge_gds.py ended with status 1.
 The check_gray.py and gray_report.tcl rows come from r18 and are
 described in section 2. The views_timing.tcl row comes from r21, and the
 rows of ECO 1 from the attempts that ``runs/eco1_poisoned.rst`` lists.
+
+The ECO 2 rows were run before the ECO 2 layout existed, on e1's final
+database and on a scratch copy of it. In the copy, each of the 20 macro
+clock pins is driven by an ICGx8DC gate that stands on the site of the
+buffer which drove the pin, wired to that buffer's net, the port's enable
+net and scan_en. Its nets are not routed, and their parasitics are
+estimated from the placement. The first two slew rows come from ``make
+pnr-check-slew`` with ``PNR_DIR`` set to e1's folder and from ``make
+pnr-check-slew-bad`` with ``PNR_DIR`` set to the copy's, each with ``-o``
+on the database. The other two were run by hand with the same arguments.
+The gated clock rows come from ``make eco2-clock-check`` and ``make
+eco2-clock-check-bad`` with ``ECO2_FINAL_ODB`` set to e1's database and to
+a second copy whose gates carry the gate table's names. On the ECO 2 layout ``make eco2-checks`` runs the same targets,
+and ``eco2-clock-check-bad`` passes only if the check fails and names the
+pin that it wired past its gate.
 
 A missing file, an unreadable line or a missing row ends each check with
 FAIL and status 1, never with a pass. The check_distances.py line comes
@@ -138,3 +164,52 @@ assertion the reset synchronizer's output flop is set through its set pin
 at any time before the edge that clears the pointer, so the asynchronous
 lead is the lead less one launching period, taken with the set pin's delay
 equal to the clock pin's. The set-to-output arc is not timed separately.
+
+3. Slew at the SRAM clock pins
+==============================
+
+``make pnr-check-slew`` measures the slew at the output (GCLK) of every
+ICGx8DC gate and at every macro clock pin of the layout in ``PNR_DIR``. The
+router times each mode at SS, TT and FF in a session of its own, with that
+mode's SDC and the layout's slow SPEF, since the kit has one set of
+extraction rules (``scripts/slew_report.tcl``). ``scripts/check_slew.py``
+then writes one line for each mode, corner and kind of pin to
+``checks/slew/summary.txt`` in the layout's folder. ECO 2's checks run it,
+and a layout without the 20 gates fails it.
+
+The limits are the following. The check reads both from their sources.
+
+================== ============= =============================================================
+Limit              Corners       Source
+================== ============= =============================================================
+227 ps             SS, TT, FF    The macro views' transition limit on their clock pins
+                                 (``default_max_transition``), which hold at every corner since
+                                 the views are typical only
+60 ps              TT            Sign-off's clock slew bar for asap7 (``clock_slew_ps``), which
+                                 the limits file does not tighten
+================== ============= =============================================================
+
+The session reads the sequential libraries from a copy whose GCLK arcs
+carry no condition, as the views check's OpenSTA sessions do, because a
+timer that drops a gate's rising arc while scan_en is held at 1 leaves the
+gate output without a rising slew in shift mode. A pin that no clock edge
+reaches is written without a figure and fails the check, and so does a pin
+on a net without parasitics. On the scratch database of section 1 the
+router gave the same figures at TT with and without the conditions, in
+both modes.
+
+On e1, which has no gates, the check failed on the missing gates and on
+three macro clock pins over the TT bar. The table below gives its worst
+macro pin in each corner, the same in both modes.
+
+====== ======== ================================ ======
+Corner Worst    Pin                              Limit
+====== ======== ================================ ======
+SS     117.7 ps u_desc_ram_0.u_macro_high/clk    227 ps
+TT     93.9 ps  u_desc_ram_0.u_macro_high/clk    60 ps
+FF     82.5 ps  u_desc_ram_0.u_macro_high/clk    227 ps
+====== ======== ================================ ======
+
+The other two pins over 60 ps at TT were ``u_tag_table_ram_2.u_macro/rclk``
+(83.5 ps) and ``u_cpl_path.u_tag_state_ram_0.u_macro/rclk`` (65.8 ps).
+The six sessions took 15 s in all.
