@@ -325,3 +325,138 @@ sweep's completion, which is checked normally and so reports the bit) and
 check and were dropped and counted. Each extra event was the one section 13
 asks for. ECO 1's testbench change therefore drives the bit low outside
 its directed poisoned cases (specification, section 13).
+
+5. ECO 2: SRAM clock gating
+===========================
+
+ECO 2 clocks each of the 20 SRAM clock pins only in the cycles in which its
+port is enabled, through an x8 clock gate in the SRAM wrapper whose enable
+is the port's own enable and whose test enable is ``scan_en``
+(specification, section 16, and interface, section 14). A reading of the
+change, apart from its design, applied ECO 1's patches and then ECO 2's RTL
+patch to a scratch copy of the RTL, testbench, models, vectors and design
+file, and read every changed line. Each case was then simulated on that
+copy. The twelve testbench runs of the design file ran on the patched RTL
+with the kit's cell models, and on a scratch synthesis of the patched copy
+with the kit's cell models and with the project's own, 36 runs in all. Each
+run carried a monitor at every macro clock pin and an ungated copy of every
+macro fed from the macro's own input pins. A short test drove scan shift
+and capture, and a timing run of release 1.1's final netlist and slow
+extraction gave the enable paths as they stand. Nothing from these runs is
+committed. ECO 2's gate test and proofs cover the same ground in the
+repository (specification, section 16.5).
+
+The table below enters the reading. No fault was found.
+
+====================== ============================================================ ==================================================
+Case                   Read or run                                                  Result
+====================== ============================================================ ==================================================
+Each SRAM port         Read: each gate's enable is its wrapper's enable input,      Holds. In each of the three sets of twelve runs,
+                       which also drives the macro's own ``ren_in``, ``wen_in`` or  155,176 enabled clock edges gave 155,176 gated
+                       ``ce_in``. In the scratch synthesis each of the 20 gates     edges, none without its enable and none missing.
+                       takes that net from its enable register through one          The event FIFO read enable stays high while
+                       inverter, drives only its macro pin and is clocked from the  ``ev_*`` holds entries back, so that pin is
+                       core_clk test clock multiplexer, or from the trc_clk one for clocked in some cycles that issue no read, as in
+                       the two event FIFO read pins. Run: at each pin the monitor   release 1.1. One enable clocks all four tag table
+                       counted the clock edges with the enable high and the gated   read pins.
+                       edges, and required each gated edge to fall in the time step
+                       of a clock edge with the enable high.
+Read during write      Read: the register file models and the 256x64 model return   Holds. Every read equalled the ungated copy's
+                       the old word at the edge of a write to the same word, and a  (126,176 reads in each set). 81 tag state reads at
+                       gated edge changes neither. Run: each read was compared with the edge of a write to the same word, 68 of them
+                       the ungated copy's, and each read at the edge of a write to  with a changed word, 262 such tag table reads and
+                       its word with the word before that edge.                     1,672 descriptor write edges all returned the old
+                                                                                    word.
+Simulation delta       Read: a gate's output follows its clock within the same time Holds. No macro input changed ahead of its gated
+                       step, before any register clocked by that edge takes its new edge in any run, RTL or netlist, nor with eight
+                       value, in the RTL and in both cell models. Run: at each      zero-delay buffers added behind three gates of the
+                       gated edge the macro's enable, address and written data were netlist. With a scratch gate output 1 ps late, tag
+                       compared with their values at the falling edge before it.    state reads returned the new word and
+                                                                                    ``forwarding`` failed, so the comparison can fail.
+Tag-state forwarding   Read: S2 takes the running state from S3, the write register Holds. ``forwarding`` (distances 1 to 4, then
+                       or the write-hold register, newest first, then the initial   ``cpl_close``) passes on the RTL and on both
+                       state, and the memory only for a header whose S0 cycle       netlists, with every tag state read equal to the
+                       enabled the read of its bank. That enable is the bank's read ungated copy's.
+                       gate enable. The read keeps its early offset and the write
+                       at edge 4 its nominal one.
+Scan shift and capture Read: SE of all 20 gates is the ``scan_en`` port. Run: with  Holds on the RTL and the netlist. Every pin took
+                       ``test_mode`` high, 100 ``scan_clk`` cycles of shift, then   all 100 shift edges, each of the 3 capture edges
+                       three capture cycles with ``scan_en`` low and every enable   with its enable high and none with it low. A
+                       forced high, and three with every enable forced low. The     scratch gate with SE tied low took no shift edge.
+                       test mode access of ``resets_domains`` runs on ``scan_clk``  The gates' own logic is observed only through the
+                       with ``scan_en`` low.                                        macros, which scan does not test.
+Each reset             Read: each enable register clears at the first edge of its   Holds. While ``core_rst_n`` was low in
+                       domain's synchronized reset. The tag table, tag state and    ``resets_core``, 57 gated edges passed, each with
+                       descriptor enables take the core reset. The FIFO write       its enable high: 48 on the FIFO read pins until
+                       enable also takes the trace reset, and the FIFO read enable  the reset had crossed, and 8 descriptor and 1 tag
+                       the trace and the core reset, each after its crossing. Run:  state edge at the first edge. Configuration and
+                       gated edges and enabled edges were counted while each reset  trace resets leave the core ports running (376 and
+                       port was low.                                                753 edges in ``resets_domains``), each one
+                                                                                    enabled.
+Four-state after reset Read: an enable register is unknown from power-up until the  Holds. After the first release of the resets no
+                       first edge of its clock in reset. Run: every run starts from enable was unknown at a clock edge and no gated
+                       unknown registers, and the monitor counted unknown enables   clock was unknown. Each pin takes one unknown
+                       at clock edges and unknown gated clocks. The project's       edge, at the first clock edge after power-up with
+                       four-state reset check ran on the patched RTL and the        every reset asserted, where release 1.1's pin took
+                       scratch netlist.                                             an edge with an unknown enable. The reset check
+                                                                                    passed.
+Enable setup at the    Read: the register files' read enables are registered at S0  About 750 ps for the read gates at SS, against
+early edge             and the descriptor ``ram_enable`` at its memory stage, all   860 ps at the macro's own enable pin in
+                       launched at the nominal edge. A read gate's CLK is tapped    release 1.1 (1000 less 60, 30 and the macro's
+                       one gate delay ahead of a pin scheduled 60 ps early, so its  50 ps setup). About 810 ps for the write gates
+                       edge comes about 104 ps early at SS with the x8 gate's       (1000 less 44, 30 and 120), and 1,050 ps for the
+                       44 ps. The enable then has the 1000 ps period less those     event FIFO read gate on trc_clk (1250 less 44, 35
+                       104 ps, the 30 ps setup uncertainty and the gate's setup,    and 120). Release 1.1 leaves 611 to 692 ps at the
+                       about 120 ps for a rising enable at SS (80 ps falling) at 20 read enables' macro pins, 549 to 679 ps at the
+                       to 40 ps of slew. Run: a timing run of release 1.1 gave each write enables' and 875 ps at the FIFO read
+                       enable's setup slack at its macro pin at SS.                 enable's, so about 110 ps less still leaves about
+                                                                                    500 ps. ECO 2's own slacks are case E2-4.
+====================== ============================================================ ==================================================
+
+The kit's tables give the x8 gate 43 to 48 ps of delay into a 25 fF pin at
+SS and 22 to 24 ps at FF, for 20 to 40 ps of clock slew, a ratio of 0.50.
+The plan's ratio of about 0.45 is the x1 gate's (0.43). The difference is
+about 2 ps on a pin and enters the schedule's FF column, which is derived
+from the delays of the gated path's own cells.
+
+The review of the plan gave the cases below. Each is listed with the test
+or run that will carry it.
+
+===== ============================================ ======== ============================================ ============================================
+Case  Failing case                                 Severity Fix                                          Test or run
+===== ============================================ ======== ============================================ ============================================
+E2-1  The block's ICGx1 on a 25 fF macro clock pin serious  A gate sized for the load, ICGx8DC (about    ``make pnr-check-slew`` on the ECO 2 layout,
+      gives 186 ps of delay and 371 ps of slew at           44 ps and 51 ps at SS), in its own wrapper   at every gate output and macro clock pin in
+      SS, a read pin about 43 ps off its -60 ps             ``sram_clock_gate``, and the schedule's FF   both modes at SS, TT and FF. The routed
+      offset and a write pin 27 ps past the                 column derived again from the gated path     offsets at SS and FF by
+      tolerance at FF.                                                                                   ``make pnr-check-clock`` with
+                                                                                                         ``eco/eco2/skew_schedule.csv``.
+E2-2  The release's final stage finds a gate, not  serious  ECO 2's own final check, which traces each   The ECO 2 build to its final DEF through
+      a multiplexer, behind all 20 macro clock              macro clock pin through its gate to the test ``flow/eco2_finish.tcl`` and the check in
+      pins and writes no final DEF, and its                 clock multiplexer, and a re-tap step that    it. ``make eco2-clock-check-bad`` fails the
+      schedule trim can only add delay.                     moves a gate's CLK to an earlier tree node   check on a pin left off its clock.
+                                                            and trims the chain in front of it
+E2-3  Release 1.1 spends 49.9 mW of its 110.45 mW  minor    The goal of at most 70 mW, and the expected  ECO 2's power figure against the estimate
+      at TT on macro clock edges in cycles without          figure derived from the enables' duties      derived in its run record
+      an access, and the estimate after ECO 2 is
+      60.6 mW (the plan's figures, from sign-off's
+      power report and activity of release 1.1).
+E2-4  The read enables of both register files are  minor    Each enable's budget derived from that edge  The setup slack of each gate's enable at SS
+      registered at S0, and a read gate's edge              (specification, section 16.2)                and FF in ECO 2's run record
+      comes 60 ps plus the gate delay early.
+E2-5  Hold at the macro data pins at FF is thin in minor    No write pin lands later at FF than that     Sign-off hold in both modes, and the worst
+      release 1.1, +7.0 ps at ``tag_table_ram_3``           margin allows                                hold paths at the macros in ECO 2's run
+      ``wdata_in[58]`` by the plan's figures.                                                            record
+===== ============================================ ======== ============================================ ============================================
+
+None of these results exists yet. The ECO 2 layout and its ``make
+signoff`` run will give the slews and routed offsets of E2-1, the final DEF
+and the failing check of E2-2, the power figure of E2-3, the enable slacks
+of E2-4 and the hold of E2-5, and the run record will enter them.
+
+The reading did not simulate ECO 2's routed netlist, which did not exist
+yet. The sign-off testbench runs on that netlist and the scan shift and
+four-state checks of the ECO 2 layout are its gate-level runs. The slew of
+``scan_en`` at the 20 new SE pins was not looked at. As at the block's
+other 26 gates, ``scan_en`` is a constant in both timed modes, so its
+changes between shift and capture are not timed.
