@@ -685,3 +685,45 @@ Bits       Field       Description
 A completion fault event is made for each beat in which any check of 6.2,
 13.2 or 6.4 failed, so a poisoned completion to a busy tag always makes an
 event on its first beat.
+
+14. Revision for ECO 2
+======================
+
+Release 1.2 is release 1.1 with ECO 2, which clocks each SRAM port only in
+the cycles in which the port is enabled, to save the energy of idle macro
+clock edges. Sections 1 to 13 describe releases 1.0 and 1.1 and stand
+unchanged for them. In release 1.2 they hold as written, with the test
+behaviour of 14.2 added. ECO 2 changes no port, register, format or
+ordering rule.
+
+14.1 Functional operation
+-------------------------
+
+A port that is not enabled took no action in release 1.1, and in release
+1.2 it also receives no clock edge. Every read, write and read at the edge
+of a write therefore ends as in release 1.1, and the outcomes of section 12
+stand, among them a fetch that meets ``DESC_COMMIT``, which sees the whole
+old or the whole new descriptor. The descriptor memory keeps its contents
+across a core reset, as 11.1 gives.
+
+14.2 Test mode
+--------------
+
+``scan_en`` is also the test enable of the SRAM clock gates. The SRAM ports
+are clocked as listed below in each mode.
+
+============================== ========= ======= ============================================================
+Mode                           test_mode scan_en SRAM port clock
+============================== ========= ======= ============================================================
+Functional                     low       low     Its functional clock, only at the edges of cycles in which
+                                                 the port is enabled
+Shift                          high      high    ``scan_clk``, every edge, as in release 1.1
+Test mode with ``scan_en`` low high      low     ``scan_clk``, only at the edges of cycles in which the port
+                                                 is enabled
+============================== ========= ======= ============================================================
+
+In shift the memories are clocked with whatever the scan chains hold at
+their enables, addresses and data, as in release 1.1, so a scan test leaves
+their contents arbitrary. The memories are not tested by scan, and neither
+are the clock gates in front of them. In functional operation ``scan_en``
+is held low, as 2.1 requires.
