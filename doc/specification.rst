@@ -960,6 +960,9 @@ checked against a newly issued request. In ``timeout`` the loop of late
 completions picks tags at random and may send none on another seed; the
 completion after the partial read's timeout always runs.
 
+ECO 2 (section 16) adds no testbench run. Its tests and proofs are given
+in section 16.6.
+
 14. Formal models
 =================
 
@@ -1155,3 +1158,172 @@ touches the running state. These parts are left to the testbench.
 "An Introduction to Parameterized Design With VHDL", Matt Henry, EE Times:
 section "Paradigm shift", the staged 2:1 multiplexer-array shifter that the
 dword rotator follows (section 3.2).
+
+16. Revision for ECO 2
+======================
+
+Release 1.2 is release 1.1 with ECO 2. The kit's SRAM views charge a fixed
+energy on every edge of every macro clock pin, whether the port is enabled
+or not, and in the workload the ports are enabled in few cycles. Release
+1.1 spends 49.9 mW of its 110.45 mW at TT on such idle edges (the plan's
+figures, from sign-off's power report and activity of release 1.1 in the
+``make signoff`` run of commit 637f546).
+ECO 2 therefore clocks each of the 20 macro clock pins only in the cycles
+in which its port is enabled, and its goal is at most 70 mW at TT. The
+saving rests on the kit's views and is an estimate, and a compiled SRAM's
+idle clock energy is lower than these views'.
+
+Sections 1 to 15 stand for releases 1.0 and 1.1, and hold for release 1.2
+with the changes of this section. At the ports only the SRAM clocks in test
+mode change (interface, section 14). Like ECO 1, ECO 2 leaves the release's
+RTL and layout scripts as they are. Its RTL patch (``eco/eco2/rtl.patch``)
+applies after ECO 1's to a copy of the sources, and its layout is a script
+on release 1.1's final database.
+
+16.1 Clock gates
+----------------
+
+Each macro clock pin is driven by a clock gate of its own, placed in the
+SRAM wrapper through the wrapper ``sram_clock_gate``, which holds one
+``ICGx8DC_ASAP7_75t_R`` named ``u_icg``. A macro clock pin is 25 fF, which
+the block's ICGx1 drives with about 186 ps of delay and 371 ps of slew at
+SS, over the macro view's transition limit of 227 ps. The x8 gate drives it
+with about 44 ps and 51 ps. The block's ``clock_gate`` wrapper and its 26
+gates are unchanged.
+
+A gate's enable is the port's own enable of the same cycle, the net that
+also drives the macro's ``ren_in``, ``wen_in`` or ``ce_in``, and its test
+enable is ``scan_en``, as at the block's other gates. Each SRAM wrapper
+gains a ``scan_en`` input for it. The gates are listed below.
+
+====================================== ================================== ====================== ================= ==================================================
+Wrapper instances                      Gates                              Macro pins             Clocks            Enable registers
+====================================== ================================== ====================== ================= ==================================================
+``u_tag_table_ram_[0:3]``              ``u_read_gate``, ``u_write_gate``  rclk, wclk             core_clk          ``table_read_enable`` of the checker's S0, shared
+                                                                                                                   by all four, and ``table_write_enable`` of the
+                                                                                                                   request builder, one bit for each bank
+``u_cpl_path.u_tag_state_ram_[0:1]``   ``u_read_gate``, ``u_write_gate``  rclk, wclk             core_clk          ``state_read_enable`` of the checker's S0 and
+                                                                                                                   ``state_write_enable`` of its S3, one bit for each
+                                                                                                                   bank
+``u_cpl_path.u_event_fifo_ram_[0:1]``  ``u_read_gate``, ``u_write_gate``  rclk, wclk             trc_clk, core_clk the event FIFO's ``read_enable`` and
+                                                                                                                   ``write_enable``
+``u_desc_ram_[0:1]``                   ``u_gate_low``, ``u_gate_high``    clk of ``u_macro_low`` core_clk          ``ram_enable`` of the descriptor fetch, one bit
+                                                                          and ``u_macro_high``                     for each wrapper
+====================================== ================================== ====================== ================= ==================================================
+
+A gate passes an edge exactly when the macro's own enable lets that edge
+act, so nothing changes at the ports, in any register or in any SRAM read,
+write or read at the edge of a write. A read at the edge of a write to the
+same word still returns the old word (section 6). In release 1.2 each SRAM
+clock pin is fed through its gate, at the end of its repeater chain, in
+place of the rule of section 11.1 that no SRAM clock pin is fed past a
+clock gate.
+
+16.2 Enable timing
+------------------
+
+A gate's latch is open while its clock is low, so its enable must be set
+up before the gate's edge. Each gate's CLK is tapped from its tree one gate
+delay ahead of its pin, so that the pin keeps its offset. A read gate's
+edge therefore comes about 60 ps plus the gate's 44 ps before the nominal
+edge at SS, while its enable is launched at the nominal edge. The budget of
+an enable is the period less that lead, the setup uncertainty and the
+gate's setup, which is about 120 ps at SS for a rising enable and 80 ps for
+a falling one at 20 to 40 ps of slew. The budgets at SS are listed below,
+in ps, beside the budget that release 1.1 gave the same enable at the
+macro's own enable pin, whose setup is 50 ps.
+
+==================================================== ========== ============ =========== ============= ==============
+Group                                                Pin offset Gate edge    Uncertainty Budget        Release 1.1
+==================================================== ========== ============ =========== ============= ==============
+descriptor_read, tag_table_read, tag_state_read      -60        about -104   30          about 750     860
+tag_table_write, tag_state_write, event_fifo_write   0          about -44    30          about 810     920
+event FIFO read on trc_clk, unscheduled              about 0    about -44    35          about 1,050   1,165
+==================================================== ========== ============ =========== ============= ==============
+
+The macro's own enable pin keeps its setup to the gated edge as before. The
+enable's hold at the gate has a wide margin, because the gate's edge comes
+before the edge that launches the enable. The slack of each enable at SS and
+FF is given in ECO 2's run record.
+
+16.3 Skew schedule
+------------------
+
+The SS offsets of section 11.2 stay, and each scheduled group must land
+within 15 ps of them after routing. The FF column is derived again for the
+gated path. A gate's delay at FF is about 0.45 of its SS delay, against
+about 0.6 for the tree's cells and about 1.0 for the wires, whose mix gave
+the release's early offsets about 0.62 of their SS value at FF. A gated pin
+therefore lands earlier at FF than an ungated pin with the same SS offset,
+by roughly 0.2 of the gate's SS delay. Each FF value is derived from the
+delays of the gated path's cells, wires and gate, not from where the pins
+landed, and each group must land within 15 ps of it at FF. The values, with
+their derivation and reason, stand in ``eco/eco2/skew_schedule.csv``, which
+has the columns of the release's schedule. Every unscheduled macro clock
+pin, the event FIFO read pins among them, keeps the offset it had in
+release 1.1 on its clock's tree.
+
+Hold at the macro data pins is thin at FF (design review, case E2-5), so no
+write pin may land later at FF than that margin allows.
+
+16.4 Layout
+-----------
+
+The ECO synthesizes the patched copy, carries only the changed cones into
+release 1.1's final database and sweeps what drives nothing. The 20 gates
+are placed beside their macro clock pins in the pin channels, with every
+start cell locked, and the touched nets are routed incrementally before the
+release's repair and fill. The release's final stage checks that each macro
+clock pin is driven through buffers from a test clock multiplexer, and its
+schedule trim follows buffer chains only. ECO 2 has its own final check,
+which traces each pin through its gate to the multiplexer, and its own
+re-tap step, which moves a gate's CLK to an earlier node of the tree and
+trims the chain in front of it. No timing exception is added. ECO 2's run
+record gives what the script did.
+
+16.5 Test
+---------
+
+The scan chains are unchanged. With ``scan_en`` high every gate passes
+every edge, so in shift every macro is clocked on every ``scan_clk`` edge as
+in release 1.1. In test mode with ``scan_en`` low a port is clocked only
+where it is enabled. The gates' enables and outputs are observed only
+through the macros, which scan does not test, so scan finds no fault in a
+gate.
+
+16.6 Verification
+-----------------
+
+ECO 2 has no testbench patch, and its design file lists the same twelve
+runs. The tests, proofs and checks that cover it are listed below, each
+with the variant that shows it can fail.
+
+============================================================ ======================== ==============================================
+Test, proof or check                                         Run by                   Seen to fail on
+============================================================ ======================== ==============================================
+The clock gate's model against the kit's Liberty state table ``make eco2-proofs``     a model without the test enable
+of ICGx8DC at SS, TT and FF                                                           (``make eco2-proofs-bad``)
+A proof for each wrapper kind (``regfile_128x64``,           ``make eco2-proofs``     a gate on the wrong enable in each kind
+``regfile_64x64`` with its two clocks, ``ram_256x128`` of                             (``make eco2-proofs-bad``)
+two 256x64) that the gated wrapper with its SRAM model gives
+the read data and contents of release 1.0's wrapper for
+every sequence of clocks, enables, addresses, data and
+``scan_en``, by k-induction on an arbitrary watched word
+The gate test, in a testbench of its own                     ``make eco2-gate-test``  wrong enables, and a gate output that changes
+(``eco/eco2/tests``): gated and ungated wrappers side by                              a delta after the registers that drive the
+side in the four-state simulator and in Verilator, with                               macros (``make eco2-gate-test-bad``)
+reads at the edge of writes, ``scan_en`` toggled and every
+macro clock pin counted against its enable
+The locked testbench's twelve runs on the patched RTL and on the sign-off command     .
+the ECO 2 netlist, with 256 Gb/s each way, and its coverage
+and mutants, drawn on the patched RTL, under ECO 2's
+configuration (``signoff/requester_eco2.toml``)
+The project's own checks on the ECO 2 layout, those of       ``make signoff``         ``make pnr-check-slew-bad``,
+release 1.1 and the slew at every gate output and macro                               ``make eco2-clock-check-bad``
+clock pin in both modes at SS, TT and FF
+============================================================ ======================== ==============================================
+
+The results under ECO 2's configuration come from the ``make signoff`` run
+and the release run of ECO 2, and its run record will give them. A design
+review reading of the change, with simulations of a scratch copy, found no
+fault (design review, section 5).
