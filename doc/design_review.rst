@@ -344,80 +344,87 @@ macro fed from the macro's own input pins. A short test drove scan shift
 and capture, and a timing run of release 1.1's final netlist and slow
 extraction gave the enable paths as they stand. Nothing from these runs is
 committed. ECO 2's gate test and proofs cover the same ground in the
-repository (specification, section 16.5).
+repository (specification, section 16.6).
 
 The table below enters the reading. No fault was found.
 
-====================== ============================================================ ==================================================
-Case                   Read or run                                                  Result
-====================== ============================================================ ==================================================
-Each SRAM port         Read: each gate's enable is its wrapper's enable input,      Holds. In each of the three sets of twelve runs,
-                       which also drives the macro's own ``ren_in``, ``wen_in`` or  155,176 enabled clock edges gave 155,176 gated
-                       ``ce_in``. In the scratch synthesis each of the 20 gates     edges, none without its enable and none missing.
-                       takes that net from its enable register through one          The event FIFO read enable stays high while
-                       inverter, drives only its macro pin and is clocked from the  ``ev_*`` holds entries back, so that pin is
-                       core_clk test clock multiplexer, or from the trc_clk one for clocked in some cycles that issue no read, as in
-                       the two event FIFO read pins. Run: at each pin the monitor   release 1.1. One enable clocks all four tag table
-                       counted the clock edges with the enable high and the gated   read pins.
-                       edges, and required each gated edge to fall in the time step
-                       of a clock edge with the enable high.
-Read during write      Read: the register file models and the 256x64 model return   Holds. Every read equalled the ungated copy's
-                       the old word at the edge of a write to the same word, and a  (126,176 reads in each set). 81 tag state reads at
-                       gated edge changes neither. Run: each read was compared with the edge of a write to the same word, 68 of them
-                       the ungated copy's, and each read at the edge of a write to  with a changed word, 262 such tag table reads and
-                       its word with the word before that edge.                     1,672 descriptor write edges all returned the old
-                                                                                    word.
-Simulation delta       Read: a gate's output follows its clock within the same time Holds. No macro input changed ahead of its gated
-                       step, before any register clocked by that edge takes its new edge in any run, RTL or netlist, nor with eight
-                       value, in the RTL and in both cell models. Run: at each      zero-delay buffers added behind three gates of the
-                       gated edge the macro's enable, address and written data were netlist. With a scratch gate output 1 ps late, tag
-                       compared with their values at the falling edge before it.    state reads returned the new word and
-                                                                                    ``forwarding`` failed, so the comparison can fail.
-Tag-state forwarding   Read: S2 takes the running state from S3, the write register Holds. ``forwarding`` (distances 1 to 4, then
-                       or the write-hold register, newest first, then the initial   ``cpl_close``) passes on the RTL and on both
-                       state, and the memory only for a header whose S0 cycle       netlists, with every tag state read equal to the
-                       enabled the read of its bank. That enable is the bank's read ungated copy's.
-                       gate enable. The read keeps its early offset and the write
-                       at edge 4 its nominal one.
-Scan shift and capture Read: SE of all 20 gates is the ``scan_en`` port. Run: with  Holds on the RTL and the netlist. Every pin took
-                       ``test_mode`` high, 100 ``scan_clk`` cycles of shift, then   all 100 shift edges, each of the 3 capture edges
-                       three capture cycles with ``scan_en`` low and every enable   with its enable high and none with it low. A
-                       forced high, and three with every enable forced low. The     scratch gate with SE tied low took no shift edge.
-                       test mode access of ``resets_domains`` runs on ``scan_clk``  The gates' own logic is observed only through the
-                       with ``scan_en`` low.                                        macros, which scan does not test.
-Each reset             Read: each enable register clears at the first edge of its   Holds. While ``core_rst_n`` was low in
-                       domain's synchronized reset. The tag table, tag state and    ``resets_core``, 57 gated edges passed, each with
-                       descriptor enables take the core reset. The FIFO write       its enable high: 48 on the FIFO read pins until
-                       enable also takes the trace reset, and the FIFO read enable  the reset had crossed, and 8 descriptor and 1 tag
-                       the trace and the core reset, each after its crossing. Run:  state edge at the first edge. Configuration and
-                       gated edges and enabled edges were counted while each reset  trace resets leave the core ports running (376 and
-                       port was low.                                                753 edges in ``resets_domains``), each one
-                                                                                    enabled.
-Four-state after reset Read: an enable register is unknown from power-up until the  Holds. After the first release of the resets no
-                       first edge of its clock in reset. Run: every run starts from enable was unknown at a clock edge and no gated
-                       unknown registers, and the monitor counted unknown enables   clock was unknown. Each pin takes one unknown
-                       at clock edges and unknown gated clocks. The project's       edge, at the first clock edge after power-up with
-                       four-state reset check ran on the patched RTL and the        every reset asserted, where release 1.1's pin took
-                       scratch netlist.                                             an edge with an unknown enable. The reset check
-                                                                                    passed.
-Enable setup at the    Read: the register files' read enables are registered at S0  About 750 ps for the read gates at SS, against
-early edge             and the descriptor ``ram_enable`` at its memory stage, all   860 ps at the macro's own enable pin in
-                       launched at the nominal edge. A read gate's CLK is tapped    release 1.1 (1000 less 60, 30 and the macro's
-                       one gate delay ahead of a pin scheduled 60 ps early, so its  50 ps setup). About 810 ps for the write gates
-                       edge comes about 104 ps early at SS with the x8 gate's       (1000 less 44, 30 and 120), and 1,050 ps for the
-                       44 ps. The enable then has the 1000 ps period less those     event FIFO read gate on trc_clk (1250 less 44, 35
-                       104 ps, the 30 ps setup uncertainty and the gate's setup,    and 120). Release 1.1 leaves 611 to 692 ps at the
-                       about 120 ps for a rising enable at SS (80 ps falling) at 20 read enables' macro pins, 549 to 679 ps at the
-                       to 40 ps of slew. Run: a timing run of release 1.1 gave each write enables' and 875 ps at the FIFO read
-                       enable's setup slack at its macro pin at SS.                 enable's, so about 110 ps less still leaves about
-                                                                                    500 ps. ECO 2's own slacks are case E2-4.
-====================== ============================================================ ==================================================
+====================== ============================================ ======================================== ================================================
+Case                   Read                                         Run                                      Result
+====================== ============================================ ======================================== ================================================
+Each SRAM port         Each gate's enable is its wrapper's enable   At each pin the monitor counted the      Holds. In each of the three sets of twelve runs,
+                       input, which also drives the macro's own     clock edges with the enable high and the 155,176 enabled clock edges gave 155,176 gated
+                       ``ren_in``, ``wen_in`` or ``ce_in``. In the  gated edges, and required each gated     edges, none without its enable and none missing.
+                       scratch synthesis each of the 20 gates takes edge to fall in the time step of a clock The event FIFO read enable stays high while
+                       that net from its enable register through    edge with the enable high.               ``ev_*`` holds entries back, so that pin is
+                       one inverter, drives only its macro pin and                                           clocked in some cycles that issue no read, as in
+                       is clocked from the core_clk test clock                                               release 1.1. One enable clocks all four tag
+                       multiplexer, or from the trc_clk one for the                                          table read pins.
+                       two event FIFO read pins.
+Read during write      The register file models and the 256x64      Each read was compared with the ungated  Holds. Every read equalled the ungated copy's
+                       model return the old word at the edge of a   copy's, and each read at the edge of a   (126,176 reads in each set). 81 tag state reads
+                       write to the same word, and a gated edge     write to its word with the word before   at the edge of a write to the same word, 68 of
+                       changes neither.                             that edge.                               them with a changed word, 262 such tag table
+                                                                                                             reads and 1,672 descriptor write edges all
+                                                                                                             returned the old word.
+Simulation delta       A gate's output follows its clock within the At each gated edge the macro's enable,   Holds. No macro input changed ahead of its gated
+                       same time step, before any register clocked  address and written data were compared   edge in any run, RTL or netlist, nor with eight
+                       by that edge takes its new value, in the RTL with their values at the falling edge    zero-delay buffers added behind three gates of
+                       and in both cell models.                     before it.                               the netlist. With a scratch gate output 1 ps
+                                                                                                             late, tag state reads returned the new word and
+                                                                                                             ``forwarding`` failed, so the comparison can
+                                                                                                             fail.
+Tag-state forwarding   S2 takes the running state from S3, the      ``forwarding`` (distances 1 to 4, then   Holds. The run passes everywhere, and every tag
+                       write register or the write-hold register,   ``cpl_close``) on the RTL and on both    state read equalled the ungated copy's.
+                       newest first, then the initial state, and    netlists, with the comparison of every
+                       the memory only for a header whose S0 cycle  tag state read above.
+                       enabled the read of its bank. That enable is
+                       the bank's read gate enable. The read keeps
+                       its early offset and the write at edge 4 its
+                       nominal one.
+Scan shift and capture SE of all 20 gates is the ``scan_en`` port.  With ``test_mode`` high, 100             Holds on the RTL and the netlist. Every pin took
+                                                                    ``scan_clk`` cycles of shift, then three all 100 shift edges, each of the 3 capture edges
+                                                                    capture cycles with ``scan_en`` low and  with its enable high and none with it low. A
+                                                                    every enable forced high, and three with scratch gate with SE tied low took no shift
+                                                                    every enable forced low. The test mode   edge. The gates' own logic is observed only
+                                                                    access of ``resets_domains`` runs on     through the macros, which scan does not test.
+                                                                    ``scan_clk`` with ``scan_en`` low.
+Each reset             Each enable register clears at the first     Gated edges and enabled edges were       Holds. While ``core_rst_n`` was low in
+                       edge of its domain's synchronized reset. The counted while each reset port was low.   ``resets_core``, 57 gated edges passed, each
+                       tag table, tag state and descriptor enables                                           with its enable high: 48 on the FIFO read pins
+                       take the core reset. The FIFO write enable                                            until the reset had crossed, and 8 descriptor
+                       also takes the trace reset, and the FIFO                                              and 1 tag state edge at the first edge.
+                       read enable the trace and the core reset,                                             Configuration and trace resets leave the core
+                       each after its crossing.                                                              ports running (376 and 753 edges in
+                                                                                                             ``resets_domains``), each one enabled.
+Four-state after reset An enable register is unknown from power-up  Every run starts from unknown registers, Holds. After the first release of the resets no
+                       until the first edge of its clock in reset.  and the monitor counted unknown enables  enable was unknown at a clock edge and no gated
+                                                                    at clock edges and unknown gated clocks. clock was unknown. Each pin takes one unknown
+                                                                    The project's four-state reset check ran edge, at the first clock edge after power-up
+                                                                    on the patched RTL and the scratch       with every reset asserted, where release 1.1's
+                                                                    netlist.                                 pin took an edge with an unknown enable. The
+                                                                                                             reset check passed.
+Enable setup at the    The register files' read enables are         A timing run of release 1.1 gave each    About 750 ps for the read gates at SS, against
+early edge             registered at S0 and the descriptor          enable's setup slack at its macro pin at 860 ps at the macro's own enable pin in
+                       ``ram_enable`` at its memory stage, all      SS.                                      release 1.1 (1000 less 60, 30 and the macro's
+                       launched at the nominal edge. A read gate's                                           50 ps setup). About 810 ps for the write gates
+                       CLK is tapped one gate delay ahead of a pin                                           and 1,050 ps for the event FIFO read gate
+                       scheduled 60 ps early, so its edge comes                                              (specification, section 16.2). Release 1.1
+                       about 104 ps early at SS with the x8 gate's                                           leaves 611 to 692 ps at the read enables' macro
+                       44 ps. The enable then has the 1000 ps                                                pins, 549 to 679 ps at the write enables' and
+                       period less those 104 ps, the 30 ps setup                                             875 ps at the FIFO read enable's, so about
+                       uncertainty and the gate's setup, about                                               110 ps less still leaves about 500 ps. ECO 2's
+                       120 ps for a rising enable at SS (80 ps                                               own slacks are case E2-4.
+                       falling) at 20 to 40 ps of slew.
+====================== ============================================ ======================================== ================================================
 
-The kit's tables give the x8 gate 43 to 48 ps of delay into a 25 fF pin at
-SS and 22 to 24 ps at FF, for 20 to 40 ps of clock slew, a ratio of 0.50.
-The plan's ratio of about 0.45 is the x1 gate's (0.43). The difference is
-about 2 ps on a pin and enters the schedule's FF column, which is derived
-from the delays of the gated path's own cells.
+The schedule's FF column (``eco/eco2/skew_schedule.csv``) takes 0.45 for the
+ratio of the gate's FF delay to its SS delay. The kit's tables give the x8
+gate 43 to 48 ps into a 25 fF pin at SS and 22 to 24 ps at FF for 20 to
+40 ps of clock slew, a ratio of 0.50, and about 0.47 where the FF slew is
+0.6 of the SS one. The 0.45 is nearer the x1 gate's 0.43. With 0.50 the FF
+offsets would come out about 2 ps later (-45 ps for the reads and -6 ps for
+the writes in place of -47 and -8 ps), well inside the 15 ps tolerance.
+The routed offsets at FF (E2-1) measure the difference.
 
 The review of the plan gave the cases below. Each is listed with the test
 or run that will carry it.
