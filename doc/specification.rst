@@ -1309,11 +1309,11 @@ two 256x64) that the gated wrapper with its SRAM model gives
 the read data and contents of release 1.0's wrapper for
 every sequence of clocks, enables, addresses, data and
 ``scan_en``, by k-induction on an arbitrary watched word
-The gate test, in a testbench of its own                     ``make eco2-gate-test``  wrong enables, and a gate output that changes
-(``eco/eco2/tests``): gated and ungated wrappers side by                              a delta after the registers that drive the
-side in the four-state simulator and in Verilator, with                               macros (``make eco2-gate-test-bad``)
-reads at the edge of writes, ``scan_en`` toggled and every
-macro clock pin counted against its enable
+The gate test, a testbench of its own (``eco/eco2/tests``)   ``make eco2-gate-test``  wrong enables, and a gate output that changes
+that runs gated and ungated wrappers side by side in the                              a delta after the registers that drive the
+four-state simulator and in Verilator, with reads at the                              macros (``make eco2-gate-test-bad``)
+edge of writes, ``scan_en`` toggled and every macro clock
+pin counted against its enable
 The locked testbench's twelve runs on the patched RTL and on the sign-off command     .
 the ECO 2 netlist, with 256 Gb/s each way, and its coverage
 and mutants, drawn on the patched RTL, under ECO 2's
