@@ -11,8 +11,11 @@ ECO2_GATE_DIR      := build/eco2/gate_test
 ECO2_VARIANT_DIR   := formal/eco2/variants
 ECO2_ICG_LIBS      := $(foreach corner,SS TT FF,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_$(corner)_nldm_220123.lib)
 
-ECO2_WRAPPER_VARIANTS := $(filter-out icg_cell_%,$(basename $(notdir $(wildcard $(ECO2_VARIANT_DIR)/*.patch))))
-ECO2_GATE_VARIANTS    := $(ECO2_WRAPPER_VARIANTS) icg_cell_late_output
+# A read gate with its test enable inverted changes no read data, so its
+# proof passes, and only the gate test's count of clock edges catches it.
+ECO2_WRAPPER_VARIANTS := regfile_128x64_read_gate_on_write_enable regfile_64x64_write_gate_on_read_enable \
+                         ram_256x128_high_gate_on_write
+ECO2_GATE_VARIANTS    := $(ECO2_WRAPPER_VARIANTS) regfile_64x64_read_gate_scan_inverted icg_cell_late_output
 
 .PHONY: eco2-proofs eco2-proofs-bad eco2-gate-test eco2-gate-test-bad
 
@@ -66,8 +69,9 @@ eco2-gate-test: $(ECO2_PROOF_SRC)/design.json
 	[ $$failed = 0 ] || { echo "eco2-gate-test: FAIL"; exit 1; }; \
 	echo "eco2-gate-test: PASS"
 
-# The wrong-enable variants of the proofs, and a gate model whose output
-# changes a delta after the registers that drive the macros, must each fail.
+# The wrong-enable variants of the proofs, a read gate with its test enable
+# inverted, and a gate model whose output changes a delta after the
+# registers that drive the macros must each fail.
 eco2-gate-test-bad: $(ECO2_PROOF_SRC)/design.json
 	@[ -n "$(SIM_RUN)" ] || { echo "make eco2-gate-test-bad: SIM_RUN from tools/tools.mk is not defined"; exit 1; }
 	@failed=0; \
