@@ -253,10 +253,11 @@ def main():
     (work / "icg_cell.sby").write_text(SBY.format(seconds=options.seconds))
 
     verdict, code, log, seconds = run_task(work, "prove", options.seconds)
-    failed = re.search(r"failed assertion (.*)", log)
+    failed = re.search(r"failed assertion .* at icg_cell_equiv\.sv:(\d+)\.\S* step (\d+)", log)
     if options.expect_fail:
         if verdict == "FAIL" and failed:
-            print(f"icg cell: {options.model} fails as expected in {seconds:.0f} s, {failed.group(1)}")
+            line = (work / "icg_cell_equiv.sv").read_text().splitlines()[int(failed.group(1)) - 1].strip()
+            print(f"icg cell: {options.model} fails as expected in {seconds:.0f} s, step {failed.group(2)}: {line}")
             return 0
         print(f"icg cell: {options.model} gave {verdict} (exit {code}) without a failed assertion, "
               f"log {work / 'prove.log'}")
