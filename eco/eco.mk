@@ -333,7 +333,8 @@ ECO2_MAKE = $(MAKE) --no-print-directory -o $(ECO2_FINAL_ODB) -o $(ECO2_SYNTH_NE
   PIN_ORDER=$(PIN_ORDER) SYNTH_NETLIST=$(ECO2_SYNTH_NETLIST) RTL_FILES="$(ECO2_RTL_FILES)" \
   SKEW_SCHEDULE=$(ECO2_SCHEDULE)
 
-ECO2_CHECKS = $(ECO1_CHECKS) pnr-check-slew eco2-clock-check eco2-clock-check-bad
+ECO2_CHECKS = $(ECO1_CHECKS) pnr-check-slew eco2-clock-check eco2-clock-check-bad eco2-ff-offsets \
+              eco2-ff-offsets-bad
 
 # Every macro clock pin through its own gate to its clock's test mux.
 # eco2-clock-check-bad wires one pin past its gate in the session and
@@ -357,6 +358,30 @@ eco2-clock-check-bad: eco2-clock-check
 	@grep -F '$(ECO2_BREAK_PIN)' $(ECO2_CLOCK_DIR)/bad.log | grep -v 'for the failing run\| through ' | head -n 3 | grep . \
 	  || { tail -n 20 $(ECO2_CLOCK_DIR)/bad.log; echo "eco2-clock-check-bad: FAIL, the check ended without naming $(ECO2_BREAK_PIN)"; exit 1; }
 	@echo "eco2-clock-check-bad: PASS, the check failed with $(ECO2_BREAK_PIN) off its gate"
+
+# The schedule's FF column against its derivation from the SS cell, gate
+# and wire delays of the gated paths. eco2-ff-offsets-bad gives it a copy of
+# the schedule with one FF offset 5 ps off, which must fail.
+ECO2_PATHS = $(ECO2_DIR)/checks/clock_paths_slow.csv
+
+$(ECO2_PATHS): $(ECO2_FINAL_ODB) $(ECO2_PNR)/final_slow.spef $(ECO2_SCHEDULE) scripts/clock_paths.tcl flow/clock.tcl
+	@mkdir -p $(@D)
+	@REPORT_DB=$(ECO2_FINAL_ODB) REPORT_CORNER=slow REPORT_SPEF=$(ECO2_PNR)/final_slow.spef REPORT_OUT=$@.part \
+	  SKEW_SCHEDULE=$(ECO2_SCHEDULE) $(LAYOUT_RUN) scripts/clock_paths.tcl > $(ECO2_DIR)/checks/clock_paths_slow.log 2>&1 \
+	  || { tail -n 20 $(ECO2_DIR)/checks/clock_paths_slow.log; exit 1; }
+	@mv $@.part $@
+
+.PHONY: eco2-ff-offsets eco2-ff-offsets-bad
+eco2-ff-offsets: $(ECO2_PATHS) scripts/derive_ff_offsets.py
+	@$(PYTHON) scripts/derive_ff_offsets.py --paths $(ECO2_PATHS) --schedule $(ECO2_SCHEDULE)
+
+eco2-ff-offsets-bad: $(ECO2_PATHS) scripts/derive_ff_offsets.py
+	@awk -F, 'BEGIN { OFS = "," } $$1 == "tag_table_write" { $$6 = $$6 + 5 } { print }' $(ECO2_SCHEDULE) \
+	  > $(ECO2_DIR)/checks/skew_schedule_bad.csv
+	@if $(PYTHON) scripts/derive_ff_offsets.py --paths $(ECO2_PATHS) --schedule $(ECO2_DIR)/checks/skew_schedule_bad.csv; then \
+	  echo "eco2-ff-offsets-bad: FAIL, a schedule 5 ps off its derivation passed"; exit 1; \
+	fi
+	@echo "eco2-ff-offsets-bad: PASS, the check failed on a schedule 5 ps off its derivation"
 
 eco2-handoff: $(ECO2_FINAL_ODB) $(ECO2_GDS) $(PIN_ORDER)
 	+@$(ECO2_MAKE) handoff

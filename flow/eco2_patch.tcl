@@ -17,7 +17,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 set gates    [read_gate_table $::env(ECO_GATES)]
-set schedule [read_skew_schedule $::env(SKEW_SCHEDULE)]
 
 # ---------------------------------------------------------------------------
 # Start arrivals
