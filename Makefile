@@ -23,6 +23,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include formal/model.mk
 -include eco/eco.mk
+-include formal/eco2.mk
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -180,7 +181,7 @@ cdc-jitter:
 SIGNOFF_BUILD  ?= $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)
 ECO_BUILD        = eco1-build eco2-build
 ECO_SIGNOFF_RUNS = eco1-signoff-run eco2-signoff-run
-ECO_CHECKS       = eco1-checks eco2-checks
+ECO_CHECKS       = eco1-checks eco2-checks eco2-proofs eco2-proofs-bad eco2-gate-test eco2-gate-test-bad
 
 signoff:
 	@mkdir -p build/checks
