@@ -383,6 +383,34 @@ eco2-ff-offsets-bad: $(ECO2_PATHS) scripts/derive_ff_offsets.py
 	fi
 	@echo "eco2-ff-offsets-bad: PASS, the check failed on a schedule 5 ps off its derivation"
 
+# Each gate's enable slack and clock offsets at SS and FF, for the run
+# record; one router session for each corner.
+$(ECO2_DIR)/checks/enable_%.csv: $(ECO2_FINAL_ODB) $(ECO2_PNR)/final_%.spef $(ECO2_GATES) scripts/gate_enable_report.tcl
+	@mkdir -p $(@D)
+	@REPORT_DB=$(ECO2_FINAL_ODB) REPORT_CORNER=$* REPORT_SPEF=$(ECO2_PNR)/final_$*.spef REPORT_OUT=$@.part \
+	  ECO_GATES=$(ECO2_GATES) $(LAYOUT_RUN) scripts/gate_enable_report.tcl > $(ECO2_DIR)/checks/enable_$*.log 2>&1 \
+	  || { tail -n 20 $(ECO2_DIR)/checks/enable_$*.log; exit 1; }
+	@mv $@.part $@
+
+.PHONY: eco2-enable-report
+eco2-enable-report: $(ECO2_DIR)/checks/enable_slow.csv $(ECO2_DIR)/checks/enable_fast.csv
+	@cat $^
+
+# Worst hold slack at each macro's data pins at FF, before (e1) and after
+# (e2) the gates, for the run record
+build/eco1/checks/macro_hold_fast.csv: $(ECO1_FINAL_ODB)
+build/eco2/checks/macro_hold_fast.csv: $(ECO2_FINAL_ODB)
+build/eco1/checks/macro_hold_fast.csv build/eco2/checks/macro_hold_fast.csv: scripts/macro_hold_report.tcl $(FUNC_SDC)
+	@mkdir -p $(@D)
+	@REPORT_DB=$(dir $(@D))pnr/7_final.odb REPORT_CORNER=fast REPORT_SPEF=$(dir $(@D))pnr/final_fast.spef \
+	  REPORT_SDC=$(FUNC_SDC) REPORT_OUT=$@.part $(LAYOUT_RUN) scripts/macro_hold_report.tcl > $(@D)/macro_hold_fast.log 2>&1 \
+	  || { tail -n 20 $(@D)/macro_hold_fast.log; exit 1; }
+	@mv $@.part $@
+
+.PHONY: eco2-macro-hold-report
+eco2-macro-hold-report: build/eco1/checks/macro_hold_fast.csv build/eco2/checks/macro_hold_fast.csv
+	@cat $^
+
 eco2-handoff: $(ECO2_FINAL_ODB) $(ECO2_GDS) $(PIN_ORDER)
 	+@$(ECO2_MAKE) handoff
 
