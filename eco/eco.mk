@@ -411,6 +411,12 @@ build/eco1/checks/macro_hold_fast.csv build/eco2/checks/macro_hold_fast.csv: scr
 eco2-macro-hold-report: build/eco1/checks/macro_hold_fast.csv build/eco2/checks/macro_hold_fast.csv
 	@cat $^
 
+# The committed picture of ECO 2's gates in pin channel 2, between tag
+# table RAMs 0 and 1, is remade by this rule from its final DEF.
+runs/eco2_channel.png: $(ECO2_DEF) scripts/layout_picture.py
+	@$(PYTHON_EXE) scripts/layout_picture.py $(ECO2_DEF) $@ $(addprefix --lef ,$(PLATFORM_LEFS)) --width 900 \
+	  --window 124 40 172 77.7 > $(ECO2_DIR)/picture.log 2>&1 || { tail -n 5 $(ECO2_DIR)/picture.log; exit 1; }
+
 eco2-handoff: $(ECO2_FINAL_ODB) $(ECO2_GDS) $(PIN_ORDER)
 	+@$(ECO2_MAKE) handoff
 

@@ -47,3 +47,27 @@ requester_eco1,setup_slack_ns,0.116304
 requester_eco1,synth_cells,43863
 requester_eco1,timed_endpoints,51992
 requester_eco1,wire_length_um,455001
+requester_eco2,bench_completion_gbps,256
+requester_eco2,bench_cycles,6562
+requester_eco2,bench_event_alternate_share,1
+requester_eco2,bench_large_write_wait_cycles,38
+requester_eco2,bench_request_gbps,256
+requester_eco2,bench_toggle_alternate_request_gbps,128
+requester_eco2,bench_toggle_random_request_gbps,128.847
+requester_eco2,bench_two_threads_cfg_reset_request_gbps,256
+requester_eco2,bench_two_threads_read_request_gbps,256
+requester_eco2,bench_two_threads_request_gbps,256
+requester_eco2,bench_two_threads_two_groups_request_gbps,256
+requester_eco2,cell_area_um2,8532.43
+requester_eco2,core_area_um2,23343.2
+requester_eco2,die_area_um2,24149.2
+requester_eco2,excepted_endpoints,60
+requester_eco2,exceptions,15
+requester_eco2,hold_slack_ns,0.005235
+requester_eco2,max_delays_ns,1.8
+requester_eco2,period_ns,1
+requester_eco2,power_mw,60.2329
+requester_eco2,setup_slack_ns,0.116292
+requester_eco2,synth_cells,44355
+requester_eco2,timed_endpoints,52032
+requester_eco2,wire_length_um,455036
