@@ -417,14 +417,11 @@ early edge             registered at S0 and the descriptor          enable's set
                        falling) at 20 to 40 ps of slew.
 ====================== ============================================ ======================================== ================================================
 
-The schedule's FF column (``eco/eco2/skew_schedule.csv``) takes 0.45 for the
-ratio of the gate's FF delay to its SS delay. The kit's tables give the x8
-gate 43 to 48 ps into a 25 fF pin at SS and 22 to 24 ps at FF for 20 to
-40 ps of clock slew, a ratio of 0.50, and about 0.47 where the FF slew is
-0.6 of the SS one. The 0.45 is nearer the x1 gate's 0.43. With 0.50 the FF
-offsets would come out about 2 ps later (-45 ps for the reads and -6 ps for
-the writes in place of -47 and -8 ps), well inside the 15 ps tolerance.
-The routed offsets at FF (E2-1) measure the difference.
+The reading's draft of the schedule took 0.45 for the ratio of the gate's
+FF delay to its SS delay, the x1 gate's. The kit's tables give the x8 gate
+43 to 48 ps into a 25 fF pin at SS and 22 to 24 ps at FF for 20 to 40 ps
+of clock slew, a ratio of 0.47 to 0.50. The committed schedule is derived
+with 0.47, and the gates on e2's routed paths measured 0.47 to 0.49.
 
 The review of the plan gave the cases below. Each is listed with the test
 or run that will carry it.
@@ -456,10 +453,26 @@ E2-5  Hold at the macro data pins at FF is thin in minor    No write pin lands l
       ``wdata_in[58]`` by the plan's figures.                                                            record
 ===== ============================================ ======== ============================================ ============================================
 
-None of these results exists yet. The ECO 2 layout and its ``make
-signoff`` run will give the slews and routed offsets of E2-1, the final DEF
-and the failing check of E2-2, the power figure of E2-3, the enable slacks
-of E2-4 and the hold of E2-5, and the run record will enter them.
+The ECO 2 layout e2 (ECO 2's run record, at commit cd9e24a) gave the
+results below.
+
+===== ==========================================================================================
+Case  Result
+===== ==========================================================================================
+E2-1  ``make pnr-check-slew`` passed: at most 53.4 ps at a gate output and 40.2 ps at a macro pin
+      at SS, 33.9 and 25.8 ps at TT, in both modes. ``make pnr-check-clock`` passed: every group
+      within 10.8 ps of its SS offset and 12.1 ps of its derived FF offset.
+E2-2  The build reached its final DEF through ``flow/eco2_finish.tcl``, whose check traced all 20
+      pins through their gates to their multiplexers. ``make eco2-clock-check-bad`` failed the
+      check with ``u_tag_table_ram_0.u_macro/rclk`` wired past its gate.
+E2-3  60.23 mW at TT against an estimate of 60.60 mW from the enables' duties; the macros fell
+      by 49.85 mW, as estimated.
+E2-4  Every enable meets setup with at least 417.8 ps at SS (read gates 468.7 ps) and 709.8 ps
+      at FF, and hold with at least 130.9 ps at FF.
+E2-5  Sign-off hold +5.58 ps (functional) and +5.24 ps (shift) at FF, against +5.47 ps in e1.
+      The worst data-pin hold at the macros rose from 9.5 to 22.4 ps at FF, because every
+      write pin now lands earlier at FF.
+===== ==========================================================================================
 
 The reading did not simulate ECO 2's routed netlist, which did not exist
 yet. The sign-off testbench runs on that netlist and the scan shift and

@@ -1165,9 +1165,9 @@ dword rotator follows (section 3.2).
 Release 1.2 is release 1.1 with ECO 2. The kit's SRAM views charge a fixed
 energy on every edge of every macro clock pin, whether the port is enabled
 or not, and in the workload the ports are enabled in few cycles. Release
-1.1 spends 49.9 mW of its 110.45 mW at TT on such idle edges (the plan's
-figures, from sign-off's power report and activity of release 1.1 in the
-``make signoff`` run of commit 637f546).
+1.1 spends 49.85 mW of its 110.45 mW at TT on such idle edges (ECO 2's
+run record, from the sign-off command's power report and activity of
+release 1.1 in the ``make signoff`` run of commit 637f546).
 ECO 2 therefore clocks each of the 20 macro clock pins only in the cycles
 in which its port is enabled, and its goal is at most 70 mW at TT. The
 saving rests on the kit's views and is an estimate, and a compiled SRAM's
@@ -1251,7 +1251,7 @@ FF is given in ECO 2's run record.
 
 The SS offsets of section 11.2 stay, and each scheduled group must land
 within 15 ps of them after routing. The FF column is derived again for the
-gated path. A gate's delay at FF is about 0.45 of its SS delay, against
+gated path. A gate's delay at FF is about 0.47 of its SS delay, against
 about 0.6 for the tree's cells and about 1.0 for the wires, whose mix gave
 the release's early offsets about 0.62 of their SS value at FF. A gated pin
 therefore lands earlier at FF than an ungated pin with the same SS offset,
@@ -1260,8 +1260,8 @@ delays of the gated path's cells, wires and gate, not from where the pins
 landed, and each group must land within 15 ps of it at FF. The values, with
 their derivation and reason, stand in ``eco/eco2/skew_schedule.csv``, which
 has the columns of the release's schedule. Every unscheduled macro clock
-pin, the event FIFO read pins among them, keeps the offset it had in
-release 1.1 on its clock's tree.
+pin, the event FIFO read pins among them, stays on its clock's tree, and
+its trim aims at the offset it had in release 1.1.
 
 Hold at the macro data pins is thin at FF (design review, case E2-5), so no
 write pin may land later at FF than that margin allows.
@@ -1269,8 +1269,8 @@ write pin may land later at FF than that margin allows.
 16.4 Layout
 -----------
 
-The ECO synthesizes the patched copy, carries only the changed cones into
-release 1.1's final database and sweeps what drives nothing. The 20 gates
+The ECO synthesizes the patched copy and carries only the changed cones,
+which are the 20 gates, into release 1.1's final database. The 20 gates
 are placed beside their macro clock pins in the pin channels, with every
 start cell locked, and the touched nets are routed incrementally before the
 release's repair and fill. The release's final stage checks that each macro
@@ -1314,7 +1314,7 @@ that runs gated and ungated wrappers side by side in the                        
 four-state simulator and in Verilator, with reads at the                              macros (``make eco2-gate-test-bad``)
 edge of writes, ``scan_en`` toggled and every macro clock
 pin counted against its enable
-The locked testbench's twelve runs on the patched RTL and on the sign-off command     .
+The locked testbench's twelve runs on the patched RTL and on the sign-off command     its own checks
 the ECO 2 netlist, with 256 Gb/s each way, and its coverage
 and mutants, drawn on the patched RTL, under ECO 2's
 configuration (``signoff/requester_eco2.toml``)
@@ -1323,7 +1323,16 @@ release 1.1 and the slew at every gate output and macro                         
 clock pin in both modes at SS, TT and FF
 ============================================================ ======================== ==============================================
 
-The results under ECO 2's configuration come from the ``make signoff`` run
-and the release run of ECO 2, and its run record will give them. A design
+The proofs closed by k-induction at step 7 for each wrapper kind, and the
+model proof at step 6. The gate test passed three seeds of 20,000 cycles in
+both simulators, with 286 to 353 reads at the edge of a write to the same
+word on the 128x64 alone, and each variant failed. Under ECO 2's
+configuration the twelve runs pass on the patched RTL and on both
+netlists, at 256 Gb/s each way, with 99.06% of lines and 97.69% of
+branches covered, and 28 of 30 mutants and 19 of 20 control mutants
+caught. The survivors are release 1.0's two and ``scan_en`` inverted at
+the test enable of one event FIFO read gate, which changes no output and
+which the gate test catches by its count of clock edges. ECO 2's run record
+gives these runs and the layout's figures. A design
 review reading of the change, with simulations of a scratch copy, found no
 fault (design review, section 5).
