@@ -483,3 +483,55 @@ The ``rc_*`` inputs lose 6.1 ps of setup slack at SS. The worst of them
 is ``rc_sop`` in both releases, and in release 1.1 its paths reach the
 timeout scan's registers through logic that the ECO replaced. Every row
 passed the views check.
+
+12. Release 1.2
+===============
+
+Release 1.2 is release 1.1 with ECO 2, which clocks each of the 20 SRAM
+clock pins only in the cycles in which its port is enabled (specification,
+section 16, and interface, section 14). It is laid out as an ECO on release
+1.1's routed layout e1, so the outline, the pins and their order, the
+supply straps and the placement of every cell of e1 stay as they are. Only
+the clock chains in front of the SRAM clock pins change
+(``runs/eco2_sram_clock_gating.rst``). The chip sees the changes below.
+
+* Power for the chip's budget is 60.23 mW at TT with the workload, against
+  110.45 mW in release 1.1, of which the macros take 38.46 mW (34 mW of it
+  the specification's given macro power). The saving rests on the kit's
+  SRAM views, which charge every clock edge alike, so it is an estimate. A
+  compiled SRAM's idle clock energy is lower, and its saving from the gates
+  will be smaller, so the chip should budget the block from its own SRAMs'
+  views.
+* Static IR drop at VDD falls from 1.63% to 0.79% with the lower macro
+  power. The supply pins and straps are unchanged.
+* ``make eco2-handoff``, which ``make signoff`` runs, builds the views of
+  section 3 into ``build/eco2/handoff/`` from the ECO's final database. The
+  LEF's pins and straps are those of release 1.0. The GDS, netlist, SPEF,
+  Liberty files and plain SDC files are new.
+* The SRAM clocks pass through clock gates inside the block. In shift mode
+  every gate is open, so every macro is clocked on every ``scan_clk`` edge
+  as before. In test mode with ``scan_en`` low a macro is clocked only in
+  cycles that enable it. The scan chains are unchanged. No port changes,
+  and the scheduled SRAM clock offsets keep their SS values; at FF the
+  read groups land about 10 ps earlier than in release 1.1.
+
+The worst slack of each interface in release 1.2 is given below, as in
+section 7.3, from ``make eco2-checks`` on the ECO's layout (views check,
+functional mode).
+
+============== ================================ ================================
+Interface      Setup at SS, flat / model (ps)   Hold at FF, flat / model (ps)
+============== ================================ ================================
+``rq_*`` out   230.9 / 230.3                    38.5 / 38.5
+``rq_*`` in    134.8 / 134.8                    58.7 / 58.4
+``rc_*`` in    135.2 / 135.3                    43.1 / 43.0
+``s_axil`` in  452.0 / 450.5                    7.1 / 7.0
+``s_axil`` out 338.5 / 337.3                    137.0 / 137.5
+``ev_*`` in    209.1 / 208.5                    36.7 / 36.9
+``ev_*`` out   388.5 / 387.4                    61.9 / 62.2
+``scan_out``   163.0 / 162.4                    60.9 / 60.8
+============== ================================ ================================
+
+Every row passed the views check. The ``rc_*`` inputs show 20.9 ps more
+setup slack than in release 1.1, with no change to their logic; the path
+behind that difference was not traced.
