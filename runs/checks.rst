@@ -66,6 +66,14 @@ gated_clock_check.tcl e1's final database                              check: 20
 gated_clock_check.tcl the scratch database with the gates' own names,  FLOW: check: u_tag_table_ram_0.u_macro/rclk driven by
                       and BREAK_PIN u_tag_table_ram_0.u_macro/rclk     u_clock_mux_core.u_mux, not by
                                                                        u_tag_table_ram_0.u_read_gate.u_icg
+eco2_gates.py         ECO 1's resynthesized netlist, which has no      eco2_gates: 0 SRAM clock gates found, 20 expected
+                      SRAM clock gate
+derive_ff_offsets.py  ECO 2's schedule with tag_table_write's FF       derive_ff_offsets: tag_table_write: scheduled FF offset +0 ps,
+                      offset 5 ps later, on e2                         derived -4.9 ps
+                      (``make eco2-ff-offsets-bad``)
+gated_clock_check.tcl e2's final database with BREAK_PIN               FLOW: check: u_tag_table_ram_0.u_macro/rclk driven by
+                      u_tag_table_ram_0.u_macro/rclk                   u_clock_mux_core.u_mux, not by
+                      (``make eco2-clock-check-bad``)                  u_tag_table_ram_0.u_read_gate.u_icg
 ===================== ================================================ ===================================================================
 
 The last two rows above the r20 rows come from r17. The check_floorplan.py
@@ -93,7 +101,9 @@ The gated clock rows come from ``make eco2-clock-check`` and ``make
 eco2-clock-check-bad`` with ``ECO2_FINAL_ODB`` set to e1's database and to
 a second copy whose gates carry the gate table's names. On the ECO 2 layout ``make eco2-checks`` runs the same targets,
 and ``eco2-clock-check-bad`` passes only if the check fails and names the
-pin that it wired past its gate.
+pin that it wired past its gate. The last three rows of the table come from ECO 2's gate table, from
+``make eco2-ff-offsets-bad`` and from ``make eco2-clock-check-bad`` on the
+ECO 2 layout e2 (commit cd9e24a).
 
 A missing file, an unreadable line or a missing row ends each check with
 FAIL and status 1, never with a pass. The check_distances.py line comes

@@ -42,6 +42,7 @@ r18   scan enable tree repaired, RTL f253250  final     +61.6        0     +5.3 
 r19   reset and credit RTL, make signoff      final     +87.7        0     +5.8         0          0     13509 um2, 58%
 r20   fan-in placed after port registers      final     +116.3       0     +5.4         0          0     13481 um2, 58%
 e1    ECO 1 on r20: poisoned completions      final     +116.3       0     +5.5         n/r        0     13487 um2, 58%
+e2    ECO 2 on e1: SRAM clock gates           final     +116.3       0     +5.2         n/r        0     13495 um2, 58%
 ===== ======================================= ========= ============ ===== ============ ========== ===== ==================
 
 A dot means the run changed the routing only, so its timing and area are
@@ -53,7 +54,8 @@ are not the committed design. From r11 on the committed RTL builds the
 descriptor memory from the same four macros. r16 to r20 give the sign-off
 command's slacks. r17's electrical group failed on the scan enable's
 slew, as its record says, and r18 passes it. e1 is ECO 1 on r20's routed
-database, which routes only the nets that it touched.
+database, which routes only the nets that it touched. e2 is ECO 2 on e1's
+routed database in the same way.
 
 2. Records
 ==========
@@ -77,5 +79,7 @@ database, which routes only the nets that it touched.
   clock gates in shift mode, on r20's views.
 * ``eco1_poisoned.rst``: ECO 1 on r20, its patch, attempts e1a to e1h and
   figures.
-* ``signoff_runs.rst``: the whole sign-off runs on r15, r18, r19, r20 and
-  e1.
+* ``eco2_sram_clock_gating.rst``: ECO 2 on e1, its gates and chain trims,
+  schedule, power, attempts e2a and e2b and figures.
+* ``signoff_runs.rst``: the whole sign-off runs on r15, r18, r19, r20, e1
+  and e2.
