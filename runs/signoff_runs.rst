@@ -392,3 +392,89 @@ bars, under which an open item fails. Nothing was open:
 The record check compared the run's 26 main figures with those that the
 seventh run wrote and found each within its bound, and every goal of the
 ECO held. Commit 04d4fb3 is release 1.1.
+
+10. Eighth run, make signoff with ECO 2, layouts r20, e1 and e2
+===============================================================
+
+10.1 Verdicts
+-------------
+
+``make signoff`` ran once from a clean clone of commit cd9e24a, placed
+beside the locked limits. It rebuilt release 1.0 from its RTL to layout
+r20 and its views, ECO 1 to layout e1 and its views, and then ECO 2: the
+copy of the sources with both ECOs' patches, its synthesis and
+equivalence proof, the gate table, the three stages on e1's final
+database, layout e2 to its GDS, the proof of e2's netlist against the
+patched RTL, and e2's views. It then ran the sign-off command on all three
+configurations with their recorded figures, every own check on all three
+layouts, and ECO 2's proofs and gate test, in 62 minutes 57 seconds, with
+no step failing and no warning of make about overridden recipes. e1 and e2
+came out byte for byte the same DEF as in the working builds before it.
+
+.. code-block:: text
+
+   equiv eco2_synth: PASS
+   eco2_gates: 20 gates in build/eco2/pnr/gates.csv
+   FLOW: final: all 20 macro clock pins gated and on their clocks' trees
+   equiv eco2_final: PASS
+   SIGNOFF PASS requester: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS requester_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  frozen       7 of 7 items passed, 192 s
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS requester_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.0's and ECO 1's configurations gave the figures of the seventh
+run, and their own checks printed its lines. The own checks on e2
+(``make eco2-checks``) and ECO 2's proofs and gate test printed the
+following.
+
+.. code-block:: text
+
+   scan: 16 chains, 12286 flops, lengths 95 to 853
+   SCAN PASS
+   XCHECK PASS
+   check_clock: PASS
+   hold buffers: 5315 cells, 429.0 um2 of 8532.4 um2, 5.03% against 8%; worst hold slack at FF 6.8 ps
+   instances 54459: RVT 49900 (91.6%), LVT 2769 (5.1%), SLVT 1790 (3.3%) against 25%
+   check_distances: PASS
+   check_gray: PASS
+   LEF pins against the final DEF: 1070 pins compared, 0 faults
+   VIEWS CHECK: PASS
+   check_slew: PASS
+   gated clock check: PASS
+   eco2-clock-check-bad: PASS, the check failed with u_tag_table_ram_0.u_macro/rclk off its gate
+   derive_ff_offsets: PASS
+   eco2-ff-offsets-bad: PASS, the check failed on a schedule 5 ps off its derivation
+   eco2-proofs: PASS
+   eco2-proofs-bad: PASS, every variant failed
+   eco2-gate-test: PASS
+   eco2-gate-test-bad: PASS, every variant failed
+
+10.2 Figures
+------------
+
+``frozen`` passed under ECO 2's configuration with e1 as its start: ports,
+pins, pin order and outline unchanged, the 21 removed chain buffers
+excepted from placement, and the 67 clock tree changes (chain buffers
+removed, resized or retapped, the 20 gates and the 12 macros' clock pins)
+excepted by name. ``record`` compared 26 figures of each configuration
+with ``runs/signoff.csv``, ECO 2's written by the run on the same layout
+at cd9e24a before it. The table below compares the records of e1 and e2.
+
+=========================== ============ ============
+Figure                      e1           e2
+=========================== ============ ============
+setup slack, ns             0.1163       0.1163
+hold slack, ns              0.0055       0.0052
+cell area, um2              8524.4       8532.4
+wire length, um             455,001      455,036
+power at TT, mW             110.45       60.23
+static IR drop, VDD %       1.63         0.79
+synthesized cells           43,863       44,355
+cells added, removed        388, 365     20, 21
+nets rerouted               1,137        121
+coverage, lines, branches % 99.06, 97.69 99.06, 97.69
+mutants caught of 30, 20    29, 19       28, 19
+checks passed               30           30
+=========================== ============ ============
