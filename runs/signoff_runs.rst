@@ -478,3 +478,31 @@ coverage, lines, branches % 99.06, 97.69 99.06, 97.69
 mutants caught of 30, 20    29, 19       28, 19
 checks passed               30           30
 =========================== ============ ============
+
+11. Release run of ECO 2, layout e2
+===================================
+
+The release run of the sign-off command on ECO 2's configuration,
+``signoff run signoff/requester_eco2.toml --release``, ran in the same
+clean clone as the eighth run, beside the locked limits, after it was
+brought to commit 34a56ce. Between cd9e24a and 34a56ce only documents, run
+records and CI changed, so the build of the eighth run stood for this
+commit. The run took 12 minutes 17 seconds and applied the release bars,
+under which an open item fails. Nothing was open:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 182 s
+   PASS  equiv        6 of 6 items passed, 187 s
+   PASS  power        5 of 5 items passed, 640 s
+   PASS  mutants      2 of 2 items passed, 700 s
+   PASS  ir           2 of 2 items passed, 713 s
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  record       26 of 26 items passed, 0 s
+   figures: ... power_mw=60.233 ... setup_slack_ns=0.11629 hold_slack_ns=0.005235 ...
+   SIGNOFF PASS requester_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check compared the run's 26 main figures with those recorded
+for ECO 2 and found each within its bound, and every goal of the ECO held.
+Commit 34a56ce is release 1.2.
