@@ -24,6 +24,7 @@ include tools/tools.mk
 -include formal/model.mk
 -include eco/eco.mk
 -include formal/eco2.mk
+-include eco/eco4.mk
 
 # ---------------------------------------------------------------------------
 # Synthesis
