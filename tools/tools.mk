@@ -164,3 +164,32 @@ build/equiv/eco2_synth/pass: $(ECO2_SYNTH_NETLIST) tools/equiv.sh tools/equiv.ya
 build/equiv/eco2_final/pass: build/eco2/pnr/final.v $(ECO2_SYNTH_NETLIST) tools/equiv.sh tools/equiv.yaml tools/drop_ports.py
 	@EQUIV_LIBS="$(call slow_libs,RVT LVT SLVT) $(MACRO_LIBS)" $(EQUIV_ENV) RTL_FILES="$(ECO2_RTL_FILES)" \
 	  tools/equiv.sh eco2_final build/eco2/pnr/final.v $(ECO2_SYNTH_DIR)/stages 1
+
+# ---------------------------------------------------------------------------
+# ECO 4
+# ---------------------------------------------------------------------------
+
+# The copy with the patches of ECOs 1, 2 and 4, synthesized as ECO 2's is
+ECO4_SYNTH_DIR     := build/eco4/synth
+ECO4_SYNTH_NETLIST := $(ECO4_SYNTH_DIR)/requester.v
+ECO4_RTL_FILES      = $(sort $(wildcard build/eco4/src/rtl/*.sv))
+
+$(ECO4_SYNTH_DIR)/synth.stamp: FORCE build/eco4/src/design.json
+	@mkdir -p $(@D)
+	@$(STAMP) $@ --text "$(SYNTH_SETTINGS)" tools/synth.tcl constraints/func.sdc build/eco4/src/rtl/*.sv
+
+$(ECO4_SYNTH_NETLIST): $(ECO4_SYNTH_DIR)/synth.stamp
+	@rm -f $@
+	@mkdir -p build/eco4/src/constraints
+	@cp constraints/func.sdc build/eco4/src/constraints/func.sdc
+	@echo "synthesis of ECO 4: $(SYNTH_FLAVOURS), $(SYNTH_JOBS) threads"
+	@cd build/eco4/src && gatesyn --run-record $(CURDIR)/$(ECO4_SYNTH_DIR)/run.json $(CURDIR)/tools/synth.tcl \
+	    out=$(CURDIR)/$(ECO4_SYNTH_DIR) threads=$(SYNTH_JOBS) flavours="$(SYNTH_FLAVOURS)" $(SYNTH_PARAMETERS) \
+	    > $(CURDIR)/$(ECO4_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(CURDIR)/$(ECO4_SYNTH_DIR)/synth.log; echo "synthesis of ECO 4: FAIL"; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001" $(ECO4_SYNTH_DIR)/synth.log | sed 's/^Note: //'
+
+# The patched RTL against its synthesized netlist
+build/equiv/eco4_synth/pass: $(ECO4_SYNTH_NETLIST) tools/equiv.sh tools/equiv.yaml
+	@EQUIV_LIBS="$(call slow_libs,$(SYNTH_FLAVOURS)) $(MACRO_LIBS)" $(EQUIV_ENV) RTL_FILES="$(ECO4_RTL_FILES)" \
+	  tools/equiv.sh eco4_synth $(ECO4_SYNTH_NETLIST) $(ECO4_SYNTH_DIR)/stages 0
