@@ -727,3 +727,108 @@ their enables, addresses and data, as in release 1.1, so a scan test leaves
 their contents arbitrary. The memories are not tested by scan, and neither
 are the clock gates in front of them. In functional operation ``scan_en``
 is held low, as 2.1 requires.
+
+15. Revision for ECO 4
+======================
+
+Release 1.3 is release 1.2 with ECO 3 and ECO 4. ECO 3 adds spare cells to
+the layout and changes nothing at the ports or registers. ECO 4 answers an
+access to an address that the register map does not list with SLVERR, and
+records it in a new register, ``ERROR_STATUS``. Sections 1 to 14 describe
+releases 1.0 to 1.2 and stand unchanged for them. In release 1.3 they hold
+with the changes of this section to sections 10, 11 and 12.
+
+15.1 Access
+-----------
+
+The rule below replaces the sentence of 10.1 that an address that is not
+listed reads as zero and ignores writes, with response OKAY.
+
+An access is decoded on its word address, bits 15:2 of ``s_axil_awaddr`` or
+``s_axil_araddr``, and bits 1:0 are ignored. A read or write whose word
+address is not listed in the register map (10.2, with the row of 15.2) is
+answered with SLVERR on ``s_axil_rresp`` or ``s_axil_bresp``. The read
+returns zero and the write changes nothing, as in release 1.2. A listed word
+is answered as in release 1.2, and so is a write to a read-only register,
+which is answered with OKAY and changes nothing. An unaligned address
+answers as its word does, so a read of 0x0002 returns ``ID`` with OKAY, and
+a read of 0x0052 is answered with SLVERR.
+
+``THREAD_START[t]`` is listed only for ``t`` below ``THREADS``. With
+``THREADS`` at 4, as in the hardened block, the unlisted words are those in
+the byte address ranges below.
+
+==================== ========================================================
+Range                Place in the map
+==================== ========================================================
+0x003C               Between ``ERROR_STATUS`` and ``THREAD_START[0]``
+0x0050 to 0x007C     ``THREAD_START[4]`` to ``THREAD_START[15]``
+0x0080 to 0x00FC     Between ``THREAD_START`` and ``DESC_INDEX``
+0x0104 to 0x011C     Between ``DESC_INDEX`` and ``DESC_STAGE[0]``
+0x0144 to 0x1FFC     Between ``DESC_COMMIT`` and ``DESC_MEM``
+0x4000 to 0xFFFC     Above ``DESC_MEM``
+==================== ========================================================
+
+15.2 Error status
+-----------------
+
+The register map of 10.2 gains the row below, so 0x0038 is listed.
+
+========= =================== ==== =================================================
+Address   Name                Type Description
+========= =================== ==== =================================================
+0x0038    ERROR_STATUS        RW1C Bit 0 ``UNMAPPED``, set by an unlisted access
+========= =================== ==== =================================================
+
+The register's bits are listed below.
+
+====== ============ ====== ===========================================================
+Bits   Field        Reset  Description
+====== ============ ====== ===========================================================
+0      ``UNMAPPED`` 0      Set when core logic starts an unlisted access, read or
+                           write. Cleared by a write with ``s_axil_wdata[0]`` and
+                           ``s_axil_wstrb[0]`` high.
+31:1   .            0      Read as zero, writes ignored
+====== ============ ====== ===========================================================
+
+``ERROR_STATUS`` is a core register, so the core reset clears it and the
+configuration reset does not. A write of one to bit 0 with
+``s_axil_wstrb[0]`` low leaves ``UNMAPPED`` set. Core logic starts an
+access after it has been accepted and before it is answered, so a read of
+``ERROR_STATUS`` after an unlisted access has been answered returns
+``UNMAPPED`` set.
+
+15.3 Resets
+-----------
+
+The reset table of 11.1 holds for an unlisted access as for any other, and
+the rows below give what each reset does to its answer and to
+``UNMAPPED``.
+
+================================================= ========================================
+Reset and its time                                Effect
+================================================= ========================================
+``cfg_rst_n`` after core logic has started an     The answer is dropped, and ``UNMAPPED``
+unlisted access                                   stays set.
+``cfg_rst_n`` before core logic has started the   The answer is dropped, and ``UNMAPPED``
+access                                            keeps its value.
+``core_rst_n`` during an unlisted access          The access is answered with SLVERR, and
+                                                  ``UNMAPPED`` is clear.
+``trc_rst_n``                                     No effect on the access or on
+                                                  ``UNMAPPED``.
+================================================= ========================================
+
+15.4 Ordering
+-------------
+
+The table of section 12 gains the cases below.
+
+===================================== ===========================================
+Case                                  Outcome
+===================================== ===========================================
+Configuration reset and an unlisted   The answer is dropped, and ``UNMAPPED`` is
+access started by core logic          set
+Core reset during an unlisted access  SLVERR, and ``UNMAPPED`` is clear
+Set and clear of ``UNMAPPED``         They never meet, because one access is
+                                      handled at a time
+===================================== ===========================================

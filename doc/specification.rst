@@ -1336,3 +1336,176 @@ which the gate test catches by its count of clock edges. ECO 2's run record
 gives these runs and the layout's figures. A design
 review reading of the change, with simulations of a scratch copy, found no
 fault (design review, section 5).
+
+17. Revision for ECO 3 and ECO 4
+================================
+
+Release 1.3 is release 1.2 with ECO 3 and ECO 4. Release 1.2's base layers
+are taken as fixed, so any later fix must be made in metal alone. ECO 3
+therefore adds spare cells to release 1.2's final database e2, giving
+layout e3, and changes no function. ECO 4 is the first metal-only fix,
+laid out on e3 as layout e4. It answers an AXI4-Lite access to an unlisted
+address with SLVERR and records it in ``ERROR_STATUS`` (interface, section
+15).
+
+Sections 1 to 16 stand for releases 1.0 to 1.2, and hold for release 1.3
+with the changes of this section. Like ECOs 1 and 2, ECOs 3 and 4 leave the
+release's RTL and layout scripts as they are. ECO 4's RTL patch
+(``eco/eco4/rtl.patch``) applies after ECO 1's and ECO 2's to a copy of the
+sources. Each layout is a script on the final database before it.
+
+17.1 Spare cells
+----------------
+
+The spares stand in clusters on a regular grid over the whole standard-cell
+area, the pin channels included, at about one cluster for every 400 um2.
+The standard-cell area is the core's 23,343.2 um2 less the macros'
+4,962.5 um2, or about 18,380 um2, which gives 46 clusters on a grid of
+about 20 um. No point of a 20 um square is more than 14.1 um from its
+centre, so every register has a cluster within about 14 um in a straight
+line. The grid and the distance are the plan's figures. The place of each cluster in e3 is
+given by the spare map of the run record "ECO 3 spare cells".
+
+Each cluster holds the cells below, all of the R flavour
+(``_ASAP7_75t_R``). The mix covers the inverters, buffers and two-level
+logic of a small decode, one register and one hold buffer.
+
+=============== ======= ============== ==================================
+Cell            Count   Area (um2)     Use
+=============== ======= ============== ==================================
+``INVx2``       2       0.0583 each    Inverter
+``BUFx2``       1       0.0729         Buffer
+``NAND2xp5``    3       0.0583 each    Gate
+``NOR2xp33``    3       0.0583 each    Gate
+``AOI22xp5``    1       0.0875         Gate
+``OAI22xp5``    1       0.0875         Gate
+``XOR2xp5``     1       0.1312         Gate
+``HB1xp67``     1       0.0583         Hold buffer
+``DFFHQNx1``    1       0.2916         Register, not a scan flop
+``TIELOx1``     1       0.0437         Ties the cluster's inputs low
+Total           16      1.239
+=============== ======= ============== ==================================
+
+The 46 clusters hold 736 cells, about 1.35 % of e2's 54,459 placed
+instances, and take 57.0 um2 by the kit's cell sizes. Spares are counted
+apart from the block's placed instances, and they are left out of every
+size figure of this specification.
+
+Every spare input, the flop's CLK and D included, is tied low by its
+cluster's ``TIELOx1``, one tie net to a cluster, and every spare output is
+left open. A tied flop's clock pin never toggles, so the spares draw only
+leakage. Spares are named by cluster and function in whole words, under the
+one name pattern ``spare_*``.
+
+The spares are placed after the fill has been taken out of e2, in free
+sites near each grid point, with every start cell locked so that no cell of
+e2 moves. The tie nets are then routed with every other wire held, and the
+fill is put back. No signal net of e2 may change. In e3 the farthest
+register is (figure from run e3) from its nearest cluster.
+
+17.2 Pin channels
+-----------------
+
+The rule of section 9.2 keeps each pin channel's exclusive fence for the
+input registers of its pair's macros and the inverters behind them. In
+release 1.3 spares are admitted in the pin channels beside those
+registers, because a fix at a macro's inputs needs cells there.
+
+17.3 Checks
+-----------
+
+The project's own checks find the spares by their name pattern and treat
+them as listed below.
+
+================================ ==================================================
+Check                            Treatment of spares
+================================ ==================================================
+Scan chains, scan shift          Spare flops are on no chain. They are listed,
+                                 and are not reported as registers missing from
+                                 a chain.
+Hold buffer area                 Spare ``HB1xp67`` cells are not counted as hold
+                                 buffers in use.
+SLVT share                       Spares are counted among the instances.
+Floorplan, pin channel fences    Spares are allowed in the channels.
+================================ ==================================================
+
+The sign-off command counts every flop with a clock pin as a clock sink,
+tied or not. ECO 3's sign-off configuration therefore excepts the spare
+flops from its clock tree keep by their name pattern, with that reason,
+since otherwise the 46 tied flops appear as added sinks (design review,
+case E3-1).
+
+17.4 Metal-only change
+----------------------
+
+In the RTL the decode of unlisted addresses is made in the cfg_clk half of
+``cfg_axil`` from ``access_word``, the word address captured when the
+access was accepted. It changes only the response bit of ``resp_q`` in the
+cycle that takes ``core_ack``, so an unlisted access is answered with
+SLVERR in place of OKAY. ``ERROR_STATUS`` is one core_clk register
+(``unmapped_q``) with a synchronous reset. It is set by the same decode
+when the core_clk half starts the access (``op_start``), so a configuration
+reset that drops the answer still leaves it set, and it is cleared by a
+write of one to bit 0 with its strobe (interface, section 15.2).
+
+The patch is made in metal alone on the spare cells. The patched RTL is
+synthesized, and its changed cones are mapped again onto the spare
+functions only, reusing the decode nets that the netlist already has. Each
+mapped cell takes the nearest free spare of its kind. A used spare's inputs
+are taken off its cluster's tie net and joined to the nets of the patch.
+
+The flop's clock comes from the nearest core_clk leaf that meets all of
+the conditions below.
+
+* The test clock multiplexer reaches it through buffers only, with no
+  clock gate between, so the flop sees every edge in which an access can
+  start.
+* No scheduled sink hangs on it, so the skew schedule of sections 11.2 and
+  16.3 is not disturbed.
+* Its registers keep their hold margin at FF with the added load.
+
+A touched net keeps its e3 wires, and only its new branches are routed, on
+M2 to M4. Every shape on M5 and above stays as it is. Hold can be mended
+only with spare hold buffers. No cell is added, removed, resized or moved,
+and the fill stays.
+
+ECO 4 uses (figure from run e4) spares from (figure from run e4) clusters.
+The farthest used spare is (figure from run e4) from the net that it joins,
+and the flop's clock leaf keeps a hold margin of (figure from run e4) at
+FF. The worst setup slack at SS is (figure from run e4) and the worst hold
+slack at FF (figure from run e4) in functional and (figure from run e4) in
+shift mode. Power at TT is (figure from run e4). ECO 4's run record gives
+the cells used and their places.
+
+17.5 Test
+---------
+
+The register that holds ``UNMAPPED`` is an exception to the scan plan of
+section 12. It is on no scan chain, because the spare flop that holds it
+is not a scan flop. The scan chains of release 1.2 are otherwise
+unchanged, and the spare flops are on none.
+
+Scan therefore loses the coverage listed below.
+
+================================================ =========================================
+Logic                                            Not detected by scan
+================================================ =========================================
+The ``UNMAPPED`` flop                            Its stuck-at faults, since it is neither
+                                                 loaded nor observed by a chain
+The gates that feed only the flop (its set,      Their stuck-at faults, since their only
+clear and reset logic)                           load is the unscanned flop
+================================================ =========================================
+
+In scan test the flop's value is not loaded by a chain, and it reaches the
+read multiplexer in front of ``rdata_q``. The decode that turns the
+response bit to SLVERR feeds ``resp_q``, a scanned register, and stays
+observed. The unused spares are tied and drive nothing, so their faults
+have no effect on the function.
+
+17.6 Verification
+-----------------
+
+The cases that the two ECOs raise, each with its test or run, are listed in
+the design review, section 6. ECO 3's sign-off gave (figure from run e3)
+and ECO 4's (figure from run e4). The run records of ECO 3 and ECO 4 give
+the layouts' figures and what was not checked.
