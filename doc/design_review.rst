@@ -480,3 +480,71 @@ four-state checks of the ECO 2 layout are its gate-level runs. The slew of
 ``scan_en`` at the 20 new SE pins was not looked at. As at the block's
 other 26 gates, ``scan_en`` is a constant in both timed modes, so its
 changes between shift and capture are not timed.
+
+6. Release 1.3: spare cells and a metal-only ECO
+================================================
+
+ECO 3 adds 736 spare cells in 46 clusters to release 1.2's final database,
+each input tied low by its cluster's tie cell, and ECO 4 uses them for a
+metal-only fix that answers unlisted AXI4-Lite addresses with SLVERR and
+sets ``UNMAPPED`` in the new ``ERROR_STATUS`` register (specification,
+section 17, and interface, section 15). The review of the plan gave the
+cases below. Each is listed with its severity, the fix taken and the test
+or run that will carry it.
+
+===== ============================================ ======== ============================================ ============================================
+Case  Failing case                                 Severity Fix                                          Test or run
+===== ============================================ ======== ============================================ ============================================
+E3-1  The sign-off command counts every flop with  serious  The spare flops are excepted from the clock  ECO 3's sign-off, frozen check
+      a clock pin as a clock sink, so the clock             tree keep by their name pattern, with the
+      tree keep of ECO 3 finds the 46 tied spare            reason in ECO 3's sign-off configuration.
+      flops as added sinks and fails.
+E4-1  A configuration reset after the core_clk     serious  ``UNMAPPED`` is set at the core_clk half's   The testbench of ECO 4, with each reset at
+      half has started an unlisted access leaves            start of the access. Both reset outcomes     each cycle of an unlisted access
+      no answer, yet ``UNMAPPED`` is set, against           are written in the interface (section 15.3)
+      the plan's rule that the flag is set when             and modelled in the reference model.
+      the access is answered.
+E4-2  The nearest core_clk leaf to a free spare    serious  The flop is clocked from the nearest leaf    The gate-level testbench on e4, the clock
+      flop is often a ``DESC_STAGE`` clock gate's           that the test clock multiplexer reaches      and schedule check, and hold in both modes
+      output, which gives no edge when an access            through buffers only, with no gate between
+      starts, or a scheduled leaf, and the                  and no scheduled sink on it, and whose
+      descriptor group already lands 12.1 ps off            registers keep their hold margin at FF
+      its FF offset in e2, against a tolerance of           with the added load.
+      15 ps.
+E4-3  The plan gave 740 spares, where 46 clusters  minor    The figures and the cluster mix corrected    ECO 4's run record, with the spares used and
+      of 16 hold 736, and understated the change,           (specification, section 17.1)                their distances
+      which is about 25 to 45 gates from four to
+      nine clusters, up to about 30 um from the
+      nets they join.
+E4-4  ``ERROR_STATUS`` is held by a non-scan flop, minor    The exception to the scan plan written and   The scan shift check on e4 with the
+      and the project's scan checks see scan flops          listed as a coverage loss (specification,    exception
+      only, so its absence from every chain would           section 17.5)
+      pass unnoticed.
+E4-5  An unaligned address of a listed register is minor    The rule stated on the word address          The testbench of ECO 4, with unaligned reads
+      not itself in the map, so a rule on byte              (interface, section 15.1)                    of listed and unlisted words
+      addresses answers a read of 0x0002, which
+      reads ``ID``, with SLVERR.
+===== ============================================ ======== ============================================ ============================================
+
+The runs of e3 and e4 give the results below.
+
+===== ==========================================================================================
+Case  Result
+===== ==========================================================================================
+E3-1  (result from run)
+E4-1  (result from run)
+E4-2  (result from run)
+E4-3  (result from run)
+E4-4  (result from run)
+E4-5  (result from run)
+===== ==========================================================================================
+
+The plan took the points below without a failing case that shows them to
+be needed or enough. They rest on its reasoning alone.
+
+* A touched net keeps its e3 wires and only its new branches are routed,
+  with every shape on M5 and above kept.
+* The tie nets of ECO 3 are routed with every other wire held.
+* The project's own equivalence proof of e4 pairs the used spare flop with
+  the ``unmapped_q`` register of the patched RTL by a committed name map.
+* The pin channel rule admits spares beside the macro input registers.

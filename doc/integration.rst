@@ -535,3 +535,58 @@ Interface      Setup at SS, flat / model (ps)   Hold at FF, flat / model (ps)
 Every row passed the views check. The ``rc_*`` inputs show 20.9 ps more
 setup slack than in release 1.1, with no change to their logic; the path
 behind that difference was not traced.
+
+13. Release 1.3
+===============
+
+Release 1.3 is release 1.2 with ECO 3, which adds spare cells, and ECO 4,
+a metal-only fix that answers unlisted AXI4-Lite addresses with SLVERR
+(specification, section 17, and interface, section 15). ECO 3 is laid out
+on release 1.2's routed layout e2 as layout e3, and ECO 4 on e3 as layout
+e4. The outline, the pins and their order, the supply straps, the cells of
+the clock tree and the placement of every cell of e2 stay as they are. The
+chip sees the changes below.
+
+* The block holds 736 spare cells in 46 clusters of 16, on a grid of about
+  20 um over the whole standard-cell area, the pin channels included. The
+  place of each cluster is given by the spare map of the run record
+  "ECO 3 spare cells". Every spare input is tied low by its cluster's tie
+  cell and every output is open, so an unused spare draws only leakage.
+  The spares are not counted in the block's placed instances.
+* A later metal-only fix uses the spares as ECO 4 does. Each mapped cell
+  takes the nearest free spare of its kind, whose inputs are taken off its
+  cluster's tie net, and only new branches are routed, on M2 to M4. Each
+  cluster has one flop, which is not a scan flop, so a register made from
+  it is on no scan chain. After ECO 4, (figure from run e4) spares are in
+  use and (figure from run e4) are free, among them (figure from run e4)
+  flops.
+* Software sees the change of ECO 4. A read or write of a word address
+  that the register map does not list is answered with SLVERR, where
+  release 1.2 answered OKAY. Drivers must expect SLVERR there, for example
+  at ``THREAD_START[t]`` for ``t`` of 4 and above. Such an access sets
+  ``UNMAPPED``, bit 0 of ``ERROR_STATUS`` at 0x0038, which a write of one
+  to bit 0 with ``s_axil_wstrb[0]`` high clears, as does a core reset.
+* The views of section 3 are built again from e4's final database and
+  replace those of release 1.2. The LEF's pins and straps and the outline
+  are those of release 1.0, and no port changes. The GDS, netlist, SPEF,
+  Liberty files and plain SDC files are new.
+* The scan chains are those of release 1.2. The register that holds
+  ``UNMAPPED`` is on no chain.
+* Power for the chip's budget is (figure from run e4) at TT with the
+  workload, against 60.23 mW in release 1.2.
+
+The worst slack of each interface in release 1.3 is given below, as in
+section 7.3, from the views check of e4 (functional mode).
+
+============== ================================ ================================
+Interface      Setup at SS, flat / model (ps)   Hold at FF, flat / model (ps)
+============== ================================ ================================
+``rq_*`` out   (figure from run e4)             (figure from run e4)
+``rq_*`` in    (figure from run e4)             (figure from run e4)
+``rc_*`` in    (figure from run e4)             (figure from run e4)
+``s_axil`` in  (figure from run e4)             (figure from run e4)
+``s_axil`` out (figure from run e4)             (figure from run e4)
+``ev_*`` in    (figure from run e4)             (figure from run e4)
+``ev_*`` out   (figure from run e4)             (figure from run e4)
+``scan_out``   (figure from run e4)             (figure from run e4)
+============== ================================ ================================
