@@ -1,23 +1,26 @@
 --- a/rtl/cfg_axil.sv
 +++ b/rtl/cfg_axil.sv
-@@ -113,6 +113,7 @@
+@@ -113,6 +113,8 @@
    logic        core_ack;
    logic [31:0] core_rdata;
    logic        bus_open;
 +  logic        access_unlisted;
++  logic        error_read;
  
    // a new access waits until the core half has dropped its last answer
    assign bus_open = (bus_state == BUS_IDLE) && core_alive && !core_ack;
-@@ -167,7 +168,7 @@
+@@ -167,8 +169,8 @@
          BUS_WAIT: begin
            if (core_ack) begin
              access_request <= 1'b0;
 -            resp_q         <= RESP_OKAY;
+-            rdata_q        <= core_rdata;
 +            resp_q         <= access_unlisted ? RESP_SLVERR : RESP_OKAY;
-             rdata_q        <= core_rdata;
++            rdata_q        <= core_rdata | 32'(error_read);
              bvalid_q       <= access_write;
              rvalid_q       <= !access_write;
-@@ -220,6 +221,7 @@
+             bus_state      <= BUS_RESPOND;
+@@ -220,6 +222,7 @@
    localparam logic [13:0] WORD_EVENT_COUNT   = 14'h000B;
    localparam logic [13:0] WORD_TAGS_BUSY     = 14'h000C;
    localparam logic [13:0] WORD_CYCLES        = 14'h000D;
@@ -25,7 +28,7 @@
    localparam logic [13:0] WORD_DESC_INDEX    = 14'h0040;
    localparam logic [13:0] WORD_DESC_COMMIT   = 14'h0050;
    localparam logic [31:0] ID_VALUE           = 32'h52455131;
-@@ -233,6 +235,8 @@
+@@ -233,6 +236,8 @@
    logic                    hit_thread_first;
    logic                    hit_stage;
    logic                    hit_memory;
@@ -34,7 +37,7 @@
    logic                    read_first;
    logic                    read_stage;
    logic [3:0]              thread_select;
-@@ -270,12 +274,17 @@
+@@ -270,12 +275,21 @@
    assign hit_thread_first = (access_word[13:4] == 10'h001) && (access_word[3:0] < 4'(THREADS));
    assign hit_stage        = (access_word[13:3] == 11'h009);
    assign hit_memory       = (access_word[13:11] == 3'b001);
@@ -49,18 +52,14 @@
 +  assign access_unlisted  = !(hit_register || hit_thread_first || hit_stage || hit_memory
 +                              || access_word == WORD_DESC_INDEX || access_word == WORD_DESC_COMMIT);
 +
++  // ERROR_STATUS reads as zero in the core half and is merged into the
++  // answer, so the core half's read multiplexer stays as it was.
++  assign error_read       = (access_word == WORD_ERROR_STATUS) && unmapped_q;
++
    // ---------------------------------------------------------------------------
    // Read multiplexer
    // ---------------------------------------------------------------------------
-@@ -308,6 +317,7 @@
-       WORD_TAGS_BUSY:    read_value = {23'h0, tags_busy};
-       WORD_CYCLES:       read_value = cycles_q;
-       WORD_DESC_INDEX:   read_value = {24'h0, desc_index_q};
-+      WORD_ERROR_STATUS: read_value = {31'h0, unmapped_q};
-       default: begin
-         if (read_first) begin
-           read_value = {24'h0, first_value};
-@@ -393,6 +403,22 @@
+@@ -393,6 +407,22 @@
      end
    end
  
