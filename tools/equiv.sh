@@ -9,7 +9,8 @@
 #   HINTS    gatesyn's stages folder, or - for none
 #   SCAN     1 where the netlist holds scan chains, else 0
 #
-# Environment from tools.mk: EQUIV_LIBS, EQUIV_WALL_S, EQUIV_THREADS, RTL_FILES.
+# Environment from tools.mk: EQUIV_LIBS, EQUIV_WALL_S, EQUIV_THREADS, RTL_FILES,
+# and NAME_MAP where a spare register carries an RTL register.
 # Only eqcheck's exit 0 passes; any other end, an answer of 2 included, fails.
 
 set -euo pipefail
@@ -68,6 +69,16 @@ if [ "$scan" = 1 ]; then
 else
   cp "$netlist" "$root/in/netlist.v"
   constants="{}"
+fi
+
+# A metal-only patch uses spare registers: NAME_MAP gives each the name of
+# the register that it carries, so that the proof pairs them.
+if [ -n "${NAME_MAP:-}" ]; then
+  python3 scripts/rename_instances.py "$NAME_MAP" < "$root/in/netlist.v" > "$root/in/netlist_named.v" || {
+    echo "equiv $name: the name map $NAME_MAP does not apply"
+    exit 1
+  }
+  mv "$root/in/netlist_named.v" "$root/in/netlist.v"
 fi
 
 hint_list="[]"

@@ -193,3 +193,18 @@ $(ECO4_SYNTH_NETLIST): $(ECO4_SYNTH_DIR)/synth.stamp
 build/equiv/eco4_synth/pass: $(ECO4_SYNTH_NETLIST) tools/equiv.sh tools/equiv.yaml
 	@EQUIV_LIBS="$(call slow_libs,$(SYNTH_FLAVOURS)) $(MACRO_LIBS)" $(EQUIV_ENV) RTL_FILES="$(ECO4_RTL_FILES)" \
 	  tools/equiv.sh eco4_synth $(ECO4_SYNTH_NETLIST) $(ECO4_SYNTH_DIR)/stages 0
+
+# ECO 4's changed cones onto the spare kinds alone, for area, since the
+# spares are fixed and only their count matters
+build/eco4/map/mapped.v: build/eco4/map/cone.v eco/eco4/patch.v
+	@cd build/eco4/map && gatesyn --top eco4_cone --lib spare_cells.lib -o mapped.v.part cone.v \
+	    $(CURDIR)/eco/eco4/patch.v > map.log 2>&1 || { tail -n 20 map.log; echo "mapping of ECO 4: FAIL"; exit 1; }
+	@mv $@.part $@
+	@grep -h "FLOW-040" build/eco4/map/map.log | sed 's/^Note: //'
+
+# ECO 4's final netlist against the patched RTL, scan held off, with the
+# used spare flop named as the register it carries
+build/equiv/eco4_final/pass: build/eco4/pnr/final.v $(ECO4_SYNTH_NETLIST) eco/eco4/register_map.csv tools/equiv.sh \
+  tools/equiv.yaml tools/drop_ports.py scripts/rename_instances.py
+	@EQUIV_LIBS="$(call slow_libs,RVT LVT SLVT) $(MACRO_LIBS)" $(EQUIV_ENV) RTL_FILES="$(ECO4_RTL_FILES)" \
+	  NAME_MAP=eco/eco4/register_map.csv tools/equiv.sh eco4_final build/eco4/pnr/final.v $(ECO4_SYNTH_DIR)/stages 1
