@@ -1,11 +1,12 @@
 # ===========================================================================
-# eco.mk  Make rules of ECO 1 and ECO 2
+# eco.mk  Make rules of ECOs 1, 2 and 3
 # ===========================================================================
 
 # Included by the top-level Makefile after flow/flow.mk. Release 1.0's RTL
 # and scripts stay as they are. ECO 1 works on a patched copy of the sources
-# and on a copy of release 1.0's final database, all under build/eco1, and
-# ECO 2 likewise on ECO 1's final database, under build/eco2.
+# and on a copy of release 1.0's final database, all under build/eco1,
+# ECO 2 likewise on ECO 1's final database, under build/eco2, and ECO 3
+# adds spare cells to ECO 2's final database, under build/eco3.
 
 # ===========================================================================
 # ECO 1 on release 1.0
@@ -432,3 +433,111 @@ eco2-build: eco2-src eco2-synth eco2-equiv-synth eco2-layout eco2-equiv eco2-han
 
 eco2-signoff-run:
 	signoff run signoff/requester_eco2.toml $(SIGNOFF_FLAGS)
+
+# ===========================================================================
+# ECO 3 on release 1.2
+# ===========================================================================
+
+# Release 1.2's design and netlist stay as they are. Spare clusters are
+# placed into a copy of ECO 2's final database and their tie nets routed
+# with every other wire held, so that a later fix can be made in metal.
+ECO3_DIR        := build/eco3
+ECO3_PNR        := $(ECO3_DIR)/pnr
+ECO3_START      = $(ECO2_FINAL_ODB)
+ECO3_FINAL_ODB  = $(ECO3_PNR)/7_final.odb
+ECO3_DEF        = $(ECO3_PNR)/final.def
+ECO3_NETLIST    = $(ECO3_PNR)/final.v
+ECO3_GDS        = $(ECO3_PNR)/final.gds
+ECO3_SPEF       = $(ECO3_PNR)/final_slow.spef $(ECO3_PNR)/final_fast.spef
+ECO3_CLUSTERS   = $(ECO3_PNR)/clusters.csv
+ECO3_NETS       = $(ECO3_PNR)/route_nets.txt
+ECO3_COUNT      = 46
+ECO3_LAYERS    := $(shell sed -n 's/^set spare(route_layers) *//p' flow/spares.tcl)
+TECH_LEF        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+ECO3_GRID_INPUTS   = $(ECO2_DEF) scripts/spare_grid.py flow/spares.tcl
+ECO3_STAGE_COMMON  = flow/load.tcl flow/settings.tcl flow/spares.tcl
+ECO3_SPARE_INPUTS  = $(ECO3_START) $(ECO3_CLUSTERS) flow/eco3_spares.tcl flow/eco1_common.tcl $(ECO3_STAGE_COMMON)
+ECO3_HOLD_INPUTS   = $(ECO3_PNR)/5_spares.def $(ECO3_NETS) scripts/def_hold.py $(TECH_LEF)
+ECO3_ROUTE_INPUTS  = $(ECO3_PNR)/6_hold.def $(ECO3_NETS) flow/hold_route.tcl $(ECO3_STAGE_COMMON)
+ECO3_SPLICE_INPUTS = $(ECO3_PNR)/5_spares.def $(ECO3_PNR)/6_route.def $(ECO3_NETS) scripts/def_hold.py
+ECO3_FINISH_INPUTS = $(ECO3_PNR)/6_spliced.def flow/eco3_finish.tcl $(ECO3_STAGE_COMMON)
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+
+# Stages: cluster grid, spares placed (5_spares), every other net made
+# special (6_hold.def), tie nets routed in a scratch session read from that
+# DEF (6_route), their wiring spliced into the placed DEF (6_spliced.def),
+# and the release's fill and outputs on the spliced DEF (7_final).
+ifneq ($(PNR_DIR),$(ECO3_PNR))
+$(ECO3_PNR)/grid.stamp: FORCE $(ECO2_DEF)
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(ECO3_GRID_INPUTS)
+$(ECO3_PNR)/5_spares.stamp: FORCE $(ECO3_CLUSTERS) $(ECO3_START)
+	@$(STAMP) $@ $(ECO3_SPARE_INPUTS)
+$(ECO3_PNR)/6_hold.stamp: FORCE $(ECO3_PNR)/5_spares.odb
+	@$(STAMP) $@ $(ECO3_HOLD_INPUTS)
+$(ECO3_PNR)/6_route.stamp: FORCE $(ECO3_PNR)/6_hold.def
+	@$(STAMP) $@ --text "$(call stage_settings,route) layers=$(ECO3_LAYERS)" $(ECO3_ROUTE_INPUTS)
+$(ECO3_PNR)/6_splice.stamp: FORCE $(ECO3_PNR)/6_route.odb
+	@$(STAMP) $@ $(ECO3_SPLICE_INPUTS)
+$(ECO3_PNR)/7_final.stamp: FORCE $(ECO3_PNR)/6_spliced.def
+	@$(STAMP) $@ --text "$(call stage_settings,finish)" $(ECO3_FINISH_INPUTS)
+
+$(ECO3_CLUSTERS): $(ECO3_PNR)/grid.stamp
+	@$(PYTHON) scripts/spare_grid.py --def $(ECO2_DEF) $(addprefix --lef ,$(filter %/fakeram_256x64.lef \
+	    %/fakeregfile_128x64.lef %/fakeregfile_64x64.lef,$(PLATFORM_LEFS))) --settings flow/spares.tcl \
+	    --out $@.part --expect $(ECO3_COUNT) | tee $(ECO3_PNR)/grid.log
+	@mv $@.part $@
+
+define eco3_stage
+	@echo "ECO 3 layout stage $(1)"
+	@PNR_DIR=$(ECO3_PNR) $(2) $(LAYOUT_RUN) $(3) > $(ECO3_PNR)/$(1).log 2>&1 || { tail -n 30 $(ECO3_PNR)/$(1).log; exit 1; }
+	@grep '^FLOW:' $(ECO3_PNR)/$(1).log | grep -v ' cells within ' || true
+endef
+
+$(ECO3_PNR)/5_spares.odb: $(ECO3_PNR)/5_spares.stamp
+	$(call eco3_stage,5_spares,ECO_START=$(ECO3_START) ECO_CLUSTERS=$(ECO3_CLUSTERS),flow/eco3_spares.tcl)
+
+$(ECO3_PNR)/5_spares.def $(ECO3_NETS): $(ECO3_PNR)/5_spares.odb
+	@test -f $@
+
+$(ECO3_PNR)/6_hold.def: $(ECO3_PNR)/6_hold.stamp
+	@$(PYTHON) scripts/def_hold.py hold --def $(ECO3_PNR)/5_spares.def --nets $(ECO3_NETS) --lef $(TECH_LEF) \
+	    --out $@.part
+	@mv $@.part $@
+
+$(ECO3_PNR)/6_route.odb: $(ECO3_PNR)/6_route.stamp
+	$(call eco3_stage,6_route,HOLD_DEF=$(ECO3_PNR)/6_hold.def HOLD_STAGE=6_route ROUTE_NETS=$(ECO3_NETS) \
+	  ROUTE_LAYERS=$(ECO3_LAYERS),flow/hold_route.tcl)
+
+$(ECO3_PNR)/6_route.def: $(ECO3_PNR)/6_route.odb
+	@test -f $@
+
+$(ECO3_PNR)/6_spliced.def: $(ECO3_PNR)/6_splice.stamp
+	@$(PYTHON) scripts/def_hold.py splice --def $(ECO3_PNR)/5_spares.def --routed $(ECO3_PNR)/6_route.def \
+	    --nets $(ECO3_NETS) --out $@.part
+	@mv $@.part $@
+
+$(ECO3_PNR)/7_final.odb: $(ECO3_PNR)/7_final.stamp
+	$(call eco3_stage,7_final,SPLICED_DEF=$(ECO3_PNR)/6_spliced.def,flow/eco3_finish.tcl)
+
+$(ECO3_DEF) $(ECO3_NETLIST) $(ECO3_SPEF): $(ECO3_FINAL_ODB)
+	@test -f $@
+
+$(ECO3_GDS): $(ECO3_DEF) scripts/merge_gds.py
+	@$(PYTHON_EXE) scripts/merge_gds.py $(ECO3_DEF) $@.part --top requester \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(PLATFORM_LEFS)) \
+	    $(addprefix --cells ,$(PLATFORM_GDS)) --allow-empty 'fake.*' > $(ECO3_PNR)/gds.log 2>&1 \
+	  || { tail -n 20 $(ECO3_PNR)/gds.log; exit 1; }
+	@mv $@.part $@
+endif
+
+.PHONY: eco3-grid eco3-spares eco3-route eco3-finish eco3-layout
+eco3-grid:   $(ECO3_CLUSTERS)
+eco3-spares: $(ECO3_PNR)/5_spares.odb
+eco3-route:  $(ECO3_PNR)/6_route.odb
+eco3-finish: $(ECO3_FINAL_ODB)
+eco3-layout: $(ECO3_FINAL_ODB) $(ECO3_GDS)
