@@ -10,6 +10,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from spares import is_spare, spare_pattern  # noqa: E402
+
 # Die aspect and pin places from the specification's floorplan
 ASPECT = 4.0
 ASPECT_TOLERANCE = 0.01
@@ -23,6 +26,7 @@ PIN_SIDES = [
 CLOCK_PIN_CENTRE_UM = 2.0
 DEF_ORIENT = {"R90": "W", "MY": "FN", "R0": "N"}
 CHAINS = {"core_clk": 14, "cfg_clk": 1, "trc_clk": 1}
+GROUPS = ("outline", "macros", "keepouts", "pins", "chains", "layers")
 
 
 class CheckError(Exception):
@@ -276,12 +280,14 @@ def input_path_cells(placed, macro, members):
     return allowed
 
 
-def check_keepouts(placed, channels, settings, failures):
+def check_keepouts(placed, channels, settings, failures, spares, start=None):
     minimum = float(setting(settings, "floorplan(min_channel)"))
     members = {}
     for net, terms in placed["nets"].items():
         for inst, _ in terms:
             members.setdefault(inst, set()).add(net)
+    spare_count = 0
+    kept = 0
     for channel in channels:
         x1, y1, x2, y2 = channel
         if x2 - x1 < minimum:
@@ -296,16 +302,25 @@ def check_keepouts(placed, channels, settings, failures):
                 box = macro_box(component, placed["sizes"])
                 if abs(box[2] - x1) < 0.01 or abs(box[0] - x2) < 0.01:
                     allowed |= input_path_cells(placed, name, members)
+        # Spares stand in the channels too, so that a fix at a macro's
+        # inputs finds cells beside its input registers.
         strays = []
         for name, (master, x, y, _) in placed["components"].items():
             if x1 <= x < x2 and y1 <= y < y2 and not master.startswith(("TAPCELL", "FILLER", "DECAP")):
                 if name.startswith("hold") or name in allowed:
                     continue
+                if is_spare(name, spares):
+                    spare_count += 1
+                    continue
+                if start is not None and name in start:
+                    kept += 1
+                    continue
                 strays.append(name)
         if strays:
             failures.append(f"pin channel at x {x1:.1f} holds {len(strays)} cells of other logic, "
                             f"such as {strays[0]}")
-    print(f"keep-outs: {len(channels)} pin channels checked")
+    print(f"keep-outs: {len(channels)} pin channels checked, {spare_count} spare cells ({spares}) in them"
+          + (f", {kept} cells of the start layout left as they stand" if start is not None else ""))
 
 
 def check_pins(placed, failures):
@@ -424,9 +439,17 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--settings", action="append", required=True, help="settings files, later ones winning")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--start", help="an ECO's start layout, whose cells in the channels are not judged again")
+    parser.add_argument("--only", default=",".join(GROUPS),
+                        help=f"comma-separated groups of {', '.join(GROUPS)}; an ECO layout without its own "
+                             "floorplan and chains takes macros,keepouts")
     options = parser.parse_args()
+    groups = options.only.split(",")
     failures = []
     try:
+        unknown = [group for group in groups if group not in GROUPS]
+        if unknown:
+            raise CheckError(f"unknown group {unknown[0]}")
         settings = {}
         for path in options.settings:
             settings.update(read_settings(path))
@@ -443,13 +466,22 @@ def main():
             design["core"] = [min(xs) / 1000.0, min(ys) / 1000.0, max(xs) / 1000.0, (max(ys) + 270) / 1000.0]
         placed["sizes"] = sizes
         placed["blocks"] = {master for master, kind in classes.items() if kind == "BLOCK"}
-        check_outline(floorplan, settings, sizes, classes, failures)
-        channels = check_macros(placed, settings, sizes, classes, failures)
-        check_keepouts(placed, channels, settings, failures)
-        check_pins(placed, failures)
-        check_chains(placed, options.chains, settings, failures)
-        check_layers(placed, settings, failures)
-    except CheckError as error:
+        if "outline" in groups:
+            check_outline(floorplan, settings, sizes, classes, failures)
+        if "macros" in groups or "keepouts" in groups:
+            channels = check_macros(placed, settings, sizes, classes, failures)
+        if "keepouts" in groups:
+            start = None
+            if options.start:
+                start = set(read_def(options.start)["components"])
+            check_keepouts(placed, channels, settings, failures, spare_pattern(), start)
+        if "pins" in groups:
+            check_pins(placed, failures)
+        if "chains" in groups:
+            check_chains(placed, options.chains, settings, failures)
+        if "layers" in groups:
+            check_layers(placed, settings, failures)
+    except (CheckError, ValueError, OSError) as error:
         print(f"check_floorplan: FAIL: {error}")
         return 1
     for failure in failures[:40]:

@@ -21,6 +21,7 @@ def main():
         buffers = entry(report, "area", "hold_buffers", options.fast)
         cells = entry(report, "area", "standard_cells", options.fast)
         hold = entry(report, "slack", "hold", options.fast)
+        spares = entry(report, "area", "spare_cells", options.fast)
     except CheckError as error:
         print(f"check_hold_buffers: FAIL: {error}")
         return 1
@@ -30,6 +31,9 @@ def main():
     share = 100.0 * buffers["value"] / cells["value"]
     print(f"hold buffers: {buffers['count']:.0f} cells, {buffers['value']:.1f} um2 of {cells['value']:.1f} um2, "
           f"{share:.2f}% against {HOLD_BUFFER_BUDGET_PCT:.0f}%; worst hold slack at FF {hold['value']:.1f} ps")
+    if spares["count"]:
+        print(f"spares: {spares['count']:.0f} cells, {spares['value']:.1f} um2, {spares['min']:.0f} in use, "
+              f"none counted as hold buffers")
     if share >= HOLD_BUFFER_BUDGET_PCT:
         print("check_hold_buffers: FAIL: hold buffers over budget")
         return 1

@@ -9,10 +9,13 @@ import sys
 from collections import Counter
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from spares import is_spare, spare_pattern  # noqa: E402
+
 # The specification's limit, a share of the instances
 SLVT_LIMIT_PCT = 25.0
 
-CELL = re.compile(r"^\s*(\w+?)_ASAP7_75t_(R|L|SL)\s+\S+\s*\(", re.MULTILINE)
+CELL = re.compile(r"^\s*(\w+?)_ASAP7_75t_(R|L|SL)\s+(\S+)\s*\(", re.MULTILINE)
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
@@ -24,17 +27,22 @@ def main():
     if not path.is_file():
         print(f"check_vt_mix: FAIL: missing {path}")
         return 1
+    # Spares count among the instances, as any placed cell does.
+    pattern = spare_pattern()
     counts = Counter()
-    for cell, vt in CELL.findall(path.read_text()):
+    spares = 0
+    for cell, vt, name in CELL.findall(path.read_text()):
         if not PHYSICAL.match(cell):
             counts[vt] += 1
+            spares += is_spare(name, pattern)
     total = sum(counts.values())
     if total == 0:
         print(f"check_vt_mix: FAIL: no ASAP7 cell instance in {path}")
         return 1
     shares = {vt: 100.0 * counts[vt] / total for vt in ("R", "L", "SL")}
     print(f"instances {total}: RVT {counts['R']} ({shares['R']:.1f}%), LVT {counts['L']} ({shares['L']:.1f}%), "
-          f"SLVT {counts['SL']} ({shares['SL']:.1f}%) against {SLVT_LIMIT_PCT:.0f}%")
+          f"SLVT {counts['SL']} ({shares['SL']:.1f}%) against {SLVT_LIMIT_PCT:.0f}%"
+          + (f", {spares} spares ({pattern}) among them" if spares else ""))
     if shares["SL"] > SLVT_LIMIT_PCT:
         print("check_vt_mix: FAIL: SLVT share over the limit")
         return 1

@@ -9,6 +9,7 @@
 
 source flow/load.tcl
 source flow/clock.tcl
+source flow/spares.tcl
 
 set corner $::env(REPORT_CORNER)
 if {$corner ni {slow fast}} {
@@ -66,8 +67,29 @@ foreach row $schedule {
 lappend rows [list slack setup 1 [sta::worst_slack -max] 0 0]
 lappend rows [list slack hold 1 [sta::worst_slack -min] 0 0]
 
+# Spares are counted apart: a spare hold buffer is not one in use. A spare
+# is in use once any of its outputs drives a load, the tie cells aside.
+proc spare_in_use {inst} {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "OUTPUT" || [is_null [$iterm getNet]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set hold_area 0.0
 set hold_count 0
+set spare_area 0.0
+set spare_count 0
+set spare_used 0
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -79,12 +101,17 @@ foreach inst [$block getInsts] {
   }
   set area [expr {[dbu [$master getWidth]] * [dbu [$master getHeight]]}]
   set cell_area [expr {$cell_area + $area}]
-  if {[string match hold* [$inst getName]]} {
+  if {[string match $spare(pattern) [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_count
+    incr spare_used [spare_in_use $inst]
+  } elseif {[string match hold* [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
   }
 }
 lappend rows [list area hold_buffers $hold_count $hold_area 0 0]
+lappend rows [list area spare_cells $spare_count $spare_area $spare_used 0]
 lappend rows [list area standard_cells 1 $cell_area 0 0]
 
 set file [open $::env(REPORT_OUT) w]

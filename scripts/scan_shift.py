@@ -13,9 +13,11 @@ flop and inverter on the way (SDFHx1 has only QN).
 
 Passes only when the netlist holds the expected number of chains, every
 scan flop lies on exactly one of them, the simulator exits 0 and the
-testbench prints a pass line for every chain. --break K disconnects the
-scan input of the middle flop of chain K in a copy of the netlist, to see
-the check fail.
+testbench prints a pass line for every chain. A plain flop off the chains
+passes only as a spare, named by the pattern of flow/spares.tcl, with its
+clock and data on a tie-low net; the spares are listed. --break K disconnects
+the scan input of the middle flop of chain K in a copy of the netlist, to
+see the check fail.
 """
 
 import argparse
@@ -27,12 +29,15 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from netlist import Netlist  # noqa: E402
+from spares import is_spare, spare_pattern  # noqa: E402
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7")
 BUFFER = re.compile(r"^(BUFx\w+|HB\dxp\d+)_ASAP7")
 INVERTER = re.compile(r"^(INVx\w+|CKINVDCx\w+)_ASAP7")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7")
 CLOCK_GATE = re.compile(r"^ICGx\w+_ASAP7")
+PLAIN_FLOP = re.compile(r"^DFFH\w+_ASAP7")
+TIE_LOW = re.compile(r"^TIELOx\w+_ASAP7")
 
 
 class ChainError(Exception):
@@ -84,6 +89,24 @@ def trace_back(net, driver, aliases):
             raise ChainError(f"net {net} comes from {source.master} {source.name}, not from a chain")
         if net is None:
             raise ChainError(f"{source.name} has no input")
+
+
+def spare_flops(netlist, pattern):
+    """Plain flops off the chains: each must be a spare with its clock and data tied low."""
+    tie_nets = {instance.pins.get("L") for instance in netlist.instances if TIE_LOW.match(instance.master)}
+    spares, problems = [], []
+    for instance in netlist.instances:
+        if not PLAIN_FLOP.match(instance.master):
+            continue
+        if not is_spare(instance.name, pattern):
+            problems.append(f"{instance.name} ({instance.master}) is a plain flop on no chain and no spare")
+            continue
+        loose = [pin for pin in ("CLK", "D") if instance.pins.get(pin) not in tie_nets]
+        if loose:
+            problems.append(f"spare flop {instance.name} has {' and '.join(loose)} on no tie-low net")
+            continue
+        spares.append(instance.name)
+    return sorted(spares), problems
 
 
 def trace_chains(netlist, count):
@@ -285,6 +308,9 @@ def main():
     try:
         netlist = Netlist(options.netlist, "requester")
         chains = trace_chains(netlist, options.chains)
+        spares, problems = spare_flops(netlist, spare_pattern())
+        if problems:
+            raise ChainError("\n".join(problems))
         simulated = options.netlist
         if options.cut is not None:
             simulated = str(work / "broken.v")
@@ -299,6 +325,8 @@ def main():
 
     lengths = [len(chain["flops"]) for chain in chains]
     print(f"scan: {len(chains)} chains, {sum(lengths)} flops, lengths {min(lengths)} to {max(lengths)}")
+    if spares:
+        print(f"scan: {len(spares)} spare flops on no chain, tied low: {', '.join(spares)}")
     cycles = 2 * max(lengths) + options.extra_cycles
     bench = work / "scan_shift_tb.sv"
     bench.write_text(testbench(netlist, chains, cycles, options.seed))
