@@ -541,3 +541,161 @@ eco3-spares: $(ECO3_PNR)/5_spares.odb
 eco3-route:  $(ECO3_PNR)/6_route.odb
 eco3-finish: $(ECO3_FINAL_ODB)
 eco3-layout: $(ECO3_FINAL_ODB) $(ECO3_GDS)
+
+# ---------------------------------------------------------------------------
+# Held wiring
+# ---------------------------------------------------------------------------
+
+# Every start net of e2 keeps its pins and wiring in e3, and the only new
+# nets are the listed tie nets. eco3-held-check-bad moves one point of one
+# start net's wiring in a copy of e3's DEF, which must fail.
+ECO3_BAD_DIR = $(ECO3_DIR)/checks/bad
+held_check   = $(PYTHON) scripts/def_hold.py compare --start $(ECO2_DEF) --final $(1) --nets $(ECO3_NETS)
+
+.PHONY: eco3-held-check eco3-held-check-bad
+eco3-held-check: $(ECO3_DEF) $(ECO3_NETS) scripts/def_hold.py
+	@$(call held_check,$(ECO3_DEF))
+
+eco3-held-check-bad: $(ECO3_DEF) $(ECO3_NETS) scripts/def_hold.py
+	@mkdir -p $(ECO3_BAD_DIR)
+	@sed '0,/^      + ROUTED M5 ( 101148 2128 )/s//      + ROUTED M5 ( 101148 2164 )/' $(ECO3_DEF) > $(ECO3_BAD_DIR)/moved_wire.def
+	@if $(call held_check,$(ECO3_BAD_DIR)/moved_wire.def) > $(ECO3_BAD_DIR)/held.log; then \
+	  cat $(ECO3_BAD_DIR)/held.log; echo "eco3-held-check-bad: FAIL, a moved start wire passed"; exit 1; \
+	fi
+	@grep -m 1 'differs from the start' $(ECO3_BAD_DIR)/held.log
+	@echo "eco3-held-check-bad: PASS, the check failed on a moved start wire"
+
+# ---------------------------------------------------------------------------
+# Spares in the own checks
+# ---------------------------------------------------------------------------
+
+# Spare flops are on no chain: the scan check lists them, and fails on a
+# plain flop that is no spare and on a spare flop that is not tied low.
+# eco3-scan-check-bad gives it a copy of e3's netlist with one spare flop
+# renamed out of the pattern and one with its D on a logic net.
+scan_trace = $(PYTHON) scripts/scan_shift.py --netlist $(1) --cells $(SIM_CELLS) --models "$(MODEL_FILES)" \
+               --simulator $(SIM_RUN) --chains 16 --work $(ECO3_BAD_DIR)/$(2)
+
+.PHONY: eco3-scan-check-bad
+eco3-scan-check-bad: $(ECO3_NETLIST) $(SIM_CELLS) scripts/scan_shift.py scripts/spares.py
+	@mkdir -p $(ECO3_BAD_DIR)
+	@sed 's/ spare_00_flop (/ stray_00_flop (/' $(ECO3_NETLIST) > $(ECO3_BAD_DIR)/renamed_flop.v
+	@sed '/ spare_00_flop (/,/;/s/\.D(spare_00_tie_low)/.D(_000001_)/' $(ECO3_NETLIST) > $(ECO3_BAD_DIR)/untied_flop.v
+	@if $(call scan_trace,$(ECO3_BAD_DIR)/renamed_flop.v,renamed) > $(ECO3_BAD_DIR)/renamed.log; then \
+	  echo "eco3-scan-check-bad: FAIL, a plain flop out of the spare pattern passed"; exit 1; \
+	fi
+	@grep -m 1 'stray_00_flop .* no spare' $(ECO3_BAD_DIR)/renamed.log
+	@if $(call scan_trace,$(ECO3_BAD_DIR)/untied_flop.v,untied) > $(ECO3_BAD_DIR)/untied.log; then \
+	  echo "eco3-scan-check-bad: FAIL, a spare flop with D off its tie net passed"; exit 1; \
+	fi
+	@grep -m 1 'spare_00_flop has D on no tie-low net' $(ECO3_BAD_DIR)/untied.log
+	@echo "eco3-scan-check-bad: PASS, the check failed on a flop out of the pattern and on an untied spare flop"
+
+# The pin channel rule on e3's final DEF: spares are admitted by their
+# pattern, and the cells that e2 already had in the channels are left as
+# they stand. eco3-channel-check-bad renames one spare of pin channel 0
+# out of the pattern, which must fail.
+ECO3_CHANNEL_SPARE = spare_34_aoi
+channel_check = $(PYTHON) scripts/check_floorplan.py --only keepouts --start $(ECO2_DEF) --floorplan $(FLOORPLAN_DEF) \
+                  --placed $(1) --chains build/pnr/scan_chains.csv --settings flow/settings.tcl \
+                  $(addprefix --lef ,$(PLATFORM_LEFS))
+FLOORPLAN_DEF = build/pnr/1_floorplan.def
+
+.PHONY: eco3-channel-check eco3-channel-check-bad
+eco3-channel-check: $(ECO3_DEF) scripts/check_floorplan.py scripts/spares.py
+	@$(call channel_check,$(ECO3_DEF))
+
+eco3-channel-check-bad: $(ECO3_DEF) scripts/check_floorplan.py scripts/spares.py
+	@mkdir -p $(ECO3_BAD_DIR)
+	@sed 's/\b$(ECO3_CHANNEL_SPARE)\b/stray_channel_cell/g' $(ECO3_DEF) > $(ECO3_BAD_DIR)/channel.def
+	@if $(call channel_check,$(ECO3_BAD_DIR)/channel.def) > $(ECO3_BAD_DIR)/channel.log; then \
+	  cat $(ECO3_BAD_DIR)/channel.log; echo "eco3-channel-check-bad: FAIL, a cell out of the spare pattern passed"; \
+	  exit 1; \
+	fi
+	@grep -m 1 'holds 1 cells of other logic, such as stray_channel_cell' $(ECO3_BAD_DIR)/channel.log
+	@echo "eco3-channel-check-bad: PASS, the check failed on a cell out of the spare pattern in pin channel 0"
+
+# ---------------------------------------------------------------------------
+# ECO 2's own checks on e3
+# ---------------------------------------------------------------------------
+
+# The gated macro clocks and the FF offsets of ECO 2, on e3's database
+ECO3_CLOCK_DIR = $(ECO3_DIR)/checks/gated_clock
+eco3_clock_check = PNR_DIR=$(ECO3_PNR) REPORT_DB=$(ECO3_FINAL_ODB) ECO_GATES=$(ECO2_GATES) BREAK_PIN=$(1) \
+                     $(LAYOUT_RUN) scripts/gated_clock_check.tcl > $(ECO3_CLOCK_DIR)/$(2).log 2>&1
+
+.PHONY: eco3-clock-check eco3-clock-check-bad
+eco3-clock-check: $(ECO3_FINAL_ODB) $(ECO2_GATES) scripts/gated_clock_check.tcl flow/eco2_common.tcl flow/clock.tcl
+	@mkdir -p $(ECO3_CLOCK_DIR)
+	@$(call eco3_clock_check,,check) || { tail -n 20 $(ECO3_CLOCK_DIR)/check.log; echo "eco3-clock-check: FAIL"; exit 1; }
+	@grep '^gated clock check: PASS' $(ECO3_CLOCK_DIR)/check.log
+
+eco3-clock-check-bad: eco3-clock-check
+	@if $(call eco3_clock_check,$(ECO2_BREAK_PIN),bad); then \
+	  tail -n 5 $(ECO3_CLOCK_DIR)/bad.log; echo "eco3-clock-check-bad: FAIL, the check passed with $(ECO2_BREAK_PIN) off its gate"; \
+	  exit 1; \
+	fi
+	@grep -F '$(ECO2_BREAK_PIN)' $(ECO3_CLOCK_DIR)/bad.log | grep -v 'for the failing run\| through ' | head -n 3 | grep . \
+	  || { tail -n 20 $(ECO3_CLOCK_DIR)/bad.log; echo "eco3-clock-check-bad: FAIL, the check ended without naming $(ECO2_BREAK_PIN)"; exit 1; }
+	@echo "eco3-clock-check-bad: PASS, the check failed with $(ECO2_BREAK_PIN) off its gate"
+
+ECO3_PATHS = $(ECO3_DIR)/checks/clock_paths_slow.csv
+
+$(ECO3_PATHS): $(ECO3_FINAL_ODB) $(ECO3_PNR)/final_slow.spef $(ECO2_SCHEDULE) scripts/clock_paths.tcl flow/clock.tcl
+	@mkdir -p $(@D)
+	@REPORT_DB=$(ECO3_FINAL_ODB) REPORT_CORNER=slow REPORT_SPEF=$(ECO3_PNR)/final_slow.spef REPORT_OUT=$@.part \
+	  SKEW_SCHEDULE=$(ECO2_SCHEDULE) $(LAYOUT_RUN) scripts/clock_paths.tcl > $(ECO3_DIR)/checks/clock_paths_slow.log 2>&1 \
+	  || { tail -n 20 $(ECO3_DIR)/checks/clock_paths_slow.log; exit 1; }
+	@mv $@.part $@
+
+.PHONY: eco3-ff-offsets eco3-ff-offsets-bad
+eco3-ff-offsets: $(ECO3_PATHS) scripts/derive_ff_offsets.py
+	@$(PYTHON) scripts/derive_ff_offsets.py --paths $(ECO3_PATHS) --schedule $(ECO2_SCHEDULE)
+
+eco3-ff-offsets-bad: $(ECO3_PATHS) scripts/derive_ff_offsets.py
+	@mkdir -p $(ECO3_BAD_DIR)
+	@awk -F, 'BEGIN { OFS = "," } $$1 == "tag_table_write" { $$6 = $$6 + 5 } { print }' $(ECO2_SCHEDULE) \
+	  > $(ECO3_BAD_DIR)/skew_schedule_bad.csv
+	@if $(PYTHON) scripts/derive_ff_offsets.py --paths $(ECO3_PATHS) --schedule $(ECO3_BAD_DIR)/skew_schedule_bad.csv; then \
+	  echo "eco3-ff-offsets-bad: FAIL, a schedule 5 ps off its derivation passed"; exit 1; \
+	fi
+	@echo "eco3-ff-offsets-bad: PASS, the check failed on a schedule 5 ps off its derivation"
+
+# ---------------------------------------------------------------------------
+# Picture, views and own checks
+# ---------------------------------------------------------------------------
+
+# The committed picture of the spare clusters in pin channel 0, between
+# the descriptor RAMs, and in the rows below it, remade from e3's DEF
+runs/eco3_spares.png: $(ECO3_DEF) scripts/layout_picture.py
+	@$(PYTHON_EXE) scripts/layout_picture.py $(ECO3_DEF) $@ $(addprefix --lef ,$(PLATFORM_LEFS)) --width 900 \
+	  --window 14 22 50 70 > $(ECO3_DIR)/picture.log 2>&1 || { tail -n 5 $(ECO3_DIR)/picture.log; exit 1; }
+
+.PHONY: eco3-handoff eco3-checks eco3-signoff-run eco3-build
+
+# The release's rules run again on e3 with its folders, release 1.2's
+# netlist and RTL and ECO 2's skew schedule.
+ECO3_MAKE = $(MAKE) --no-print-directory -o $(ECO3_FINAL_ODB) -o $(ECO2_SYNTH_NETLIST) -o $(PIN_ORDER) \
+  PNR_DIR=$(ECO3_PNR) HANDOFF_DIR=$(ECO3_DIR)/handoff VIEWS_WORK=$(ECO3_DIR)/views_work \
+  VIEWS_CHECK_DIR=$(ECO3_DIR)/checks/views GRAY_DIR=$(ECO3_DIR)/checks/gray CHECKS_DIR=$(ECO3_DIR)/checks \
+  PIN_ORDER=$(PIN_ORDER) SYNTH_NETLIST=$(ECO2_SYNTH_NETLIST) RTL_FILES="$(ECO2_RTL_FILES)" \
+  SKEW_SCHEDULE=$(ECO2_SCHEDULE)
+
+ECO3_CHECKS = $(ECO1_CHECKS) pnr-check-slew eco3-clock-check eco3-clock-check-bad eco3-ff-offsets eco3-ff-offsets-bad \
+              eco3-held-check eco3-held-check-bad eco3-scan-check-bad eco3-channel-check eco3-channel-check-bad
+
+eco3-handoff: $(ECO3_FINAL_ODB) $(ECO3_GDS) $(PIN_ORDER)
+	+@$(ECO3_MAKE) handoff
+
+eco3-checks: $(ECO3_FINAL_ODB) $(PIN_ORDER)
+	+@failed=0; \
+	for target in $(ECO3_CHECKS); do \
+	  echo "ECO 3 check $$target"; \
+	  $(ECO3_MAKE) $$target || { echo "make eco3-checks: $$target failed"; failed=1; }; \
+	done; \
+	exit $$failed
+
+eco3-build: eco3-layout eco3-handoff
+
+eco3-signoff-run:
+	signoff run signoff/requester_eco3.toml $(SIGNOFF_FLAGS)
