@@ -180,9 +180,9 @@ cdc-jitter:
 # layout. Each part runs even if one before it failed, and the target fails
 # if any did.
 SIGNOFF_BUILD  ?= $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)
-ECO_BUILD        = eco1-build eco2-build
-ECO_SIGNOFF_RUNS = eco1-signoff-run eco2-signoff-run
-ECO_CHECKS       = eco1-checks eco2-checks eco2-proofs eco2-proofs-bad eco2-gate-test eco2-gate-test-bad
+ECO_BUILD        = eco1-build eco2-build eco3-build
+ECO_SIGNOFF_RUNS = eco1-signoff-run eco2-signoff-run eco3-signoff-run
+ECO_CHECKS       = eco1-checks eco2-checks eco2-proofs eco2-proofs-bad eco2-gate-test eco2-gate-test-bad eco3-checks
 
 signoff:
 	@mkdir -p build/checks
