@@ -669,7 +669,8 @@ eco3-ff-offsets-bad: $(ECO3_PATHS) scripts/derive_ff_offsets.py
 # the descriptor RAMs, and in the rows below it, remade from e3's DEF
 runs/eco3_spares.png: $(ECO3_DEF) scripts/layout_picture.py
 	@$(PYTHON_EXE) scripts/layout_picture.py $(ECO3_DEF) $@ $(addprefix --lef ,$(PLATFORM_LEFS)) --width 900 \
-	  --window 14 22 50 70 > $(ECO3_DIR)/picture.log 2>&1 || { tail -n 5 $(ECO3_DIR)/picture.log; exit 1; }
+	  --window 10 22 50 77.7 --mark '$(shell sed -n 's/^set spare(pattern) *//p' flow/spares.tcl)' \
+	  > $(ECO3_DIR)/picture.log 2>&1 || { tail -n 5 $(ECO3_DIR)/picture.log; exit 1; }
 
 .PHONY: eco3-handoff eco3-checks eco3-signoff-run eco3-build
 

@@ -3,6 +3,7 @@
 # ===========================================================================
 
 import argparse
+import fnmatch
 import re
 import sys
 import tempfile
@@ -20,6 +21,8 @@ CLASSES = (
     ("tap and fill", r"^(TAP|FILL|DECAP)", 0xD8D8D8),
     ("logic", r".", 0x72B7B2),
 )
+
+MARK_COLOUR = 0x2CA02C
 
 WIRE_COLOURS = {"M2": 0x9DB9E8, "M3": 0xA8D8A0, "M4": 0xF0D080, "M5": 0xF0A0A0, "M6": 0xA0E0E0, "M7": 0xE0A8E0}
 
@@ -48,6 +51,7 @@ def main():
     parser.add_argument("--wires", action="store_true", help="draw the signal wires too")
     parser.add_argument("--window", nargs=4, type=float, metavar=("X1", "Y1", "X2", "Y2"),
                         help="draw only this box, in microns")
+    parser.add_argument("--mark", help="instance name pattern drawn in a colour of its own, such as 'spare_*'")
     options = parser.parse_args()
 
     load = db.LoadLayoutOptions()
@@ -59,6 +63,7 @@ def main():
     config.placement_blockage_layer = "BLOCKAGE"
     config.produce_routing = options.wires
     config.produce_special_routing = options.wires
+    config.instance_property_name = 1
     config.produce_via_geometry = options.wires
     for flag in ("produce_regions", "produce_labels",
                  "produce_lef_labels", "produce_lef_pins", "produce_obstructions", "produce_blockages"):
@@ -82,6 +87,20 @@ def main():
                 cell.shapes(class_layers[name]).insert(box)
                 break
 
+    # marked instances get a box of their own in the top cell
+    mark_layer = layout.layer(99, 0, "marked")
+    marked = 0
+    if options.mark:
+        for instance in top.each_inst():
+            name = instance.property(1)
+            if name is not None and fnmatch.fnmatchcase(str(name), options.mark):
+                top.shapes(mark_layer).insert(instance.bbox())
+                marked += 1
+        if marked == 0:
+            print(f"layout_picture: no instance matches {options.mark}", file=sys.stderr)
+            return 1
+        print(f"layout_picture: {marked} instances marked ({options.mark})")
+
     with tempfile.TemporaryDirectory() as folder:
         picture_layout = str(Path(folder) / "picture.oas")
         layout.write(picture_layout)
@@ -90,6 +109,8 @@ def main():
     view.clear_layers()
     shown = [("OUTLINE", "31/0", 0x000000), ("BLOCKAGE", "32/0", 0x9090FF)]
     shown += [(name, f"{100 + index}/0", colour) for index, (name, _, colour) in enumerate(CLASSES)]
+    if options.mark:
+        shown.append(("marked", "99/0", MARK_COLOUR))
     if options.wires:
         shown += [(name, name, colour) for name, colour in WIRE_COLOURS.items()]
     for name, source, colour in shown:
