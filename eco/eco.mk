@@ -672,6 +672,16 @@ runs/eco3_spares.png: $(ECO3_DEF) scripts/layout_picture.py
 	  --window 10 22 50 77.7 --mark '$(shell sed -n 's/^set spare(pattern) *//p' flow/spares.tcl)' \
 	  > $(ECO3_DIR)/picture.log 2>&1 || { tail -n 5 $(ECO3_DIR)/picture.log; exit 1; }
 
+# The spare map of the run record, a row for each cluster
+$(ECO3_DIR)/spare_map.rst: $(ECO3_CLUSTERS) $(ECO3_DEF) scripts/spare_map.py scripts/spares.py
+	@$(PYTHON) scripts/spare_map.py --clusters $(ECO3_CLUSTERS) --def $(ECO3_DEF) \
+	    --lef $(filter %_R_1x_220121a.lef,$(PLATFORM_LEFS)) > $@.part
+	@mv $@.part $@
+
+.PHONY: eco3-spare-map
+eco3-spare-map: $(ECO3_DIR)/spare_map.rst
+	@cat $<
+
 .PHONY: eco3-handoff eco3-checks eco3-signoff-run eco3-build
 
 # The release's rules run again on e3 with its folders, release 1.2's
