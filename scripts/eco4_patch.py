@@ -1,0 +1,607 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# eco4_patch.py  Metal-only patch onto the spare cells
+# ===========================================================================
+"""eco4_patch.py cone --routed FINAL.v --def FINAL.def --lib LIB... --terms TERMS.csv
+                   --register-map MAP.csv --out DIR
+eco4_patch.py assign --routed FINAL.v --def FINAL.def --lib LIB... --mapped MAPPED.v
+                     --register-map MAP.csv --skew-schedule CSV --out DIR
+
+The cone step binds each input of the patch logic (eco/eco4/patch.v) to a
+routed net: a register's output, the net on a pin or its nearest copy, or
+a net whose signature over the registers equals a term's. A term that no
+routed net carries is built in the cone from its expression. It writes
+the cone module, whose inputs are the routed nets, and a Liberty file of
+the spare kinds, onto which synthesis maps the cone.
+
+The assign step gives each mapped cell the nearest free spare of its kind,
+checks that the register map's spare flop is the nearest free one, takes a
+clock leaf that the test clock mux reaches through buffers alone with
+registers only as sinks, and writes the router's edit list and a report.
+Equivalence of the final netlist is proved apart; signatures only pick
+the nets.
+"""
+
+import argparse
+import csv
+import fnmatch
+import gzip
+import json
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from eco_patch import (ALL, Design, PatchError, base_pin, group_end, pin_bits, read_def,  # noqa: E402
+                       read_liberty)
+from netlist import Netlist  # noqa: E402
+
+SPARE_PATTERN = re.compile(r"^spare_")
+SPARE_KINDS = ("INVx2", "BUFx2", "NAND2xp5", "NOR2xp33", "AOI22xp5", "OAI22xp5", "XOR2xp5", "HB1xp67")
+SPARE_FLOP = "DFFHQNx1_ASAP7_75t_R"
+SUFFIX = "_ASAP7_75t_R"
+TIE_LOW = "TIELOx1" + SUFFIX
+CLOCK_TREE_BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7")
+REGISTER = re.compile(r"^(SDF|DFF)\w*_ASAP7")
+
+
+# ---------------------------------------------------------------------------
+# Terms
+# ---------------------------------------------------------------------------
+
+class Term:
+    """Expression over registers and earlier inputs: & | ~ ( ) == and
+    NAME, NAME[i], NAME[msb:lsb]; == compares a vector with a number."""
+
+    def __init__(self, text):
+        self.tokens = re.findall(r"[A-Za-z_][\w.]*|\d+|==|[&|~()\[\]:]", text)
+        self.position = 0
+        self.tree = self.parse_or()
+        if self.position != len(self.tokens):
+            raise PatchError(f"unread term: {text}")
+
+    def peek(self):
+        return self.tokens[self.position] if self.position < len(self.tokens) else None
+
+    def take(self, expected=None):
+        token = self.peek()
+        if expected is not None and token != expected:
+            raise PatchError(f"term: {expected} expected, {token} found")
+        self.position += 1
+        return token
+
+    def parse_or(self):
+        node = self.parse_and()
+        while self.peek() == "|":
+            self.take()
+            node = ("or", node, self.parse_and())
+        return node
+
+    def parse_and(self):
+        node = self.parse_eq()
+        while self.peek() == "&":
+            self.take()
+            node = ("and", node, self.parse_eq())
+        return node
+
+    def parse_eq(self):
+        node = self.parse_unary()
+        if self.peek() == "==":
+            self.take()
+            node = ("eq", node, int(self.take()))
+        return node
+
+    def parse_unary(self):
+        if self.peek() == "~":
+            self.take()
+            return ("not", self.parse_unary())
+        if self.peek() == "(":
+            self.take()
+            node = self.parse_or()
+            self.take(")")
+            return node
+        name = self.take()
+        if name is None or not re.match(r"[A-Za-z_]", name):
+            raise PatchError(f"term: name expected, {name} found")
+        if self.peek() == "[":
+            self.take()
+            high = int(self.take())
+            low = high
+            if self.peek() == ":":
+                self.take()
+                low = int(self.take())
+            self.take("]")
+            return ("bits", name, high, low)
+        return ("bits", name, None, None)
+
+
+class Binder:
+    """Values and Verilog of the patch inputs over the routed netlist."""
+
+    def __init__(self, routed, places):
+        self.routed = routed
+        self.places = places
+        self.registers = defaultdict(dict)
+        for name, instance in routed.instances.items():
+            found = re.match(r"^(.*?)(?:\[(\d+)\])?\$", name)
+            if found and routed.sequential(instance) and "QN" in instance.pins:
+                self.registers[found.group(1)][int(found.group(2)) if found.group(2) else None] = instance
+        self.bound = {}          # input name -> list of (net, inverted), msb first
+        self.ports = {}          # cone port -> (net, inverted)
+
+    def register_bits(self, name):
+        single = re.match(r"^(.*)\[(\d+)\]$", name)
+        if single and single.group(1) in self.registers:
+            bits = self.registers[single.group(1)]
+            if int(single.group(2)) not in bits:
+                raise PatchError(f"no register {name} in the routed netlist")
+            return [(bits[int(single.group(2))].pins["QN"], True)]
+        bits = self.registers.get(name)
+        if not bits:
+            raise PatchError(f"no register {name} in the routed netlist")
+        if None in bits:
+            return [(bits[None].pins["QN"], True)]
+        width = max(bits) + 1
+        if sorted(bits) != list(range(width)):
+            raise PatchError(f"register {name} has bits missing")
+        return [(bits[index].pins["QN"], True) for index in reversed(range(width))]
+
+    def leaf_bits(self, name):
+        if name in self.bound:
+            return self.bound[name]
+        return self.register_bits("u_cfg_axil." + name)
+
+    def value(self, node):
+        kind = node[0]
+        if kind == "bits":
+            bits = self.leaf_bits(node[1])
+            bits = select(bits, node[2], node[3])
+            return [self.routed.value(net) ^ (ALL if inverted else 0) for net, inverted in bits]
+        if kind == "not":
+            return [ALL ^ bit for bit in self.value(node[1])]
+        if kind == "eq":
+            bits = self.value(node[1])
+            result = ALL
+            for index, bit in enumerate(reversed(bits)):
+                result &= bit if (node[2] >> index) & 1 else ALL ^ bit
+            if node[2] >> len(bits):
+                result = 0
+            return [result]
+        left, right = self.value(node[1]), self.value(node[2])
+        if len(left) != 1 or len(right) != 1:
+            raise PatchError("term: & and | take single bits")
+        return [left[0] & right[0]] if kind == "and" else [left[0] | right[0]]
+
+    def verilog(self, node):
+        kind = node[0]
+        if kind == "bits":
+            bits = select(self.leaf_bits(node[1]), node[2], node[3])
+            names = [self.port(net, inverted) for net, inverted in bits]
+            return names[0] if len(names) == 1 else "{" + ", ".join(names) + "}"
+        if kind == "not":
+            return f"~({self.verilog(node[1])})"
+        if kind == "eq":
+            return f"({self.verilog(node[1])} == {node[2]})"
+        operator = "&" if kind == "and" else "|"
+        return f"({self.verilog(node[1])} {operator} {self.verilog(node[2])})"
+
+    def port(self, net, inverted):
+        key = (net, False)
+        if key not in self.ports:
+            self.ports[key] = f"routed_{len(self.ports)}"
+        return ("~" if inverted else "") + self.ports[key]
+
+
+def select(bits, high, low):
+    if high is None:
+        return bits
+    width = len(bits)
+    return bits[width - 1 - high: width - low]
+
+
+# ---------------------------------------------------------------------------
+# Cone
+# ---------------------------------------------------------------------------
+
+def spare_library(paths, out):
+    """A Liberty file that holds the combinational spare kinds alone."""
+    names = [kind + SUFFIX for kind in SPARE_KINDS]
+    found = {}
+    header = None
+    for path in paths:
+        opener = gzip.open if str(path).endswith(".gz") else open
+        with opener(path, "rt", errors="replace") as handle:
+            text = handle.read()
+        for match in re.finditer(r"\bcell\s*\(\s*\"?([\w$]+)\"?\s*\)\s*\{", text):
+            if match.group(1) in names and match.group(1) not in found:
+                end = group_end(text, match.end() - 1)
+                found[match.group(1)] = text[match.start():end + 1]
+                if header is None:
+                    header = text[:re.search(r"\bcell\s*\(", text).start()]
+    missing = [name for name in names if name not in found]
+    if missing:
+        raise PatchError(f"no Liberty file holds {', '.join(missing)}")
+    out.write_text(header + "\n".join(found[name] for name in names) + "\n}\n")
+
+
+def read_terms(path):
+    rows = []
+    with open(path) as handle:
+        for row in csv.DictReader(line for line in handle if not line.startswith("#")):
+            kind, _, text = row["binding"].partition(":")
+            rows.append((row["input"], kind, text))
+    return rows
+
+
+def cone(options):
+    cells = read_liberty(options.lib)
+    routed = Design(options.routed, cells, "routed")
+    places, _ = read_def(options.def_file)
+    binder = Binder(routed, places)
+
+    # Signature index of every routed net driven by logic, clock nets left out
+    index = defaultdict(list)
+    for net, (instance, pin) in routed.driver.items():
+        if routed.sequential(instance) or pin in ("GCLK",) or instance.master.startswith("TIE"):
+            continue
+        value = routed.value(net)
+        if value not in (0, ALL):
+            index[value].append(net)
+    centre_bits = binder.register_bits("u_cfg_axil.access_word")
+    centre_places = [places[routed.driver[net][0].name] for net, _ in centre_bits]
+    centre = (sum(p[0] for p in centre_places) // len(centre_places),
+              sum(p[1] for p in centre_places) // len(centre_places))
+
+    def driver_distance(net):
+        instance = routed.driver[net][0]
+        return distance(places.get(instance.name, centre), centre)
+
+    wires, report, new_registers, old_points = [], [], {}, {}
+    for name, kind, text in read_terms(options.terms):
+        if kind == "register":
+            binder.bound[name] = binder.register_bits(text)
+            wires.append((name, binder.verilog(("bits", name, None, None))))
+            report.append(f"  {name:18} register {text}")
+        elif kind == "pin":
+            instance_name, pin = text.rsplit("/", 1)
+            instance = routed.instances.get(instance_name)
+            net = instance.pins.get(pin) if instance else None
+            if net is None:
+                raise PatchError(f"{name}: no net on {text}")
+            binder.bound[name] = [(net, False)]
+            wires.append((name, binder.port(net, False)))
+            report.append(f"  {name:18} net {net} on {text}")
+            if pin == "D":
+                old_points[name] = (instance_name, pin, net)
+        elif kind == "copy":
+            instance_name, pin = text.rsplit("/", 1)
+            instance = routed.instances.get(instance_name)
+            source = instance.pins.get(pin) if instance else None
+            if source is None:
+                raise PatchError(f"{name}: no net on {text}")
+            copies = sorted(index.get(routed.value(source), []) + [source], key=lambda net: (driver_distance(net), net))
+            net = copies[0]
+            binder.bound[name] = [(net, False)]
+            wires.append((name, binder.port(net, False)))
+            report.append(f"  {name:18} net {net}, the nearest of {len(set(copies))} copies of {text}")
+        elif kind == "new":
+            if not options.register_map:
+                raise PatchError("--register-map is needed for a new register")
+            spare = register_pairs(options.register_map).get(text)
+            if spare is None:
+                raise PatchError(f"{text} is not in {options.register_map}")
+            instance = routed.instances.get(spare)
+            if instance is None or instance.master != SPARE_FLOP:
+                raise PatchError(f"{spare} is not a spare flop of the routed netlist")
+            net = f"eco4_{spare}_qn"
+            binder.bound[name] = [(net, True)]
+            wires.append((name, binder.port(net, True)))
+            new_registers[text] = spare
+            report.append(f"  {name:18} QN of spare flop {spare}")
+        elif kind == "term":
+            tree = Term(text).tree
+            value = binder.value(tree)
+            if len(value) != 1:
+                raise PatchError(f"{name}: a term is one bit")
+            same = sorted(index.get(value[0], []), key=lambda net: (driver_distance(net), net))
+            opposite = sorted(index.get(ALL ^ value[0], []), key=lambda net: (driver_distance(net), net))
+            if same or opposite:
+                use_same = bool(same) and (not opposite or driver_distance(same[0]) <= driver_distance(opposite[0]))
+                net = same[0] if use_same else opposite[0]
+                binder.bound[name] = [(net, not use_same)]
+                wires.append((name, binder.port(net, not use_same)))
+                report.append(f"  {name:18} reused net {net}{'' if use_same else ' inverted'} "
+                              f"({len(same)} equal, {len(opposite)} complement)")
+            else:
+                wires.append((name, binder.verilog(tree)))
+                report.append(f"  {name:18} no routed net: built from spares")
+                binder.bound[name] = None
+        else:
+            raise PatchError(f"{name}: unknown binding {kind}")
+
+    # Inputs of the patch that are built here stand as wires of the cone
+    text = ["// Generated by scripts/eco4_patch.py; do not edit", "module eco4_cone ("]
+    ports = sorted(set(binder.ports.values()), key=lambda port: int(port.split("_")[1]))
+    outputs = ["resp_next", "rdata_next", "unmapped_next"]
+    text.append(",\n".join([f"  input  logic {port}" for port in ports] +
+                           [f"  output logic {port}" for port in outputs]))
+    text.append(");")
+    for name, expression in wires:
+        width = expression.count(",") + 1 if expression.startswith("{") else 1
+        declaration = f"[{width - 1}:0] " if width > 1 else ""
+        text.append(f"  logic {declaration}{name};")
+        text.append(f"  assign {name} = {expression};")
+    connections = [f"    .{name} ({name})" for name, _ in wires if name != "cfg_reset_n"]
+    connections += [f"    .{port} ({port})" for port in outputs]
+    text.append("  eco4_patch u_patch (")
+    text.append(",\n".join(connections))
+    text.append("  );")
+    text.append("endmodule")
+    out = Path(options.out)
+    out.mkdir(parents=True, exist_ok=True)
+    (out / "cone.v").write_text("\n".join(text) + "\n")
+    spare_library(options.lib, out / "spare_cells.lib")
+    record = {
+        "ports": {port: net for (net, _), port in binder.ports.items()},
+        "registers": new_registers,
+        "points": {
+            "resp_next": list(old_points["resp_next_old"][:2]),
+            "rdata_next": list(old_points["rdata_next_old"][:2]),
+            "unmapped_next": [spare for spare in new_registers.values()][:1] + ["D"],
+        },
+        "centre": centre,
+    }
+    (out / "cone.json").write_text(json.dumps(record, indent=2, sort_keys=True) + "\n")
+    (out / "terms.txt").write_text("inputs of the patch\n" + "\n".join(report) + "\n")
+    print("eco4_patch cone: inputs of the patch")
+    print("\n".join(report))
+    return 0
+
+
+def register_pairs(path):
+    pairs = {}
+    with open(path) as handle:
+        for row in csv.DictReader(line for line in handle if not line.startswith("#")):
+            pairs[row["register"]] = row["spare"]
+    return pairs
+
+
+# ---------------------------------------------------------------------------
+# Spares
+# ---------------------------------------------------------------------------
+
+def read_spares(routed, places):
+    """Free spares by kind: those whose outputs drive no net."""
+    free = defaultdict(list)
+    for name, instance in routed.instances.items():
+        if not SPARE_PATTERN.match(name) or instance.master == TIE_LOW:
+            continue
+        cell = routed.cells[instance.master]
+        driven = [net for pin, net in pin_bits(instance) if base_pin(pin) in cell.outputs and net]
+        if driven:
+            continue
+        free[instance.master].append(name)
+    for master in free:
+        free[master].sort(key=lambda name: (places[name], name))
+    return free
+
+
+def distance(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+def clock_leaves(routed, root):
+    """Leaf nets reached from the root through buffers alone, whose sinks are
+    all register clock pins: no clock gate, macro or inverter on the way."""
+    leaves = []
+    frontier = [root]
+    seen = set()
+    while frontier:
+        net = frontier.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        sinks = routed.loads.get(net, [])
+        buffers = [(instance, pin) for instance, pin in sinks if CLOCK_TREE_BUFFER.match(instance.master)]
+        registers = [instance for instance, pin in sinks if pin == "CLK" and REGISTER.match(instance.master)]
+        for instance, _ in buffers:
+            frontier.append(instance.pins.get("Y"))
+        if registers and len(registers) == len(sinks):
+            leaves.append(net)
+    return leaves
+
+
+def assign(options):
+    cells = read_liberty(options.lib)
+    routed = Design(options.routed, cells, "routed")
+    places, _ = read_def(options.def_file)
+    out = Path(options.out)
+    record = json.loads((out / "cone.json").read_text())
+    mapped = Netlist(options.mapped, "eco4_cone")
+    free = read_spares(routed, places)
+    ports = record["ports"]
+    outputs = record["points"]
+    for left, right in mapped.assigns:
+        raise PatchError(f"mapped netlist: assign {left} = {right} is not supported")
+
+    kinds = defaultdict(int)
+    gates = []
+    for instance in mapped.instances:
+        if instance.master not in [kind + SUFFIX for kind in SPARE_KINDS]:
+            raise PatchError(f"mapped netlist: {instance.name} is a {instance.master}, not a spare kind")
+        kinds[instance.master] += 1
+        gates.append(instance)
+    for master, count in kinds.items():
+        if count > len(free[master]):
+            raise PatchError(f"{count} {master} wanted, {len(free[master])} free")
+
+    # Routed net of each mapped net: ports keep the routed net, outputs
+    # become the changed points' new nets, the rest are new nets
+    flop = next(iter(record["registers"].values()))
+    point_net = {
+        "resp_next": "eco4_resp_next",
+        "rdata_next": "eco4_rdata_next",
+        "unmapped_next": "eco4_unmapped_next",
+    }
+
+    def routed_net(net):
+        if net in ports:
+            return ports[net]
+        if net in point_net:
+            return point_net[net]
+        return "eco4_" + re.sub(r"[^\w]", "_", net).strip("_")
+
+    # Known places of a routed net: its driver and loads
+    def net_places(net):
+        found = []
+        entries = list(routed.loads.get(net, []))
+        if net in routed.driver:
+            entries.append(routed.driver[net])
+        for instance, _ in entries:
+            if instance.name in places and not SPARE_PATTERN.match(instance.name):
+                found.append(places[instance.name])
+        return found
+
+    anchors = defaultdict(list)
+    for gate in gates:
+        for pin, net in pin_bits(gate):
+            target = routed_net(net)
+            if net in ports:
+                anchors[gate.name] += net_places(target)[:4]
+            elif net in outputs:
+                anchors[gate.name].append(places[outputs[net][0]])
+    nets_of = {gate.name: {net for _, net in pin_bits(gate) if net} for gate in gates}
+    spot = {}
+    for _ in range(30):
+        for gate in gates:
+            points = list(anchors[gate.name])
+            for other in gates:
+                if other.name != gate.name and other.name in spot and nets_of[gate.name] & nets_of[other.name]:
+                    points.append(spot[other.name])
+            if points:
+                spot[gate.name] = (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
+    for gate in gates:
+        if gate.name not in spot:
+            raise PatchError(f"no place found for mapped gate {gate.name}")
+
+    # Nearest free spare of each kind, the gates nearest their spares first
+    chosen = {}
+    pending = list(gates)
+    while pending:
+        def best_for(gate):
+            name = min(free[gate.master], key=lambda spare: (distance(places[spare], spot[gate.name]), spare))
+            return distance(places[name], spot[gate.name]), gate.name, name
+        cost, gate_name, spare = min(best_for(gate) for gate in pending)
+        chosen[gate_name] = spare
+        free[next(g.master for g in pending if g.name == gate_name)].remove(spare)
+        pending = [gate for gate in pending if gate.name != gate_name]
+
+    # The spare flop named by the register map must be the nearest free one
+    # to the gates of its D and QN
+    if flop not in free[SPARE_FLOP]:
+        raise PatchError(f"{flop} is not a free spare flop")
+    flop_qn = next(net for net in ports if ports[net] == f"eco4_{flop}_qn")
+    flop_gates = [chosen[gate.name] for gate in gates
+                  if "unmapped_next" in nets_of[gate.name] or flop_qn in nets_of[gate.name]]
+    centre = (sum(places[name][0] for name in flop_gates) // len(flop_gates),
+              sum(places[name][1] for name in flop_gates) // len(flop_gates))
+    nearest = min(free[SPARE_FLOP], key=lambda name: (distance(places[name], centre), name))
+    if nearest != flop:
+        raise PatchError(f"the register map names {flop}, but the nearest free spare flop is {nearest}")
+    free[SPARE_FLOP].remove(flop)
+
+    # Clock leaf: buffers alone from the test clock mux, registers only
+    schedule = []
+    if options.skew_schedule:
+        for row in csv.DictReader(line for line in open(options.skew_schedule) if not line.startswith("#")):
+            schedule.append(row["instances"])
+    root_instance, root_pin = options.clock_root.rsplit("/", 1)
+    if root_instance not in routed.instances:
+        raise PatchError(f"no clock root {options.clock_root}")
+    leaves = clock_leaves(routed, routed.instances[root_instance].pins[root_pin])
+    leaves = [net for net in leaves if not any(fnmatch.fnmatchcase(instance.name, pattern)
+                                               for instance, _ in routed.loads[net] for pattern in schedule)]
+    if not leaves:
+        raise PatchError(f"no leaf of {options.clock_root} reached through buffers alone")
+
+    def leaf_cost(net):
+        sinks = [instance for instance, _ in routed.loads[net]]
+        return (min(distance(places[sink.name], places[flop]) for sink in sinks if sink.name in places), net)
+    leaf = min(leaves, key=leaf_cost)
+
+    # Edits: every spare pin of a mapped gate, the flop, and the changed points
+    connections = []
+    new_nets = set()
+    for gate in gates:
+        for pin, net in pin_bits(gate):
+            if net is None:
+                continue
+            target = routed_net(net)
+            if target.startswith("eco4_") and target != f"eco4_{flop}_qn":
+                new_nets.add(target)
+            connections.append((chosen[gate.name], pin, target))
+    new_nets.add(f"eco4_{flop}_qn")
+    connections.append((flop, "QN", f"eco4_{flop}_qn"))
+    connections.append((flop, "D", point_net["unmapped_next"]))
+    connections.append((flop, "CLK", leaf))
+    for label in ("resp_next", "rdata_next"):
+        register, pin = outputs[label]
+        connections.append((register, pin, point_net[label]))
+    for name, pin, net in connections:
+        if name not in routed.instances:
+            raise PatchError(f"edit names {name}, which the routed netlist lacks")
+
+    edits = ["# Generated by scripts/eco4_patch.py; do not edit", ""]
+    edits += [f"eco_create_net {{{net}}}" for net in sorted(new_nets)]
+    edits.append("")
+    edits += [f"eco_reconnect {{{name}}} {pin} {{{net}}}" for name, pin, net in connections]
+    (out / "patch.tcl").write_text("\n".join(edits) + "\n")
+
+    used = sorted(set(chosen.values()) | {flop})
+    clusters = sorted({name.split("_")[1] for name in used})
+    report = [f"mapped cells {len(gates)} and one flop, from {len(clusters)} clusters"]
+    report += [f"  {count:3} {master}" for master, count in sorted(kinds.items())]
+    report.append("spare,mapped cell,kind,distance to its logic (um)")
+    for gate in sorted(gates, key=lambda gate: chosen[gate.name]):
+        report.append(f"{chosen[gate.name]},{gate.name},{gate.master.replace(SUFFIX, '')},"
+                      f"{distance(places[chosen[gate.name]], spot[gate.name]) / 1000:.1f}")
+    report.append(f"{flop},unmapped_q,DFFHQNx1,{distance(places[flop], centre) / 1000:.1f}")
+    report.append(f"clock leaf {leaf} ({len(routed.loads[leaf])} registers), "
+                  f"{leaf_cost(leaf)[0] / 1000:.1f} um from the flop to its nearest register")
+    report.append(f"nets created {len(new_nets)}, routed nets reused {len(ports)}")
+    (out / "patch.txt").write_text("\n".join(report) + "\n")
+    print("\n".join(report))
+    return 0
+
+
+# ---------------------------------------------------------------------------
+# Main
+# ---------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("step", choices=("cone", "assign"))
+    parser.add_argument("--routed", required=True, help="netlist of the routed database")
+    parser.add_argument("--def", dest="def_file", help="DEF of the routed database")
+    parser.add_argument("--lib", action="append", required=True, help="Liberty file, repeated")
+    parser.add_argument("--out", required=True, help="work folder")
+    parser.add_argument("--mapped", help="the cone mapped onto the spare kinds")
+    parser.add_argument("--register-map", help="CSV: register,spare")
+    parser.add_argument("--terms", help="CSV: patch input,binding")
+    parser.add_argument("--skew-schedule", help="scheduled clock pins")
+    parser.add_argument("--clock-root", default="u_clock_mux_core.u_mux/Y", help="output pin of the test clock mux")
+    parser.add_argument("--inserted-port", action="append", default=[])
+    parser.add_argument("--solver", default="z3")
+    options = parser.parse_args()
+    try:
+        if options.step == "cone":
+            return cone(options)
+        return assign(options)
+    except PatchError as error:
+        print(f"eco4_patch: FAIL, {error}")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
