@@ -8,7 +8,6 @@ source [file join [file dirname [info script]] eco1_common.tcl]
 
 read_db $::env(ECO_START)
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 # ---------------------------------------------------------------------------
 # Fill out

@@ -2,18 +2,12 @@
 # ===========================================================================
 # def_hold.py  Held wiring for a scratch route, and its splice
 # ===========================================================================
-"""Route a few nets of a routed layout with every other wire held.
-
-    def_hold.py hold   --def PATCHED.def --nets LIST --lef TECH.lef --out HOLD.def
-    def_hold.py splice --def PATCHED.def --routed SCRATCH.def --nets LIST --out SPLICED.def
-    def_hold.py compare --start START.def --final FINAL.def --nets LIST
-
-The router rips up and reroutes neighbours of the nets that it routes, and
-a fixed wire type does not stop it. In the hold DEF every net but those
-listed is special, its regular wiring turned into special shapes of the
-same size, so that the router sees them only as obstacles. The splice
-then takes the listed nets' new wiring from the scratch route's DEF into
-the patched DEF, whose other nets keep their wiring as it was.
+"""The router rips up and reroutes the neighbours of the nets that it
+routes, and a fixed wire type does not stop it. The hold DEF therefore
+makes every net but those listed special, its regular wiring turned into
+special shapes of the same size, so that the router sees them only as
+obstacles, and the splice takes the listed nets' new wiring back into the
+patched DEF, whose other nets keep theirs.
 """
 
 import argparse
