@@ -25,6 +25,7 @@ include tools/tools.mk
 -include eco/eco.mk
 -include formal/eco2.mk
 -include eco/eco4.mk
+-include eco/eco4_bench.mk
 
 # ---------------------------------------------------------------------------
 # Synthesis

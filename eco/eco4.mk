@@ -97,15 +97,33 @@ $(ECO4_PNR)/5_patch.def: $(ECO4_MAP)/patch.tcl $(ECO3_FINAL_ODB) flow/eco4_patch
 	@mkdir -p $(@D)
 	$(call eco4_stage,5_patch,ECO_START=$(ECO3_FINAL_ODB) ECO_PATCH=$(ECO4_MAP)/patch.tcl,flow/eco4_patch.tcl)
 
-$(ECO4_PNR)/wiring/scratch.def: $(ECO4_PNR)/5_patch.def scripts/eco4_wiring.py scripts/def_hold.py
-	@$(PYTHON) scripts/eco4_wiring.py prepare --def $< --moves $(ECO4_PNR)/moves.csv \
-	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(addprefix --cell-lef ,$(wordlist 2,4,$(PLATFORM_LEFS))) \
-	    --out $(@D) > $(ECO4_PNR)/prepare.log 2>&1 || { tail -n 20 $(ECO4_PNR)/prepare.log; exit 1; }
-	@head -n 1 $(ECO4_PNR)/prepare.log
+# A branch whose scratch route leaves a violation with another net gets its
+# anchor moved to another stretch of its net's wire, and the route runs
+# again, up to ECO4_ROUTE_TRIES times; violations that the splice clears
+# (a branch against its own net at the anchor) are counted and passed.
+ECO4_ROUTE_TRIES = 4
+ECO4_WIRING      = $(PYTHON) scripts/eco4_wiring.py
+ECO4_CELL_LEFS   = $(wordlist 2,4,$(PLATFORM_LEFS))
 
-$(ECO4_PNR)/6_route.def: $(ECO4_PNR)/wiring/scratch.def flow/hold_route.tcl
-	$(call eco4_stage,6_route,HOLD_DEF=$< HOLD_STAGE=6_route ROUTE_NETS=$(ECO4_PNR)/wiring/route_nets.txt \
-	  ROUTE_LAYERS=M2-M4,flow/hold_route.tcl)
+$(ECO4_PNR)/6_route.def: $(ECO4_PNR)/5_patch.def scripts/eco4_wiring.py scripts/def_hold.py flow/hold_route.tcl
+	@rm -f $(ECO4_PNR)/wiring/avoid.txt $@
+	@mkdir -p $(ECO4_PNR)/wiring
+	@for try in $$(seq 1 $(ECO4_ROUTE_TRIES)); do \
+	  echo "ECO 4 layout stage 6_route, try $$try"; \
+	  $(ECO4_WIRING) prepare --def $< --moves $(ECO4_PNR)/moves.csv --lef $(TECH_LEF) \
+	      $(addprefix --cell-lef ,$(ECO4_CELL_LEFS)) --avoid $(ECO4_PNR)/wiring/avoid.txt --out $(ECO4_PNR)/wiring \
+	      > $(ECO4_PNR)/prepare.log 2>&1 || { tail -n 20 $(ECO4_PNR)/prepare.log; exit 1; }; \
+	  head -n 1 $(ECO4_PNR)/prepare.log; \
+	  HOLD_DEF=$(ECO4_PNR)/wiring/scratch.def HOLD_STAGE=6_route ROUTE_NETS=$(ECO4_PNR)/wiring/route_nets.txt \
+	    ROUTE_LAYERS=M2-M4 $(ECO4_RUN) flow/hold_route.tcl > $(ECO4_PNR)/6_route_$$try.log 2>&1 \
+	    || { tail -n 30 $(ECO4_PNR)/6_route_$$try.log; exit 1; }; \
+	  if $(ECO4_WIRING) judge --drc $(ECO4_PNR)/6_route_drc.rpt --plan $(ECO4_PNR)/wiring/plan.json \
+	      --avoid $(ECO4_PNR)/wiring/avoid.txt --def $< --out $(ECO4_PNR)/wiring > $(ECO4_PNR)/judge_$$try.log 2>&1; then \
+	    cat $(ECO4_PNR)/judge_$$try.log; exit 0; \
+	  fi; \
+	  cat $(ECO4_PNR)/judge_$$try.log; \
+	done; \
+	rm -f $@; echo "ECO 4 layout stage 6_route: FAIL after $(ECO4_ROUTE_TRIES) tries"; exit 1
 
 $(ECO4_PNR)/wiring/spliced.def: $(ECO4_PNR)/6_route.def scripts/eco4_wiring.py
 	@$(PYTHON) scripts/eco4_wiring.py splice --def $(ECO4_PNR)/wiring/cut.def --routed $< \

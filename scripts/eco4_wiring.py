@@ -3,6 +3,7 @@
 # eco4_wiring.py  Cut and branch wiring of the metal-only patch
 # ===========================================================================
 """eco4_wiring.py prepare --def PATCHED.def --moves MOVES.csv --lef TECH.lef --cell-lef LEF... --out DIR
+eco4_wiring.py judge   --drc SCRATCH_DRC.rpt --plan DIR/plan.json --avoid AVOID.txt
 eco4_wiring.py splice  --def DIR/cut.def --routed SCRATCH.def --out DIR/spliced.def --plan DIR/plan.json
 
 prepare: every net that lost a pin to the patch loses the wires and vias
@@ -31,8 +32,10 @@ from def_hold import (DefError, connections, def_vias, entries, entry_name, nond
 ORIENTATIONS = ("N", "S", "FN", "FS")
 ANCHOR_LAYERS = ("M2", "M3", "M4")
 TIE_NET = re.compile(r"^spare_\d+_tie_low$")
-ANCHOR_END = 60          # nm kept clear of a wire's ends, where its vias stand
-ANCHOR_HALF = 72         # nm, half the length of an anchor stretch
+ANCHOR_END = 60          # nm kept clear of a wire's ends and joins, where its vias stand
+ANCHOR_SHORTEST = 144    # nm, the shortest stretch that a branch may end on
+ANCHOR_LONGEST = 432     # nm, the longest
+AVOID_MARGIN = 200       # nm around an anchor whose route failed
 
 
 # ---------------------------------------------------------------------------
@@ -315,6 +318,12 @@ def prepare(options):
     rules = nondefault_widths(text)
     cells = read_cell_pins(options.cell_lef)
     places = read_components(text)
+    avoid = defaultdict(list)
+    if options.avoid and Path(options.avoid).exists():
+        for line in Path(options.avoid).read_text().splitlines():
+            words = line.split()
+            if words and not words[0].startswith("#"):
+                avoid[words[0]].append((words[1],) + tuple(int(word) for word in words[2:6]))
 
     moves = []
     with open(options.moves) as handle:
@@ -380,7 +389,7 @@ def prepare(options):
         found = elements(entry, widths, vias, order, rules)
         wiring[net] = found
         centre = (sum(places[i][1] for i, _ in pins) // len(pins), sum(places[i][2] for i, _ in pins) // len(pins))
-        anchor = anchor_stretch(found, centre)
+        anchor = anchor_stretch(found, centre, avoid.get(net, []))
         if anchor is None:
             # The cut left this net no wire but at its pins: it is routed whole
             if any(element_layers(element) & HELD_LAYERS for element in found):
@@ -454,9 +463,10 @@ def prepare(options):
     print("\n".join(report))
 
 
-def anchor_stretch(found, centre):
-    """A stretch of a wire on M2 to M4 near a point, clear of its ends and
-    of every point where another shape of the net joins it."""
+def anchor_stretch(found, centre, avoid=()):
+    """The stretch of a wire on M2 to M4 nearest a point, clear of the
+    wire's ends and of every point where another shape of the net joins
+    it, as long as the room there allows, up to ANCHOR_LONGEST."""
     best = None
     for element in found:
         if element[0] != "wire" or element[1] not in ANCHOR_LAYERS:
@@ -465,20 +475,28 @@ def anchor_stretch(found, centre):
         horizontal = start[1] == end[1]
         axis = 0 if horizontal else 1
         low, high = sorted((start[axis], end[axis]))
-        joins = [point[1 + axis] for other in found if other is not element
-                 for point in element_points(other) if point[0] == layer and holds_point(element, point)]
-        for middle in range(low + ANCHOR_END + ANCHOR_HALF, high - ANCHOR_END - ANCHOR_HALF + 1, 36):
-            if any(abs(join - middle) < ANCHOR_HALF + ANCHOR_END for join in joins):
+        stops = sorted({low, high} | {point[1 + axis] for other in found if other is not element
+                                      for point in element_points(other)
+                                      if point[0] == layer and holds_point(element, point)})
+        for left, right in zip(stops, stops[1:]):
+            room_low, room_high = left + ANCHOR_END, right - ANCHOR_END
+            if room_high - room_low < ANCHOR_SHORTEST:
                 continue
+            target = centre[axis]
+            middle = min(max(target, room_low + ANCHOR_SHORTEST // 2), room_high - ANCHOR_SHORTEST // 2)
+            half = min(ANCHOR_LONGEST // 2, middle - room_low, room_high - middle)
             if horizontal:
-                box = (middle - ANCHOR_HALF, start[1] - width // 2, middle + ANCHOR_HALF, start[1] + width // 2)
+                box = (middle - half, start[1] - width // 2, middle + half, start[1] + width // 2)
                 point = (middle, start[1])
             else:
-                box = (start[0] - width // 2, middle - ANCHOR_HALF, start[0] + width // 2, middle + ANCHOR_HALF)
+                box = (start[0] - width // 2, middle - half, start[0] + width // 2, middle + half)
                 point = (start[0], middle)
+            if any(area[0] == layer and area[1] - AVOID_MARGIN < box[2] and box[0] < area[3] + AVOID_MARGIN
+                   and area[2] - AVOID_MARGIN < box[3] and box[1] < area[4] + AVOID_MARGIN for area in avoid):
+                continue
             cost = abs(point[0] - centre[0]) + abs(point[1] - centre[1])
             if best is None or cost < best[0]:
-                best = (cost, layer, box, element)
+                best = (cost, layer, box)
     return None if best is None else (best[1], best[2])
 
 
@@ -542,20 +560,73 @@ def splice(options):
     print(f"splice: {len(plan['new_nets'])} new nets and {len(plan['branches'])} branches wired")
 
 
+# ---------------------------------------------------------------------------
+# Judge
+# ---------------------------------------------------------------------------
+
+def judge(options):
+    """Fails on a violation of the scratch route that the splice does not
+    clear. A branch touches its own net's held wiring at its anchor, which
+    the scratch route takes for another net's, and the anchor's cut leaves
+    line ends in the held wire: those go once spliced. Every other violation
+    fails, and a branch in one gets its anchor moved."""
+    plan = json.loads(Path(options.plan).read_text())
+    base = {branch["name"]: net for net, branch in plan["branches"].items()}
+    text = Path(options.drc).read_text()
+    found = re.findall(r"violation type: (\S+)\n\tsrcs: (.*?)\n\tbbox = (.*?)\n", text)
+    if text.strip() and not found:
+        raise DefError(f"{options.drc} holds no violation that could be read")
+    cleared, kept, moved = 0, [], set()
+    for kind, sources, box in found:
+        nets = re.findall(r"net:(\S+)", sources)
+        if len(nets) == 2 and nets[0] != nets[1] and (base.get(nets[0]) == nets[1] or base.get(nets[1]) == nets[0]):
+            cleared += 1
+            continue
+        # Held wiring is e3's, which is clean, but for the cut that an anchor
+        # makes in its net's wire in the scratch DEF alone: a line end there
+        # against a held neighbour goes once the wire is whole again.
+        routed = set(base) | set(plan["new_nets"])
+        if nets and not set(nets) & routed and set(nets) & set(plan["branches"]) and "Short" not in kind:
+            cleared += 1
+            continue
+        kept.append(f"{kind} {sources} {box}")
+        for net in nets:
+            if net in base:
+                moved.add(base[net])
+    lines = []
+    for net in sorted(moved):
+        layer, area = plan["branches"][net]["anchor"]
+        lines.append(f"{net} {layer} {' '.join(str(value) for value in area)}")
+    if lines:
+        with open(options.avoid, "a") as handle:
+            handle.write("\n".join(lines) + "\n")
+    print(f"judge: {cleared} violations at anchors, which the splice clears; {len(kept)} others")
+    for line in kept:
+        print(f"  {line}")
+    if kept:
+        print(f"judge: FAIL, {len(moved)} anchors to move")
+        return 1
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("step", choices=("prepare", "splice"))
+    parser.add_argument("step", choices=("prepare", "splice", "judge"))
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--moves")
     parser.add_argument("--lef")
     parser.add_argument("--cell-lef", action="append", default=[])
     parser.add_argument("--routed")
     parser.add_argument("--plan")
+    parser.add_argument("--drc", help="violations left by the scratch route")
+    parser.add_argument("--avoid", help="anchors whose route failed, one a line")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
     try:
         if options.step == "prepare":
             prepare(options)
+        elif options.step == "judge":
+            return judge(options)
         else:
             splice(options)
     except (DefError, OSError, KeyError, ValueError) as error:

@@ -147,11 +147,11 @@ start  = "build/eco3/pnr/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["M5", "M6", "M7", "V4", "V5", "V6"]
 except = [
-  # clock_tree: the spare flop that now carries ERROR_STATUS takes a clock
-  # leaf and becomes a sink of the tree
-  "spare_17_flop",
+  # clock_tree: the spare flops that now carry ERROR_STATUS and the two
+  # decode registers take clock leaves and become sinks of the trees
+  "spare_21_flop", "spare_35_flop", "spare_15_flop",
 ]
-reason = "the spare flop that carries ERROR_STATUS (eco/eco4/register_map.csv) moves its clock pin from its cluster's tie net to a core_clk leaf, so the tree gains that one sink; no cell of the tree is added, moved or resized"
+reason = "the three spare flops that carry ERROR_STATUS and the registered decode (eco/eco4/register_map.csv) move their clock pins from their clusters' tie nets to core_clk and cfg_clk leaves, so the trees gain those three sinks; no cell of a tree is added, moved or resized"
 
 # Goals of the ECO: nothing added, removed, resized or moved, the rerouted
 # nets bounded by the patch (the bound is derived in the run record of
@@ -174,7 +174,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 73
+max = 82
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"
