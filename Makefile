@@ -117,7 +117,8 @@ CHECKS_DIR ?= build/checks
 
 scan-check: $(FINAL_NETLIST) $(SIM_CELLS)
 	@$(PYTHON) scripts/scan_shift.py --netlist $(FINAL_NETLIST) --cells $(SIM_CELLS) \
-	    --models "$(MODEL_FILES)" --simulator $(SIM_RUN) --chains 16 --work $(CHECKS_DIR)/scan
+	    --models "$(MODEL_FILES)" --simulator $(SIM_RUN) --chains 16 --work $(CHECKS_DIR)/scan \
+	    $(if $(SCAN_USED_SPARES),--used-spares $(SCAN_USED_SPARES))
 
 xcheck: $(SYNTH_NETLIST) $(SIM_CELLS)
 	@$(PYTHON) scripts/xcheck.py --rtl "$(RTL_FILES)" --netlist $(SYNTH_NETLIST) --cells $(SIM_CELLS) \
@@ -181,9 +182,10 @@ cdc-jitter:
 # layout. Each part runs even if one before it failed, and the target fails
 # if any did.
 SIGNOFF_BUILD  ?= $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)
-ECO_BUILD        = eco1-build eco2-build eco3-build
-ECO_SIGNOFF_RUNS = eco1-signoff-run eco2-signoff-run eco3-signoff-run
-ECO_CHECKS       = eco1-checks eco2-checks eco2-proofs eco2-proofs-bad eco2-gate-test eco2-gate-test-bad eco3-checks
+ECO_BUILD        = eco1-build eco2-build eco3-build eco4-build
+ECO_SIGNOFF_RUNS = eco1-signoff-run eco2-signoff-run eco3-signoff-run eco4-signoff-run
+ECO_CHECKS       = eco1-checks eco2-checks eco2-proofs eco2-proofs-bad eco2-gate-test eco2-gate-test-bad eco3-checks \
+                   eco4-checks eco4-bench-bad
 
 signoff:
 	@mkdir -p build/checks

@@ -28,6 +28,7 @@ import fnmatch
 import gzip
 import json
 import re
+import subprocess
 import sys
 from collections import defaultdict
 from pathlib import Path
@@ -35,11 +36,16 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from eco_patch import (ALL, Design, PatchError, base_pin, group_end, pin_bits, read_def,  # noqa: E402
                        read_liberty)
-from netlist import Netlist  # noqa: E402
+from netlist import Instance, Netlist  # noqa: E402
 
 SPARE_PATTERN = re.compile(r"^spare_")
 SPARE_KINDS = ("INVx2", "BUFx2", "NAND2xp5", "NOR2xp33", "AOI22xp5", "OAI22xp5", "XOR2xp5", "HB1xp67")
 SPARE_FLOP = "DFFHQNx1_ASAP7_75t_R"
+DELAY_CELL = "HB1xp67_ASAP7_75t_R"
+ISOLATION_BUFFER = "BUFx2_ASAP7_75t_R"
+ISOLATE_BELOW_PS = 150
+LEAF_HOLD_KEPT_PS = 10   # hold a leaf's registers keep at FF before it takes a spare flop's load
+HEADROOM_PS = 250        # slack a reused net needs before it takes new loads
 MAPPING_COST = {"INVx2": 3.0, "BUFx2": 20.0, "NAND2xp5": 2.0, "NOR2xp33": 2.0, "AOI22xp5": 2.5, "OAI22xp5": 2.5,
                 "XOR2xp5": 3.0, "HB1xp67": 50.0}
 SUFFIX = "_ASAP7_75t_R"
@@ -269,6 +275,105 @@ def cone(options):
         instance = routed.driver[net][0]
         return distance(places.get(instance.name, centre), centre)
 
+    # Slack at SS through each candidate's driver, from e3's timing, where
+    # the candidates have been reported; a reused net takes new loads, so it
+    # must keep headroom
+    slacks = {}
+    if options.slacks:
+        with open(options.slacks) as handle:
+            for row in csv.DictReader(line for line in handle if not line.startswith("#")):
+                slacks[row["net"]] = float(row["slack_ps"])
+    listed = {}
+
+    def proven(candidate, reference):
+        """Whether the solver proves the candidate, inverted as marked, equal
+        to the reference for every value of the leaves; signatures only
+        propose candidates."""
+        lines, leaves = [], set()
+        left = routed.smt(candidate[0], "a", lines, {}, leaves)
+        if candidate[1]:
+            left = f"(not {left})"
+        right = reference(lines, leaves)
+        text = "".join(f"(declare-const {leaf} Bool)\n" for leaf in sorted(leaves))
+        text += "\n".join(lines) + f"\n(assert (not (= {left} {right})))\n(check-sat)\n"
+        try:
+            result = subprocess.run([options.solver, "-in", "-T:60"], input=text, capture_output=True,
+                                    text=True, timeout=120)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            raise PatchError(f"the solver could not run: {error}")
+        answer = (result.stdout.strip().splitlines() or [""])[-1]
+        if answer not in ("sat", "unsat"):
+            raise PatchError(f"the solver gave no answer for {candidate[0]}: {result.stdout.strip()}")
+        return answer == "unsat"
+
+    tight_nets = set()
+
+    def choose(candidates, near, reference):
+        """Of (net, inverted) candidates, the nearest with headroom, else the
+        one with most slack, that the solver proves equal to the reference."""
+        for net, _ in candidates:
+            if net in routed.driver:
+                driver, pin = routed.driver[net]
+                listed[net] = f"{driver.name}/{pin}"
+
+        def reach(candidate):
+            instance = routed.driver[candidate[0]][0]
+            return distance(places.get(instance.name, near), near)
+        if not options.slacks:
+            ordered = sorted(candidates, key=lambda candidate: (reach(candidate), candidate[0]))
+            return ordered[0] if options.list_candidates else next(
+                (candidate for candidate in ordered if proven(candidate, reference)), None)
+        missing = [net for net, _ in candidates if net not in slacks]
+        if missing:
+            raise PatchError(f"no slack for {missing[0]} in {options.slacks}")
+        roomy = sorted([candidate for candidate in candidates if slacks[candidate[0]] >= HEADROOM_PS],
+                       key=lambda candidate: (reach(candidate), candidate[0]))
+        tight = sorted([candidate for candidate in candidates if slacks[candidate[0]] < HEADROOM_PS],
+                       key=lambda candidate: (-slacks[candidate[0]], candidate[0]))
+        found = next((candidate for candidate in roomy + tight if proven(candidate, reference)), None)
+        if found is not None and found in tight:
+            tight_nets.add(found[0])
+        return found
+
+    def net_reference(net, inverted):
+        def build(lines, leaves):
+            term = routed.smt(net, "b", lines, {}, leaves)
+            return f"(not {term})" if inverted else term
+        return build
+
+    def term_reference(tree):
+        def build(lines, leaves):
+            names = {}
+
+            def walk(node):
+                kind = node[0]
+                if kind == "bits":
+                    bits = select(binder.leaf_bits(node[1]), node[2], node[3])
+                    terms = []
+                    for net, inverted in bits:
+                        term = routed.smt(net, "b", lines, names, leaves)
+                        terms.append(f"(not {term})" if inverted else term)
+                    return terms
+                if kind == "not":
+                    return [f"(not {term})" for term in walk(node[1])]
+                if kind == "eq":
+                    bits = walk(node[1])
+                    if node[2] >> len(bits):
+                        return ["false"]
+                    literals = [bit if (node[2] >> index) & 1 else f"(not {bit})"
+                                for index, bit in enumerate(reversed(bits))]
+                    return [f"(and {' '.join(literals)})" if len(literals) > 1 else literals[0]]
+                operator = "and" if kind == "and" else "or"
+                return [f"({operator} {walk(node[1])[0]} {walk(node[2])[0]})"]
+            return walk(tree)[0]
+        return build
+
+    def copies_of(net, inverted):
+        value = routed.value(net)
+        found = [(net, inverted)] + [(other, inverted) for other in index.get(value, []) if other != net]
+        found += [(other, not inverted) for other in index.get(ALL ^ value, [])]
+        return found
+
     wires, report, new_registers, points = [], [], {}, {}
     pairs = register_pairs(options.register_map) if options.register_map else {}
     for name, kind, text in read_terms(options.terms):
@@ -285,9 +390,14 @@ def cone(options):
             report.append(f"  {name:18} drives {text}")
             continue
         if kind == "register":
-            binder.bound[name] = binder.register_bits(text)
+            bits = [choose(copies_of(net, inverted), centre, net_reference(net, inverted))
+                    for net, inverted in binder.register_bits(text)]
+            if None in bits:
+                raise PatchError(f"{name}: a bit of {text} has no proven copy")
+            binder.bound[name] = bits
             wires.append((name, binder.verilog(("bits", name, None, None))))
-            report.append(f"  {name:18} register {text}")
+            report.append(f"  {name:18} register {text}: " + " ".join(
+                f"{net}{'' if not inverted else '(inverted)'}" for net, inverted in bits))
         elif kind == "pin":
             instance_name, pin = text.rsplit("/", 1)
             instance = routed.instances.get(instance_name)
@@ -303,11 +413,14 @@ def cone(options):
             source = instance.pins.get(pin) if instance else None
             if source is None:
                 raise PatchError(f"{name}: no net on {text}")
-            copies = sorted(index.get(routed.value(source), []) + [source], key=lambda net: (driver_distance(net), net))
-            net = copies[0]
-            binder.bound[name] = [(net, False)]
-            wires.append((name, binder.port(net, False)))
-            report.append(f"  {name:18} net {net}, the nearest of {len(set(copies))} copies of {text}")
+            copies = copies_of(source, False)
+            chosen = choose(copies, centre, net_reference(source, False))
+            if chosen is None:
+                raise PatchError(f"{name}: no copy of {text} is proven equal to it")
+            net, inverted = chosen
+            binder.bound[name] = [(net, inverted)]
+            wires.append((name, binder.port(net, inverted)))
+            report.append(f"  {name:18} net {net}{' inverted' if inverted else ''}, of {len(copies)} copies of {text}")
         elif kind == "new":
             if not options.register_map:
                 raise PatchError("--register-map is needed for a new register")
@@ -337,14 +450,17 @@ def cone(options):
             value = binder.value(tree)
             if len(value) != 1:
                 raise PatchError(f"{name}: a term is one bit")
-            same = sorted(index.get(value[0], []), key=lambda net: (driver_distance(net), net))
-            opposite = sorted(index.get(ALL ^ value[0], []), key=lambda net: (driver_distance(net), net))
+            same = index.get(value[0], [])
+            opposite = index.get(ALL ^ value[0], [])
+            chosen = None
             if same or opposite:
-                use_same = bool(same) and (not opposite or driver_distance(same[0]) <= driver_distance(opposite[0]))
-                net = same[0] if use_same else opposite[0]
-                binder.bound[name] = [(net, not use_same)]
-                wires.append((name, binder.port(net, not use_same)))
-                report.append(f"  {name:18} reused net {net}{'' if use_same else ' inverted'} "
+                chosen = choose([(net, False) for net in same] + [(net, True) for net in opposite], near,
+                                term_reference(tree))
+            if chosen is not None:
+                net, inverted = chosen
+                binder.bound[name] = [(net, inverted)]
+                wires.append((name, binder.port(net, inverted)))
+                report.append(f"  {name:18} reused net {net}{' inverted' if inverted else ''} "
                               f"({len(same)} equal, {len(opposite)} complement)")
             else:
                 wires.append((name, binder.verilog(tree)))
@@ -352,6 +468,12 @@ def cone(options):
                 binder.bound[name] = None
         else:
             raise PatchError(f"{name}: unknown binding {kind}")
+
+    if options.list_candidates:
+        Path(options.list_candidates).write_text("net,driver\n" + "".join(
+            f"{net},{driver}\n" for net, driver in sorted(listed.items())))
+        print(f"eco4_patch cone: {len(listed)} candidate nets listed in {options.list_candidates}")
+        return 0
 
     # Inputs of the patch that are built here stand as wires of the cone
     text = ["// Generated by scripts/eco4_patch.py; do not edit", "module eco4_cone ("]
@@ -383,6 +505,7 @@ def cone(options):
         "ports": {port: net for (net, _), port in binder.ports.items()},
         "names": {binder.port(net, False): name for name, bound in binder.bound.items() if bound
                   for net, _ in bound[:1] if len(bound) == 1},
+        "tight": {binder.port(net, False): slacks[net] for net in sorted(tight_nets)},
         "registers": new_registers,
         "points": points,
         "centre": centre,
@@ -447,6 +570,26 @@ def clock_leaves(routed, root):
     return leaves
 
 
+def leaves(options):
+    """The clock leaves that may take a spare flop, with their registers'
+    D pins, for the hold report at FF."""
+    cells = read_liberty(options.lib)
+    routed = Design(options.routed, cells, "routed")
+    lines = ["leaf,pin"]
+    for root in sorted(set(register_pairs(options.register_map, "clock_root").values())):
+        root_instance, root_pin = root.rsplit("/", 1)
+        if root_instance not in routed.instances:
+            raise PatchError(f"no clock root {root}")
+        for leaf in clock_leaves(routed, routed.instances[root_instance].pins[root_pin]):
+            for instance, pin in routed.loads[leaf]:
+                if "D" in instance.pins:
+                    lines.append(f"{leaf},{instance.name}/D")
+    Path(options.out).mkdir(parents=True, exist_ok=True)
+    (Path(options.out) / "leaves.csv").write_text("\n".join(lines) + "\n")
+    print(f"eco4_patch leaves: {len(lines) - 1} register pins on the leaves")
+    return 0
+
+
 def assign(options):
     cells = read_liberty(options.lib)
     routed = Design(options.routed, cells, "routed")
@@ -467,6 +610,46 @@ def assign(options):
             raise PatchError(f"mapped netlist: {instance.name} is a {instance.master}, not a spare kind")
         kinds[instance.master] += 1
         gates.append(instance)
+    names = record.get("names", {})
+
+    # Hold: a chain of spare delay cells between a reused net and the gates
+    # that take it, where the hold table asks for one. A chain also keeps the
+    # net's own paths from the new loads.
+    chained = set()
+    if options.hold:
+        with open(options.hold) as handle:
+            for row in csv.DictReader(line for line in handle if not line.startswith("#")):
+                found = [port for port, name in names.items() if name == row["input"]]
+                if not found:
+                    raise PatchError(f"hold table: {row['input']} is not a reused input of the cone")
+                for port in found:
+                    chained.add(port)
+                    source = port
+                    for step in range(int(row["delay_cells"])):
+                        output = f"hold_{row['input']}_{step}"
+                        gates.append(Instance(DELAY_CELL, f"hold_{row['input']}_{step}", {"A": source, "Y": output}))
+                        kinds[DELAY_CELL] += 1
+                        source = output
+                    for gate in gates:
+                        if gate.master != DELAY_CELL:
+                            for pin, net in list(gate.pins.items()):
+                                if net == port and pin in cells[gate.master].inputs:
+                                    gate.pins[pin] = source
+    # A reused net whose slack at SS is below ISOLATE_BELOW_PS takes its new
+    # loads behind one spare buffer, so that it sees one pin more
+    for port, slack in sorted(record.get("tight", {}).items()):
+        if slack >= ISOLATE_BELOW_PS or port in chained:
+            continue
+        users = [(gate, pin) for gate in gates for pin, net in gate.pins.items()
+                 if net == port and pin in cells[gate.master].inputs]
+        if not users:
+            continue
+        output = f"isolate_{port}"
+        for gate, pin in users:
+            gate.pins[pin] = output
+        gates.append(Instance(ISOLATION_BUFFER, output, {"A": port, "Y": output}))
+        kinds[ISOLATION_BUFFER] += 1
+
     for master, count in kinds.items():
         if count > len(free[master]):
             raise PatchError(f"{count} {master} wanted, {len(free[master])} free")
@@ -565,7 +748,8 @@ def assign(options):
         located[gate.name] = places[spare]
         spot[gate.name] = target
     late = {port: LATE_INPUTS_PS.get(name, 0) for port, name in record.get("names", {}).items()}
-    improve_assignment(gates, chosen, free, places, cells, fixed_points, flop_points, output_points, late)
+    tight = record.get("tight", {})
+    improve_assignment(gates, chosen, free, places, cells, fixed_points, flop_points, output_points, late, tight)
 
     # Clock leaf of each flop: reached from its clock's test mux through
     # buffers alone, with registers only as sinks and none scheduled
@@ -573,6 +757,11 @@ def assign(options):
     if options.skew_schedule:
         for row in csv.DictReader(line for line in open(options.skew_schedule) if not line.startswith("#")):
             schedule.append(row["instances"])
+    leaf_hold = {}
+    if options.leaf_hold:
+        with open(options.leaf_hold) as handle:
+            for row in csv.DictReader(line for line in handle if not line.startswith("#")):
+                leaf_hold[row["leaf"]] = min(leaf_hold.get(row["leaf"], 1e9), float(row["hold_ps"]))
     leaf_of = {}
     for register, spare in flops.items():
         root = clock_roots[register]
@@ -582,8 +771,10 @@ def assign(options):
         leaves = clock_leaves(routed, routed.instances[root_instance].pins[root_pin])
         leaves = [net for net in leaves if not any(fnmatch.fnmatchcase(instance.name, pattern)
                                                    for instance, _ in routed.loads[net] for pattern in schedule)]
+        if leaf_hold:
+            leaves = [net for net in leaves if leaf_hold.get(net, -1e9) >= LEAF_HOLD_KEPT_PS]
         if not leaves:
-            raise PatchError(f"no leaf of {root} reached through buffers alone")
+            raise PatchError(f"no leaf of {root} reached through buffers alone with {LEAF_HOLD_KEPT_PS} ps of hold")
 
         def leaf_cost(net):
             sinks = [instance for instance, _ in routed.loads[net]]
@@ -653,11 +844,17 @@ LATE_INPUTS_PS = {"answer_load_resp": 300, "answer_load_rdata": 300, "resp_next_
 OUTPUT_BUDGET_PS = {"unmapped_next": 300, "resp_next": 300, "rdata_next": 300, "unlisted_next": 1000,
                     "error_word_next": 1000}
 WIRE_WEIGHT = 0.02
+LONG_UM = 20             # a spare drives no farther without slew trouble (0.47 ns on 41 um)
+LONG_PS_PER_UM = 40
+LONG_COST_PER_UM = 100
+LOAD_PS_PER_UM = 6       # a register's QN slows by about this for each um of branch it gains
+LOAD_PS_PER_PIN = 5
+SLACK_KEPT_PS = 110      # of a reused net's slack at SS, above the goal's 100 ps
 IMPROVE_STEPS = 30000
 IMPROVE_REACH = 40000
 
 
-def improve_assignment(gates, chosen, free, places, cells, fixed_points, flop_points, output_points, late):
+def improve_assignment(gates, chosen, free, places, cells, fixed_points, flop_points, output_points, late, tight):
     """Moves and swaps of spares that lower the estimated worst lateness of
     the outputs against their budgets, and then the wire."""
     import random
@@ -687,6 +884,7 @@ def improve_assignment(gates, chosen, free, places, cells, fixed_points, flop_po
         where = {name: places[spare] for name, spare in assignment.items()}
         arrival = {}
         wire = 0
+        over = 0
         for name in order:
             gate = by_name[name]
             start = 0
@@ -710,9 +908,17 @@ def improve_assignment(gates, chosen, free, places, cells, fixed_points, flop_po
             xs, ys = [p[0] for p in points], [p[1] for p in points]
             length = (max(xs) - min(xs) + max(ys) - min(ys)) / 1000
             wire += length
-            arrival[out_net] = start + STAGE_PS + GATE_PS_PER_UM * length
+            arrival[out_net] = start + STAGE_PS + GATE_PS_PER_UM * length + LONG_PS_PER_UM * max(0, length - LONG_UM)
+            over += max(0, length - LONG_UM)
         lateness = max(arrival[net] - OUTPUT_BUDGET_PS.get(net, 0) for net in output_points)
-        return lateness + WIRE_WEIGHT * wire, lateness, wire
+        # A reused net without headroom slows its own paths by the branches
+        # and pins that it gains
+        for net, slack in tight.items():
+            branches = [min(distance(point, where[name]) for point in fixed_points[net]) / 1000
+                        for name in sinks.get(net, []) if fixed_points.get(net)]
+            loss = LOAD_PS_PER_UM * sum(branches) + LOAD_PS_PER_PIN * len(branches)
+            lateness = max(lateness, loss - (slack - SLACK_KEPT_PS))
+        return lateness + WIRE_WEIGHT * wire + LONG_COST_PER_UM * over, lateness, wire
 
     best = cost(chosen)
     print(f"assignment: estimated lateness {best[1]:.0f} ps against the budgets, wire {best[2]:.0f} um, at the start")
@@ -748,7 +954,7 @@ def improve_assignment(gates, chosen, free, places, cells, fixed_points, flop_po
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("step", choices=("cone", "assign"))
+    parser.add_argument("step", choices=("cone", "leaves", "assign"))
     parser.add_argument("--routed", required=True, help="netlist of the routed database")
     parser.add_argument("--def", dest="def_file", help="DEF of the routed database")
     parser.add_argument("--lib", action="append", required=True, help="Liberty file, repeated")
@@ -757,6 +963,10 @@ def main():
     parser.add_argument("--register-map", help="CSV: register,spare")
     parser.add_argument("--terms", help="CSV: patch input,binding")
     parser.add_argument("--patch", default="eco/eco4/patch.v", help="the patch logic's module")
+    parser.add_argument("--list-candidates", help="write the candidate nets and stop")
+    parser.add_argument("--slacks", help="CSV: net,slack_ps at SS of each candidate net")
+    parser.add_argument("--hold", help="CSV: input,delay_cells; spare delay cells in front of a reused input")
+    parser.add_argument("--leaf-hold", help="CSV: leaf,pin,hold_ps at FF of the registers on each clock leaf")
     parser.add_argument("--skew-schedule", help="scheduled clock pins")
     parser.add_argument("--inserted-port", action="append", default=[])
     parser.add_argument("--solver", default="z3")
@@ -764,6 +974,8 @@ def main():
     try:
         if options.step == "cone":
             return cone(options)
+        if options.step == "leaves":
+            return leaves(options)
         return assign(options)
     except PatchError as error:
         print(f"eco4_patch: FAIL, {error}")

@@ -21,6 +21,7 @@ see the check fail.
 """
 
 import argparse
+import csv
 import random
 import re
 import subprocess
@@ -91,10 +92,15 @@ def trace_back(net, driver, aliases):
             raise ChainError(f"{source.name} has no input")
 
 
-def spare_flops(netlist, pattern):
-    """Plain flops off the chains: each must be a spare with its clock and data tied low."""
+def spare_flops(netlist, pattern, used=()):
+    """Plain flops off the chains: each must be a spare with its clock and
+    data tied low, or a spare that a metal-only fix put in use, which is an
+    exception of the scan plan."""
     tie_nets = {instance.pins.get("L") for instance in netlist.instances if TIE_LOW.match(instance.master)}
     spares, problems = [], []
+    missing = set(used) - {instance.name for instance in netlist.instances if PLAIN_FLOP.match(instance.master)}
+    if missing:
+        problems.append(f"spare flops in use that the netlist lacks: {', '.join(sorted(missing))}")
     for instance in netlist.instances:
         if not PLAIN_FLOP.match(instance.master):
             continue
@@ -102,6 +108,10 @@ def spare_flops(netlist, pattern):
             problems.append(f"{instance.name} ({instance.master}) is a plain flop on no chain and no spare")
             continue
         loose = [pin for pin in ("CLK", "D") if instance.pins.get(pin) not in tie_nets]
+        if instance.name in used:
+            if not loose:
+                problems.append(f"spare flop {instance.name} is listed in use but still tied low")
+            continue
         if loose:
             problems.append(f"spare flop {instance.name} has {' and '.join(loose)} on no tie-low net")
             continue
@@ -301,6 +311,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--break", dest="cut", type=int, help="cut chain K in a copy, to see the check fail")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--used-spares", help="CSV with a spare column: spare flops in use, on no chain")
     options = parser.parse_args()
 
     work = Path(options.work)
@@ -308,7 +319,11 @@ def main():
     try:
         netlist = Netlist(options.netlist, "requester")
         chains = trace_chains(netlist, options.chains)
-        spares, problems = spare_flops(netlist, spare_pattern())
+        used = []
+        if options.used_spares:
+            with open(options.used_spares) as handle:
+                used = [row["spare"] for row in csv.DictReader(line for line in handle if not line.startswith("#"))]
+        spares, problems = spare_flops(netlist, spare_pattern(), used)
         if problems:
             raise ChainError("\n".join(problems))
         simulated = options.netlist
@@ -327,6 +342,8 @@ def main():
     print(f"scan: {len(chains)} chains, {sum(lengths)} flops, lengths {min(lengths)} to {max(lengths)}")
     if spares:
         print(f"scan: {len(spares)} spare flops on no chain, tied low: {', '.join(spares)}")
+    if used:
+        print(f"scan: {len(used)} spare flops in use on no chain, an exception of the scan plan: {', '.join(used)}")
     cycles = 2 * max(lengths) + options.extra_cycles
     bench = work / "scan_shift_tb.sv"
     bench.write_text(testbench(netlist, chains, cycles, options.seed))
