@@ -194,9 +194,10 @@ build/equiv/eco4_synth/pass: $(ECO4_SYNTH_NETLIST) tools/equiv.sh tools/equiv.ya
 	@EQUIV_LIBS="$(call slow_libs,$(SYNTH_FLAVOURS)) $(MACRO_LIBS)" $(EQUIV_ENV) RTL_FILES="$(ECO4_RTL_FILES)" \
 	  tools/equiv.sh eco4_synth $(ECO4_SYNTH_NETLIST) $(ECO4_SYNTH_DIR)/stages 0
 
-# ECO 4's changed cones onto the spare kinds alone, for the fewest levels
-build/eco4/map/mapped.v: build/eco4/map/cone.v eco/eco4/patch.v eco/eco4/cone.sdc
-	@cd build/eco4/map && gatesyn --top eco4_cone --lib spare_cells.lib --sdc $(CURDIR)/eco/eco4/cone.sdc \
+# ECO 4's changed cones onto the spare kinds alone, for the fewest cells at
+# each kind's cost, so that the reused nets take few loads
+build/eco4/map/mapped.v: build/eco4/map/cone.v eco/eco4/patch.v
+	@cd build/eco4/map && gatesyn --top eco4_cone --lib spare_cells.lib \
 	    -o mapped.v.part cone.v $(CURDIR)/eco/eco4/patch.v > map.log 2>&1 \
 	  || { tail -n 20 map.log; echo "mapping of ECO 4: FAIL"; exit 1; }
 	@mv $@.part $@
