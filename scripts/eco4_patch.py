@@ -44,8 +44,10 @@ SPARE_FLOP = "DFFHQNx1_ASAP7_75t_R"
 DELAY_CELL = "HB1xp67_ASAP7_75t_R"
 ISOLATION_BUFFER = "BUFx2_ASAP7_75t_R"
 ISOLATE_BELOW_PS = 150
+CRITICAL_OUTPUTS = ("rdata_next", "resp_next", "unmapped_next")
 LEAF_HOLD_KEPT_PS = 10   # hold a leaf's registers keep at FF before it takes a spare flop's load
 HEADROOM_PS = 250        # slack a reused net needs before it takes new loads
+SLACK_STEP_PS = 5        # slacks closer than this count as equal
 MAPPING_COST = {"INVx2": 3.0, "BUFx2": 20.0, "NAND2xp5": 2.0, "NOR2xp33": 2.0, "AOI22xp5": 2.5, "OAI22xp5": 2.5,
                 "XOR2xp5": 3.0, "HB1xp67": 50.0}
 SUFFIX = "_ASAP7_75t_R"
@@ -328,8 +330,17 @@ def cone(options):
             raise PatchError(f"no slack for {missing[0]} in {options.slacks}")
         roomy = sorted([candidate for candidate in candidates if slacks[candidate[0]] >= HEADROOM_PS],
                        key=lambda candidate: (reach(candidate), candidate[0]))
+        # Without headroom, the most slack, then the nearest, then the
+        # strongest driver, which slows least under the new loads
+        def strength(candidate):
+            instance = routed.driver[candidate[0]][0]
+            if routed.sequential(instance):
+                return 0.0
+            found = re.search(r"x(p?)(\d+)", instance.master.split("_")[0])
+            return float(found.group(2)) / (10 if found.group(1) else 1) if found else 0.0
         tight = sorted([candidate for candidate in candidates if slacks[candidate[0]] < HEADROOM_PS],
-                       key=lambda candidate: (-slacks[candidate[0]], candidate[0]))
+                       key=lambda candidate: (-round(slacks[candidate[0]] / SLACK_STEP_PS), reach(candidate),
+                                              -strength(candidate), candidate[0]))
         found = next((candidate for candidate in roomy + tight if proven(candidate, reference)), None)
         if found is not None and found in tight:
             tight_nets.add(found[0])
@@ -706,6 +717,13 @@ def assign(options):
         for pin, net in pin_bits(gate):
             if net in ports and ports[net] not in flop_qns:
                 fixed_points.setdefault(net, net_places(ports[net]))
+    # A late input is taken at its driver, since the far parts of its net
+    # come later still
+    for port, name in record.get("names", {}).items():
+        if name in LATE_INPUTS_PS and ports.get(port) in routed.driver:
+            driver = routed.driver[ports[port]][0]
+            if driver.name in places:
+                fixed_points[port] = [places[driver.name]]
     flop_points = {net: places[flop_qns[ports[net]]] for net in ports if ports[net] in flop_qns}
     output_points = {label: places[instance] for label, (instance, _) in outputs.items()}
 
@@ -738,9 +756,56 @@ def assign(options):
     for gate in gates:
         if gate.name not in spot:
             raise PatchError(f"no place found for mapped gate {gate.name}")
+    # Delay cells and buffers in front of a reused net take the free spares
+    # nearest its wire, in chain order, the chains of nets with least slack
+    # first; the improvement below leaves them where they are
     chosen = {}
     located = dict(spot)
-    for gate in sorted(gates, key=lambda gate: gate.name):
+    fronts = [gate for gate in gates if gate.master in (DELAY_CELL, ISOLATION_BUFFER)]
+    tight = record.get("tight", {})
+
+    def front_order(gate):
+        source = gate.pins["A"]
+        while source not in ports:
+            source = next(other.pins["A"] for other in fronts if other.pins["Y"] == source)
+        return (tight.get(source, 1e9), source, gate.name)
+    for gate in sorted(fronts, key=front_order):
+        source = gate.pins["A"]
+        if source in ports:
+            # the free spare nearest any part of the net, for the shortest branch
+            points = fixed_points.get(source) or [spot[gate.name]]
+            spare = min(free[gate.master], key=lambda name: (min(distance(places[name], point) for point in points),
+                                                             name))
+        else:
+            target = located[next(other.name for other in fronts if other.pins["Y"] == source)]
+            spare = min(free[gate.master], key=lambda name: (distance(places[name], target), name))
+        free[gate.master].remove(spare)
+        chosen[gate.name] = spare
+        located[gate.name] = places[spare]
+    # The cones of the registers that the patch drives within one core
+    # cycle are small, since the decode is registered: from each register
+    # back, every gate takes the free spare of its kind nearest the gate
+    # that it drives
+    drivers = {net: gate for gate in gates for pin, net in gate.pins.items() if pin in cells[gate.master].outputs}
+    placed_first = []
+    for label in CRITICAL_OUTPUTS:
+        if label not in output_points:
+            continue
+        queue = [(drivers.get(label), output_points[label])]
+        while queue:
+            gate, target = queue.pop(0)
+            if gate is None or gate.name in chosen:
+                continue
+            spare = min(free[gate.master], key=lambda name: (distance(places[name], target), name))
+            free[gate.master].remove(spare)
+            chosen[gate.name] = spare
+            located[gate.name] = places[spare]
+            placed_first.append(gate.name)
+            for pin, net in gate.pins.items():
+                if pin in cells[gate.master].inputs and net in drivers:
+                    queue.append((drivers[net], places[spare]))
+    for gate in sorted([gate for gate in gates if gate not in fronts and gate.name not in chosen],
+                       key=lambda gate: gate.name):
         target = mean(anchors(gate, located))
         spare = min(free[gate.master], key=lambda name: (distance(places[name], target), name))
         free[gate.master].remove(spare)
@@ -748,8 +813,8 @@ def assign(options):
         located[gate.name] = places[spare]
         spot[gate.name] = target
     late = {port: LATE_INPUTS_PS.get(name, 0) for port, name in record.get("names", {}).items()}
-    tight = record.get("tight", {})
-    improve_assignment(gates, chosen, free, places, cells, fixed_points, flop_points, output_points, late, tight)
+    improve_assignment(gates, chosen, free, places, cells, fixed_points, flop_points, output_points, late, tight,
+                       {gate.name for gate in fronts} | set(placed_first))
 
     # Clock leaf of each flop: reached from its clock's test mux through
     # buffers alone, with registers only as sinks and none scheduled
@@ -854,7 +919,8 @@ IMPROVE_STEPS = 30000
 IMPROVE_REACH = 40000
 
 
-def improve_assignment(gates, chosen, free, places, cells, fixed_points, flop_points, output_points, late, tight):
+def improve_assignment(gates, chosen, free, places, cells, fixed_points, flop_points, output_points, late, tight,
+                       frozen):
     """Moves and swaps of spares that lower the estimated worst lateness of
     the outputs against their budgets, and then the wire."""
     import random
@@ -910,22 +976,27 @@ def improve_assignment(gates, chosen, free, places, cells, fixed_points, flop_po
             wire += length
             arrival[out_net] = start + STAGE_PS + GATE_PS_PER_UM * length + LONG_PS_PER_UM * max(0, length - LONG_UM)
             over += max(0, length - LONG_UM)
-        lateness = max(arrival[net] - OUTPUT_BUDGET_PS.get(net, 0) for net in output_points)
+        misses = [arrival[net] - OUTPUT_BUDGET_PS.get(net, 0) for net in output_points]
         # A reused net without headroom slows its own paths by the branches
         # and pins that it gains
         for net, slack in tight.items():
             branches = [min(distance(point, where[name]) for point in fixed_points[net]) / 1000
                         for name in sinks.get(net, []) if fixed_points.get(net)]
             loss = LOAD_PS_PER_UM * sum(branches) + LOAD_PS_PER_PIN * len(branches)
-            lateness = max(lateness, loss - (slack - SLACK_KEPT_PS))
+            misses.append(loss - (slack - SLACK_KEPT_PS))
+        lateness = sum(max(0, miss) for miss in misses)
         return lateness + WIRE_WEIGHT * wire + LONG_COST_PER_UM * over, lateness, wire
 
     best = cost(chosen)
-    print(f"assignment: estimated lateness {best[1]:.0f} ps against the budgets, wire {best[2]:.0f} um, at the start")
+    print(f"assignment: estimated lateness {best[1]:.0f} ps in all against the budgets, wire {best[2]:.0f} um, "
+          f"at the start")
     for _ in range(IMPROVE_STEPS):
         gate = gates[generator.randrange(len(gates))]
+        if gate.name in frozen:
+            continue
         here = places[chosen[gate.name]]
         same = [other for other in gates if other.master == gate.master and other is not gate
+                and other.name not in frozen
                 and distance(places[chosen[other.name]], here) <= IMPROVE_REACH]
         spares = [spare for spare in free[gate.master] if distance(places[spare], here) <= IMPROVE_REACH]
         if not same and not spares:
@@ -945,7 +1016,7 @@ def improve_assignment(gates, chosen, free, places, cells, fixed_points, flop_po
             chosen.clear()
             chosen.update(trial)
             best = result
-    print(f"assignment: estimated lateness {best[1]:.0f} ps against the budgets, wire {best[2]:.0f} um")
+    print(f"assignment: estimated lateness {best[1]:.0f} ps in all against the budgets, wire {best[2]:.0f} um")
 
 
 # ---------------------------------------------------------------------------

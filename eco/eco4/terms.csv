@@ -13,7 +13,7 @@
 input,binding
 access_word,register:u_cfg_axil.access_word
 access_wstrb_0,register:u_cfg_axil.access_wstrb[0]
-access_wdata_0,register:u_cfg_axil.access_wdata[0]
+access_wdata_0,term@spare_17_flop:access_wdata[0]
 core_reset_n,copy:u_reset_sync_core.u_bypass/Y
 cfg_reset_n,copy:u_reset_sync_cfg.u_bypass/Y
 unmapped_q,new:u_cfg_axil.unmapped_q$_SDFFE_PP0P_
