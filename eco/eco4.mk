@@ -123,6 +123,9 @@ define eco4_stage
 	@grep '^FLOW:' $(ECO4_PNR)/$(1).log || true
 endef
 
+# The release's stage rules name the same files when ECO 4's checks run
+# them on its folder, where its database is taken as it stands.
+ifneq ($(PNR_DIR),$(ECO4_PNR))
 $(ECO4_PNR)/5_patch.def: $(ECO4_MAP)/patch.tcl $(ECO3_FINAL_ODB) flow/eco4_patch.tcl flow/load.tcl
 	@mkdir -p $(@D)
 	$(call eco4_stage,5_patch,ECO_START=$(ECO3_FINAL_ODB) ECO_PATCH=$(ECO4_MAP)/patch.tcl,flow/eco4_patch.tcl)
@@ -171,6 +174,7 @@ $(ECO4_GDS): $(ECO4_DEF) scripts/merge_gds.py
 	    $(addprefix --cells ,$(PLATFORM_GDS)) --allow-empty 'fake.*' > $(ECO4_PNR)/gds.log 2>&1 \
 	  || { tail -n 20 $(ECO4_PNR)/gds.log; exit 1; }
 	@mv $@.part $@
+endif
 
 .PHONY: eco4-map eco4-layout
 eco4-map:    $(ECO4_MAP)/patch.tcl
@@ -279,6 +283,7 @@ runs/eco4_patch.png: $(ECO4_DEF) scripts/layout_picture.py
 # and RTL, ECO 2's skew schedule, and the register map, whose spare flops
 # the scan check takes as in use
 ECO4_MAKE = $(MAKE) --no-print-directory -o $(ECO4_FINAL_ODB) -o $(ECO4_SYNTH_NETLIST) -o $(PIN_ORDER) \
+  -o $(ECO2_SYNTH_NETLIST) -o $(ECO2_GATES) \
   PNR_DIR=$(ECO4_PNR) HANDOFF_DIR=$(ECO4_DIR)/handoff VIEWS_WORK=$(ECO4_DIR)/views_work \
   VIEWS_CHECK_DIR=$(ECO4_DIR)/checks/views GRAY_DIR=$(ECO4_DIR)/checks/gray CHECKS_DIR=$(ECO4_DIR)/checks \
   PIN_ORDER=$(PIN_ORDER) SYNTH_NETLIST=$(ECO4_SYNTH_NETLIST) RTL_FILES="$(ECO4_RTL_FILES)" \

@@ -43,8 +43,11 @@ SPARE_KINDS = ("INVx2", "BUFx2", "NAND2xp5", "NOR2xp33", "AOI22xp5", "OAI22xp5",
 SPARE_FLOP = "DFFHQNx1_ASAP7_75t_R"
 DELAY_CELL = "HB1xp67_ASAP7_75t_R"
 ISOLATION_BUFFER = "BUFx2_ASAP7_75t_R"
+INVERTER = "INVx2_ASAP7_75t_R"
 ISOLATE_BELOW_PS = 150
-CRITICAL_OUTPUTS = ("rdata_next", "resp_next", "unmapped_next")
+CRITICAL_OUTPUTS = ("rdata_next", "resp_next", "unmapped_next", "unlisted_next", "error_word_next")
+REPEAT_UM = 24           # longest wire that a weak spare drives within the slew limit
+REPEAT_REACH_UM = 12
 LEAF_HOLD_KEPT_PS = 10   # hold a leaf's registers keep at FF before it takes a spare flop's load
 HEADROOM_PS = 250        # slack a reused net needs before it takes new loads
 SLACK_STEP_PS = 5        # slacks closer than this count as equal
@@ -647,9 +650,14 @@ def assign(options):
                                 if net == port and pin in cells[gate.master].inputs:
                                     gate.pins[pin] = source
     # A reused net whose slack at SS is below ISOLATE_BELOW_PS takes its new
-    # loads behind one spare buffer, so that it sees one pin more
-    for port, slack in sorted(record.get("tight", {}).items()):
-        if slack >= ISOLATE_BELOW_PS or port in chained:
+    # loads behind one spare buffer, so that it sees one pin more, and so
+    # does a spare flop's output without a delay chain, which reaches both
+    # answer registers
+    flop_ports = [port for port, net in ports.items() if net.startswith("eco4_spare_") and net.endswith("_qn")]
+    isolated = {port: slack for port, slack in record.get("tight", {}).items() if slack < ISOLATE_BELOW_PS}
+    isolated.update({port: 0 for port in flop_ports})
+    for port, slack in sorted(isolated.items()):
+        if port in chained:
             continue
         users = [(gate, pin) for gate in gates for pin, net in gate.pins.items()
                  if net == port and pin in cells[gate.master].inputs]
@@ -768,12 +776,13 @@ def assign(options):
         source = gate.pins["A"]
         while source not in ports:
             source = next(other.pins["A"] for other in fronts if other.pins["Y"] == source)
-        return (tight.get(source, 1e9), source, gate.name)
+        return (-1 if source in flop_points else tight.get(source, 1e9), source, gate.name)
     for gate in sorted(fronts, key=front_order):
         source = gate.pins["A"]
         if source in ports:
             # the free spare nearest any part of the net, for the shortest branch
-            points = fixed_points.get(source) or [spot[gate.name]]
+            points = fixed_points.get(source) or ([flop_points[source]] if source in flop_points else
+                                                  [spot[gate.name]])
             spare = min(free[gate.master], key=lambda name: (min(distance(places[name], point) for point in points),
                                                              name))
         else:
@@ -815,6 +824,56 @@ def assign(options):
     late = {port: LATE_INPUTS_PS.get(name, 0) for port, name in record.get("names", {}).items()}
     improve_assignment(gates, chosen, free, places, cells, fixed_points, flop_points, output_points, late, tight,
                        {gate.name for gate in fronts} | set(placed_first))
+
+    # A weak spare or a spare flop drives no wire longer than REPEAT_UM: a
+    # free spare buffer beside it takes the far loads
+    repeated = []
+    for _ in range(2):
+        sources = {}
+        for gate in gates:
+            for pin, net in gate.pins.items():
+                if pin in cells[gate.master].outputs:
+                    sources[net] = places[chosen[gate.name]]
+        for net, point in flop_points.items():
+            sources[net] = point
+        for net, start in sorted(sources.items()):
+            users = [(gate, pin) for gate in gates for pin, other in gate.pins.items()
+                     if other == net and pin in cells[gate.master].inputs]
+            points = [start] + [places[chosen[gate.name]] for gate, _ in users]
+            if net in output_points:
+                points.append(output_points[net])
+            xs, ys = [p[0] for p in points], [p[1] for p in points]
+            if (max(xs) - min(xs) + max(ys) - min(ys)) <= REPEAT_UM * 1000 or not users:
+                continue
+            driver = next((gate for gate in gates for pin, other in gate.pins.items()
+                           if other == net and pin in cells[gate.master].outputs), None)
+            if driver is not None and driver.master in (ISOLATION_BUFFER, INVERTER):
+                continue
+            output = f"repeat_{net}"
+            spare = min(free[ISOLATION_BUFFER], key=lambda name: (distance(places[name], start), name))
+            if distance(places[spare], start) <= REPEAT_REACH_UM * 1000:
+                free[ISOLATION_BUFFER].remove(spare)
+                added = [(Instance(ISOLATION_BUFFER, output, {"A": net, "Y": output}), spare)]
+            else:
+                # else a pair of spare inverters, the second beside the first
+                inverters = sorted(free[INVERTER], key=lambda name: (distance(places[name], start), name))[:2]
+                if len(inverters) < 2 or max(distance(places[name], start) for name in inverters) > \
+                        REPEAT_REACH_UM * 1000:
+                    repeated.append(f"{net}: no free spare buffer or inverter pair within {REPEAT_REACH_UM} um")
+                    continue
+                for name in inverters:
+                    free[INVERTER].remove(name)
+                middle = f"repeat_{net}_inverted"
+                added = [(Instance(INVERTER, middle, {"A": net, "Y": middle}), inverters[0]),
+                         (Instance(INVERTER, output, {"A": middle, "Y": output}), inverters[1])]
+            for gate, pin in users:
+                gate.pins[pin] = output
+            for cell, spare in added:
+                gates.append(cell)
+                kinds[cell.master] += 1
+                chosen[cell.name] = spare
+                spot[cell.name] = places[spare]
+            repeated.append(f"{net}: {len(users)} loads behind {' and '.join(spare for _, spare in added)}")
 
     # Clock leaf of each flop: reached from its clock's test mux through
     # buffers alone, with registers only as sinks and none scheduled
@@ -887,6 +946,7 @@ def assign(options):
     for register, (leaf, count, reach) in leaf_of.items():
         report.append(f"clock leaf of {register}: {leaf} ({count} registers), {reach / 1000:.1f} um to its nearest register")
     report.append(f"nets created {len(new_nets)}, routed nets reused {len(ports) - len(flop_qns)}")
+    report += [f"repeater: {line}" for line in repeated]
     (out / "patch.txt").write_text("\n".join(report) + "\n")
     print("\n".join(report))
     return 0
@@ -909,9 +969,9 @@ LATE_INPUTS_PS = {"answer_load_resp": 300, "answer_load_rdata": 300, "resp_next_
 OUTPUT_BUDGET_PS = {"unmapped_next": 300, "resp_next": 300, "rdata_next": 300, "unlisted_next": 1000,
                     "error_word_next": 1000}
 WIRE_WEIGHT = 0.02
-LONG_UM = 20             # a spare drives no farther without slew trouble (0.47 ns on 41 um)
+LONG_UM = 16             # a spare drives no farther without slew trouble (0.47 ns on 41 um)
 LONG_PS_PER_UM = 40
-LONG_COST_PER_UM = 100
+LONG_COST_PER_UM = 400
 LOAD_PS_PER_UM = 6       # a register's QN slows by about this for each um of branch it gains
 LOAD_PS_PER_PIN = 5
 SLACK_KEPT_PS = 110      # of a reused net's slack at SS, above the goal's 100 ps

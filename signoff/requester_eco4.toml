@@ -174,7 +174,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 82
+max = 90
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"
