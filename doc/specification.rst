@@ -1362,9 +1362,10 @@ area, the pin channels included, at about one cluster for every 400 um2.
 The standard-cell area is the core's 23,343.2 um2 less the macros'
 4,962.5 um2, or about 18,380 um2, which gives 46 clusters on a grid of
 about 20 um. No point of a 20 um square is more than 14.1 um from its
-centre, so every register has a cluster within about 14 um in a straight
-line. The grid and the distance are the plan's figures. The place of each cluster in e3 is
-given by the spare map of the run record "ECO 3 spare cells".
+centre, so a register inside the grid has a cluster within about 14 um in
+a straight line. The grid and the distance are the plan's figures. The
+place of each cluster in e3 is given by the spare map of the ECO 3 run
+record, section 4.
 
 Each cluster holds the cells below, all of the R flavour
 (``_ASAP7_75t_R``). The mix covers the inverters, buffers and two-level
@@ -1383,13 +1384,14 @@ Cell            Count   Area (um2)     Use
 ``HB1xp67``     1       0.0583         Hold buffer
 ``DFFHQNx1``    1       0.2916         Register, not a scan flop
 ``TIELOx1``     1       0.0437         Ties the cluster's inputs low
-Total           16      1.239
+Total           15      1.239
 =============== ======= ============== ==================================
 
-The 46 clusters hold 736 cells, about 1.35 % of e2's 54,459 placed
-instances, and take 57.0 um2 by the kit's cell sizes. Spares are counted
-apart from the block's placed instances, and they are left out of every
-size figure of this specification.
+The plan gave 16 cells to a cluster and 740 spares in all, but its mix
+holds 15 cells. The 46 clusters therefore hold 690 cells, about 1.27 % of
+e2's 54,459 placed instances, and take 57.0 um2 by the kit's cell sizes.
+Spares are counted apart from the block's placed instances, and they are
+left out of every size figure of this specification.
 
 Every spare input, the flop's CLK and D included, is tied low by its
 cluster's ``TIELOx1``, one tie net to a cluster, and every spare output is
@@ -1400,8 +1402,12 @@ one name pattern ``spare_*``.
 The spares are placed after the fill has been taken out of e2, in free
 sites near each grid point, with every start cell locked so that no cell of
 e2 moves. The tie nets are then routed with every other wire held, and the
-fill is put back. No signal net of e2 may change. In e3 the farthest
-register is (figure from run e3) from its nearest cluster.
+fill is put back. No signal net of e2 may change.
+
+In e3 the farthest register is 16.6 um from its nearest cluster, and 99 %
+of the registers are within 14.4 um of one. The 217 registers farther than
+14 um stand at the core's edges and beside the macros, where the nearest
+cluster can be across a macro corner (ECO 3 run record, section 2).
 
 17.2 Pin channels
 -----------------
@@ -1422,7 +1428,8 @@ Check                            Treatment of spares
 ================================ ==================================================
 Scan chains, scan shift          Spare flops are on no chain. They are listed,
                                  and are not reported as registers missing from
-                                 a chain.
+                                 a chain. A spare flop in use must be named in
+                                 ECO 4's register map (section 17.4).
 Hold buffer area                 Spare ``HB1xp67`` cells are not counted as hold
                                  buffers in use.
 SLVT share                       Spares are counted among the instances.
@@ -1440,72 +1447,225 @@ case E3-1).
 
 In the RTL the decode of unlisted addresses is made in the cfg_clk half of
 ``cfg_axil`` from ``access_word``, the word address captured when the
-access was accepted. It changes only the response bit of ``resp_q`` in the
-cycle that takes ``core_ack``, so an unlisted access is answered with
-SLVERR in place of OKAY. ``ERROR_STATUS`` is one core_clk register
-(``unmapped_q``) with a synchronous reset. It is set by the same decode
-when the core_clk half starts the access (``op_start``), so a configuration
-reset that drops the answer still leaves it set, and it is cleared by a
-write of one to bit 0 with its strobe (interface, section 15.2).
+access was accepted, and it is registered there. Two cfg_clk registers,
+``unlisted_q`` with the decode and ``error_word_q`` with the match of
+``ERROR_STATUS``'s word, are loaded from ``access_word`` in every cfg_clk
+cycle. They take a new address one cfg_clk cycle after it is captured, together with
+``access_request``, so they are valid when the core_clk half starts the
+access (``op_start``) and hold until it is answered. In the cycle that
+takes ``core_ack``, ``unlisted_q`` turns the response bit of ``resp_q`` to
+SLVERR in place of OKAY.
+
+``ERROR_STATUS`` is one core_clk register (``unmapped_q``) with a
+synchronous core reset. It is set by ``op_start`` with ``unlisted_q``, so a
+configuration reset that drops the answer still leaves it set. It is
+cleared by ``write_now`` with ``error_word_q``, ``access_wstrb[0]`` and
+``access_wdata[0]`` all high. The core_clk half reads ``ERROR_STATUS`` as
+zero, and its bit is merged into the answer in the cfg_clk half. Bit 0 of
+``rdata_q`` is set when ``core_rdata[0]`` is set, or when ``error_word_q``
+and ``unmapped_q`` are both set. The core half's read multiplexer is
+therefore unchanged, and so is the interface of section 15.
+
+The decode is registered because of the spares' drive. With a
+combinational decode, the next state of ``unmapped_q`` was 8 to 10 weak
+spare gates from ``access_word`` on a path of one core_clk cycle, and it
+missed setup at SS by up to 0.47 ns on the first layouts of e4. With the
+two registers, every cone of one cycle is 3 to 5 gates deep.
 
 The patch is made in metal alone on the spare cells. The patched RTL is
 synthesized, and its changed cones are mapped again onto the spare
-functions only, reusing the decode nets that the netlist already has. Each
-mapped cell takes the nearest free spare of its kind. A used spare's inputs
-are taken off its cluster's tie net and joined to the nets of the patch.
+functions only. A net of the release's netlist is reused only where the
+SMT solver proves it equal to the term that it stands for, because
+signatures from simulation only propose a match. The nets below are
+reused.
 
-The flop's clock comes from the nearest core_clk leaf that meets all of
-the conditions below.
+* The zero tests of ``access_word`` bits 13:8, 7:4 and 3:0
+* ``op_start`` and ``write_now``
+* Two copies of the answer's load term (configuration reset, ``BUS_WAIT``
+  and ``core_ack``), each answer register taking the copy nearest it
+* Copies of the core and configuration resets and of ``access_word`` bits
+* ``access_wdata[0]`` behind the release's own hold buffers, and
+  ``access_wstrb[0]``
 
-* The test clock multiplexer reaches it through buffers only, with no
+The plan's ``hit_memory``, ``hit_stage`` and ``hit_thread_first`` are not
+nets of the release's netlist, because synthesis merged them into write
+enables, so they are built from spares.
+
+Each mapped cell takes the nearest free spare of its kind, working from the
+registers back, and a used spare's inputs are taken off its cluster's tie
+net. A reused net with less than 150 ps of setup slack at SS is joined
+behind a spare buffer, which isolates it from the added load, and a spare
+that would drive more than 24 um of wire gets a spare buffer or inverter
+pair beside it. ECO 4 uses 53 spare cells and 3 spare flops from 9
+clusters, as the table below gives by use. The figures come from the
+spare assignment of the final e4 (``make eco4-map``).
+
+=============================== ============================================ =======
+Use                             Cells                                        Count
+=============================== ============================================ =======
+Logic of the patched cones      13 ``NAND2xp5``, 12 ``NOR2xp33``,            37
+                                9 ``INVx2``, 2 ``OAI22xp5``, 1 ``AOI22xp5``
+Isolation of reused nets        ``BUFx2``                                    5
+Repeaters                       2 ``BUFx2``, 2 pairs of ``INVx2``            6
+Hold delay                      ``HB1xp67``                                  5
+Registers                       ``DFFHQNx1``                                 3
+Total                                                                        56
+=============================== ============================================ =======
+
+The clusters used, with the spares taken from each, are ``spare_02`` (1),
+``spare_15`` (6), ``spare_17`` (4), ``spare_18`` (4), ``spare_20`` (4),
+``spare_21`` (9), ``spare_34`` (11), ``spare_35`` (12) and ``spare_44``
+(5), which leaves 634 spares free, 43 of them flops. The farthest used
+spare is 48.8 um from the logic that it joins. The five hold delay cells
+stand in front of the decode registers' outputs, since those paths were 57
+and 7 ps short of hold in shift mode at FF without them. One net
+(``_001_``) found no free spare buffer or inverter pair within 12 um and
+has no repeater.
+
+Each of the three flops is clocked from a leaf of its own clock's tree,
+chosen as below.
+
+* The test clock multiplexer reaches the leaf through buffers only, with no
   clock gate between, so the flop sees every edge in which an access can
   start.
 * No scheduled sink hangs on it, so the skew schedule of sections 11.2 and
   16.3 is not disturbed.
-* Its registers keep their hold margin at FF with the added load.
+* Its registers keep 10 ps of hold at FF in both modes with the added load.
 
-A touched net keeps its e3 wires, and only its new branches are routed, on
-M2 to M4. Every shape on M5 and above stays as it is. Hold can be mended
-only with spare hold buffers. No cell is added, removed, resized or moved,
-and the fill stays.
+The flops and their leaves are listed below. The cfg_clk tree has six
+leaves only, so the two cfg_clk flops stand 16.6 and 16.5 um from the
+nearest register on their leaf.
 
-ECO 4 uses (figure from run e4) spares from (figure from run e4) clusters.
-The farthest used spare is (figure from run e4) from the net that it joins,
-and the flop's clock leaf keeps a hold margin of (figure from run e4) at
-FF. The worst setup slack at SS is (figure from run e4) and the worst hold
-slack at FF (figure from run e4) in functional and (figure from run e4) in
-shift mode. Power at TT is (figure from run e4). ECO 4's run record gives
-the cells used and their places.
+================== ================ ========= ============================ =========
+Spare flop         Register         Clock     Leaf                         Registers
+================== ================ ========= ============================ =========
+``spare_21_flop``  ``unmapped_q``   core_clk  ``clknet_leaf_146__013049_`` 37
+``spare_35_flop``  ``unlisted_q``   cfg_clk   ``clknet_leaf_1__013052_``   17
+``spare_15_flop``  ``error_word_q`` cfg_clk   ``clknet_leaf_1__013052_``   17
+================== ================ ========= ============================ =========
+
+The committed register map (``eco/eco4/register_map.csv``) pairs each
+spare flop with its register of the patched RTL for the proofs and the
+scan check.
+
+No cell is added, removed, resized or moved, and the fill stays. Every
+shape on M5 and above stays as it is, and new wiring is on M2 to M4. The
+route changes 90 nets, which is the bound of ECO 4's goals, taken as the
+nets of its scratch route. They are listed below.
+
+============================================================ =====
+Nets                                                         Count
+============================================================ =====
+New nets of the patch                                        56
+Reused nets that gain a branch on M2 to M4, ending on a      21
+stretch of the net's own wire, with their e3 wires kept
+Tie nets of used clusters, routed again whole within their   9
+cluster, because the tie trunk runs over the pins that it
+ties and a used pin can only be freed so
+Old next-state nets of ``resp_q[1]`` and ``rdata_q[0]``,     2
+cut back from the moved D pin and routed again, since none
+of their wiring was left to branch from
+Reused nets with no stretch of M2 to M4 wire long enough to  2
+end a branch on, routed again whole (``net12594``, a copy
+of ``op_start``, and ``net856``, a copy of an
+``access_word`` bit)
+Total                                                        90
+============================================================ =====
+
+On the final e4 the worst setup slack at SS is +110.1 ps in functional
+mode, and the worst hold slack at FF is +6.2 ps in functional and +6.0 ps
+in shift mode, with slew within the limit. The D pins of ``resp_q[1]``,
+``rdata_q[0]`` and ``unmapped_q`` each keep more than 100 ps of setup
+slack at SS. These figures come from the sign-off command's ``slack`` and
+``electrical`` groups run alone on the final e4. Power at TT and the
+cells' places are given in the ECO 4 run record.
 
 17.5 Test
 ---------
 
-The register that holds ``UNMAPPED`` is an exception to the scan plan of
-section 12. It is on no scan chain, because the spare flop that holds it
-is not a scan flop. The scan chains of release 1.2 are otherwise
-unchanged, and the spare flops are on none.
+The three registers of ECO 4 are an exception to the scan plan of section
+12. They are on no scan chain, because the spare flops that hold them are
+not scan flops. The scan chains of release 1.2 are otherwise unchanged,
+and the unused spare flops are on none.
 
 Scan therefore loses the coverage listed below.
 
 ================================================ =========================================
 Logic                                            Not detected by scan
 ================================================ =========================================
-The ``UNMAPPED`` flop                            Its stuck-at faults, since it is neither
-                                                 loaded nor observed by a chain
-The gates that feed only the flop (its set,      Their stuck-at faults, since their only
-clear and reset logic)                           load is the unscanned flop
+The flops of ``unmapped_q``, ``unlisted_q`` and  Their stuck-at faults, since no chain
+``error_word_q``                                 loads or observes them
+The gates of the three flops' next states (the   Their stuck-at faults, since their only
+decode of ``access_word``, and the set, clear    loads are the unscanned flops
+and reset of ``unmapped_q``)
 ================================================ =========================================
 
-In scan test the flop's value is not loaded by a chain, and it reaches the
-read multiplexer in front of ``rdata_q``. The decode that turns the
-response bit to SLVERR feeds ``resp_q``, a scanned register, and stays
-observed. The unused spares are tied and drive nothing, so their faults
-have no effect on the function.
+The gates between the three flops and ``resp_q`` and ``rdata_q`` feed
+scanned registers, but one input of each comes from a flop that no chain
+loads, and their coverage was not counted. The unused spares are tied and
+drive nothing, so their faults have no effect on the function.
 
 17.6 Verification
 -----------------
 
-The cases that the two ECOs raise, each with its test or run, are listed in
-the design review, section 6. ECO 3's sign-off gave (figure from run e3)
-and ECO 4's (figure from run e4). The run records of ECO 3 and ECO 4 give
-the layouts' figures and what was not checked.
+The cases that the two ECOs raise, each with its test or run and its
+result, are listed in the design review, section 6. ECO 4's patch of the
+testbench adds the runs ``register_decode`` and ``unlisted_resets`` to the
+locked runs, under ECO 4's configuration (``signoff/requester_eco4.toml``).
+The tests, proofs and checks of ECO 4 are listed below, each with the
+variant that shows it can fail.
+
+============================================================ ======================== ==============================================
+Test, proof or check                                         Run by                   Seen to fail on
+============================================================ ======================== ==============================================
+Equivalence of e4's final netlist against the patched RTL,   ``make eco4-equiv``      no failing run recorded
+with the used spare flops renamed by the register map
+The next states of the five patched registers in the final   ``make eco4-proof``      two spares swapped in a copy of the map
+netlist against the resynthesized netlist's, proved by the                            (``make eco4-proof-bad``)
+SMT solver with the register map
+The testbench's runs on the patched RTL, gate-level          the sign-off command     eleven RTL variants of the decode, the
+simulation of the synthesized and final netlists, coverage   (``function`` group)     response and ``UNMAPPED``
+and mutants                                                                           (``make eco4-bench-bad``)
+The scan shift check on e4, with the used spare flops taken  ``make eco4-checks``     the same netlist without the register map
+as in use by the register map                                                         (``make eco4-scan-check-bad``)
+The project's own checks of ECO 2 on e4 (gated clocks, FF    ``make eco4-checks``     ``make eco4-clock-check-bad``,
+offsets, slew, pin channels)                                                          ``make eco4-ff-offsets-bad``
+============================================================ ======================== ==============================================
+
+The function group run alone under ECO 4's configuration passed 12 of 12
+testbench runs and 24 of 24 gate-level simulations (the synthesized and
+final netlists, four starts each), with 99.06 % of lines and 97.72 % of
+branches covered, and 28 of 30 mutants and 19 of 20 control mutants
+caught. No drawn mutant fell in ECO 4's logic, so the eleven variants of
+``make eco4-bench-bad``, each of them caught, are ECO 4's own evidence that
+the testbench can fail. The surviving mutants are those listed for ECO 2
+(section 16.6). The own SMT proof fails with two spares swapped in the
+map. The equivalence proof passed on an earlier e4 made by the same
+method. On the final e4, that proof and the own checks of
+``make eco4-checks`` are left to the ``make signoff`` run.
+
+The sign-off figures of the two layouts are given below. Those of e3 come
+from the sign-off command's ``logic``, ``timing`` and ``layout`` groups,
+and those of e4 from its ``slack`` and ``electrical`` groups, each run
+alone. A group that was not run alone on the final e4 is marked so.
+
+===================== ============ ==================== ========================
+Figure                e2           e3                   e4
+===================== ============ ==================== ========================
+cells_added                        690                  not run
+cells_moved                        0                    not run
+nets_rerouted                      46                   not run
+Setup at SS, func     +116.3 ps    +116.3 ps            +110.1 ps
+Hold at FF, func      +5.58 ps     +5.58 ps             +6.2 ps
+Hold at FF, shift     +5.24 ps     +5.24 ps             +6.0 ps
+Power at TT           60.23 mW     60.23 mW             ECO 4 run record
+Static IR drop, VDD   0.79 %       0.79 %               not run
+===================== ============ ==================== ========================
+
+ECO 3's frozen check passes with the spares excepted by the pattern
+``spare_*``. On an earlier e4 made by the same method, the frozen check of
+ECO 4's configuration passed the base layers and the layers M5, M6, M7,
+V4, V5 and V6. The whole sign-off run of ECO 3 under its own configuration
+gave (sign-off verdict), and that of ECO 4 under its own configuration
+gave (sign-off verdict). The run records of ECO 3 and ECO 4 give the
+layouts' figures and what was not checked.
