@@ -484,13 +484,13 @@ changes between shift and capture are not timed.
 6. Release 1.3: spare cells and a metal-only ECO
 ================================================
 
-ECO 3 adds 736 spare cells in 46 clusters to release 1.2's final database,
+ECO 3 adds 690 spare cells in 46 clusters to release 1.2's final database,
 each input tied low by its cluster's tie cell, and ECO 4 uses them for a
 metal-only fix that answers unlisted AXI4-Lite addresses with SLVERR and
 sets ``UNMAPPED`` in the new ``ERROR_STATUS`` register (specification,
 section 17, and interface, section 15). The review of the plan gave the
 cases below. Each is listed with its severity, the fix taken and the test
-or run that will carry it.
+or run that carries it.
 
 ===== ============================================ ======== ============================================ ============================================
 Case  Failing case                                 Severity Fix                                          Test or run
@@ -511,11 +511,12 @@ E4-2  The nearest core_clk leaf to a free spare    serious  The flop is clocked 
       descriptor group already lands 12.1 ps off            registers keep their hold margin at FF
       its FF offset in e2, against a tolerance of           with the added load.
       15 ps.
-E4-3  The plan gave 740 spares, where 46 clusters  minor    The figures and the cluster mix corrected    ECO 4's run record, with the spares used and
-      of 16 hold 736, and understated the change,           (specification, section 17.1)                their distances
-      which is about 25 to 45 gates from four to
-      nine clusters, up to about 30 um from the
-      nets they join.
+E4-3  The plan gave 740 spares in clusters of 16,  minor    The figures and the cluster mix corrected    The ECO 4 run record, with the spares used
+      where its mix holds 15 cells, so 46                   (specification, section 17.1)                and their distances
+      clusters hold 690. It also understated the
+      change, which it put at about 25 to 45
+      gates from four to nine clusters, up to
+      about 30 um from the nets they join.
 E4-4  ``ERROR_STATUS`` is held by a non-scan flop, minor    The exception to the scan plan written and   The scan shift check on e4 with the
       and the project's scan checks see scan flops          listed as a coverage loss (specification,    exception
       only, so its absence from every chain would           section 17.5)
@@ -526,25 +527,69 @@ E4-5  An unaligned address of a listed register is minor    The rule stated on t
       reads ``ID``, with SLVERR.
 ===== ============================================ ======== ============================================ ============================================
 
-The runs of e3 and e4 give the results below.
+The runs of e3 and e4 gave the results below. The sign-off figures in them
+come from the sign-off command's groups run alone (``logic`` on e3, the
+``slack``, ``electrical`` and ``function`` groups on e4).
 
 ===== ==========================================================================================
 Case  Result
 ===== ==========================================================================================
-E3-1  (result from run)
-E4-1  (result from run)
-E4-2  (result from run)
-E4-3  (result from run)
-E4-4  (result from run)
-E4-5  (result from run)
+E3-1  The exception is needed. With the spares excepted by the pattern ``spare_*``, ECO 3's
+      frozen check passes with 46 excepted changes (``logic`` group on e3).
+E4-1  ``UNMAPPED`` is set at ``op_start``. The testbench run ``unlisted_resets`` passes 84
+      trials, each with one reset at one half cfg_clk cycle of an unlisted access, and the
+      variant that sets the flag at the answer (``set_at_answer``) fails.
+E4-2  The flop of ``ERROR_STATUS`` is clocked from ``clknet_leaf_146__013049_`` (37
+      registers), which is ungated and unscheduled and is reached from the test clock
+      multiplexer through buffers alone. Every leaf taken keeps 10 ps of hold at FF in both
+      modes. The gate-level testbench on e4 passes, and hold at FF is met with +6.2 ps in
+      functional and +6.0 ps in shift mode.
+E4-3  The figures are corrected to 690 spares. ECO 4 uses 37 logic cells, 53 cells with
+      buffering and hold, and 3 flops, from 9 clusters.
+E4-4  The exception is written for three non-scan flops. The scan shift check on e4 lists them
+      as in use, and it fails on them without the register map (``make eco4-scan-check-bad``).
+E4-5  The rule is on the word address. The testbench run ``register_decode`` reads unaligned
+      listed and unlisted addresses, and it passes.
 ===== ==========================================================================================
 
+ECO 4 as laid out differs from the plan in the ways below.
+
+* The decode is registered in the cfg_clk half (``unlisted_q`` and
+  ``error_word_q``). With a combinational decode the next state of
+  ``ERROR_STATUS`` was 8 to 10 weak spare gates from ``access_word`` on a
+  one-cycle core_clk path, and it missed setup at SS by up to 0.47 ns on the
+  first layouts. The registered cones are 3 to 5 gates deep. The interface
+  is unchanged.
+* Three spare flops are used where the plan had one. The two cfg_clk flops
+  share a leaf that stands 16.5 and 16.6 um from them, because the cfg_clk
+  tree has six leaves only.
+* The plan's ``hit_memory``, ``hit_stage`` and ``hit_thread_first`` are not
+  nets of the release's netlist, since synthesis merged them into write
+  enables, so they are built from spares.
+* The change takes 37 logic cells, and 53 spare cells with 7 buffers, two
+  inverter pairs and 5 hold delay cells, against the plan's 25 to 45 gates.
+  The buffering and hold come from the weak spares and their fixed places.
+  The spares come from 9 clusters, and the farthest used spare is 48.8 um
+  from the logic that it joins, against the plan's 30 um.
+* 90 nets are routed, of which 13 are routed again whole rather than given
+  a branch (specification, section 17.4).
+
 The plan took the points below without a failing case that shows them to
-be needed or enough. They rest on its reasoning alone.
+be needed or enough. Each is given with what the runs showed of it.
 
 * A touched net keeps its e3 wires and only its new branches are routed,
-  with every shape on M5 and above kept.
-* The tie nets of ECO 3 are routed with every other wire held.
-* The project's own equivalence proof of e4 pairs the used spare flop with
-  the ``unmapped_q`` register of the patched RTL by a committed name map.
+  with every shape on M5 and above kept. This held for the 21 reused nets
+  that gained a branch. Thirteen nets were routed again whole, and the
+  frozen check of the layers M5, M6, M7, V4, V5 and V6 passed on an
+  earlier e4 made by the same method, not on the final one.
+* The tie nets of ECO 3 are routed with every other wire held. ECO 3's
+  held check found every one of the 57,130 start nets with the same pins
+  and wiring (ECO 3 run record, section 3).
+* The project's own equivalence proof of e4 pairs the used spare flops
+  with their registers of the patched RTL by a committed name map. It
+  passed on an earlier e4, and the final e4 is left to the
+  ``make signoff`` run.
 * The pin channel rule admits spares beside the macro input registers.
+  ECO 4 uses spares of three clusters in pin channel 0, but no fix at a
+  macro's inputs has been made, so the reason for the rule rests on
+  reasoning alone.

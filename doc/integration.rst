@@ -547,19 +547,20 @@ e4. The outline, the pins and their order, the supply straps, the cells of
 the clock tree and the placement of every cell of e2 stay as they are. The
 chip sees the changes below.
 
-* The block holds 736 spare cells in 46 clusters of 16, on a grid of about
+* The block holds 690 spare cells in 46 clusters of 15, on a grid of about
   20 um over the whole standard-cell area, the pin channels included. The
-  place of each cluster is given by the spare map of the run record
-  "ECO 3 spare cells". Every spare input is tied low by its cluster's tie
-  cell and every output is open, so an unused spare draws only leakage.
-  The spares are not counted in the block's placed instances.
+  place of each cluster is given by the spare map of the ECO 3 run record,
+  section 4. Every spare input is tied low by its cluster's tie cell and
+  every output is open, so an unused spare draws only leakage. The spares
+  are not counted in the block's placed instances.
 * A later metal-only fix uses the spares as ECO 4 does. Each mapped cell
   takes the nearest free spare of its kind, whose inputs are taken off its
-  cluster's tie net, and only new branches are routed, on M2 to M4. Each
-  cluster has one flop, which is not a scan flop, so a register made from
-  it is on no scan chain. After ECO 4, (figure from run e4) spares are in
-  use and (figure from run e4) are free, among them (figure from run e4)
-  flops.
+  cluster's tie net, and new wiring is on M2 to M4. A reused net gains a
+  branch on its own wire where it has a stretch long enough, and is routed
+  again whole where it has not, as is the tie net of every cluster used.
+  Each cluster has one flop, which is not a scan flop, so a register made
+  from it is on no scan chain. After ECO 4, 56 spares are in use (53 cells
+  and 3 flops) and 634 are free, among them 43 flops.
 * Software sees the change of ECO 4. A read or write of a word address
   that the register map does not list is answered with SLVERR, where
   release 1.2 answered OKAY. Drivers must expect SLVERR there, for example
@@ -570,23 +571,11 @@ chip sees the changes below.
   replace those of release 1.2. The LEF's pins and straps and the outline
   are those of release 1.0, and no port changes. The GDS, netlist, SPEF,
   Liberty files and plain SDC files are new.
-* The scan chains are those of release 1.2. The register that holds
-  ``UNMAPPED`` is on no chain.
-* Power for the chip's budget is (figure from run e4) at TT with the
-  workload, against 60.23 mW in release 1.2.
+* The scan chains are those of release 1.2. ECO 4's three registers, which
+  hold ``UNMAPPED`` and the registered address decode, are on no chain.
+* Power for the chip's budget at TT with the workload is given in the ECO 4
+  run record, section "Figures", against 60.23 mW in release 1.2.
 
-The worst slack of each interface in release 1.3 is given below, as in
-section 7.3, from the views check of e4 (functional mode).
-
-============== ================================ ================================
-Interface      Setup at SS, flat / model (ps)   Hold at FF, flat / model (ps)
-============== ================================ ================================
-``rq_*`` out   (figure from run e4)             (figure from run e4)
-``rq_*`` in    (figure from run e4)             (figure from run e4)
-``rc_*`` in    (figure from run e4)             (figure from run e4)
-``s_axil`` in  (figure from run e4)             (figure from run e4)
-``s_axil`` out (figure from run e4)             (figure from run e4)
-``ev_*`` in    (figure from run e4)             (figure from run e4)
-``ev_*`` out   (figure from run e4)             (figure from run e4)
-``scan_out``   (figure from run e4)             (figure from run e4)
-============== ================================ ================================
+The worst slack of each interface in release 1.3, from the views check of
+e4's hand-off views in functional mode, is given in the ECO 4 run record,
+section "Figures".
