@@ -43,6 +43,8 @@ r19   reset and credit RTL, make signoff      final     +87.7        0     +5.8 
 r20   fan-in placed after port registers      final     +116.3       0     +5.4         0          0     13481 um2, 58%
 e1    ECO 1 on r20: poisoned completions      final     +116.3       0     +5.5         n/r        0     13487 um2, 58%
 e2    ECO 2 on e1: SRAM clock gates           final     +116.3       0     +5.2         n/r        0     13495 um2, 58%
+e3    ECO 3 on e2: 690 spare cells            final     +116.3       0     +5.2         n/r        0     n/r
+e4    ECO 4 on e3: metal-only fix on spares   final     +110.1       0     +6.0         n/r        0     n/r
 ===== ======================================= ========= ============ ===== ============ ========== ===== ==================
 
 A dot means the run changed the routing only, so its timing and area are
@@ -55,7 +57,10 @@ descriptor memory from the same four macros. r16 to r20 give the sign-off
 command's slacks. r17's electrical group failed on the scan enable's
 slew, as its record says, and r18 passes it. e1 is ECO 1 on r20's routed
 database, which routes only the nets that it touched. e2 is ECO 2 on e1's
-routed database in the same way.
+routed database in the same way. e3 adds the spares to e2 and routes only
+their tie nets, with every other wire held, and e4 makes its change in
+metal alone on e3's spares; their area was not recorded, and the spares
+add 57.0 um2 of cells to e2's.
 
 2. Records
 ==========
@@ -81,5 +86,9 @@ routed database in the same way.
   figures.
 * ``eco2_sram_clock_gating.rst``: ECO 2 on e1, its gates and chain trims,
   schedule, power, attempts e2a and e2b and figures.
-* ``signoff_runs.rst``: the whole sign-off runs on r15, r18, r19, r20, e1
-  and e2.
+* ``eco3_spare_cells.rst``: ECO 3 on e2, the spare grid, clusters and map,
+  the held route of the tie nets, and figures.
+* ``eco4_metal_fix.rst``: ECO 4 on e3, the patch onto the spares, the
+  registered decode, wiring cuts and branches, attempts and figures.
+* ``signoff_runs.rst``: the whole sign-off runs on r15, r18, r19, r20, e1,
+  e2, e3 and e4.
