@@ -533,8 +533,10 @@ Interface      Setup at SS, flat / model (ps)   Hold at FF, flat / model (ps)
 ============== ================================ ================================
 
 Every row passed the views check. The ``rc_*`` inputs show 20.9 ps more
-setup slack than in release 1.1, with no change to their logic; the path
-behind that difference was not traced.
+setup slack than in release 1.1, with no change to their logic. Of that,
+17.5 ps comes from release 1.1's figure, taken on an e1 build that was
+replaced before sign-off, and 3.4 ps from ECO 2's clock tree (ECO 2 run
+record, section 10).
 
 13. Release 1.3
 ===============

@@ -364,3 +364,39 @@ pins keep their place on the trc_clk tree but not their e1 offsets (section
 scan flop and are not timed, as ``scan_en`` is a constant in both timed
 modes. The trim rules (which buffer comes out, when a tap moves, the 5 ps
 tolerance) are judgments from this one ECO.
+
+10. The rc_* figure of the views check
+======================================
+
+The hand-off views check showed the ``rc_*`` inputs' setup slack at SS in
+functional mode 20.9 ps higher on e2 (135.2 ps) than on e1 (114.3 ps), with
+no change to their logic. It was traced on e2, e3 and e4 after ECO 4, with
+the router's timer on each final database and the views check's plain SDC
+(scratch sessions; no project file changed). 17.5 ps of it is not ECO 2's:
+e1's views check ran at commit 24a9755 on an e1 build that was replaced
+when the patch script changed at commit 502536b, and the rebuild, which is
+the signed-off e1 and the start of ECO 2, gave four of ECO 1's timeout-scan
+cells faster flavours. The old worst path, ``rc_sop`` to
+``u_cpl_path.u_timeout_scan.waiting[2]``, then gained 27.2 ps, and the
+worst became ``rc_hdr[56]`` to ``u_cpl_path.offer_held`` at 131.7 ps.
+ECO 2 adds 3.4 ps on that path, whose data delay is unchanged.
+
+======================= ======================== ======================== ============
+Item (ps)               e1 as checked            e1 signed off            e2
+======================= ======================== ======================== ============
+Worst path              ``rc_sop`` to            ``rc_hdr[56]`` to        the same
+                        ``waiting[2]``           ``offer_held``
+Input budget            717.6                    717.6                    716.2
+Data path               314.5                    298.6                    298.6
+Capture clock           1209.7                   1208.9                   1211.0
+Slack                   114.3                    131.7                    135.2
+======================= ======================== ======================== ============
+
+Of ECO 2's 3.4 ps, 1.4 ps is the input budget, which follows the block's
+mean clock arrival, and 2.1 ps the later capture clock at ``offer_held``:
+the one-buffer chain of tag table RAM 1's read gate was tapped up onto
+the root net, so the root buffer drives seven loads for six, and two chain
+buffers on the trunk were sized. e3 (134.3 ps) and e4 (134.6 ps) have the
+same worst path. e1's checked views and its views report were not made
+again after the rebuild, so release 1.1's ``rc_*`` row in the integration
+notes is that of the replaced build.
