@@ -223,3 +223,44 @@ FF     82.5 ps  u_desc_ram_0.u_macro_high/clk    227 ps
 The other two pins over 60 ps at TT were ``u_tag_table_ram_2.u_macro/rclk``
 (83.5 ps) and ``u_cpl_path.u_tag_state_ram_0.u_macro/rclk`` (65.8 ps).
 The six sessions took 15 s in all.
+
+4. Spares and the metal-only fix
+================================
+
+The checks that ECOs 3 and 4 added or changed were run once each on an
+input that must fail, and failed. The table below gives the input and the
+line printed. The ECO 3 rows come from ``make eco3-checks`` on e3, whose
+``-bad`` targets plant the faults in copies; the ECO 4 rows from ``make
+eco4-checks`` on the final e4 of commit ee4564b and, for the patch and
+route scripts, from the attempts of the ECO 4 run record.
+
+======================== ================================================ ===================================================================
+Check                    Bad input                                        Output
+======================== ================================================ ===================================================================
+def_hold.py compare      e3's DEF with one start wire point moved         compare: FAIL: _000001_ differs from the start
+                         (``make eco3-held-check-bad``)
+scan_shift.py            e3's netlist with a spare flop renamed out of    scan: stray_00_flop (DFFHQNx1_ASAP7_75t_R) is a plain flop on no
+                         the pattern (``make eco3-scan-check-bad``)       chain and no spare
+scan_shift.py            e3's netlist with a spare flop's D off its tie   scan: spare flop spare_00_flop has D on no tie-low net
+                         net (``make eco3-scan-check-bad``)
+check_floorplan.py       e3's DEF with a channel spare renamed out of     check_floorplan: FAIL: pin channel at x 17.8 holds 1 cells of other
+                         the pattern (``make eco3-channel-check-bad``)    logic, such as stray_channel_cell
+scan_shift.py            e4's netlist without the register map            scan: spare flop spare_15_flop has CLK and D on no tie-low net
+                         (``make eco4-scan-check-bad``)
+eco4_proof.py            e4's final netlist with the decode registers'    proof: u_cfg_axil.unlisted_q$_DFF_P_: next state differs
+                         spares swapped in the map
+                         (``make eco4-proof-bad``)
+eco4_patch.py assign     a register map naming spare_00_flop, not the     eco4_patch: FAIL, the register map names spare_00_flop, but the
+                         nearest free spare flop                          nearest free spare flop is spare_17_flop
+eco4_wiring.py judge     a scratch route with a branch against another    judge: FAIL, 2 anchors to move
+                         net at two anchors (final e4, first try)
+eco4_wiring.py prepare   a 2-pin net cut at its only sink, first form     eco4_wiring prepare: FAIL: _030688_: the cut splits the wiring of
+                         of the connectivity test                         its kept pins
+eco4_finish.tcl          a splice whose branch shorted another net        [ERROR RCX-0577] 2 faults of the layout; no parasitics are kept.
+======================== ================================================ ===================================================================
+
+The eco4_wiring.py prepare row is the check's first form, which took each
+shape of a pin for a pin of its own; it was corrected to join a pin's
+shapes, and no failing input of the corrected form was kept. ECO 4's bench
+variants, eleven broken copies of the patched RTL, each fail a run of
+``make eco4-bench-bad``.
