@@ -573,9 +573,9 @@ def judge(options):
     plan = json.loads(Path(options.plan).read_text())
     base = {branch["name"]: net for net, branch in plan["branches"].items()}
     text = Path(options.drc).read_text()
-    found = re.findall(r"violation type: (\S+)\n\tsrcs: (.*?)\n\tbbox = (.*?)\n", text)
-    if text.strip() and not found:
-        raise DefError(f"{options.drc} holds no violation that could be read")
+    found = re.findall(r"violation type: ([^\n]+)\n\tsrcs: ([^\n]*)\n\tbbox = ([^\n]*)\n", text)
+    if len(found) != text.count("violation type:"):
+        raise DefError(f"{options.drc}: {text.count('violation type:') - len(found)} violations could not be read")
     cleared, kept, moved = 0, [], set()
     for kind, sources, box in found:
         nets = re.findall(r"net:(\S+)", sources)
