@@ -1666,6 +1666,6 @@ ECO 3's frozen check passes with the spares excepted by the pattern
 ``spare_*``. On an earlier e4 made by the same method, the frozen check of
 ECO 4's configuration passed the base layers and the layers M5, M6, M7,
 V4, V5 and V6. The whole sign-off run of ECO 3 under its own configuration
-gave (sign-off verdict), and that of ECO 4 under its own configuration
-gave (sign-off verdict). The run records of ECO 3 and ECO 4 give the
+gave SIGNOFF PASS, and that of ECO 4 under its own configuration gave
+SIGNOFF FAIL on one router fault, with every goal met (README, section 6). The run records of ECO 3 and ECO 4 give the
 layouts' figures and what was not checked.

@@ -71,3 +71,51 @@ requester_eco2,setup_slack_ns,0.116292
 requester_eco2,synth_cells,44355
 requester_eco2,timed_endpoints,52032
 requester_eco2,wire_length_um,455036
+requester_eco3,bench_completion_gbps,256
+requester_eco3,bench_cycles,6562
+requester_eco3,bench_event_alternate_share,1
+requester_eco3,bench_large_write_wait_cycles,38
+requester_eco3,bench_request_gbps,256
+requester_eco3,bench_toggle_alternate_request_gbps,128
+requester_eco3,bench_toggle_random_request_gbps,128.847
+requester_eco3,bench_two_threads_cfg_reset_request_gbps,256
+requester_eco3,bench_two_threads_read_request_gbps,256
+requester_eco3,bench_two_threads_request_gbps,256
+requester_eco3,bench_two_threads_two_groups_request_gbps,256
+requester_eco3,cell_area_um2,8589.44
+requester_eco3,core_area_um2,23343.2
+requester_eco3,die_area_um2,24149.2
+requester_eco3,excepted_endpoints,60
+requester_eco3,exceptions,15
+requester_eco3,hold_slack_ns,0.005235
+requester_eco3,max_delays_ns,1.8
+requester_eco3,period_ns,1
+requester_eco3,power_mw,60.2335
+requester_eco3,setup_slack_ns,0.116292
+requester_eco3,synth_cells,44355
+requester_eco3,timed_endpoints,52032
+requester_eco3,wire_length_um,455456
+requester_eco4,bench_completion_gbps,256
+requester_eco4,bench_cycles,6572
+requester_eco4,bench_event_alternate_share,1
+requester_eco4,bench_large_write_wait_cycles,38
+requester_eco4,bench_request_gbps,256
+requester_eco4,bench_toggle_alternate_request_gbps,128
+requester_eco4,bench_toggle_random_request_gbps,128.847
+requester_eco4,bench_two_threads_cfg_reset_request_gbps,256
+requester_eco4,bench_two_threads_read_request_gbps,256
+requester_eco4,bench_two_threads_request_gbps,256
+requester_eco4,bench_two_threads_two_groups_request_gbps,256
+requester_eco4,cell_area_um2,8589.44
+requester_eco4,core_area_um2,23343.2
+requester_eco4,die_area_um2,24149.2
+requester_eco4,excepted_endpoints,60
+requester_eco4,exceptions,15
+requester_eco4,hold_slack_ns,0.005994
+requester_eco4,max_delays_ns,1.8
+requester_eco4,period_ns,1
+requester_eco4,power_mw,60.2292
+requester_eco4,setup_slack_ns,0.110149
+requester_eco4,synth_cells,44357
+requester_eco4,timed_endpoints,52038
+requester_eco4,wire_length_um,456801

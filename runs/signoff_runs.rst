@@ -506,3 +506,65 @@ under which an open item fails. Nothing was open:
 The record check compared the run's 26 main figures with those recorded
 for ECO 2 and found each within its bound, and every goal of the ECO held.
 Commit 34a56ce is release 1.2.
+
+12. Ninth run, make signoff with ECOs 3 and 4, layouts r20 and e1 to e4
+=======================================================================
+
+``make signoff SIGNOFF_FLAGS=--record`` ran once from a clean clone of
+commit ee4564b, placed beside the locked limits. It rebuilt release 1.0,
+ECO 1 and ECO 2 as in the eighth run, then ECO 3 (spares, held route of the
+46 tie nets, splice, e3 to its GDS and views) and ECO 4 (patched copy, its
+synthesis and proof, the cone, mapping and assignment, the metal-only
+layout e4, its proof against the patched RTL and its views), and ran the
+sign-off command on all five configurations. The sign-off runs took from
+17:21 to 18:44.
+
+.. code-block:: text
+
+   splice: 46 nets take their new wiring, 57130 keep theirs
+   equiv eco4_synth: PASS
+   judge: 78 violations at anchors, which the splice clears; 7 others
+   judge: FAIL, 2 anchors to move
+   judge: 82 violations at anchors, which the splice clears; 0 others
+   splice: 69 new nets and 21 branches wired
+   equiv eco4_final: PASS
+   SIGNOFF PASS requester: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS requester_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS requester_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS requester_eco3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   FAIL  routing      5 of 6 items passed, 719 s
+           fail rules/Lef58CutSpacingTable/V3: 1 in .../requester_eco4/routing/violations.txt: _030786_ and net12572 at 52.551 30.228 um
+   PASS  frozen       13 of 13 items passed, 305 s
+   PASS  goals        13 of 13 items passed, 0 s
+   SIGNOFF FAIL requester_eco4 (not signed off): 28 passed; failed: routing; not applicable: antenna, rebuilt, levels, faults, record
+
+``record`` is not applicable with ``--record``, which wrote every
+configuration's figures into ``runs/signoff.csv`` of the clone, copied into
+the repository. The table below gives ECO 3's and ECO 4's figures.
+
+=========================== ============ ============
+Figure                      e3           e4
+=========================== ============ ============
+setup slack func SS, ns     0.1163       0.1101
+hold slack func FF, ns      0.0056       0.0062
+hold slack shift FF, ns     0.0052       0.0060
+cells added                 690          0
+cells removed, resized      0, 0         0, 0
+cells moved                 0            0
+nets rerouted               46           90
+power at TT, mW             60.23        60.23
+static IR drop, %           0.79         0.79
+router violations           0            1
+=========================== ============ ============
+
+The one fault of e4 is a V3 cut of ``net12572``'s branch beside a via of
+``_030786_``. The scratch route had reported it as ``Cut Spacing`` between
+``eco4_branch_12`` and ``_030786_``, and the judge of
+``scripts/eco4_wiring.py``, whose pattern took the violation type as one
+word, read no such line and passed the route. The judge now reads every
+type and fails when it reads fewer violations than the report holds. Run
+on that report it fails (``judge: FAIL, 1 anchors to move``), and e4 built
+with it at the next commit routes clean on its fourth try. The own checks
+of all five layouts ran after the sign-off runs in the same ``make
+signoff``; ``make eco4-checks`` had passed on the same e4 in the working
+tree before it. The release run of ECO 4 was not made.
