@@ -232,6 +232,13 @@ repeaters and flop buffers        final: setup +110.1 ps, hold +6.0 ps, slew wit
 9. Not checked
 ==============
 
+* The whole sign-off run of ee4564b failed ECO 4's routing check on one V3
+  cut spacing fault that the scratch route's judge had missed (table of
+  sign-off runs, section 12). The judge was mended and e4 rebuilt at the
+  next commit, where the scratch route took four tries; that e4 has not had
+  a whole sign-off run, and its anchors, and so the figures above, may
+  differ slightly from those of ee4564b.
+
 * The assignment's timing estimate is coarse; its settings
   (``scripts/eco4_patch.py``) were set from e4's extractions, and only the
   sign-off timing judges the result.
