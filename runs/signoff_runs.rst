@@ -566,5 +566,14 @@ type and fails when it reads fewer violations than the report holds. Run
 on that report it fails (``judge: FAIL, 1 anchors to move``), and e4 built
 with it at the next commit routes clean on its fourth try. The own checks
 of all five layouts ran after the sign-off runs in the same ``make
-signoff``; ``make eco4-checks`` had passed on the same e4 in the working
-tree before it. The release run of ECO 4 was not made.
+signoff`` and all passed, among them every ``-bad`` target of ECOs 3 and 4
+and ``make eco4-bench-bad`` (eleven variants caught). The whole run took
+132 minutes 59 seconds, and e3 and e4 came out byte for byte the same DEF
+as in the working tree (MD5 ``24e1168e`` and ``9eaed9b3``). The release
+run of ECO 4 was not made.
+
+The e4 rebuilt with the mended judge at commit 005c9ac was given the
+sign-off command's routing, frozen, equivalence, slack and electrical
+groups alone (``build/signoff_eco4_fix``): all five passed, with setup
++110.2 ps at SS and hold +5.73 ps, and no router fault. It has not had a
+whole run.
