@@ -1632,40 +1632,39 @@ The project's own checks of ECO 2 on e4 (gated clocks, FF    ``make eco4-checks`
 offsets, slew, pin channels)                                                          ``make eco4-ff-offsets-bad``
 ============================================================ ======================== ==============================================
 
-The function group run alone under ECO 4's configuration passed 12 of 12
-testbench runs and 24 of 24 gate-level simulations (the synthesized and
-final netlists, four starts each), with 99.06 % of lines and 97.72 % of
-branches covered, and 28 of 30 mutants and 19 of 20 control mutants
-caught. No drawn mutant fell in ECO 4's logic, so the eleven variants of
-``make eco4-bench-bad``, each of them caught, are ECO 4's own evidence that
-the testbench can fail. The surviving mutants are those listed for ECO 2
-(section 16.6). The own SMT proof fails with two spares swapped in the
-map. The equivalence proof passed on an earlier e4 made by the same
-method. On the final e4, that proof and the own checks of
-``make eco4-checks`` are left to the ``make signoff`` run.
+In the ``make signoff`` run of commit 48e42a0, the function group under
+ECO 4's configuration passed 12 of 12 testbench runs and 24 of 24
+gate-level simulations (the synthesized and final netlists, four starts
+each), with 99.06 % of lines and 97.72 % of branches covered, and 28 of 30
+mutants and 19 of 20 control mutants caught. No drawn mutant fell in ECO
+4's logic, so the eleven variants of ``make eco4-bench-bad``, each of them
+caught, are ECO 4's own evidence that the testbench can fail. The
+surviving mutants are those listed for ECO 2 (section 16.6). The own SMT
+proof fails with two spares swapped in the map. In the same run the
+equivalence proof of the final e4 against the patched RTL and the own
+checks of ``make eco4-checks`` passed.
 
-The sign-off figures of the two layouts are given below. Those of e3 come
-from the sign-off command's ``logic``, ``timing`` and ``layout`` groups,
-and those of e4 from its ``slack`` and ``electrical`` groups, each run
-alone. A group that was not run alone on the final e4 is marked so.
+The sign-off figures of the two layouts are given below, from that run.
 
 ===================== ============ ==================== ========================
 Figure                e2           e3                   e4
 ===================== ============ ==================== ========================
-cells_added                        690                  not run
-cells_moved                        0                    not run
-nets_rerouted                      46                   not run
-Setup at SS, func     +116.3 ps    +116.3 ps            +110.1 ps
+cells_added                        690                  0
+cells_moved                        0                    0
+nets_rerouted                      46                   90
+Setup at SS, func     +116.3 ps    +116.3 ps            +110.2 ps
 Hold at FF, func      +5.58 ps     +5.58 ps             +6.2 ps
-Hold at FF, shift     +5.24 ps     +5.24 ps             +6.0 ps
-Power at TT           60.23 mW     60.23 mW             ECO 4 run record
-Static IR drop, VDD   0.79 %       0.79 %               not run
+Hold at FF, shift     +5.24 ps     +5.24 ps             +5.7 ps
+Power at TT           60.23 mW     60.23 mW             60.23 mW
+Static IR drop, VDD   0.79 %       0.79 %               0.79 %
 ===================== ============ ==================== ========================
 
 ECO 3's frozen check passes with the spares excepted by the pattern
-``spare_*``. On an earlier e4 made by the same method, the frozen check of
-ECO 4's configuration passed the base layers and the layers M5, M6, M7,
-V4, V5 and V6. The whole sign-off run of ECO 3 under its own configuration
-gave SIGNOFF PASS, and that of ECO 4 under its own configuration gave
-SIGNOFF FAIL on one router fault, with every goal met (README, section 6). The run records of ECO 3 and ECO 4 give the
+``spare_*``, and ECO 4's passes the base layers and the layers M5, M6, M7,
+V4, V5 and V6 with the used spare flops excepted from the clock tree. In
+that run the sign-off command gave SIGNOFF PASS under ECO 3's
+configuration; under ECO 4's every check of the layout passed, and the
+verdict was SIGNOFF FAIL only on a pending row left from the run before,
+under which nothing failed any more. The row is removed at the commit that
+the release run of ECO 4 judges (README, section 2). The run records of ECO 3 and ECO 4 give the
 layouts' figures and what was not checked.

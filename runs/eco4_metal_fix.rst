@@ -40,12 +40,12 @@ splice          ``scripts/eco4_wiring.py        branches added to their nets, ne
                                                 extraction
 =============== =============================== ==================================================
 
-The figures below come from the layout of commit ee4564b (final DEF MD5
-``9eaed9b3``, netlist ``447a3bf4``), from the sign-off command's groups run
-alone on it (``slack`` and ``electrical``; ``function`` on an e4 of the
-same method a few commits earlier), and from the own proofs run on it. The
-whole sign-off of all five layouts is recorded in the table of sign-off
-runs.
+The figures below come from the layout of commit 48e42a0 (final DEF MD5
+``825ee0e9``, netlist ``447a3bf4``), from the whole sign-off run of all five
+layouts on it (table of sign-off runs, section 13) and from the own proofs
+run in it, unless a line names another layout. The layout of commit
+ee4564b (DEF ``9eaed9b3``, the same netlist) differs only in the anchors of
+the branches, which the mended judge moved (section 4).
 
 2. Logic of the patch
 =====================
@@ -138,10 +138,10 @@ The 90 nets of the scratch route are the goal's bound on rerouted nets:
 Nets                                                      Count
 ========================================================= =====
 new nets of the patch                                     56
-reused nets that gain a branch and keep their e3 wires    21
+reused nets that gain a branch and keep their e3 wires    20
 tie nets of used clusters, routed again in their cluster  9
 old next states of ``resp_q[1]`` and ``rdata_q[0]``       2
-reused nets with no stretch of wire to end a branch on    2
+reused nets with no stretch of wire to end a branch on    3
 ========================================================= =====
 
 A branch ends on a stretch of its own net's M2 to M4 wire, clear of vias
@@ -149,60 +149,83 @@ and joins, which the scratch DEF gives as a pin. A tie net's trunk runs
 over the pins that it ties, so a used pin is reached only once the tie net
 is routed again within its cluster, as 9 are. The old next-state nets of
 the two answer registers were cut back from the moved D pin, which left
-nothing of them to branch from, and ``net12594`` (a copy of ``op_start``)
-and ``net856`` (a copy of an ``access_word`` bit) had no stretch long
-enough. Those 13 lose their e3 wiring on M1 to M4 and have none on M5 or
-above. On the final layout the first try left 7 violations against other nets
-at 2 anchors, and the second, with those anchors moved, routed clean. The remaining router markers, 82 on the final
-layout, are a branch against its own net's held wire, which the splice
-makes one net.
+nothing of them to branch from, and ``net12594`` (a copy of ``op_start``),
+``net856`` (a copy of an ``access_word`` bit) and ``net11506`` (the output
+of a hold buffer) had no stretch long enough once the judge had moved
+their anchors. Those 14 lose their e3 wiring below M5 and had none on M5 or
+above (read from e3's final DEF). On the final layout the
+first try left 10 violations against other nets at 3 anchors, the second
+and third one each at one further anchor, and the fourth, the last that
+the stage allows, routed clean (``build/eco4/pnr/judge_*.log``). The
+remaining router markers of the scratch route, 72 on the final layout,
+are a branch against its own net's held wire, which the splice makes one
+net. On the layout of ee4564b the judge had passed the second try with a
+``Cut Spacing`` against another net that it did not read; that layout had
+69 new nets and 21 branches.
 
 5. Frozen layout and goals
 ==========================
 
-The sign-off frozen check on e4's method (logic group, an e4 of commit
-5ffe5fd) passed ports, pins, pin order, outline, base layers and clock
-tree with the used flops excepted, and the layers M5, M6, M7 and V4 to V6
-unchanged, with ``cells_added``, ``cells_removed``, ``cells_resized`` and
-``cells_moved`` all 0. The final layout's figures are those of the whole
-sign-off run.
+The sign-off frozen check of the whole run on the final e4 passed its 13
+items: ports, pins, pin order, outline, base layers and clock tree with
+the used flops excepted, and the layers M5, M6, M7 and V4 to V6 unchanged.
+The goals check passed its 13 items, with ``cells_added``,
+``cells_removed``, ``cells_resized`` and ``cells_moved`` all 0 and
+``nets_rerouted`` 90, the bound of section 4.
 
 6. Figures
 ==========
 
-Timing on the final e4, from the sign-off command's ``slack`` and
-``electrical`` groups (``build/signoff_eco4_slack12``), against e3:
+Timing on the final e4, from the whole sign-off run's ``slack`` and
+``electrical`` groups, against e3:
 
 ============ ================= ========================================== =========== ==========
 Check        Corner            Worst path on e4                           e4          e3
 ============ ================= ========================================== =========== ==========
-setup func   SS                ``access_word[8]`` to ``op_word[13]``      +110.1 ps   +116.3 ps
+setup func   SS                ``access_word[8]`` to ``op_word[13]``      +110.2 ps   +116.3 ps
 hold func    FF                ``s_axil_wdata[6]`` to ``access_wdata[6]`` +6.2 ps     +5.58 ps
-hold shift   FF                ``rc_data[10]`` to ``data0[10]``           +6.0 ps     +5.24 ps
+hold shift   FF                ``rc_data[10]`` to ``data0[10]``           +5.7 ps     +5.24 ps
 slew         SS                every pin within the limit                 pass        pass
 ============ ================= ========================================== =========== ==========
 
 The patched registers keep more than 100 ps of setup at SS (the router's
-timer on the final e4 at SS: ``resp_q[1]`` +335.9 ps, ``rdata_q[0]``
+timer on the e4 of ee4564b at SS, not read again on the final e4: ``resp_q[1]`` +335.9 ps, ``rdata_q[0]``
 +204.2 ps, ``ERROR_STATUS`` +125.8 ps, the decode registers over +1.2 ns). The setup paths that lost most are those that share a
 reused register's output, where the new branch loads it (``access_word[3]``
 to ``requester_id_q[5]`` went from about +118 ps to +102 ps).
 
-Power at TT and the interface slacks of the hand-off views are those of
-the whole sign-off run and of ``make eco4-checks`` in it.
+Power at TT with the workload is 60.23 mW in the whole run, as on e3. The
+worst slack of each interface in functional mode, from e4's hand-off
+Liberty models in the views check of ``make eco4-checks`` in the whole run
+(``build/eco4/checks/views/views.txt``; every row within its allowance of
+flat timing), in ps:
+
+========== ============ ============= =========== ============
+Interface  Setup in, SS Setup out, SS Hold in, FF Hold out, FF
+========== ============ ============= =========== ============
+``ev``     207.6        386.5         36.5        62.7
+``rc``     134.3        none          41.8        none
+``rq``     130.3        228.6         56.4        39.5
+``s_axil`` 446.4        336.2         6.1         138.2
+``scan``   none         159.1         none        61.3
+========== ============ ============= =========== ============
+
+``rc`` has no output and ``scan_in`` no timed path in functional mode,
+where scan is held off.
 
 7. Proofs and tests
 ===================
 
 * ``make eco4-proof``: the next states of the five registers that the
   patch drives, e4's final netlist against the resynthesized one, with the
-  spare flops named by the register map: all five proved on the final e4.
+  spare flops named by the register map: all five proved on the final e4
+  in the whole run.
   ``make eco4-proof-bad`` swaps the two decode registers' spares and fails.
 * ``make eco4-equiv``: eqcheck of e4's final netlist against the patched
-  RTL, with the spare flops renamed by the register map: passed on e4 of
-  commit 5ffe5fd; the final one is in the whole run.
-* The sign-off command's function group under ECO 4's configuration: bench
-  12/12, gate simulation 24/24 on the synthesized and final netlists,
+  RTL, with the spare flops renamed by the register map: passed on the
+  final e4 in the whole run (``equiv eco4_final: PASS``).
+* The sign-off command's function group under ECO 4's configuration, in the
+  whole run: bench 12/12, gate simulation 24/24 on the synthesized and final netlists,
   lines 99.06 %, branches 97.72 %, mutants 28/30 and 19/20. No drawn mutant
   fell in ECO 4's logic, so its seen-to-fail evidence is the eleven RTL
   variants of ``make eco4-bench-bad``, each caught.
@@ -226,7 +249,8 @@ registered decode                 one-cycle cones 3 to 5 gates; hold misses in s
 solver-proved, slack-chosen nets  a signature-matched reset copy refuted; loads moved to copies
                                   with headroom, isolation buffers, delay cells
 cones from the registers back     all setup over +100 ps, 1 to 6 slew misses on long wires
-repeaters and flop buffers        final: setup +110.1 ps, hold +6.0 ps, slew within the limit
+repeaters and flop buffers        setup +110.1 ps, hold +6.0 ps, slew within the limit
+judge reads every violation type  four tries; final: setup +110.2 ps, hold +5.7 ps, no fault
 ================================= ============================================================
 
 9. Not checked
@@ -234,10 +258,13 @@ repeaters and flop buffers        final: setup +110.1 ps, hold +6.0 ps, slew wit
 
 * The whole sign-off run of ee4564b failed ECO 4's routing check on one V3
   cut spacing fault that the scratch route's judge had missed (table of
-  sign-off runs, section 12). The judge was mended and e4 rebuilt at the
-  next commit, where the scratch route took four tries; that e4 has not had
-  a whole sign-off run, and its anchors, and so the figures above, may
-  differ slightly from those of ee4564b.
+  sign-off runs, section 12). The judge was mended at the next commit, and
+  the whole run of 48e42a0 found no router fault on e4 (section 13 of that
+  table).
+* The scratch route used all four of the tries that the stage allows
+  (``ECO4_ROUTE_TRIES`` in ``eco/eco4.mk``). The route repeats exactly at its
+  pinned thread count, but a later change to e3 or to the patch may need
+  more tries or anchors chosen another way.
 
 * The assignment's timing estimate is coarse; its settings
   (``scripts/eco4_patch.py``) were set from e4's extractions, and only the

@@ -111,11 +111,11 @@ requester_eco4,core_area_um2,23343.2
 requester_eco4,die_area_um2,24149.2
 requester_eco4,excepted_endpoints,60
 requester_eco4,exceptions,15
-requester_eco4,hold_slack_ns,0.005994
+requester_eco4,hold_slack_ns,0.005728
 requester_eco4,max_delays_ns,1.8
 requester_eco4,period_ns,1
-requester_eco4,power_mw,60.2292
-requester_eco4,setup_slack_ns,0.110149
+requester_eco4,power_mw,60.2295
+requester_eco4,setup_slack_ns,0.11021
 requester_eco4,synth_cells,44357
 requester_eco4,timed_endpoints,52038
-requester_eco4,wire_length_um,456801
+requester_eco4,wire_length_um,456810

@@ -577,3 +577,70 @@ sign-off command's routing, frozen, equivalence, slack and electrical
 groups alone (``build/signoff_eco4_fix``): all five passed, with setup
 +110.2 ps at SS and hold +5.73 ps, and no router fault. It has not had a
 whole run.
+
+13. Tenth run, make signoff with ECOs 3 and 4, layouts r20 and e1 to e4
+=======================================================================
+
+``make signoff SIGNOFF_FLAGS=--record`` ran once from a clean clone of
+commit 48e42a0, which holds the mended judge of commit 005c9ac, placed
+beside the locked limits. It rebuilt all five layouts as in the ninth run
+and ran the sign-off command on all five configurations, from 20:03 to
+21:24. ECO 4's scratch route took four tries, as in the working tree, and
+e4 came out byte for byte the DEF of the working tree's rebuild at 005c9ac
+(MD5 ``825ee0e9``), the one that had passed the routing group alone.
+
+.. code-block:: text
+
+   splice: 46 nets take their new wiring, 57130 keep theirs
+   equiv eco4_synth: PASS
+   judge: 82 violations at anchors, which the splice clears; 10 others
+   judge: FAIL, 3 anchors to move
+   judge: 79 violations at anchors, which the splice clears; 1 others
+   judge: FAIL, 1 anchors to move
+   judge: 73 violations at anchors, which the splice clears; 1 others
+   judge: FAIL, 1 anchors to move
+   judge: 72 violations at anchors, which the splice clears; 0 others
+   splice: 70 new nets and 20 branches wired
+   equiv eco4_final: PASS
+   SIGNOFF PASS requester: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS requester_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS requester_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS requester_eco3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  frozen       13 of 13 items passed, 264 s
+   PASS  equiv        6 of 6 items passed, 283 s
+   FAIL  routing      6 of 7 items passed, 436 s
+           fail pending/*: nothing fails under the pending row requester_eco4:routing: remove the row
+   PASS  goals        13 of 13 items passed, 0 s
+   SIGNOFF FAIL requester_eco4 (not signed off): 28 passed; failed: routing; not applicable: antenna, rebuilt, levels, faults, record
+
+Under ECO 4's configuration every check passed, the routing check's six
+items of the layout included, with no router fault (``router_violations``
+0). The one failed item is the sign-off command's rule that a pending row
+under which nothing fails must be removed: ``signoff/pending`` still
+listed the V3 fault of the ninth run. The row was removed at the next
+commit, and the release run (section 14) judged ECO 4 without it. The
+figures of r20, e1, e2 and e3 in ``runs/signoff.csv`` came out the same as
+in the ninth run; those of e4 changed with its new anchors:
+
+=========================== ============ ============ ============
+Figure                      e3           e4, ninth    e4, tenth
+=========================== ============ ============ ============
+setup slack func SS, ns     0.1163       0.1101       0.1102
+hold slack func FF, ns      0.0056       0.0062       0.0062
+hold slack shift FF, ns     0.0052       0.0060       0.0057
+cells added                 690          0            0
+cells removed, resized      0, 0         0, 0         0, 0
+cells moved                 0            0            0
+nets rerouted               46           90           90
+power at TT, mW             60.23        60.23        60.23
+static IR drop, %           0.79         0.79         0.79
+router violations           0            1            0
+=========================== ============ ============ ============
+
+The own checks of all five layouts ran after the sign-off runs in the same
+``make signoff`` and all passed, among them every ``-bad`` target of ECOs
+2, 3 and 4, ``make eco4-proof`` with the register map and ``make
+eco4-bench-bad`` (eleven variants caught). The only part of the run that
+failed was ``eco4-signoff-run``, on the pending row above. The whole run
+took 133 minutes 34 seconds, and its logs stay in the clone's build
+folder.
