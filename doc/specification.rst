@@ -1665,6 +1665,7 @@ V4, V5 and V6 with the used spare flops excepted from the clock tree. In
 that run the sign-off command gave SIGNOFF PASS under ECO 3's
 configuration; under ECO 4's every check of the layout passed, and the
 verdict was SIGNOFF FAIL only on a pending row left from the run before,
-under which nothing failed any more. The row is removed at the commit that
-the release run of ECO 4 judges (README, section 2). The run records of ECO 3 and ECO 4 give the
+under which nothing failed any more. With that row removed, the release
+run of ECO 4's configuration gave SIGNOFF PASS with nothing open, and
+release 1.3 is signed off (README, section 6). The run records of ECO 3 and ECO 4 give the
 layouts' figures and what was not checked.

@@ -312,7 +312,9 @@ constrained, sdc). The goals check was not run alone; the table of section
 ==============
 
 The whole sign-off run, with the bench, coverage, mutants, gate-level
-simulation and the DRC and LVS decks, was not made here. No spare was used
+simulation and the DRC and LVS decks, is not part of this record; it ran in
+the two ``make signoff`` runs of the table of sign-off runs (sections 12
+and 13), each with SIGNOFF PASS under ECO 3's configuration. No spare was used
 in a test fix, so the claim that the mix serves a metal-only fix rests on
 ECO 4. The own checks' clock and hold figures moved by up to 5 ps from
 e2's, with no change to a clock wire: e3's database is read from the

@@ -644,3 +644,33 @@ eco4-bench-bad`` (eleven variants caught). The only part of the run that
 failed was ``eco4-signoff-run``, on the pending row above. The whole run
 took 133 minutes 34 seconds, and its logs stay in the clone's build
 folder.
+
+14. Release run of ECO 4, layout e4
+===================================
+
+The release run of the sign-off command on ECO 4's configuration,
+``signoff run signoff/requester_eco4.toml --release``, ran in the same
+clean clone as the tenth run, beside the locked limits, after it was
+brought to commit 8d25424. Between 48e42a0 and 8d25424 only documents, run
+records and ``signoff/pending`` changed, the last of them removed, so the
+build of the tenth run stood for this commit. The run took 19 minutes 43
+seconds and applied the release bars, under which an open item fails.
+Nothing was open:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       13 of 13 items passed, 283 s
+   PASS  equiv        6 of 6 items passed, 476 s
+   PASS  routing      6 of 6 items passed, 728 s
+   PASS  power        5 of 5 items passed, 1070 s
+   PASS  mutants      2 of 2 items passed, 1084 s
+   PASS  ir           2 of 2 items passed, 1157 s
+   PASS  goals        13 of 13 items passed, 0 s
+   PASS  record       26 of 26 items passed, 0 s
+   figures: ... power_mw=60.23 ... setup_slack_ns=0.11021 hold_slack_ns=0.005728 ...
+   SIGNOFF PASS requester_eco4: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check compared the run's 26 main figures with those recorded
+for ECO 4 in the tenth run and found each within its bound, and every goal
+of the ECO held. Commit 8d25424 is release 1.3.
