@@ -26,6 +26,7 @@ include tools/tools.mk
 -include formal/eco2.mk
 -include eco/eco4.mk
 -include eco/eco4_bench.mk
+-include grade/grade.mk
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -148,10 +149,11 @@ cells-final: $(FINAL_NETLIST)
 CDC_TESTS   ?= resets_core resets_domains
 CDC_SEEDS   ?= 31 32 33 34
 CDC_PERCENT ?= 50
+CDC_PLUSARGS ?=
 CDC_DIR     := build/tb_reset/cdc
 CDC_CELLS   := $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020 \
                  OA_RVT_TT_201020,$(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_$(group).v)
-CDC_FILES   := $(MODEL_FILES) $(filter-out rtl/sync_bit.sv,$(RTL_FILES)) tb/cdc/sync_bit.sv $(CDC_CELLS) \
+CDC_FILES   := $(MODEL_FILES) $(filter-out %rtl/sync_bit.sv,$(RTL_FILES)) tb/cdc/sync_bit.sv $(CDC_CELLS) \
                $(filter %_pkg.sv,$(TB_FILES)) $(filter-out %_pkg.sv,$(TB_FILES))
 
 cdc-jitter:
@@ -160,7 +162,7 @@ cdc-jitter:
 	for test in $(CDC_TESTS); do \
 	  for seed in $(CDC_SEEDS); do \
 	    log=$(CDC_DIR)/$$test.$$seed.log; \
-	    $(SIM_RUN) requester_tb $(CDC_FILES) +test=$$test +seed=$$seed +jitter_percent=$(CDC_PERCENT) > $$log 2>&1; \
+	    $(SIM_RUN) requester_tb $(CDC_FILES) +test=$$test +seed=$$seed +jitter_percent=$(CDC_PERCENT) $(CDC_PLUSARGS) > $$log 2>&1; \
 	    status=$$?; \
 	    delayed=$$(awk '/^SYNC JITTER / { sum += $$(NF - 1) } END { print sum + 0 }' $$log); \
 	    if [ $$status = 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log && [ $$delayed -gt 0 ]; then \
@@ -177,15 +179,15 @@ cdc-jitter:
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# Every stage to GDS and the views, both ECOs included, then the sign-off
-# command on every configuration and the project's own checks on every
-# layout. Each part runs even if one before it failed, and the target fails
-# if any did.
+# Every stage to GDS and the views, the ECOs and the 1.2 GHz grade
+# included, then the sign-off command on every configuration and the
+# project's own checks on every layout. Each part runs even if one before
+# it failed, and the target fails if any did.
 SIGNOFF_BUILD  ?= $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)
-ECO_BUILD        = eco1-build eco2-build eco3-build eco4-build
-ECO_SIGNOFF_RUNS = eco1-signoff-run eco2-signoff-run eco3-signoff-run eco4-signoff-run
+ECO_BUILD        = eco1-build eco2-build eco3-build eco4-build grade-build
+ECO_SIGNOFF_RUNS = eco1-signoff-run eco2-signoff-run eco3-signoff-run eco4-signoff-run grade-signoff-run
 ECO_CHECKS       = eco1-checks eco2-checks eco2-proofs eco2-proofs-bad eco2-gate-test eco2-gate-test-bad eco3-checks \
-                   eco4-checks eco4-bench-bad
+                   eco4-checks eco4-bench-bad grade-checks
 
 signoff:
 	@mkdir -p build/checks

@@ -9,8 +9,17 @@ source /opt/signoff/sdc.tcl
 # Clocks
 # ---------------------------------------------------------------------------
 
-create_clock -name core_clk -period 1000 -waveform {0 500}  [get_ports core_clk]
-create_clock -name cfg_clk  -period 2000 -waveform {0 1000} [get_ports cfg_clk]
+# The core period is release 1.0's unless a speed grade sets
+# CORE_CLK_PERIOD_PS (833 for the 1.2 GHz grade). cfg_clk is core_clk divided
+# by two; trc_clk belongs to the trace memory controller and keeps its period.
+set core_period 1000
+if {[info exists ::env(CORE_CLK_PERIOD_PS)]} {
+  set core_period $::env(CORE_CLK_PERIOD_PS)
+}
+set cfg_period [expr {2 * $core_period}]
+
+create_clock -name core_clk -period $core_period -waveform [list 0 [expr {$core_period / 2.0}]] [get_ports core_clk]
+create_clock -name cfg_clk  -period $cfg_period  -waveform [list 0 $core_period] [get_ports cfg_clk]
 create_clock -name trc_clk  -period 1250 -waveform {0 625}  [get_ports trc_clk]
 
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
@@ -155,11 +164,12 @@ set core_scan_out  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] s
 set_input_delay  {*}$core_outside 0 $core_scan_in
 set_input_delay  {*}$cfg_outside  0 [get_ports {scan_in[14]}]
 set_input_delay  {*}$trc_outside  0 [get_ports {scan_in[15]}]
-set_output_delay {*}$core_outside -max 500 $core_scan_out
+set scan_out_budget [expr {$core_period / 2.0}]
+set_output_delay {*}$core_outside -max $scan_out_budget $core_scan_out
 set_output_delay {*}$core_outside -min 0   $core_scan_out
-set_output_delay {*}$cfg_outside  -max 500 [get_ports {scan_out[14]}]
+set_output_delay {*}$cfg_outside  -max $scan_out_budget [get_ports {scan_out[14]}]
 set_output_delay {*}$cfg_outside  -min 0   [get_ports {scan_out[14]}]
-set_output_delay {*}$trc_outside  -max 500 [get_ports {scan_out[15]}]
+set_output_delay {*}$trc_outside  -max $scan_out_budget [get_ports {scan_out[15]}]
 set_output_delay {*}$trc_outside  -min 0   [get_ports {scan_out[15]}]
 
 # With scan_en held low no scan flop samples its scan input, so the paths from

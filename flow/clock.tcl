@@ -68,6 +68,30 @@ proc scheduled_pins {schedule} {
   return $pins
 }
 
+# Where a scheduled pin's chain ends: the pin itself, or the clock input of
+# the clock gate that drives the pin alone and stands beside it, so that
+# the gate's delay is inside the scheduled path.
+proc macro_gate {iterm} {
+  set net [$iterm getNet]
+  if {[is_null $net]} {
+    return ""
+  }
+  set driver [net_driver_iterm $net]
+  if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]
+      || [llength [$net getITerms]] != 2} {
+    return ""
+  }
+  return [$driver getInst]
+}
+
+proc hang_iterm {iterm} {
+  set gate [macro_gate $iterm]
+  if {$gate eq ""} {
+    return $iterm
+  }
+  return [$gate findITerm CLK]
+}
+
 # ---------------------------------------------------------------------------
 # Arrivals
 # ---------------------------------------------------------------------------
@@ -244,17 +268,24 @@ proc check_macro_clocks {label {expected {}}} {
   set count 0
   dict for {pin source} [macro_clock_sources] {
     incr count
-    if {![dict exists $muxes $source]} {
-      lappend failed "$pin from $source"
-      stage_log "$label: macro clock $pin from $source, not a clock mux"
-      continue
-    }
     if {$expected ne {} && [dict get $expected $pin] ne $source} {
       lappend failed "$pin from $source"
       stage_log "$label: macro clock $pin from $source, was [dict get $expected $pin]"
       continue
     }
-    stage_log "$label: macro clock $pin on [dict get $muxes $source]"
+    # A pin behind its own clock gate: the gate's clock must reach the mux.
+    set gate [[ord::get_db_block] findInst $source]
+    set through ""
+    if {![is_null $gate] && [string match ICG* [[$gate getMaster] getName]]} {
+      set through " through $source"
+      set source [macro_clock_source [$gate findITerm CLK]]
+    }
+    if {![dict exists $muxes $source]} {
+      lappend failed "$pin from $source"
+      stage_log "$label: macro clock $pin$through from $source, not a clock mux"
+      continue
+    }
+    stage_log "$label: macro clock $pin$through on [dict get $muxes $source]"
   }
   if {$count == 0} {
     error "$label: no macro clock pins found"
@@ -272,7 +303,7 @@ proc check_macro_clocks {label {expected {}}} {
 # The chain buffers that feed a scheduled pin, last first.
 proc chain_buffers {iterm} {
   set chain {}
-  set net [$iterm getNet]
+  set net [[hang_iterm $iterm] getNet]
   while {![is_null $net] && [string match *_clock_* [$net getName]]} {
     set driver ""
     foreach other [$net getITerms] {
@@ -342,13 +373,14 @@ proc trim_pin {iterm target sizes delay_cell tolerance refresh name} {
     set error [best_size $buffer $iterm $target $sizes $refresh]
   }
   for {set added 0} {$added < 3 && $error < -$tolerance} {incr added} {
-    set box [$iterm getBBox]
-    insert_buffer -buffer_cell $delay_cell -load_pins [list [$iterm getName]] \
+    set end [hang_iterm $iterm]
+    set box [$end getBBox]
+    insert_buffer -buffer_cell $delay_cell -load_pins [list [$end getName]] \
       -location [list [dbu [$box xMin]] [dbu [$box yMin]]] -buffer_name ${name}_trim -net_name ${name}_clock_trim
     eval $refresh
     set trial [best_size [lindex [chain_buffers $iterm] 0] $iterm $target $sizes $refresh]
     if {abs($trial) >= abs($error)} {
-      remove_delay_buffer $iterm
+      remove_delay_buffer $end
       eval $refresh
       break
     }

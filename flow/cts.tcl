@@ -7,7 +7,12 @@ source [file join [file dirname [info script]] netlist.tcl]
 source [file join [file dirname [info script]] clock.tcl]
 read_scene_libraries
 
-read_db $pnr_dir/2_place.odb
+# The placed design, or with spares where a flow inserts them first
+if {[info exists ::env(CTS_START)] && $::env(CTS_START) ne ""} {
+  read_db $::env(CTS_START)
+} else {
+  read_db $pnr_dir/2_place.odb
+}
 define_timing_scenes {func} 0
 set_layout_rc
 set_dont_use $flow(dont_use)
@@ -19,15 +24,16 @@ set block [ord::get_db_block]
 # ---------------------------------------------------------------------------
 
 # The scheduled macro clock pins are disconnected while the register tree is
-# built, so that the tree balances the registers alone.
+# built, so that the tree balances the registers alone. Behind a clock gate
+# of its own, a pin keeps its gate and the gate's clock input comes off.
 set clock_sources [macro_clock_sources]
 set schedule [read_skew_schedule $::env(SKEW_SCHEDULE)]
 set hung {}
 foreach item [scheduled_pins $schedule] {
   lassign $item group name pin
-  set iterm [[$block findInst $name] findITerm $pin]
-  lappend hung [list $group $name $pin [[$iterm getNet] getName]]
-  $iterm disconnect
+  set end [hang_iterm [[$block findInst $name] findITerm $pin]]
+  lappend hung [list $group $name $pin [[$end getNet] getName]]
+  $end disconnect
 }
 stage_log "clock: [llength $hung] scheduled SRAM clock pins set aside"
 
@@ -130,7 +136,7 @@ proc iterm_centre {iterm} {
 }
 
 proc chain_length {x y iterm} {
-  lassign [iterm_centre $iterm] pin_x pin_y
+  lassign [iterm_centre [hang_iterm $iterm]] pin_x pin_y
   return [dbu [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
 }
 
@@ -139,7 +145,8 @@ proc chain_length {x y iterm} {
 proc build_chain {name node x y iterm} {
   global cts buffer_master
   set block [ord::get_db_block]
-  lassign [iterm_centre $iterm] pin_x pin_y
+  set end [hang_iterm $iterm]
+  lassign [iterm_centre $end] pin_x pin_y
   set length [chain_length $x $y $iterm]
   set count [expr {max(1, int(ceil($length / $cts(hang_repeater_distance))))}]
   set vertical [expr {$pin_y - $y}]
@@ -168,7 +175,7 @@ proc build_chain {name node x y iterm} {
     lappend chain $buffer $output
     set input $output
   }
-  $iterm connect $input
+  $end connect $input
   return $chain
 }
 
@@ -188,7 +195,7 @@ proc join_fence {inst} {
 }
 
 proc remove_chain {chain iterm} {
-  $iterm disconnect
+  [hang_iterm $iterm] disconnect
   foreach {buffer net} $chain {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $net

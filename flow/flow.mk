@@ -23,6 +23,11 @@ export PNR_DIR NETLIST FUNC_SDC SHIFT_SDC SKEW_SCHEDULE PLATFORM_DIR
 
 FLOW_COMMON = flow/load.tcl
 
+# The tree starts from the placed design, or from a stage that a flow puts
+# between them (the 1.2 GHz grade inserts its spares there).
+CTS_START_DB ?= $(PNR_DIR)/2_place.odb
+export CTS_START = $(filter-out $(PNR_DIR)/2_place.odb,$(CTS_START_DB))
+
 # Files that the rest of the build takes from the layout
 PLACED_DEF      = $(PNR_DIR)/2_place.def
 PLACED_NETLIST  = $(PNR_DIR)/2_place.v
@@ -38,11 +43,12 @@ FINAL_GDS       = $(PNR_DIR)/final.gds
 # A stage is redone when the content of its inputs changes, not their
 # dates. Its stamp holds the sums of its input files and of its own lines
 # of flow/settings.tcl, and changes only when they do.
-stage_settings = $(shell grep -E '^set (flow|$(1))[[:punct:]]' flow/settings.tcl)
+stage_settings = $(shell grep -hE '^set (flow|$(1))[[:punct:]]' flow/settings.tcl $(PNR_SETTINGS))
 
 FLOORPLAN_INPUTS = $(NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(FLOW_COMMON)
-PLACE_INPUTS     = $(PNR_DIR)/1_floorplan.odb $(FUNC_SDC) flow/place.tcl flow/scan.tcl flow/netlist.tcl $(FLOW_COMMON)
-CTS_INPUTS       = $(PNR_DIR)/2_place.odb $(FUNC_SDC) $(SKEW_SCHEDULE) flow/cts.tcl flow/clock.tcl flow/netlist.tcl $(FLOW_COMMON)
+PLACE_INPUTS     = $(PNR_DIR)/1_floorplan.odb $(FUNC_SDC) flow/place.tcl flow/scan.tcl flow/netlist.tcl flow/clock.tcl \
+                   $(FLOW_COMMON)
+CTS_INPUTS       = $(CTS_START_DB) $(FUNC_SDC) $(SKEW_SCHEDULE) flow/cts.tcl flow/clock.tcl flow/netlist.tcl $(FLOW_COMMON)
 GROUTE_INPUTS    = $(PNR_DIR)/3_cts.odb $(FUNC_SDC) $(SKEW_SCHEDULE) flow/groute.tcl flow/netlist.tcl flow/clock.tcl $(FLOW_COMMON)
 ROUTE_INPUTS     = $(PNR_DIR)/4_groute.odb $(FUNC_SDC) flow/route.tcl $(FLOW_COMMON)
 ECO_INPUTS       = $(PNR_DIR)/5_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(SKEW_SCHEDULE) flow/eco.tcl flow/clock.tcl flow/netlist.tcl $(FLOW_COMMON)
@@ -52,7 +58,7 @@ $(PNR_DIR)/1_floorplan.stamp: FORCE $(NETLIST)
 	@$(STAMP) $@ --text "$(call stage_settings,floorplan)" $(FLOORPLAN_INPUTS)
 $(PNR_DIR)/2_place.stamp: FORCE $(PNR_DIR)/1_floorplan.odb
 	@$(STAMP) $@ --text "$(call stage_settings,place)" $(PLACE_INPUTS)
-$(PNR_DIR)/3_cts.stamp: FORCE $(PNR_DIR)/2_place.odb
+$(PNR_DIR)/3_cts.stamp: FORCE $(CTS_START_DB)
 	@$(STAMP) $@ --text "$(call stage_settings,cts)" $(CTS_INPUTS)
 $(PNR_DIR)/4_groute.stamp: FORCE $(PNR_DIR)/3_cts.odb
 	@$(STAMP) $@ --text "$(call stage_settings,route)" $(GROUTE_INPUTS)
@@ -254,7 +260,7 @@ pnr-check-hold: $(CHECK_DIR)/clock_fast.csv
 	@$(PYTHON) scripts/check_hold_buffers.py --fast $<
 
 pnr-check-vt: $(FINAL_NETLIST)
-	@$(PYTHON) scripts/check_vt_mix.py $<
+	@$(PYTHON) scripts/check_vt_mix.py $< $(if $(VT_BUDGET),--budget $(VT_BUDGET))
 
 pnr-check-distances: $(CHECK_DIR)/macro_inputs.csv $(CHECK_DIR)/port_registers.csv
 	@$(PYTHON) scripts/check_distances.py --macro-inputs $(word 1,$^) --ports $(word 2,$^)

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] netlist.tcl]
+source [file join [file dirname [info script]] clock.tcl]
 read_scene_libraries
 
 read_db $pnr_dir/1_floorplan.odb
@@ -247,6 +248,103 @@ foreach blockage [$block getBlockages] {
 stage_log "macro inputs: $fenced cells fenced into $index pin channels"
 
 # ---------------------------------------------------------------------------
+# SRAM clock gates
+# ---------------------------------------------------------------------------
+
+# A clock gate that drives one macro clock pin alone stands beside the pin,
+# in the pin channel on the macro's pin edge, and is held there from now on:
+# it is set on the sites nearest the pin, a row further where another gate
+# stands, and the other cells are legalized around it.
+proc channel_group_at {x y} {
+  foreach group [[ord::get_db_block] getGroups] {
+    set region [$group getRegion]
+    if {[is_null $region]} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        return $group
+      }
+    }
+  }
+  return ""
+}
+
+# The row and site nearest a point, on a row whose span there holds no gate
+# placed before; returns x, y and the row's orientation.
+proc gate_site {x y width placed} {
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set snapped [expr {[$box xMin] + round(double($x - [$box xMin]) / $site) * $site}]
+    if {$snapped < [$box xMin] || $snapped + $width > [$box xMax]} {
+      continue
+    }
+    set free 1
+    foreach other [concat $placed $::fixed_cells] {
+      set other_box [$other getBBox]
+      if {[$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin] && [$other_box xMin] < $snapped + $width
+          && [$other_box xMax] > $snapped} {
+        set free 0
+      }
+    }
+    set distance [expr {abs([$box yMin] - $y)}]
+    if {$free && ($best eq "" || $distance < $best_distance)} {
+      set best [list $snapped [$box yMin] [$row getOrient]]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set fixed_cells {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst isFixed]} {
+    lappend fixed_cells $inst
+  }
+}
+set macro_gates {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$macro getITerms] {
+    if {[[$iterm getMTerm] getName] ni $clock_pins} {
+      continue
+    }
+    set gate [macro_gate $iterm]
+    if {$gate eq ""} {
+      continue
+    }
+    set master [$gate getMaster]
+    set pin_box [$iterm getBBox]
+    set macro_box [$macro getBBox]
+    set gap [um 0.6]
+    if {[$pin_box xMin] >= [$macro_box xMax] - [um 0.1]} {
+      set x [expr {[$macro_box xMax] + $gap}]
+    } else {
+      set x [expr {[$macro_box xMin] - $gap - [$master getWidth]}]
+    }
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - [$master getHeight] / 2}]
+    set spot [gate_site $x $y [$master getWidth] $macro_gates]
+    lassign $spot x y orient
+    $gate setOrient $orient
+    $gate setLocation $x $y
+    $gate setPlacementStatus FIRM
+    set group [channel_group_at [expr {$x + [$master getWidth] / 2}] $y]
+    if {$group eq ""} {
+      error "[$gate getName] beside [$iterm getName] lies in no pin channel"
+    }
+    if {[is_null [$gate getGroup]]} {
+      $group addInst $gate
+    }
+    lappend macro_gates $gate
+  }
+}
+stage_log "macro clocks: [llength $macro_gates] clock gates moved beside their macro clock pins"
+
+# ---------------------------------------------------------------------------
 # Design repair
 # ---------------------------------------------------------------------------
 
@@ -255,6 +353,18 @@ repair_electrical
 stage_log "fences: [evict_from_fences] cells moved out of the pin channels"
 detailed_placement
 check_placement
+foreach gate $macro_gates {
+  set iterm ""
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$load getInst] ne $gate} {
+      set iterm $load
+    }
+  }
+  lassign [$gate getLocation] x y
+  set pin [$iterm getBBox]
+  stage_log [format "macro clocks: %s at %.3f %.3f, %.2f um from %s" [$gate getName] [dbu $x] [dbu $y] \
+    [dbu [expr {abs([$pin xMin] - $x) + abs([$pin yMin] - $y)}]] [$iterm getName]]
+}
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -22,7 +22,13 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 def main():
     parser = argparse.ArgumentParser(description="SLVT share of a netlist's instances")
     parser.add_argument("netlist")
+    parser.add_argument("--budget", type=float, default=SLVT_LIMIT_PCT,
+                        help="the layout's own SLVT budget in percent, at most the limit")
     options = parser.parse_args()
+    if not 0.0 < options.budget <= SLVT_LIMIT_PCT:
+        print(f"check_vt_mix: FAIL: budget {options.budget}% is not within the limit of {SLVT_LIMIT_PCT:.0f}%")
+        return 1
+    budget = options.budget
     path = Path(options.netlist)
     if not path.is_file():
         print(f"check_vt_mix: FAIL: missing {path}")
@@ -41,10 +47,10 @@ def main():
         return 1
     shares = {vt: 100.0 * counts[vt] / total for vt in ("R", "L", "SL")}
     print(f"instances {total}: RVT {counts['R']} ({shares['R']:.1f}%), LVT {counts['L']} ({shares['L']:.1f}%), "
-          f"SLVT {counts['SL']} ({shares['SL']:.1f}%) against {SLVT_LIMIT_PCT:.0f}%"
+          f"SLVT {counts['SL']} ({shares['SL']:.1f}%) against {budget:g}%"
           + (f", {spares} spares ({pattern}) among them" if spares else ""))
-    if shares["SL"] > SLVT_LIMIT_PCT:
-        print("check_vt_mix: FAIL: SLVT share over the limit")
+    if shares["SL"] > budget:
+        print("check_vt_mix: FAIL: SLVT share over the " + ("limit" if budget == SLVT_LIMIT_PCT else "budget"))
         return 1
     print("check_vt_mix: PASS")
     return 0
