@@ -3,9 +3,10 @@
 # ===========================================================================
 
 # Words are NAME=VALUE: out (folder), threads, flavours (Vt list), keep
-# (units keeps each module apart, for the count by unit) and any parameter
-# of the top in capitals. Run from the repository root.
-array set setting {out build/synth threads 1 flavours {RVT LVT} keep none}
+# (units keeps each module apart, for the count by unit), effort (the
+# mapping effort, default the tool's) and any parameter of the top in
+# capitals. Run from the repository root.
+array set setting {out build/synth threads 1 flavours {RVT LVT} keep none effort default}
 set parameters {}
 foreach word $argv {
   lassign [split $word =] name value
@@ -108,10 +109,14 @@ if {[llength $clock_gates]} {
 # ---------------------------------------------------------------------------
 
 file mkdir $out_dir
+set effort {}
+if {$setting(effort) ne "default"} {
+  set effort [list -effort $setting(effort)]
+}
 if {$setting(keep) eq "units"} {
-  synthesize
+  synthesize {*}$effort
 } else {
-  synthesize -stages $out_dir/stages
+  synthesize {*}$effort -stages $out_dir/stages
 }
 
 write_netlist $out_dir/requester.v

@@ -209,3 +209,50 @@ build/equiv/eco4_final/pass: build/eco4/pnr/final.v $(ECO4_SYNTH_NETLIST) eco/ec
   tools/equiv.yaml tools/drop_ports.py scripts/rename_instances.py
 	@EQUIV_LIBS="$(call slow_libs,RVT LVT SLVT) $(MACRO_LIBS)" $(EQUIV_ENV) RTL_FILES="$(ECO4_RTL_FILES)" \
 	  NAME_MAP=eco/eco4/register_map.csv tools/equiv.sh eco4_final build/eco4/pnr/final.v $(ECO4_SYNTH_DIR)/stages 1
+
+# ---------------------------------------------------------------------------
+# 1.2 GHz grade
+# ---------------------------------------------------------------------------
+
+# The grade's copy (grade/grade.mk) is synthesized by the same script at
+# the grade's core period, with SLVT allowed beside RVT and LVT and the
+# highest mapping effort, which gives the smallest netlist at this clock.
+GRADE_SYNTH_DIR      := build/g1200/synth
+GRADE_SYNTH_NETLIST  := $(GRADE_SYNTH_DIR)/requester.v
+GRADE_SYNTH_FLAVOURS := RVT LVT SLVT
+GRADE_SYNTH_EFFORT   := max
+GRADE_RTL_FILES       = $(sort $(wildcard build/g1200/src/rtl/*.sv))
+GRADE_SYNTH_SETTINGS  = $(shell gatesyn --version) flavours=$(GRADE_SYNTH_FLAVOURS) effort=$(GRADE_SYNTH_EFFORT) \
+                        period=$(GRADE_PERIOD_PS) $(SYNTH_PARAMETERS)
+
+$(GRADE_SYNTH_DIR)/synth.stamp: FORCE build/g1200/src/design.json
+	@mkdir -p $(@D)
+	@$(STAMP) $@ --text "$(GRADE_SYNTH_SETTINGS)" tools/synth.tcl constraints/func.sdc build/g1200/src/rtl/*.sv
+
+$(GRADE_SYNTH_NETLIST): $(GRADE_SYNTH_DIR)/synth.stamp
+	@rm -f $@
+	@mkdir -p build/g1200/src/constraints
+	@cp constraints/func.sdc build/g1200/src/constraints/func.sdc
+	@echo "synthesis of the 1.2 GHz grade: $(GRADE_SYNTH_FLAVOURS), effort $(GRADE_SYNTH_EFFORT), $(SYNTH_JOBS) threads"
+	@cd build/g1200/src && CORE_CLK_PERIOD_PS=$(GRADE_PERIOD_PS) gatesyn --run-record $(CURDIR)/$(GRADE_SYNTH_DIR)/run.json \
+	    $(CURDIR)/tools/synth.tcl out=$(CURDIR)/$(GRADE_SYNTH_DIR) threads=$(SYNTH_JOBS) \
+	    flavours="$(GRADE_SYNTH_FLAVOURS)" effort=$(GRADE_SYNTH_EFFORT) $(SYNTH_PARAMETERS) \
+	    > $(CURDIR)/$(GRADE_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(CURDIR)/$(GRADE_SYNTH_DIR)/synth.log; echo "synthesis of the grade: FAIL"; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001" $(GRADE_SYNTH_DIR)/synth.log | sed 's/^Note: //'
+
+# The grade's RTL against its synthesized netlist
+build/equiv/g1200_synth/pass: $(GRADE_SYNTH_NETLIST) tools/equiv.sh tools/equiv.yaml
+	@EQUIV_LIBS="$(call slow_libs,$(GRADE_SYNTH_FLAVOURS)) $(MACRO_LIBS)" $(EQUIV_ENV) RTL_FILES="$(GRADE_RTL_FILES)" \
+	  tools/equiv.sh g1200_synth $(GRADE_SYNTH_NETLIST) $(GRADE_SYNTH_DIR)/stages 0
+
+# The grade's placed and final netlists against its RTL, scan held off
+build/equiv/g1200_place/pass: build/g1200/pnr/2_place.v $(GRADE_SYNTH_NETLIST) tools/equiv.sh tools/equiv.yaml \
+  tools/drop_ports.py
+	@EQUIV_LIBS="$(call slow_libs,RVT LVT SLVT) $(MACRO_LIBS)" $(EQUIV_ENV) RTL_FILES="$(GRADE_RTL_FILES)" \
+	  tools/equiv.sh g1200_place build/g1200/pnr/2_place.v $(GRADE_SYNTH_DIR)/stages 1
+
+build/equiv/g1200_final/pass: build/g1200/pnr/final.v $(GRADE_SYNTH_NETLIST) tools/equiv.sh tools/equiv.yaml \
+  tools/drop_ports.py
+	@EQUIV_LIBS="$(call slow_libs,RVT LVT SLVT) $(MACRO_LIBS)" $(EQUIV_ENV) RTL_FILES="$(GRADE_RTL_FILES)" \
+	  tools/equiv.sh g1200_final build/g1200/pnr/final.v $(GRADE_SYNTH_DIR)/stages 1
