@@ -527,9 +527,9 @@ E4-5  An unaligned address of a listed register is minor    The rule stated on t
       reads ``ID``, with SLVERR.
 ===== ============================================ ======== ============================================ ============================================
 
-The runs of e3 and e4 gave the results below. The sign-off figures in them
-come from the sign-off command's groups run alone (``logic`` on e3, the
-``slack``, ``electrical`` and ``function`` groups on e4).
+The runs of e3 and e4 gave the results below. The sign-off figures of e3
+come from the sign-off command's ``logic`` group run alone, and those of e4
+from the whole sign-off run on the final e4 (ECO 4 run record, section 1).
 
 ===== ==========================================================================================
 Case  Result
@@ -542,8 +542,8 @@ E4-1  ``UNMAPPED`` is set at ``op_start``. The testbench run ``unlisted_resets``
 E4-2  The flop of ``ERROR_STATUS`` is clocked from ``clknet_leaf_146__013049_`` (37
       registers), which is ungated and unscheduled and is reached from the test clock
       multiplexer through buffers alone. Every leaf taken keeps 10 ps of hold at FF in both
-      modes. The gate-level testbench on e4 passes, and hold at FF is met with +6.2 ps in
-      functional and +6.0 ps in shift mode.
+      modes. The gate-level testbench on e4 passes, and hold at FF is met with +6.18 ps in
+      functional and +5.73 ps in shift mode.
 E4-3  The figures are corrected to 690 spares. ECO 4 uses 37 logic cells, 53 cells with
       buffering and hold, and 3 flops, from 9 clusters.
 E4-4  The exception is written for three non-scan flops. The scan shift check on e4 lists them
@@ -571,24 +571,30 @@ ECO 4 as laid out differs from the plan in the ways below.
   The buffering and hold come from the weak spares and their fixed places.
   The spares come from 9 clusters, and the farthest used spare is 48.8 um
   from the logic that it joins, against the plan's 30 um.
-* 90 nets are routed, of which 13 are routed again whole rather than given
-  a branch (specification, section 17.4).
+* 90 nets are routed. Fourteen of them lose their e3 wiring below M5 and
+  are routed again whole: the nine tie nets of used clusters, within their
+  clusters, the two old next-state nets that the patch cuts, and three
+  reused nets with no stretch of wire to end a branch on. The other 20
+  reused nets keep their e3 wires and gain a branch (ECO 4 run record,
+  section 4).
 
 The plan took the points below without a failing case that shows them to
 be needed or enough. Each is given with what the runs showed of it.
 
 * A touched net keeps its e3 wires and only its new branches are routed,
-  with every shape on M5 and above kept. This held for the 21 reused nets
-  that gained a branch. Thirteen nets were routed again whole, and the
-  frozen check of the layers M5, M6, M7, V4, V5 and V6 passed on an
-  earlier e4 made by the same method, not on the final one.
+  with every shape on M5 and above kept. This held for the 20 reused nets
+  that gained a branch. The 14 nets that lost their e3 wiring had none on
+  M5 or above. The sign-off's frozen check, with the layers M5, M6, M7, V4,
+  V5 and V6 unchanged, passed on the final e4 in the whole sign-off run
+  (ECO 4 run record, section 5).
 * The tie nets of ECO 3 are routed with every other wire held. ECO 3's
   held check found every one of the 57,130 start nets with the same pins
   and wiring (ECO 3 run record, section 3).
 * The project's own equivalence proof of e4 pairs the used spare flops
   with their registers of the patched RTL by a committed name map. It
-  passed on an earlier e4, and the final e4 is left to the
-  ``make signoff`` run.
+  passed on the final e4 in the whole sign-off run, and so did the proof
+  of the next states of the five registers that the patch drives (ECO 4
+  run record, section 7).
 * The pin channel rule admits spares beside the macro input registers.
   ECO 4 uses spares of three clusters in pin channel 0, but no fix at a
   macro's inputs has been made, so the reason for the rule rests on

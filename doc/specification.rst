@@ -1557,7 +1557,7 @@ nets of its scratch route. They are listed below.
 Nets                                                         Count
 ============================================================ =====
 New nets of the patch                                        56
-Reused nets that gain a branch on M2 to M4, ending on a      21
+Reused nets that gain a branch on M2 to M4, ending on a      20
 stretch of the net's own wire, with their e3 wires kept
 Tie nets of used clusters, routed again whole within their   9
 cluster, because the tie trunk runs over the pins that it
@@ -1565,20 +1565,20 @@ ties and a used pin can only be freed so
 Old next-state nets of ``resp_q[1]`` and ``rdata_q[0]``,     2
 cut back from the moved D pin and routed again, since none
 of their wiring was left to branch from
-Reused nets with no stretch of M2 to M4 wire long enough to  2
+Reused nets with no stretch of M2 to M4 wire long enough to  3
 end a branch on, routed again whole (``net12594``, a copy
-of ``op_start``, and ``net856``, a copy of an
-``access_word`` bit)
+of ``op_start``, ``net856``, a copy of an ``access_word``
+bit, and ``net11506``, the output of a hold buffer)
 Total                                                        90
 ============================================================ =====
 
-On the final e4 the worst setup slack at SS is +110.1 ps in functional
-mode, and the worst hold slack at FF is +6.2 ps in functional and +6.0 ps
-in shift mode, with slew within the limit. The D pins of ``resp_q[1]``,
-``rdata_q[0]`` and ``unmapped_q`` each keep more than 100 ps of setup
-slack at SS. These figures come from the sign-off command's ``slack`` and
-``electrical`` groups run alone on the final e4. Power at TT and the
-cells' places are given in the ECO 4 run record.
+On the final e4 the worst setup slack at SS is +110.2 ps in functional
+mode, and the worst hold slack at FF is +6.18 ps in functional
+and +5.73 ps in shift mode, with slew within the limit. The D pins of
+``resp_q[1]``, ``rdata_q[0]`` and ``unmapped_q`` each keep more than 100 ps
+of setup slack at SS. These figures come from the ``slack`` and
+``electrical`` groups of the whole sign-off run on the final e4. Power at
+TT and the cells' places are given in the ECO 4 run record.
 
 17.5 Test
 ---------

@@ -221,9 +221,9 @@ where scan is held off.
   spare flops named by the register map: all five proved on the final e4
   in the whole run.
   ``make eco4-proof-bad`` swaps the two decode registers' spares and fails.
-* ``make eco4-equiv``: eqcheck of e4's final netlist against the patched
-  RTL, with the spare flops renamed by the register map: passed on the
-  final e4 in the whole run (``equiv eco4_final: PASS``).
+* ``make eco4-equiv``: equivalence of e4's final netlist against the
+  patched RTL, with the spare flops renamed by the register map: passed on
+  the final e4 in the whole run (``equiv eco4_final: PASS``).
 * The sign-off command's function group under ECO 4's configuration, in the
   whole run: bench 12/12, gate simulation 24/24 on the synthesized and final netlists,
   lines 99.06 %, branches 97.72 %, mutants 28/30 and 19/20. No drawn mutant
