@@ -122,8 +122,13 @@ proc write_stage {name} {
 # Both modes hold scan_en constant, and the timer computes no slew behind a
 # constant pin, so the repair would leave the scan enable tree unsized. The
 # case is lifted while the repair runs, and the SDCs are read again after it.
+# flow(repair_case_ports), where set, names every such port.
 proc repair_electrical {} {
   global flow defined_scenes
+  set case_ports $flow(scan_enable_port)
+  if {[info exists flow(repair_case_ports)]} {
+    set case_ports $flow(repair_case_ports)
+  }
   set modes {}
   foreach scene $defined_scenes {
     set mode [lindex [split $scene _] 0]
@@ -133,7 +138,9 @@ proc repair_electrical {} {
   }
   foreach mode $modes {
     set_mode $mode
-    unset_case_analysis [get_ports $flow(scan_enable_port)]
+    foreach port $case_ports {
+      unset_case_analysis [get_ports $port]
+    }
   }
   repair_design -slew_margin $flow(slew_margin) -cap_margin $flow(cap_margin)
   define_timing_scenes $modes $::clock_tree_built

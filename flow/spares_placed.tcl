@@ -4,7 +4,8 @@
 
 # The clusters of flow/spares.tcl go in after placement: each cell on the
 # nearest free sites to its grid point, fixed, with every input on its
-# cluster's tie-low net. The tree and the repairs then work around them.
+# cluster's tie-low net, which the repairs may not touch. The tree and the
+# repairs then work around them.
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] spares.tcl]
@@ -207,6 +208,8 @@ foreach row $clusters {
     }
     lappend added $inst
   }
+  # The repairs that follow would give each tied pin a tie cell of its own.
+  $tie_net setDoNotTouch 1
 }
 global_connect
 check_placement
