@@ -208,3 +208,11 @@ grade-build: grade-src grade-synth grade-equiv-synth grade-layout grade-equiv-pl
 
 grade-signoff-run:
 	signoff run signoff/requester_1200.toml $(SIGNOFF_FLAGS)
+
+# CI: the grade through global placement, with the gate on the placed design
+# and the floorplan and scan targets
+.PHONY: grade-ci-flow grade-layout-check
+grade-ci-flow: grade-synth
+	+@$(GRADE_MAKE) ci-flow
+grade-layout-check: grade-place
+	+@$(GRADE_MAKE) layout-check
