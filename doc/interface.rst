@@ -832,3 +832,72 @@ Core reset during an unlisted access  SLVERR, and ``UNMAPPED`` is clear
 Set and clear of ``UNMAPPED``         They never meet, because one access is
                                       handled at a time
 ===================================== ===========================================
+
+16. Revision for the 1.2 GHz grade
+==================================
+
+Release 2.0 is a second speed grade of release 1.3, synthesized and laid
+out again for a 1.2 GHz core clock. Its function is release 1.3's, that of
+release 1.0 with ECOs 1, 2 and 4. Sections 1 to 15 describe releases 1.0
+to 1.3 and stand unchanged for them. In release 2.0 they hold as written for
+release 1.3, with the clocks of 16.1, the throughput of 16.2 and the reset
+length of 16.3. The ports, registers, formats and the outcomes of sections
+12 and 15.4 are those of release 1.3.
+
+16.1 Clocks
+-----------
+
+The grade's clocks are listed below. Each keeps its port and its relation
+to the others from 2.1.
+
+============== ========== ========== ==========================================
+Clock          Frequency  Period     Relation
+============== ========== ========== ==========================================
+``core_clk``   1.2 GHz    833 ps     .
+``cfg_clk``    600 MHz    1,666 ps   ``core_clk`` / 2, rising edges aligned
+``trc_clk``    800 MHz    1,250 ps   Asynchronous, as in release 1.3
+``scan_clk``   100 MHz    10 ns      As in release 1.3
+============== ========== ========== ==========================================
+
+Every figure given in cycles holds as written. Times that follow from
+``core_clk`` cycles shrink with its period, so the quarantine after a core
+reset (6.5) lasts 5.2 to 6.1 ms at the reset value of ``TIMEOUT``.
+
+16.2 Throughput
+---------------
+
+The block checks a completion beat on ``rc_*`` every cycle. With two or
+more runnable threads and enough credits and tags, it also offers a request
+beat on ``rq_*`` every cycle (9). That is one 256-bit beat a cycle each way,
+307.2 Gb/s at 1.2 GHz.
+
+16.3 Minimum reset length
+-------------------------
+
+Each reset must be held low for at least 40 ``core_clk`` periods (33.3 ns),
+which is 40 ``core_clk``, 20 ``cfg_clk`` and 26 ``trc_clk`` cycles (26.7).
+This length replaces the 40 ns of 11.2 in release 2.0, also for the rule of
+2.1 on ``test_mode``. At 1.0 GHz, 11.2 still holds as written.
+
+The length is set by the same chains as at 1.0 GHz. A reset clears its own
+domain at the first edge after it is asserted. Another domain learns of it
+through two synchronizer stages, plus one cycle for phase, and acts on it
+at the next edge. The chains are listed below at the grade's clocks.
+
+============== ===================================================== ======= =========
+Reset          Domain and logic that must see it                     Cycles  Time
+============== ===================================================== ======= =========
+``core_rst_n`` ``core_clk``, every core register                     1       0.83 ns
+               ``cfg_clk``, the answer to a pending AXI4-Lite access 3 + 1   6.66 ns
+               ``trc_clk``, read side of the event FIFO              3 + 1   5.00 ns
+``cfg_rst_n``  ``cfg_clk``, the AXI4-Lite slave                      1       1.67 ns
+               ``core_clk``, the core side of an access              3 + 1   3.33 ns
+``trc_rst_n``  ``trc_clk``, ``ev_*`` and the event FIFO's read side  1       1.25 ns
+               ``core_clk``, write side of the event FIFO            3 + 1   3.33 ns
+============== ===================================================== ======= =========
+
+The longest chain is a core reset seen on ``cfg_clk``, where a pending
+access must be answered with SLVERR. It takes 4 ``cfg_clk`` cycles, and
+33.3 ns is five times that, the margin that 40 ns gives over the same
+chain's 8 ns at 1.0 GHz. Each port accepts transfers again at most 8 cycles
+of its own clock after its reset input rises, as in 11.2.
