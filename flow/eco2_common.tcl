@@ -282,8 +282,9 @@ proc gate_targets {gates schedule start_offsets} {
 
 # Every macro clock pin must be driven by its own gate of the table, whose
 # clock comes through buffers alone from the table's clock mux, whose enable
-# is the net of the macro's enable pin, and whose test enable is a net that
-# also drives the scan enable of the release's scan flops or clock gates.
+# is the net of the macro's enable pin or the same signal through buffers
+# and inverters, and whose test enable is a net that also drives the scan enable of the
+# release's scan flops or clock gates.
 proc scan_enable_nets {} {
   set nets [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -297,6 +298,28 @@ proc scan_enable_nets {} {
     }
   }
   return $nets
+}
+
+# The signal on a net, as the first net behind it that no buffer or
+# inverter drives and the parity of the inverters on the way: where the
+# repairs have buffered a macro's enable or copied its inverter, the gate
+# and the macro pin still carry the same signal.
+proc net_signal {net} {
+  set inverted 0
+  while {1} {
+    set driver [net_driver_iterm $net]
+    if {$driver eq ""} {
+      break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match INV* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![is_buffer [$driver getInst]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return "[$net getName] $inverted"
 }
 
 proc check_gated_macro_clocks {label gates} {
@@ -329,7 +352,9 @@ proc check_gated_macro_clocks {label gates} {
       continue
     }
     set enable [[[$iterm getInst] findITerm [dict get $row enable_pin]] getNet]
-    if {[is_null [[$gate findITerm ENA] getNet]] || [[[$gate findITerm ENA] getNet] getName] ne [$enable getName]} {
+    set gate_enable [[$gate findITerm ENA] getNet]
+    if {[is_null $gate_enable] || [is_null $enable]
+        || [net_signal $gate_enable] ne [net_signal $enable]} {
       lappend failed "$pin: gate enable is not the net of [dict get $row enable_pin]"
       continue
     }

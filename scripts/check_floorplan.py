@@ -252,11 +252,15 @@ def check_macros(placed, settings, sizes, classes, failures):
     return channels
 
 
-OUTPUT_PINS = {"Y", "QN", "Q", "H", "L"}
+OUTPUT_PINS = {"Y", "QN", "Q", "H", "L", "GCLK"}
+
+# Cells whose input the walk back from a macro pin follows, by input pin:
+# buffers, inverters and delay cells, and the clock gate of a macro clock pin.
+THROUGH = {"BUF": "A", "INV": "A", "HB": "A", "ICG": "CLK"}
 
 
 def input_path_cells(placed, macro, members):
-    """Cells that drive a macro's pins: buffers and inverters back to a register, and ties."""
+    """Cells that drive a macro's pins: buffers and inverters back to a register, clock gates, and ties."""
     drivers = {}
     for net, terms in placed["nets"].items():
         for inst, pin in terms:
@@ -272,9 +276,10 @@ def input_path_cells(placed, macro, members):
                 break
             master = placed["components"].get(inst, ("",))[0]
             allowed.add(inst)
-            if not master.startswith(("BUF", "INV", "HB")):
+            through = next((pin for prefix, pin in THROUGH.items() if master.startswith(prefix)), None)
+            if through is None:
                 break
-            net = next((other for other, terms in placed["nets"].items() if (inst, "A") in terms), None)
+            net = next((other for other, terms in placed["nets"].items() if (inst, through) in terms), None)
             if net is None:
                 break
     return allowed
