@@ -1669,3 +1669,160 @@ under which nothing failed any more. With that row removed, the release
 run of ECO 4's configuration gave SIGNOFF PASS with nothing open, and
 release 1.3 is signed off (README, section 6). The run records of ECO 3 and ECO 4 give the
 layouts' figures and what was not checked.
+
+18. Revision for the 1.2 GHz grade
+==================================
+
+Release 2.0 is a second speed grade of the block: release 1.3's function
+with ``core_clk`` at 1.2 GHz, synthesized and laid out afresh in release
+1.0's outline, pins and pin order. Sections 1 to 17 stand for releases 1.0
+to 1.3, which keep their sources, layouts and sign-off, and hold for the
+grade with the changes of this section. Its limits are the specification's
+for the grade, its configuration ``signoff/requester_1200.toml``, and its
+build folder ``build/g1200``.
+
+18.1 Clocks and budgets
+-----------------------
+
+``core_clk`` is 833 ps and ``cfg_clk``, its divide by two, 1,666 ps, with
+rising edges aligned; ``trc_clk`` keeps 1,250 ps and ``scan_clk`` 10 ns.
+Uncertainty, derates, port budgets and hold margins keep their absolute
+values, so the block's share of every ``core_clk`` and ``cfg_clk`` port
+path shrinks with the period. The SDCs are the release's: the functional
+SDC takes the core period from ``CORE_CLK_PERIOD_PS`` (default 1,000 ps),
+and the functional ``scan_out`` budget, the project's own half core period,
+is 416.5 ps at this grade. The time left inside the block at SS is listed
+below, in ps, after the outside budget and the setup uncertainty.
+
+======================== ============== ============ ============
+Path                     Outside budget 1.0 GHz      1.2 GHz
+======================== ============== ============ ============
+``rc_*``, ``rq_*`` in    450            520          353
+``rq_*`` out             400            570          403
+``s_axil_*`` in, out     1,000          940          606
+``ev_*`` in, out         560            655          655
+``scan_out`` (func)      500 / 416.5    470          386.5
+======================== ============== ============ ============
+
+The reset bound of 1,000 ps and the 800 ps bound on the event FIFO's Gray
+pointers and reset indications stay; 800 ps is under the grade's 833 ps
+write period.
+
+18.2 Source and synthesis
+-------------------------
+
+The grade's source is release 1.3's: ``rtl/`` with the RTL patches of
+ECOs 1, 2 and 4, as ``make eco4-src`` writes them, copied by ``make
+grade-src`` into ``build/g1200/src``. The plan allowed RTL stages after
+synthesis and placement where those fell short; they did not, and the
+grade has no RTL patch. Its bench is the release's locked bench with the
+bench patches of ECOs 1 and 4 and ``grade/bench.patch``, which only adds a
+plusarg for the trace clock's period; every run takes
+``+period_ns=0.833 +trc_period_ns=1.25``.
+
+Synthesis runs ``tools/synth.tcl`` at 833 ps with RVT, LVT and SLVT and
+the highest mapping effort. That gives 43,100 cells, 12,295 of them
+registers, and 11,565.5 um2 with the macros, against 11,627.5 um2 for ECO
+4's copy at 1.0 GHz with the default effort. ECO 2's 20 SRAM clock gates
+are in the netlist from the start.
+
+18.3 Area
+---------
+
+The outline is release 1.0's, and the floorplan must start at 53% within
+1%, with every gate of the grade counted. The grade's floorplan starts at
+53.82% (7,599.7 um2 of cells after the scan swap, 4,962.5 um2 of macros,
+in a core of 23,343.2 um2), against 53.91% for release 1.0. Spares, the
+clock trees and repair cells come after the floorplan; the final figure is
+given in 18.6.
+
+18.4 Skew schedule
+------------------
+
+``grade/skew_schedule.csv`` holds the grade's schedule. A read group may
+be at most 85 ps early at SS, so that one landing within 15 ps of its
+target stays within 100 ps of nominal. At 833 ps the SS column stays at
+release 1.0's, -60 ps for the three read groups: on the grade's layout the
+worst read path out of a macro keeps +46.0 ps at SS, the descriptor's,
+and every path into a macro +302 ps or more, so more lead would only cost
+hold at FF on the macros' outputs. The FF column is derived through the
+gates as ECO 2's was (section 16.3), from the grade's own layout.
+
+18.5 Layout
+-----------
+
+The grade runs the release's stages with its settings in
+``grade/settings.tcl`` and its rules in ``grade/grade.mk``. Three things
+differ from release 1.0's layout, and each is a step of the release's
+scripts that does nothing where its cause is absent, so that release 1.0's
+layout rebuilt with them is the same byte for byte.
+
+* Placement sets each SRAM clock gate on the sites beside its macro clock
+  pin, in the pin channel, and holds it there; the gates stand 0.7 to 3.9
+  um from their pins. The scheduled chain of a gated pin ends at the gate's
+  clock input, and its offset is measured at the macro pin, through the
+  gate. The clock check and trim pass through the gate.
+* A stage between placement and the tree inserts ECO 3's 46 spare clusters
+  on the grid of ``flow/spares.tcl``, 690 cells, fixed, every input on its
+  cluster's tie-low net, which the repairs may not touch. ``ERROR_STATUS``
+  and ECO 4's two decode registers are ordinary scan flops here.
+* The repairs size the ``test_mode`` tree as they size ``scan_en``'s: both
+  modes hold it constant, and it reaches the clock muxes and the reset
+  synchronizers' bypass across the strip.
+
+No timing exception is added.
+
+18.6 Results
+------------
+
+The figures below come from layout g02 and the sign-off command's run of
+the grade's configuration on it with ``--record`` (grade run record,
+section 1). The interface slacks are those of the views check of g02's
+hand-off views, flat timing.
+
+=================================== ========================== ========================
+Figure                              Limit                      g02
+=================================== ========================== ========================
+Setup at SS, functional             0                          +22.3 ps
+Hold at FF, functional and shift    0                          +6.5 and +8.9 ps
+``rc_*`` in, setup at SS            0                          +23.5 ps
+``rq_*`` in and out, setup at SS    0                          +26.8 and +93.4 ps
+``s_axil_*`` in and out, setup SS   0                          +120.0 and +125.4 ps
+``ev_*`` in and out, setup at SS    0                          +73.3 and +381.7 ps
+``scan_out``, functional, setup SS  0                          +78.2 ps
+Power at TT, workload               at most 84 mW              72.35 mW
+Static IR drop, VDD and VSS         at most 3% per rail        0.89% and 0.76%
+SLVT share of instances             10% (own budget), 25%      3.7%
+Hold buffers at FF                  under 8% of cell area      5.54%
+core_clk insertion delay at SS      at most 350 ps             260.4 to 298.7 ps
+core_clk register skew at SS        at most 80 ps              38.3 ps
+Scheduled offsets, SS and FF        within 15 ps of intended   within 9.0 ps
+Placed instances                    about 48,000               55,229 (690 spares)
+Final utilization                   .                          58.3%
+=================================== ========================== ========================
+
+The ``rq_ready`` and ``rc_sop`` paths, which the plan's review found
+failing at 833 ps on release 1.0's layout, close in their first stage: the
+grade's synthesis and the layout's repair build ``rq_ready``'s enable tree
+of SLVT buffers and inverters (five stages to the output stage's skid
+registers), and ``rc_sop`` reaches the timeout scan's index register
+through five cells. No RTL stage was needed.
+
+18.7 Verification
+-----------------
+
+The grade's bench passes its twelve runs at ``+period_ns=0.833
++trc_period_ns=1.25`` in the sign-off command's simulator, and the
+request, completion and two-thread figures are 307.32 Gb/s. Its coverage
+is 99.06% of lines and 97.49% of branches, and it catches 26 of 30
+mutants and 19 of 20 in control logic. Two survivors, in ``cpl_path`` and
+``tag_alloc``, are caught at 1.0 GHz: the bench fails a throughput window
+below 256 Gb/s, which at 833 ps admits 83% of the cycles, and the locked
+bench does not change for the grade. The reset runs pass on the
+synchronizer jitter model at the grade's periods. The grade's RTL is
+proved equal to its synthesized, placed and final netlists, and the
+project's own checks (floorplan and scan targets, scan shift of all 16
+chains, four-state reset simulation of the synthesized and final netlists,
+clock and schedule through the gates, the gated clock check, hold buffers,
+Vt mix, distances, Gray pointers, clock slew at the SRAM clock pins and the
+views check) pass on g02.

@@ -120,7 +120,11 @@ GRADE_GATES     = $(GRADE_PNR)/gates.csv
 GRADE_CHECKS_DIR = $(GRADE_DIR)/checks
 
 # The release's checks take the grade's folders, limits and schedule.
-GRADE_CHECK_MAKE = $(GRADE_MAKE) -o $(GRADE_FINAL_ODB) SLEW_LIMITS=signoff/requester_1200.limits.toml
+# SLVT is allowed on the critical cones under a budget of 10% of the
+# instances, within the specification's 25%.
+GRADE_VT_BUDGET  = 10
+GRADE_CHECK_MAKE = $(GRADE_MAKE) -o $(GRADE_FINAL_ODB) SLEW_LIMITS=signoff/requester_1200.limits.toml \
+                   VT_BUDGET=$(GRADE_VT_BUDGET)
 
 $(GRADE_GATES): $(GRADE_SYNTH_NETLIST) scripts/eco2_gates.py scripts/netlist.py
 	@mkdir -p $(@D)
@@ -216,3 +220,24 @@ grade-ci-flow: grade-synth
 	+@$(GRADE_MAKE) ci-flow
 grade-layout-check: grade-place
 	+@$(GRADE_MAKE) layout-check
+
+# Worst setup slack into and out of each macro at SS, which the read
+# groups' scheduled lead trades, for the run record
+$(GRADE_CHECKS_DIR)/macro_setup_slow.csv: $(GRADE_FINAL_ODB) $(GRADE_PNR)/final_slow.spef scripts/macro_setup_report.tcl \
+  $(FUNC_SDC)
+	@mkdir -p $(@D)
+	@CORE_CLK_PERIOD_PS=$(GRADE_PERIOD_PS) PNR_DIR=$(GRADE_PNR) REPORT_DB=$(GRADE_FINAL_ODB) REPORT_CORNER=slow \
+	  REPORT_SPEF=$(GRADE_PNR)/final_slow.spef REPORT_SDC=$(FUNC_SDC) REPORT_OUT=$@.part \
+	  $(LAYOUT_RUN) scripts/macro_setup_report.tcl > $(GRADE_CHECKS_DIR)/macro_setup_slow.log 2>&1 \
+	  || { tail -n 20 $(GRADE_CHECKS_DIR)/macro_setup_slow.log; exit 1; }
+	@mv $@.part $@
+
+.PHONY: grade-macro-report
+grade-macro-report: $(GRADE_CHECKS_DIR)/macro_setup_slow.csv
+	@cat $<
+
+# The committed picture of the grade's layout is remade by this rule from
+# its final DEF.
+runs/g1200_layout.png: $(GRADE_PNR)/final.def scripts/layout_picture.py
+	@$(PYTHON_EXE) scripts/layout_picture.py $(GRADE_PNR)/final.def $@ $(addprefix --lef ,$(PLATFORM_LEFS)) --width 1200 \
+	  > $(GRADE_DIR)/picture.log 2>&1 || { tail -n 5 $(GRADE_DIR)/picture.log; exit 1; }

@@ -23,6 +23,30 @@ requester,setup_slack_ns,0.116299
 requester,synth_cells,44009
 requester,timed_endpoints,51966
 requester,wire_length_um,452091
+requester_1200,bench_completion_gbps,307.323
+requester_1200,bench_cycles,6572
+requester_1200,bench_event_alternate_share,1
+requester_1200,bench_large_write_wait_cycles,38
+requester_1200,bench_request_gbps,307.323
+requester_1200,bench_toggle_alternate_request_gbps,153.661
+requester_1200,bench_toggle_random_request_gbps,152.645
+requester_1200,bench_two_threads_cfg_reset_request_gbps,307.323
+requester_1200,bench_two_threads_read_request_gbps,307.323
+requester_1200,bench_two_threads_request_gbps,307.323
+requester_1200,bench_two_threads_two_groups_request_gbps,307.323
+requester_1200,cell_area_um2,8644.16
+requester_1200,core_area_um2,23343.2
+requester_1200,die_area_um2,24149.2
+requester_1200,excepted_endpoints,60
+requester_1200,exceptions,15
+requester_1200,hold_slack_ns,0.006486
+requester_1200,max_delays_ns,1.8
+requester_1200,period_ns,0.833
+requester_1200,power_mw,72.3502
+requester_1200,setup_slack_ns,0.022257
+requester_1200,synth_cells,43088
+requester_1200,timed_endpoints,52044
+requester_1200,wire_length_um,458373
 requester_eco1,bench_completion_gbps,256
 requester_eco1,bench_cycles,6562
 requester_eco1,bench_event_alternate_share,1
