@@ -599,3 +599,65 @@ be needed or enough. Each is given with what the runs showed of it.
   ECO 4 uses spares of three clusters in pin channel 0, but no fix at a
   macro's inputs has been made, so the reason for the rule rests on
   reasoning alone.
+
+7. Release 2.0: speed grade at 1.2 GHz
+=======================================
+
+Release 2.0 is release 1.3's function, the release RTL with the patches of
+ECOs 1, 2 and 4, synthesized and laid out again in the release's outline
+with core_clk at 833 ps and cfg_clk at 1,666 ps. trc_clk and scan_clk keep
+their periods (interface, section 16). The review of the grade gave the
+cases below. Each is listed with its severity, the fix taken and the test
+or run that carries it.
+
+===== ============================================ ======== ============================================ ============================================
+Case  Failing case                                 Severity Fix                                          Test or run
+===== ============================================ ======== ============================================ ============================================
+G-1   Every core_clk port budget keeps its         serious  Each path is closed inside the first stage   The grade's port slacks per interface at SS
+      absolute value at 833 ps, so each port's              behind its port, with the pins and the       and FF in its run record, and the sign-off's
+      slack falls by 167 ps. ``rc_*`` fails by              budgets unchanged: synthesis at the grade's  slack check
+      about 46 ps through ``rc_sop``, the                   clock with SLVT allowed, and the layout's
+      checker's header start and lookup grant into          repairs, with an RTL stage only where these
+      the timeout scan's registers. ``rq_ready``            fall short. The functional ``scan_out``
+      fails by about 29 ps, since it enables about          budget is half the grade's period, 416.5 ps,
+      400 output-stage registers. ``scan_out`` in           as it was half the period at 1.0 GHz.
+      functional mode is at -2.7 ps against the
+      project's own 500 ps.
+G-2   The grade's netlist must fit the release's   serious  Synthesis at the grade's clock with SLVT     The floorplan check at every synthesis
+      fixed outline at 53 % starting utilization.           allowed and the highest mapping effort,
+      r20 started at 53.91 %, and the floorplan             which gives 11,565.5 um2 where the default
+      check fails above 54.0 % with ECO logic               effort gave 11,627.5 um2
+      counted, which leaves 0.09 points for a
+      netlist made at 833 ps.
+G-3   A read group scheduled 100 ps early at SS    minor    Each read group is scheduled at most 85 ps   The routed offsets at SS and FF by
+      lands up to 15 ps earlier within the clock            early at SS, so that one that lands within   ``make pnr-check-clock`` with the grade's
+      check's tolerance, and then breaks the                15 ps of its target stays within 100 ps of   schedule
+      specification's bound of 100 ps from the              nominal.
+      nominal insertion delay.
+G-4   The grade's bench holds each reset low for   minor    The grade's revision of the interface        The reset runs of the grade's bench at
+      40 core periods, 33.3 ns, below the 40 ns             specification states 40 core periods,        33.32 ns
+      minimum of the interface (section 11.2), so           33.3 ns, which is 40 core_clk, 20 cfg_clk
+      its reset runs test a length that the                 and 26 trc_clk cycles, derived from the
+      interface does not allow.                             reset chains at the grade's clocks
+                                                            (interface, section 16.3)
+===== ============================================ ======== ============================================ ============================================
+
+The grade's runs gave the results below.
+
+===== ==========================================================================================
+Case  Result
+===== ==========================================================================================
+G-1   On g02 every port closes with no RTL stage: ``rc_*`` in +23.5 ps and ``rq_*`` in +26.8 ps
+      of setup at SS, ``rq_*`` out +93.4 ps and functional ``scan_out`` +78.2 ps; the worst
+      hold at FF is +6.9 ps at ``s_axil_*`` in (grade run record, section 5). The sign-off's
+      slack check passes with 45 of 45 items.
+G-2   Synthesis at 833 ps gives 11,565.5 um2, and the grade's floorplan starts at 53.82 % with
+      the logic of ECOs 1, 2 and 4 counted, below the check's 54.0 % (g01 and g02).
+G-3   The read groups are scheduled 60 ps early at SS. On g02 they land at -51.0 to -59.6 ps at
+      SS and -40.5 to -43.2 ps at FF, each within 9.0 ps of its intended offset (grade run
+      record, section 4).
+G-4   ``resets_core`` and ``resets_domains`` pass in the grade's bench at
+      ``+period_ns=0.833 +trc_period_ns=1.25``, in the sign-off command's bench runs on g02's
+      configuration. Every core reset of ``resets_core`` and every trace reset of
+      ``resets_domains`` is 33.32 ns long, and the others are 33.32 ns or longer.
+===== ==========================================================================================

@@ -581,3 +581,48 @@ chip sees the changes below.
 The worst slack of each interface in release 1.3, from the views check of
 e4's hand-off views in functional mode, is given in the ECO 4 run record,
 section "Figures".
+
+14. Release 2.0: the 1.2 GHz grade
+==================================
+
+Release 2.0 is a second speed grade of the block, with release 1.3's
+function, ports and registers, synthesized and laid out afresh for
+``core_clk`` at 1.2 GHz (specification, section 18, and interface, section
+16). The chip instantiates it as in section 2, in the same outline of
+310.8 x 77.7 um, with the same pins in the same order and the same M7
+supply straps. The 1.0 GHz releases and their views stay as they are; a
+chip uses one grade or the other in each instance.
+
+* Clocks: ``core_clk`` 833 ps, ``cfg_clk`` 1,666 ps from the same source
+  divided by two with rising edges aligned, ``trc_clk`` 1,250 ps and
+  ``scan_clk`` 10 ns, as in section 4 otherwise. The chip's port budgets
+  of section 7.1 keep their absolute values; only the block's share of
+  each period is smaller.
+* Resets: each reset must be low for at least 40 ``core_clk`` periods,
+  33.3 ns (interface, section 16.3).
+* Views: ``make grade-handoff``, which ``make signoff`` runs, builds the
+  set of section 3 into ``build/g1200/handoff/`` from the grade's final
+  database: GDS, LEF, Liberty at SS and FF in the functional and shift
+  modes, netlist, SPEF, plain SDC for each mode and corner, the grade's
+  skew schedule and the pin order. Every file is new; the LEF's pins,
+  straps and outline are those of release 1.0. The views check of section
+  3.1 passes on them, and the grade's run record gives its interface
+  slacks.
+* Clock tree: the unscheduled ``core_clk`` registers arrive 260.4 to 298.7
+  ps after the clock port at SS, mean 277.2 ps. The SRAM read clocks are
+  scheduled 60 ps early at SS as in release 1.0, and their FF offsets are
+  those of ``grade/skew_schedule.csv``, derived through the SRAM clock
+  gates.
+* Scan: 16 chains as in section 9, with 12,289 flops; ``ERROR_STATUS`` and
+  ECO 4's decode registers are scan flops here.
+* Spares: 690 spare cells in 46 clusters, as in release 1.3, inserted
+  before the clock tree and fixed; a later metal-only fix can use them as
+  ECO 4 did.
+
+Power for the chip's budget, on the sustained workload at TT, 0.7 V and
+1.2 GHz, is 72.35 mW, about 103 mA on each rail, of which 45.83 mW is the
+macros' given power (3.6 mW for each 256x64 and 128x64, 2.4 mW for each
+64x64), so the figure is an estimate. The static IR drop from the M7 pins
+is 0.89% on VDD and 0.76% on VSS, within the block's 3% (sign-off run of
+layout g02, grade run record, section 6). The chip's own IR-drop limit
+must leave the block its 3% as in section 8.2.

@@ -44,7 +44,9 @@ r20   fan-in placed after port registers      final     +116.3       0     +5.4 
 e1    ECO 1 on r20: poisoned completions      final     +116.3       0     +5.5         n/r        0     13487 um2, 58%
 e2    ECO 2 on e1: SRAM clock gates           final     +116.3       0     +5.2         n/r        0     13495 um2, 58%
 e3    ECO 3 on e2: 690 spare cells            final     +116.3       0     +5.2         n/r        0     n/r
-e4    ECO 4 on e3: metal-only fix on spares   final     +110.1       0     +6.0         n/r        0     n/r
+e4    ECO 4 on e3: metal-only fix on spares   final     +110.2       0     +5.7         n/r        0     n/r
+g01   1.2 GHz grade, first layout             final     +17.4        0     +5.4         0          0     8648 um2, 58%
+g02   g01, test_mode tree, spare ties held    final     +22.3        0     +6.5         0          0     8644 um2, 58%
 ===== ======================================= ========= ============ ===== ============ ========== ===== ==================
 
 A dot means the run changed the routing only, so its timing and area are
@@ -60,7 +62,9 @@ database, which routes only the nets that it touched. e2 is ECO 2 on e1's
 routed database in the same way. e3 adds the spares to e2 and routes only
 their tie nets, with every other wire held, and e4 makes its change in
 metal alone on e3's spares; their area was not recorded, and the spares
-add 57.0 um2 of cells to e2's.
+add 57.0 um2 of cells to e2's. g01 and g02 are the 1.2 GHz grade, laid
+out afresh from its own synthesis at 833 ps; their slacks are at that
+period, from the sign-off command, and their area includes the spares.
 
 2. Records
 ==========
@@ -90,5 +94,6 @@ add 57.0 um2 of cells to e2's.
   the held route of the tie nets, and figures.
 * ``eco4_metal_fix.rst``: ECO 4 on e3, the patch onto the spares, the
   registered decode, wiring cuts and branches, attempts and figures.
+* ``g1200_speed_grade.rst``: the 1.2 GHz grade, layouts g01 and g02.
 * ``signoff_runs.rst``: the whole sign-off runs on r15, r18, r19, r20, e1,
   e2, e3 and e4.
