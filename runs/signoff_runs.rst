@@ -674,3 +674,34 @@ Nothing was open:
 The record check compared the run's 26 main figures with those recorded
 for ECO 4 in the tenth run and found each within its bound, and every goal
 of the ECO held. Commit 8d25424 is release 1.3.
+
+15. Runs of the 1.2 GHz grade, layouts g01 and g02
+===================================================
+
+The grade's configuration, ``signoff/requester_1200.toml``, ran in the
+working tree on the grade's first two layouts (grade run record, section
+1). On g01 the groups ``logic``, ``layout``, ``timing`` and ``decks`` ran
+(16 min 33 s), the function group having passed alone on the grade's
+sources before; on g02 the whole configuration ran with ``--record`` (18
+min 26 s).
+
+.. code-block:: text
+
+   g01:
+   FAIL  electrical   11 of 13 items passed, 241 s
+           fail slew/func/SS: 4 pins over; worst u_clock_mux_cfg.u_select_inv/A 0.3599 ns (at most 0.32)
+   PASS  slack        45 of 45 items passed, 248 s
+   SIGNOFF FAIL requester_1200 (not signed off): 20 passed; failed: electrical
+   g02:
+   PASS  electrical   13 of 13 items passed, 256 s
+   PASS  slack        45 of 45 items passed, 264 s
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        5 of 5 items passed, 0 s
+   figures: bench_request_gbps=307.32 bench_completion_gbps=307.32 ... power_mw=72.35
+            period_ns=0.833 setup_slack_ns=0.022257 hold_slack_ns=0.006486 ...
+   SIGNOFF PASS requester_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+g01's one failure was the slew of ``test_mode``'s tree, which the repairs
+had left unsized because both modes hold the port constant; g02 sizes it.
+The record check had nothing to compare on g02's run, whose figures are
+the grade's first in ``runs/signoff.csv``.
