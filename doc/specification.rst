@@ -1826,3 +1826,6 @@ chains, four-state reset simulation of the synthesized and final netlists,
 clock and schedule through the gates, the gated clock check, hold buffers,
 Vt mix, distances, Gray pointers, clock slew at the SRAM clock pins and the
 views check) pass on g02.
+
+The release run of the grade's configuration on g02 gave SIGNOFF PASS with
+nothing open, and release 2.0 is commit 7f97f50 (README, section 7).

@@ -705,3 +705,28 @@ g01's one failure was the slew of ``test_mode``'s tree, which the repairs
 had left unsized because both modes hold the port constant; g02 sizes it.
 The record check had nothing to compare on g02's run, whose figures are
 the grade's first in ``runs/signoff.csv``.
+
+16. Release run of the 1.2 GHz grade, layout g02
+================================================
+
+``signoff run signoff/requester_1200.toml --release`` ran in the working
+tree at commit 7f97f50 on layout g02, as its build stood (the grade's
+stages of commits b6ec4e3 and 08fd8d9, which give the same layout byte for
+byte), in 21 minutes 33 seconds, beside the start of the ``make signoff``
+run below. It applied the release bars, under which an open item fails.
+Nothing was open:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        45 of 45 items passed, 284 s
+   PASS  coverage     3 of 3 items passed, 299 s
+   PASS  mutants      2 of 2 items passed, 1144 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       26 of 26 items passed, 0 s
+   figures: ... power_mw=72.35 ... setup_slack_ns=0.022257 hold_slack_ns=0.006486 ...
+   SIGNOFF PASS requester_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compared the run's 26 main figures with those recorded
+for the grade in the run of section 15 and found each within its bound,
+and the five goals of the grade held. Commit 7f97f50 is release 2.0.
