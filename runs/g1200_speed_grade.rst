@@ -29,8 +29,10 @@ g02   b6ec4e3  ``test_mode``'s tree sized by the repairs; spare  SIGNOFF PASS, 2
 The figures below come from g02 and from ``signoff run
 signoff/requester_1200.toml --record`` on it (18 min 26 s), unless a line
 names g01. Commit 08fd8d9 changed only the FF column of the grade's skew
-schedule, and the layout rebuilt with it has the same DEF, netlist and GDS
-(MD5 ``e631cf51``, ``086728a3`` and ``5070d905``). Each layout took about
+schedule, which no stage reads: the stages from the tree on, rebuilt with
+it, gave the same databases, and the ``make signoff`` run of 08fd8d9 from
+a clean clone gave the same DEF and netlist (MD5 ``e631cf51`` and
+``086728a3``; table of sign-off runs, section 17). Each layout took about
 five minutes from the netlist to the GDS.
 
 .. image:: g1200_layout.png
@@ -212,5 +214,8 @@ passed.
   those runs clock ``core_clk`` at 0.840 ns rather than 0.833 ns. The
   sign-off command's bench runs in its own simulator at the stated
   periods (0.834 ns, as it measures them).
-* The CI time with the grade's steps was not measured before this record;
-  see the README.
+* CI with the grade's steps took 23 min 12 s beside the ``make signoff``
+  run, over its aim of about 20 minutes; release 1.0's coverage, mutants
+  and early sign-off then left CI for ``make signoff``, and the eighteen
+  steps that remain took 19 min 19 s alone on the machine (README,
+  section 2).

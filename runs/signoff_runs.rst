@@ -730,3 +730,38 @@ Nothing was open:
 The record check compared the run's 26 main figures with those recorded
 for the grade in the run of section 15 and found each within its bound,
 and the five goals of the grade held. Commit 7f97f50 is release 2.0.
+
+17. Eleventh run, make signoff with the 1.2 GHz grade, layouts r20, e1 to e4 and g02
+====================================================================================
+
+``make signoff SIGNOFF_FLAGS=--record`` ran once from a clean clone of
+commit 08fd8d9, placed beside the locked limits, and rebuilt all six
+layouts from the RTL, ran the sign-off command on all six configurations
+and the project's own checks on all six layouts, in 184 minutes 57
+seconds. Its first half went beside the grade's release run (section 16)
+and a CI run. Every layout came out byte for byte as before: the DEFs of
+r20, e1, e2, e3 and e4 as released (MD5 ``0d2f1065``, ``618c5f6b``,
+``916ca881``, ``24e1168e`` and ``825ee0e9``, e4's netlist ``447a3bf4``),
+with the functional SDC's period variable and the grade's steps in the
+release's scripts, and the grade's DEF and netlist as g02's (``e631cf51``
+and ``086728a3``).
+
+.. code-block:: text
+
+   equiv g1200_synth: PASS
+   equiv g1200_place: PASS
+   equiv g1200_final: PASS
+   SIGNOFF PASS requester: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS requester_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS requester_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS requester_eco3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS requester_eco4: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS requester_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   eco4-bench-bad: PASS, every variant failed
+   grade-clock-check-bad: PASS, the check failed with u_tag_table_ram_0.u_macro/rclk off its gate
+   grade-ff-offsets-bad: PASS, the check failed on a schedule 5 ps off its derivation
+
+The figures that the run wrote to ``runs/signoff.csv`` are those already
+committed, for all six configurations. Every own check passed on all six
+layouts, every failing copy (``-bad``) failed as it must, and the grade's
+reset runs on the synchronizer jitter model passed at its periods.
