@@ -13,7 +13,7 @@ MODEL_FILES := $(sort $(wildcard model/*.sv))
 SIGNOFF_CONFIG := signoff/requester.toml
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE all synth cells equiv equiv-place ci-flow signoff signoff-run scan-check xcheck xcheck-final cells-final views model
+.PHONY: FORCE all synth cells equiv equiv-place equiv-final ci-flow signoff signoff-run scan-check xcheck xcheck-final cells-final views model
 
 all: synth
 
@@ -22,10 +22,6 @@ FORCE:
 include tools/tools.mk
 -include flow/flow.mk
 -include formal/model.mk
--include eco/eco.mk
--include formal/eco2.mk
--include eco/eco4.mk
--include eco/eco4_bench.mk
 -include grade/grade.mk
 
 # ---------------------------------------------------------------------------
@@ -56,6 +52,8 @@ build/synth/cells_by_unit.txt: $(SYNTH_NETLIST) $(SYNTH_UNITS) scripts/cell_coun
 equiv: build/equiv/synth/pass
 
 equiv-place: build/equiv/place/pass
+
+equiv-final: build/equiv/final/pass
 
 # ---------------------------------------------------------------------------
 # Layout
@@ -113,13 +111,12 @@ endif
 # Own checks
 # ---------------------------------------------------------------------------
 
-# ECO layouts run the same checks with their own netlists and folders.
+# The grade runs the same checks with its own netlists and folders.
 CHECKS_DIR ?= build/checks
 
 scan-check: $(FINAL_NETLIST) $(SIM_CELLS)
 	@$(PYTHON) scripts/scan_shift.py --netlist $(FINAL_NETLIST) --cells $(SIM_CELLS) \
-	    --models "$(MODEL_FILES)" --simulator $(SIM_RUN) --chains 16 --work $(CHECKS_DIR)/scan \
-	    $(if $(SCAN_USED_SPARES),--used-spares $(SCAN_USED_SPARES))
+	    --models "$(MODEL_FILES)" --simulator $(SIM_RUN) --chains 16 --work $(CHECKS_DIR)/scan
 
 xcheck: $(SYNTH_NETLIST) $(SIM_CELLS)
 	@$(PYTHON) scripts/xcheck.py --rtl "$(RTL_FILES)" --netlist $(SYNTH_NETLIST) --cells $(SIM_CELLS) \
@@ -179,26 +176,25 @@ cdc-jitter:
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# Every stage to GDS and the views, the ECOs and the 1.2 GHz grade
-# included, then the sign-off command on every configuration and the
-# project's own checks on every layout. Each part runs even if one before
-# it failed, and the target fails if any did.
+# Every stage to GDS and the views, the 1.2 GHz grade included, then the
+# sign-off command on both configurations and the project's own checks on
+# both layouts. Each part runs even if one before it failed, and the target
+# fails if any did.
 SIGNOFF_BUILD  ?= $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)
-ECO_BUILD        = eco1-build eco2-build eco3-build eco4-build grade-build
-ECO_SIGNOFF_RUNS = eco1-signoff-run eco2-signoff-run eco3-signoff-run eco4-signoff-run grade-signoff-run
-ECO_CHECKS       = eco1-checks eco2-checks eco2-proofs eco2-proofs-bad eco2-gate-test eco2-gate-test-bad eco3-checks \
-                   eco4-checks eco4-bench-bad grade-checks
+GRADE_TARGETS_BUILD   = grade-build
+GRADE_TARGETS_SIGNOFF = grade-signoff-run
+GRADE_TARGETS_CHECKS  = grade-checks
 
 signoff:
 	@mkdir -p build/checks
 	@failed=0; \
-	for target in synth equiv $(SIGNOFF_BUILD) equiv-place handoff $(ECO_BUILD); do \
+	for target in synth equiv $(SIGNOFF_BUILD) equiv-place equiv-final handoff $(GRADE_TARGETS_BUILD); do \
 	  $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; failed=1; }; \
 	done; \
-	for target in signoff-run $(ECO_SIGNOFF_RUNS); do \
+	for target in signoff-run $(GRADE_TARGETS_SIGNOFF); do \
 	  $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; failed=1; }; \
 	done; \
-	for target in scan-check xcheck xcheck-final cells-final $(SIGNOFF_CHECKS) $(ECO_CHECKS); do \
+	for target in scan-check xcheck xcheck-final cells-final $(SIGNOFF_CHECKS) cdc-jitter $(GRADE_TARGETS_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; failed=1; }; \
 	done; \
 	exit $$failed

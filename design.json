@@ -19,6 +19,7 @@
     "rtl/req_build.sv",
     "rtl/requester.sv",
     "rtl/reset_sync.sv",
+    "rtl/sram_clock_gate.sv",
     "rtl/sync_bit.sv",
     "rtl/tag_alloc.sv",
     "rtl/thread_engine.sv",

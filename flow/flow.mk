@@ -23,9 +23,8 @@ export PNR_DIR NETLIST FUNC_SDC SHIFT_SDC SKEW_SCHEDULE PLATFORM_DIR
 
 FLOW_COMMON = flow/load.tcl
 
-# The tree starts from the placed design, or from a stage that a flow puts
-# between them (the 1.2 GHz grade inserts its spares there).
-CTS_START_DB ?= $(PNR_DIR)/2_place.odb
+# The tree starts from the placed design with its spare cells.
+CTS_START_DB ?= $(PNR_DIR)/2_spares.odb
 export CTS_START = $(filter-out $(PNR_DIR)/2_place.odb,$(CTS_START_DB))
 
 # Files that the rest of the build takes from the layout
@@ -103,6 +102,30 @@ $(PNR_DIR)/7_final.odb: $(PNR_DIR)/7_final.stamp
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(PNR_DIR)/2_place.odb
 	@test -f $@
+
+# Spare cells: a grid of clusters over the placed design, whose pin channel
+# fences it reads, inserted between placement and the tree
+SPARE_CLUSTERS = $(PNR_DIR)/clusters.csv
+SPARE_COUNT   ?= 46
+
+$(PNR_DIR)/grid.stamp: FORCE $(PNR_DIR)/2_place.odb
+	@$(STAMP) $@ $(PNR_DIR)/2_place.def scripts/spare_grid.py flow/spares.tcl
+
+$(SPARE_CLUSTERS): $(PNR_DIR)/grid.stamp
+	@$(PYTHON) scripts/spare_grid.py --def $(PNR_DIR)/2_place.def $(addprefix --lef ,$(filter %/fakeram_256x64.lef \
+	    %/fakeregfile_128x64.lef %/fakeregfile_64x64.lef,$(PLATFORM_LEFS))) --settings flow/spares.tcl \
+	    --out $@.part --expect $(SPARE_COUNT) > $(PNR_DIR)/grid.log || { cat $(PNR_DIR)/grid.log; exit 1; }
+	@mv $@.part $@
+
+$(PNR_DIR)/2_spares.stamp: FORCE $(PNR_DIR)/2_place.odb $(SPARE_CLUSTERS)
+	@$(STAMP) $@ $(PNR_DIR)/2_place.odb $(SPARE_CLUSTERS) flow/spares_placed.tcl flow/spares.tcl $(FLOW_COMMON) \
+	    flow/settings.tcl $(PNR_SETTINGS)
+
+$(PNR_DIR)/2_spares.odb: $(PNR_DIR)/2_spares.stamp
+	@echo "layout stage 2_spares"
+	@SPARE_CLUSTERS=$(SPARE_CLUSTERS) $(LAYOUT_RUN) flow/spares_placed.tcl \
+	    > $(PNR_DIR)/2_spares.log 2>&1 || { tail -n 30 $(PNR_DIR)/2_spares.log; exit 1; }
+	@grep '^FLOW:' $(PNR_DIR)/2_spares.log || true
 
 # ---------------------------------------------------------------------------
 # Final files
@@ -286,24 +309,151 @@ $(GRAY_DIR)/gray_%.csv: $(FINAL_ODB) $(PNR_DIR)/final_%.spef $(FUNC_SDC) scripts
 	  || { tail -n 20 $(GRAY_DIR)/gray_$*.log; exit 1; }
 	@mv $@.part $@
 
-.PHONY: gray-check
+.PHONY: gray-check gray-check-bad
 gray-check: $(GRAY_DIR)/gray_slow.csv $(GRAY_DIR)/gray_fast.csv
 	@$(PYTHON) scripts/check_gray.py --slow $(word 1,$^) --fast $(word 2,$^) --summary $(GRAY_DIR)/summary.txt
+
+# Two copies of the SS report, each just past one limit that follows the
+# core_clk period: a write_gray bit 20 ps past half the period from the
+# fastest bit, and the trace reset indication trailing read_gray's earliest
+# bit by 20 ps more than a core_clk period less 250 ps. The check must fail
+# on each, naming that limit.
+GRAY_BAD_DIR = $(GRAY_DIR)/bad
+gray_bad_copy = $(PYTHON) scripts/gray_bad_copy.py --report $(GRAY_DIR)/gray_slow.csv --case $(1) \
+                  --period-ps $(or $(CORE_CLK_PERIOD_PS),1000) --out $(GRAY_BAD_DIR)/$(1).csv
+
+gray-check-bad: $(GRAY_DIR)/gray_slow.csv $(GRAY_DIR)/gray_fast.csv scripts/check_gray.py scripts/gray_bad_copy.py
+	@mkdir -p $(GRAY_BAD_DIR)
+	@for case in spread async_lead; do \
+	  $(call gray_bad_copy,$$case) || exit 1; \
+	  if $(PYTHON) scripts/check_gray.py --slow $(GRAY_BAD_DIR)/$$case.csv --fast $(GRAY_DIR)/gray_fast.csv \
+	      > $(GRAY_BAD_DIR)/$$case.log; then \
+	    cat $(GRAY_BAD_DIR)/$$case.log; echo "gray-check-bad: FAIL, the check passed the $$case copy"; exit 1; \
+	  fi; \
+	  case $$case in spread) word='write_gray at SS: spread' ;; async_lead) word='read_gray at SS: lead at an asynchronous' ;; esac; \
+	  grep -m 1 "$$word" $(GRAY_BAD_DIR)/$$case.log \
+	    || { cat $(GRAY_BAD_DIR)/$$case.log; echo "gray-check-bad: FAIL, the $$case copy failed on another rule"; exit 1; }; \
+	done
+	@echo "gray-check-bad: PASS, the check failed on the spread and asynchronous lead copies"
 
 # The name that CI gives the floorplan and scan check.
 .PHONY: layout-check
 layout-check: pnr-check-floorplan
+
+# Slew at the 20 SRAM clock gates' inputs and outputs and at the macro clock
+# pins, in both modes at SS, TT and FF, one session each. The kit has one
+# set of extraction rules, so the slow SPEF serves every corner. A layout
+# without the 20 gates fails.
+SLEW_GATE    = ICGx8DC_ASAP7_75t_R
+SLEW_DIR     = $(PNR_DIR)/checks/slew
+SLEW_REPORTS = $(foreach mode,func shift,$(foreach corner,slow typical fast,$(SLEW_DIR)/slew_$(mode)_$(corner).csv))
+SLEW_LIMITS ?= signoff/requester.limits.toml
+slew_check   = $(PYTHON) scripts/check_slew.py $(SLEW_REPORTS) --limits $(1) $(addprefix --macro-lib ,$(MACRO_LIBS)) \
+                 --gates 20 --macro-pins 20 --summary $(2)
+
+$(SLEW_DIR)/slew_%.csv: private PNR_THREADS := 4
+$(SLEW_DIR)/slew_%.csv: $(FINAL_ODB) $(PNR_DIR)/final_slow.spef $(FUNC_SDC) $(SHIFT_SDC) scripts/slew_report.tcl \
+  flow/load.tcl flow/clock.tcl
+	@mkdir -p $(@D)
+	@REPORT_DB=$(FINAL_ODB) REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)) \
+	  REPORT_SPEF=$(PNR_DIR)/final_slow.spef REPORT_GATE=$(SLEW_GATE) REPORT_OUT=$@.part \
+	  $(LAYOUT_RUN) scripts/slew_report.tcl > $(SLEW_DIR)/slew_$*.log 2>&1 \
+	  || { tail -n 20 $(SLEW_DIR)/slew_$*.log; exit 1; }
+	@mv $@.part $@
+
+.PHONY: pnr-check-slew pnr-check-slew-bad
+pnr-check-slew: $(SLEW_REPORTS) scripts/check_slew.py
+	@$(call slew_check,$(SLEW_LIMITS),$(SLEW_DIR)/summary.txt)
+
+# The same reports against a copy of the limits that sets the clock slew
+# at 5 ps, below every figure. It passes only if the check fails.
+pnr-check-slew-bad: $(SLEW_REPORTS) scripts/check_slew.py
+	@mkdir -p $(SLEW_DIR)/bad
+	@sed '/^\[limits\]/a clock_slew_ps = 5' $(SLEW_LIMITS) > $(SLEW_DIR)/bad/limits.toml
+	@if $(call slew_check,$(SLEW_DIR)/bad/limits.toml,$(SLEW_DIR)/bad/summary.txt) > $(SLEW_DIR)/bad/check.log; then \
+	  cat $(SLEW_DIR)/bad/check.log; echo "pnr-check-slew-bad: FAIL, the check passed at 5 ps"; exit 1; \
+	fi
+	@grep -m 1 'slew .* over 5.0 ps' $(SLEW_DIR)/bad/check.log
+	@echo "pnr-check-slew-bad: PASS, the check failed at 5 ps"
+
+# The SRAM clock gates of the synthesized netlist, each with its macro pin
+GATES_CSV = $(PNR_DIR)/gates.csv
+
+$(GATES_CSV): $(NETLIST) scripts/eco2_gates.py scripts/netlist.py
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/eco2_gates.py --synth $(NETLIST) --out $@.part
+	@mv $@.part $@
+
+# Every macro clock pin through its own gate to its clock's test mux, and
+# the same check failing with one pin wired past its gate
+GATED_CLOCK_DIR = $(PNR_DIR)/checks/gated_clock
+GATED_BREAK_PIN = u_tag_table_ram_0.u_macro/rclk
+gated_clock_check = REPORT_DB=$(FINAL_ODB) ECO_GATES=$(GATES_CSV) BREAK_PIN=$(1) \
+                      $(LAYOUT_RUN) scripts/gated_clock_check.tcl > $(GATED_CLOCK_DIR)/$(2).log 2>&1
+
+.PHONY: gated-clock-check gated-clock-check-bad
+gated-clock-check: $(FINAL_ODB) $(GATES_CSV) scripts/gated_clock_check.tcl flow/eco2_common.tcl flow/clock.tcl
+	@mkdir -p $(GATED_CLOCK_DIR)
+	@$(call gated_clock_check,,check) || { tail -n 20 $(GATED_CLOCK_DIR)/check.log; echo "gated-clock-check: FAIL"; exit 1; }
+	@grep '^gated clock check: PASS' $(GATED_CLOCK_DIR)/check.log
+
+gated-clock-check-bad: gated-clock-check
+	@if $(call gated_clock_check,$(GATED_BREAK_PIN),bad); then \
+	  tail -n 5 $(GATED_CLOCK_DIR)/bad.log; echo "gated-clock-check-bad: FAIL, the check passed with $(GATED_BREAK_PIN) off its gate"; \
+	  exit 1; \
+	fi
+	@grep -F '$(GATED_BREAK_PIN)' $(GATED_CLOCK_DIR)/bad.log | grep -v 'for the failing run\| through ' | head -n 3 | grep . \
+	  || { tail -n 20 $(GATED_CLOCK_DIR)/bad.log; echo "gated-clock-check-bad: FAIL, the check ended without naming $(GATED_BREAK_PIN)"; exit 1; }
+	@echo "gated-clock-check-bad: PASS, the check failed with $(GATED_BREAK_PIN) off its gate"
+
+# The schedule's FF column against its derivation through the gates, and
+# a copy with one FF offset 5 ps off, which must fail
+CLOCK_PATHS = $(PNR_DIR)/checks/clock_paths_slow.csv
+
+$(CLOCK_PATHS): $(FINAL_ODB) $(PNR_DIR)/final_slow.spef $(SKEW_SCHEDULE) scripts/clock_paths.tcl flow/clock.tcl
+	@mkdir -p $(@D)
+	@REPORT_DB=$(FINAL_ODB) REPORT_CORNER=slow REPORT_SPEF=$(PNR_DIR)/final_slow.spef REPORT_OUT=$@.part \
+	  $(LAYOUT_RUN) scripts/clock_paths.tcl > $(PNR_DIR)/checks/clock_paths_slow.log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/checks/clock_paths_slow.log; exit 1; }
+	@mv $@.part $@
+
+.PHONY: ff-offsets ff-offsets-bad
+ff-offsets: $(CLOCK_PATHS) scripts/derive_ff_offsets.py
+	@$(PYTHON) scripts/derive_ff_offsets.py --paths $(CLOCK_PATHS) --schedule $(SKEW_SCHEDULE)
+
+ff-offsets-bad: $(CLOCK_PATHS) scripts/derive_ff_offsets.py
+	@awk -F, 'BEGIN { OFS = "," } $$1 == "tag_table_write" { $$6 = $$6 + 5 } { print }' $(SKEW_SCHEDULE) \
+	  > $(PNR_DIR)/checks/skew_schedule_bad.csv
+	@if $(PYTHON) scripts/derive_ff_offsets.py --paths $(CLOCK_PATHS) --schedule $(PNR_DIR)/checks/skew_schedule_bad.csv; then \
+	  echo "ff-offsets-bad: FAIL, a schedule 5 ps off its derivation passed"; exit 1; \
+	fi
+	@echo "ff-offsets-bad: PASS, the check failed on a schedule 5 ps off its derivation"
+
+# Worst setup slack into and out of each macro at SS, which the read
+# groups' scheduled lead trades, for the run records
+$(PNR_DIR)/checks/macro_setup_slow.csv: $(FINAL_ODB) $(PNR_DIR)/final_slow.spef scripts/macro_setup_report.tcl $(FUNC_SDC)
+	@mkdir -p $(@D)
+	@REPORT_DB=$(FINAL_ODB) REPORT_CORNER=slow REPORT_SPEF=$(PNR_DIR)/final_slow.spef REPORT_SDC=$(FUNC_SDC) REPORT_OUT=$@.part \
+	  $(LAYOUT_RUN) scripts/macro_setup_report.tcl > $(PNR_DIR)/checks/macro_setup_slow.log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/checks/macro_setup_slow.log; exit 1; }
+	@mv $@.part $@
+
+.PHONY: macro-report
+macro-report: $(PNR_DIR)/checks/macro_setup_slow.csv
+	@cat $<
 
 # ---------------------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------------------
 
 SIGNOFF_BUILD  = pnr-finish $(FINAL_GDS) $(VIEW_FILES)
-SIGNOFF_CHECKS = pnr-checks gray-check views-check
+SIGNOFF_CHECKS = pnr-checks gray-check gray-check-bad views-check pnr-check-slew pnr-check-slew-bad gated-clock-check \
+                 gated-clock-check-bad ff-offsets ff-offsets-bad
 
-.PHONY: pnr-floorplan pnr-place pnr-cts pnr-groute pnr-route pnr-eco pnr-finish pnr pnr-views
+.PHONY: pnr-floorplan pnr-place pnr-spares pnr-cts pnr-groute pnr-route pnr-eco pnr-finish pnr pnr-views
 pnr-floorplan: $(PNR_DIR)/1_floorplan.odb
 pnr-place:     $(PNR_DIR)/2_place.odb
+pnr-spares:    $(PNR_DIR)/2_spares.odb
 pnr-cts:       $(PNR_DIR)/3_cts.odb
 pnr-groute:    $(PNR_DIR)/4_groute.odb
 pnr-route:     $(PNR_DIR)/5_route.odb

@@ -23,6 +23,11 @@ set flow(cap_margin)        20
 set flow(chain_delay_buffer) BUFx2_ASAP7_75t_SL
 set flow(chain_buffers)     {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
+# test_mode, which both modes hold low, reaches the clock mux selects and
+# the reset synchronizers' bypass across the strip: the repairs size its
+# tree as they do scan_en's (run g01 had 0.36 ns of slew at the cfg_clk mux).
+set flow(repair_case_ports)  {scan_en test_mode}
+
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------

@@ -112,7 +112,8 @@ module cpl_path (
     .write_clk     (core_clock),
     .write_enable  (state_write_enable[0]),
     .write_address (state_write_address),
-    .write_data    (state_write_data)
+    .write_data    (state_write_data),
+    .scan_en       (scan_en)
   );
 
   regfile_128x64 u_tag_state_ram_1 (
@@ -123,7 +124,8 @@ module cpl_path (
     .write_clk     (core_clock),
     .write_enable  (state_write_enable[1]),
     .write_address (state_write_address),
-    .write_data    (state_write_data)
+    .write_data    (state_write_data),
+    .scan_en       (scan_en)
   );
 
   // ---------------------------------------------------------------------------
@@ -363,7 +365,8 @@ module cpl_path (
     .write_clk     (core_clock),
     .write_enable  (fifo_write_enable),
     .write_address (fifo_write_address),
-    .write_data    (fifo_write_data[63:0])
+    .write_data    (fifo_write_data[63:0]),
+    .scan_en       (scan_en)
   );
 
   regfile_64x64 u_event_fifo_ram_1 (
@@ -374,7 +377,8 @@ module cpl_path (
     .write_clk     (core_clock),
     .write_enable  (fifo_write_enable),
     .write_address (fifo_write_address),
-    .write_data    (fifo_write_data[127:64])
+    .write_data    (fifo_write_data[127:64]),
+    .scan_en       (scan_en)
   );
 
   // ---------------------------------------------------------------------------

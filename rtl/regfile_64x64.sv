@@ -10,15 +10,34 @@ module regfile_64x64 (
   input  logic        write_clk,
   input  logic        write_enable,
   input  logic [5:0]  write_address,
-  input  logic [63:0] write_data
+  input  logic [63:0] write_data,
+  input  logic        scan_en
 );
 
+  logic read_gated_clk;
+  logic write_gated_clk;
+
+  // Each port is clocked only in the cycles that enable it
+  sram_clock_gate u_read_gate (
+    .clk       (read_clk),
+    .enable    (read_enable),
+    .scan_en   (scan_en),
+    .gated_clk (read_gated_clk)
+  );
+
+  sram_clock_gate u_write_gate (
+    .clk       (write_clk),
+    .enable    (write_enable),
+    .scan_en   (scan_en),
+    .gated_clk (write_gated_clk)
+  );
+
   fakeregfile_64x64 u_macro (
-    .rclk      (read_clk),
+    .rclk      (read_gated_clk),
     .ren_in    (read_enable),
     .raddr_in  (read_address),
     .rdata_out (read_data),
-    .wclk      (write_clk),
+    .wclk      (write_gated_clk),
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data),

@@ -254,7 +254,8 @@ module requester #(
     .write      (desc_ram_write[0]),
     .address    (desc_ram_address[0]),
     .write_data (stage_data[127:0]),
-    .read_data  (desc_ram_read_data[127:0])
+    .read_data  (desc_ram_read_data[127:0]),
+    .scan_en    (scan_en)
   );
 
   ram_256x128 u_desc_ram_1 (
@@ -263,7 +264,8 @@ module requester #(
     .write      (desc_ram_write[1]),
     .address    (desc_ram_address[1]),
     .write_data (stage_data[255:128]),
-    .read_data  (desc_ram_read_data[255:128])
+    .read_data  (desc_ram_read_data[255:128]),
+    .scan_en    (scan_en)
   );
 
   // ---------------------------------------------------------------------------
@@ -457,7 +459,8 @@ module requester #(
     .write_clk     (core_clock),
     .write_enable  (table_write_enable[0]),
     .write_address (table_write_address[0]),
-    .write_data    (table_write_data[0][63:0])
+    .write_data    (table_write_data[0][63:0]),
+    .scan_en       (scan_en)
   );
 
   regfile_128x64 u_tag_table_ram_1 (
@@ -468,7 +471,8 @@ module requester #(
     .write_clk     (core_clock),
     .write_enable  (table_write_enable[0]),
     .write_address (table_write_address[0]),
-    .write_data    (table_write_data[0][127:64])
+    .write_data    (table_write_data[0][127:64]),
+    .scan_en       (scan_en)
   );
 
   regfile_128x64 u_tag_table_ram_2 (
@@ -479,7 +483,8 @@ module requester #(
     .write_clk     (core_clock),
     .write_enable  (table_write_enable[1]),
     .write_address (table_write_address[1]),
-    .write_data    (table_write_data[1][63:0])
+    .write_data    (table_write_data[1][63:0]),
+    .scan_en       (scan_en)
   );
 
   regfile_128x64 u_tag_table_ram_3 (
@@ -490,7 +495,8 @@ module requester #(
     .write_clk     (core_clock),
     .write_enable  (table_write_enable[1]),
     .write_address (table_write_address[1]),
-    .write_data    (table_write_data[1][127:64])
+    .write_data    (table_write_data[1][127:64]),
+    .scan_en       (scan_en)
   );
 
   // ---------------------------------------------------------------------------

@@ -87,7 +87,7 @@ names  = ["rc_hdr[7]", "rc_hdr[35]", "rc_hdr[60]", "rc_hdr[61]",
           "rc_hdr[62]", "rc_hdr[63]", "rc_hdr[64]", "rc_hdr[65]",
           "rc_hdr[66]", "rc_hdr[67]", "rc_hdr[68]", "rc_hdr[69]",
           "rc_hdr[70]", "rc_hdr[71]", "rc_hdr[72]", "rc_hdr[73]",
-          "rc_hdr[74]", "rc_hdr[75]", "rc_hdr[76]", "rc_hdr[77]",
+          "rc_hdr[74]", "rc_hdr[75]", "rc_hdr[77]",
           "rc_hdr[78]", "rc_hdr[79]", "rc_hdr[80]", "rc_hdr[81]",
           "rc_hdr[82]", "rc_hdr[83]", "rc_hdr[84]", "rc_hdr[85]",
           "rc_hdr[86]", "rc_hdr[87]", "rc_hdr[88]", "rc_hdr[89]",
@@ -95,7 +95,7 @@ names  = ["rc_hdr[7]", "rc_hdr[35]", "rc_hdr[60]", "rc_hdr[61]",
           "rc_hdr[94]", "rc_hdr[95]", "s_axil_awprot", "s_axil_arprot",
           "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]",
           "s_axil_araddr[1]"]
-reason = "completion header fields that are reserved or not checked (bit 7, bit 35, the completer ID 75:60 and 95:76), AXI4-Lite protection bits, which the slave ignores, and the byte offset of the 32-bit register addresses"
+reason = "completion header fields that are reserved or not checked (bit 7, bit 35, the completer ID 75:60 and the reserved bits 95:77), AXI4-Lite protection bits, which the slave ignores, and the byte offset of the 32-bit register addresses"
 
 # ---------------------------------------------------------------------------
 # Crossings
@@ -131,3 +131,13 @@ reason = "shift mode bypasses the reset synchronizers, so every register sees th
 # The macro power of each fakeram_256x64 (3 mW, half of a 256x128's 6 mW)
 # comes from the included limits.
 workload = "test=workload,seed=1"
+
+# ---------------------------------------------------------------------------
+# Goals
+# ---------------------------------------------------------------------------
+
+# Power with the SRAM clocks gated by their port enables, the target that
+# release 1.2 set and release 1.3 kept (specification, section 16)
+[[goal]]
+figure = "power_mw"
+max = 70
