@@ -42,8 +42,8 @@ SYNTH_SETTINGS  = $(shell gatesyn --version) flavours=$(SYNTH_FLAVOURS) $(SYNTH_
 $(SYNTH_DIR)/synth.stamp: FORCE
 	@$(STAMP) $@ --text "$(SYNTH_SETTINGS)" $(SYNTH_INPUTS)
 
-# The rule names the release's netlist, not SYNTH_NETLIST, since the ECOs'
-# checks set SYNTH_NETLIST to their own netlist, which has a rule below.
+# The rule names the release's netlist, not SYNTH_NETLIST, since the
+# grade's checks set SYNTH_NETLIST to its own netlist, which has a rule below.
 $(SYNTH_DIR)/requester.v: $(SYNTH_DIR)/synth.stamp
 	@rm -f $@
 	@echo "synthesis: $(SYNTH_FLAVOURS), $(SYNTH_JOBS) threads"
@@ -82,6 +82,11 @@ build/equiv/place/pass: $(PLACED_NETLIST) $(SYNTH_NETLIST) tools/equiv.sh tools/
 	@EQUIV_LIBS="$(call slow_libs,RVT LVT SLVT) $(MACRO_LIBS)" $(EQUIV_ENV) \
 	  tools/equiv.sh place $(PLACED_NETLIST) $(SYNTH_DIR)/stages 1
 
+# RTL against the final netlist, scan held off as for the placed one
+build/equiv/final/pass: $(FINAL_NETLIST) $(SYNTH_NETLIST) tools/equiv.sh tools/equiv.yaml tools/drop_ports.py
+	@EQUIV_LIBS="$(call slow_libs,RVT LVT SLVT) $(MACRO_LIBS)" $(EQUIV_ENV) \
+	  tools/equiv.sh final $(FINAL_NETLIST) $(SYNTH_DIR)/stages 1
+
 # ---------------------------------------------------------------------------
 # Simulation
 # ---------------------------------------------------------------------------
@@ -94,121 +99,6 @@ $(SIM_CELLS):
 	@mkdir -p $(dir $@)
 	@gatesyn models $(foreach lib,$(call slow_libs,RVT LVT SLVT),--lib $(lib)) -o $@ > $@.log 2>&1 \
 	  || { cat $@.log; exit 1; }
-
-# ---------------------------------------------------------------------------
-# ECO 1
-# ---------------------------------------------------------------------------
-
-# The patched copy of the sources is synthesized by the same script, run
-# from the copy's folder so that it reads the copy's RTL.
-ECO1_SYNTH_DIR     := build/eco1/synth
-ECO1_SYNTH_NETLIST := $(ECO1_SYNTH_DIR)/requester.v
-ECO1_RTL_FILES      = $(sort $(wildcard build/eco1/src/rtl/*.sv))
-
-$(ECO1_SYNTH_DIR)/synth.stamp: FORCE build/eco1/src/design.json
-	@mkdir -p $(@D)
-	@$(STAMP) $@ --text "$(SYNTH_SETTINGS)" tools/synth.tcl constraints/func.sdc build/eco1/src/rtl/*.sv
-
-$(ECO1_SYNTH_NETLIST): $(ECO1_SYNTH_DIR)/synth.stamp
-	@rm -f $@
-	@mkdir -p build/eco1/src/constraints
-	@cp constraints/func.sdc build/eco1/src/constraints/func.sdc
-	@echo "synthesis of ECO 1: $(SYNTH_FLAVOURS), $(SYNTH_JOBS) threads"
-	@cd build/eco1/src && gatesyn --run-record $(CURDIR)/$(ECO1_SYNTH_DIR)/run.json $(CURDIR)/tools/synth.tcl \
-	    out=$(CURDIR)/$(ECO1_SYNTH_DIR) threads=$(SYNTH_JOBS) flavours="$(SYNTH_FLAVOURS)" $(SYNTH_PARAMETERS) \
-	    > $(CURDIR)/$(ECO1_SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -n 30 $(CURDIR)/$(ECO1_SYNTH_DIR)/synth.log; echo "synthesis of ECO 1: FAIL"; exit 1; }
-	@grep -h "FLOW-040\|PROOF-001" $(ECO1_SYNTH_DIR)/synth.log | sed 's/^Note: //'
-
-# The patched RTL against its synthesized netlist
-build/equiv/eco1_synth/pass: $(ECO1_SYNTH_NETLIST) tools/equiv.sh tools/equiv.yaml
-	@EQUIV_LIBS="$(call slow_libs,$(SYNTH_FLAVOURS)) $(MACRO_LIBS)" $(EQUIV_ENV) RTL_FILES="$(ECO1_RTL_FILES)" \
-	  tools/equiv.sh eco1_synth $(ECO1_SYNTH_NETLIST) $(ECO1_SYNTH_DIR)/stages 0
-
-# The ECO's final netlist against the patched RTL, with scan held off as
-# for the release's placed netlist
-build/equiv/eco1_final/pass: build/eco1/pnr/final.v $(ECO1_SYNTH_NETLIST) tools/equiv.sh tools/equiv.yaml tools/drop_ports.py
-	@EQUIV_LIBS="$(call slow_libs,RVT LVT SLVT) $(MACRO_LIBS)" $(EQUIV_ENV) RTL_FILES="$(ECO1_RTL_FILES)" \
-	  tools/equiv.sh eco1_final build/eco1/pnr/final.v $(ECO1_SYNTH_DIR)/stages 1
-
-# ---------------------------------------------------------------------------
-# ECO 2
-# ---------------------------------------------------------------------------
-
-# The copy with both ECOs' patches, synthesized as ECO 1's is
-ECO2_SYNTH_DIR     := build/eco2/synth
-ECO2_SYNTH_NETLIST := $(ECO2_SYNTH_DIR)/requester.v
-ECO2_RTL_FILES      = $(sort $(wildcard build/eco2/src/rtl/*.sv))
-
-$(ECO2_SYNTH_DIR)/synth.stamp: FORCE build/eco2/src/design.json
-	@mkdir -p $(@D)
-	@$(STAMP) $@ --text "$(SYNTH_SETTINGS)" tools/synth.tcl constraints/func.sdc build/eco2/src/rtl/*.sv
-
-$(ECO2_SYNTH_NETLIST): $(ECO2_SYNTH_DIR)/synth.stamp
-	@rm -f $@
-	@mkdir -p build/eco2/src/constraints
-	@cp constraints/func.sdc build/eco2/src/constraints/func.sdc
-	@echo "synthesis of ECO 2: $(SYNTH_FLAVOURS), $(SYNTH_JOBS) threads"
-	@cd build/eco2/src && gatesyn --run-record $(CURDIR)/$(ECO2_SYNTH_DIR)/run.json $(CURDIR)/tools/synth.tcl \
-	    out=$(CURDIR)/$(ECO2_SYNTH_DIR) threads=$(SYNTH_JOBS) flavours="$(SYNTH_FLAVOURS)" $(SYNTH_PARAMETERS) \
-	    > $(CURDIR)/$(ECO2_SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -n 30 $(CURDIR)/$(ECO2_SYNTH_DIR)/synth.log; echo "synthesis of ECO 2: FAIL"; exit 1; }
-	@grep -h "FLOW-040\|PROOF-001" $(ECO2_SYNTH_DIR)/synth.log | sed 's/^Note: //'
-
-# The patched RTL against its synthesized netlist
-build/equiv/eco2_synth/pass: $(ECO2_SYNTH_NETLIST) tools/equiv.sh tools/equiv.yaml
-	@EQUIV_LIBS="$(call slow_libs,$(SYNTH_FLAVOURS)) $(MACRO_LIBS)" $(EQUIV_ENV) RTL_FILES="$(ECO2_RTL_FILES)" \
-	  tools/equiv.sh eco2_synth $(ECO2_SYNTH_NETLIST) $(ECO2_SYNTH_DIR)/stages 0
-
-# The ECO's final netlist against the patched RTL, scan held off
-build/equiv/eco2_final/pass: build/eco2/pnr/final.v $(ECO2_SYNTH_NETLIST) tools/equiv.sh tools/equiv.yaml tools/drop_ports.py
-	@EQUIV_LIBS="$(call slow_libs,RVT LVT SLVT) $(MACRO_LIBS)" $(EQUIV_ENV) RTL_FILES="$(ECO2_RTL_FILES)" \
-	  tools/equiv.sh eco2_final build/eco2/pnr/final.v $(ECO2_SYNTH_DIR)/stages 1
-
-# ---------------------------------------------------------------------------
-# ECO 4
-# ---------------------------------------------------------------------------
-
-# The copy with the patches of ECOs 1, 2 and 4, synthesized as ECO 2's is
-ECO4_SYNTH_DIR     := build/eco4/synth
-ECO4_SYNTH_NETLIST := $(ECO4_SYNTH_DIR)/requester.v
-ECO4_RTL_FILES      = $(sort $(wildcard build/eco4/src/rtl/*.sv))
-
-$(ECO4_SYNTH_DIR)/synth.stamp: FORCE build/eco4/src/design.json
-	@mkdir -p $(@D)
-	@$(STAMP) $@ --text "$(SYNTH_SETTINGS)" tools/synth.tcl constraints/func.sdc build/eco4/src/rtl/*.sv
-
-$(ECO4_SYNTH_NETLIST): $(ECO4_SYNTH_DIR)/synth.stamp
-	@rm -f $@
-	@mkdir -p build/eco4/src/constraints
-	@cp constraints/func.sdc build/eco4/src/constraints/func.sdc
-	@echo "synthesis of ECO 4: $(SYNTH_FLAVOURS), $(SYNTH_JOBS) threads"
-	@cd build/eco4/src && gatesyn --run-record $(CURDIR)/$(ECO4_SYNTH_DIR)/run.json $(CURDIR)/tools/synth.tcl \
-	    out=$(CURDIR)/$(ECO4_SYNTH_DIR) threads=$(SYNTH_JOBS) flavours="$(SYNTH_FLAVOURS)" $(SYNTH_PARAMETERS) \
-	    > $(CURDIR)/$(ECO4_SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -n 30 $(CURDIR)/$(ECO4_SYNTH_DIR)/synth.log; echo "synthesis of ECO 4: FAIL"; exit 1; }
-	@grep -h "FLOW-040\|PROOF-001" $(ECO4_SYNTH_DIR)/synth.log | sed 's/^Note: //'
-
-# The patched RTL against its synthesized netlist
-build/equiv/eco4_synth/pass: $(ECO4_SYNTH_NETLIST) tools/equiv.sh tools/equiv.yaml
-	@EQUIV_LIBS="$(call slow_libs,$(SYNTH_FLAVOURS)) $(MACRO_LIBS)" $(EQUIV_ENV) RTL_FILES="$(ECO4_RTL_FILES)" \
-	  tools/equiv.sh eco4_synth $(ECO4_SYNTH_NETLIST) $(ECO4_SYNTH_DIR)/stages 0
-
-# ECO 4's changed cones onto the spare kinds alone, for the fewest cells at
-# each kind's cost, so that the reused nets take few loads
-build/eco4/map/mapped.v: build/eco4/map/cone.v eco/eco4/patch.v
-	@cd build/eco4/map && gatesyn --top eco4_cone --lib spare_cells.lib \
-	    -o mapped.v.part cone.v $(CURDIR)/eco/eco4/patch.v > map.log 2>&1 \
-	  || { tail -n 20 map.log; echo "mapping of ECO 4: FAIL"; exit 1; }
-	@mv $@.part $@
-	@grep -h "FLOW-040" build/eco4/map/map.log | sed 's/^Note: //'
-
-# ECO 4's final netlist against the patched RTL, scan held off, with the
-# used spare flop named as the register it carries
-build/equiv/eco4_final/pass: build/eco4/pnr/final.v $(ECO4_SYNTH_NETLIST) eco/eco4/register_map.csv tools/equiv.sh \
-  tools/equiv.yaml tools/drop_ports.py scripts/rename_instances.py
-	@EQUIV_LIBS="$(call slow_libs,RVT LVT SLVT) $(MACRO_LIBS)" $(EQUIV_ENV) RTL_FILES="$(ECO4_RTL_FILES)" \
-	  NAME_MAP=eco/eco4/register_map.csv tools/equiv.sh eco4_final build/eco4/pnr/final.v $(ECO4_SYNTH_DIR)/stages 1
 
 # ---------------------------------------------------------------------------
 # 1.2 GHz grade
