@@ -433,8 +433,9 @@ cycle counter starts at zero when core logic leaves reset.
 
 Events from the checker and the timeout scan are merged, the checker's
 first. A timeout event that meets a checker event in the same cycle is
-written one cycle later. Up to six timeouts can wait for their events, and
-the scan stops stepping only while six are waiting. The merged events enter
+written one cycle later. Up to six timeouts can wait for their events. The
+scan stops stepping only while six are waiting, or at the end of a
+quarantine whose tag's own timeout event still waits. The merged events enter
 a 64-entry FIFO that is read on ``trc_clk``. The checker is never stalled:
 when the FIFO is full or in reset, an event is dropped and counted in
 ``EVENT_DROPS``. Every event made is counted in ``EVENT_COUNT``.

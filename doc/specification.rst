@@ -324,10 +324,12 @@ Each tag that times out joins a ring of six. Its static entry is looked up
 through the checker's table port, one lookup a cycle whenever the port is
 free, and its event is offered in the cycle the data arrives. An event that
 the event log can't take is looked up again. The scan stops stepping only
-while six timeouts wait for their events, and a quarantine does not end
-while a timeout event is outstanding, because that event's lookup would
-then read the entry of the tag's next request. With every tag timing out
-at ``TIMEOUT.divider = 1``, the scan therefore keeps its 512-cycle period.
+while six timeouts wait for their events, or at the end of a quarantine
+while the tag's own timeout event is still outstanding (decided, in the
+ring or in a lookup), because that event's lookup would then read the
+entry of the tag's next request. Events of other tags don't hold a
+quarantine, so with every tag timing out at ``TIMEOUT.divider = 1`` the
+scan keeps its 512-cycle period.
 
 Two further rules come from the model checking (section 14):
 

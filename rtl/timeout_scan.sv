@@ -124,7 +124,7 @@ module timeout_scan (
   logic       times_out;
   logic       expires;
   logic       room;
-  logic       outstanding;
+  logic       own_event;
 
   always_comb begin
     held = 1'b0;
@@ -142,9 +142,10 @@ module timeout_scan (
   assign expires   = act & visit_quarantined & reached;
 
   // A timeout waits while the event path is full. A quarantine does not end
-  // while a timeout event is outstanding, because that event's lookup would
-  // then read the entry of the tag's next request.
-  assign blocked = (times_out & ~room) | (expires & outstanding);
+  // while the tag's own timeout event is outstanding, because that event's
+  // lookup would then read the entry of the tag's next request. Events of
+  // other tags don't hold it.
+  assign blocked = (times_out & ~room) | (expires & own_event);
 
   // ---------------------------------------------------------------------------
   // State and age update
@@ -208,11 +209,26 @@ module timeout_scan (
   logic [7:0] lookup_tag_1;
   logic [7:0] lookup_tag_2;
   logic [7:0] lookup_tag_3;
+  logic       lookup_busy_1;
+  logic       lookup_busy_2;
+  logic [DEPTH-1:0] ring_valid;
 
   // a timeout decided in the last cycle is counted from its quarantine flag
-  assign room        = (token_count + 3'(quarantine_valid) < 3'(DEPTH));
-  assign outstanding = (token_count != 3'd0) | quarantine_valid;
-  assign retry       = lookup_done & ~timeout_taken;
+  assign room  = (token_count + 3'(quarantine_valid) < 3'(DEPTH));
+  assign retry = lookup_done & ~timeout_taken;
+
+  // The visited tag's own timeout event is outstanding while it is decided
+  // (its quarantine flag), waits in the ring, or is in a lookup, the last
+  // stage being the cycle of lookup_done.
+  always_comb begin
+    own_event = (quarantine_valid & (quarantine_tag == visit_tag))
+              | (lookup_busy_1 & (lookup_tag_1 == visit_tag))
+              | (lookup_busy_2 & (lookup_tag_2 == visit_tag))
+              | (lookup_done & (lookup_tag_3 == visit_tag));
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      own_event = own_event | (ring_valid[entry] & (ring_tag[entry] == visit_tag));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -255,14 +271,21 @@ module timeout_scan (
 
   // A retry and a new timeout can join in the same cycle, the retry first.
   // The reset keeps the table's read address known while the ring is empty.
+  // An entry is valid from its write to its grant; the entry written is
+  // never the one granted, since at most six events are outstanding.
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < DEPTH; entry++) begin
       if (!reset_n) begin
-        ring_tag[entry] <= 8'd0;
+        ring_tag[entry]   <= 8'd0;
+        ring_valid[entry] <= 1'b0;
       end else if (retry && 3'(entry) == write_index) begin
-        ring_tag[entry] <= lookup_tag_3;
+        ring_tag[entry]   <= lookup_tag_3;
+        ring_valid[entry] <= 1'b1;
       end else if (quarantine_valid && 3'(entry) == write_second) begin
-        ring_tag[entry] <= quarantine_tag;
+        ring_tag[entry]   <= quarantine_tag;
+        ring_valid[entry] <= 1'b1;
+      end else if (lookup_grant && 3'(entry) == read_index) begin
+        ring_valid[entry] <= 1'b0;
       end
     end
   end
@@ -272,6 +295,16 @@ module timeout_scan (
     lookup_tag_1 <= lookup_tag;
     lookup_tag_2 <= lookup_tag_1;
     lookup_tag_3 <= lookup_tag_2;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      lookup_busy_1 <= 1'b0;
+      lookup_busy_2 <= 1'b0;
+    end else begin
+      lookup_busy_1 <= lookup_grant;
+      lookup_busy_2 <= lookup_busy_1;
+    end
   end
 
   assign timeout_valid = lookup_done;
@@ -285,6 +318,12 @@ module timeout_scan (
     waiting <= token_count);
 
   done_with_token: assert property (@(posedge clk) disable iff (!reset_n)
-    lookup_done |-> outstanding);
+    lookup_done |-> (token_count != 3'd0));
+
+  ring_valid_count: assert property (@(posedge clk) disable iff (!reset_n)
+    $countones(ring_valid) == 32'(waiting));
+
+  done_after_grant: assert property (@(posedge clk) disable iff (!reset_n)
+    lookup_done |-> $past(lookup_busy_2));
 
 endmodule
