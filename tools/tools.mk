@@ -31,13 +31,16 @@ PNR_VERSION := $(shell $(PNR) -version 2>/dev/null)
 # Synthesis
 # ---------------------------------------------------------------------------
 
+# The highest mapping effort gives the smallest netlist, which keeps the
+# starting utilization within its window with ECOs 1, 2 and 4 folded in.
 SYNTH_FLAVOURS ?= RVT LVT
+SYNTH_EFFORT   ?= max
 SYNTH_JOBS     ?= 4
 SYNTH_DIR      := build/synth
 SYNTH_NETLIST  := $(SYNTH_DIR)/requester.v
 SYNTH_UNITS    := $(SYNTH_DIR)/units/requester.v
 SYNTH_INPUTS    = tools/synth.tcl constraints/func.sdc $(RTL_FILES)
-SYNTH_SETTINGS  = $(shell gatesyn --version) flavours=$(SYNTH_FLAVOURS) $(SYNTH_PARAMETERS)
+SYNTH_SETTINGS  = $(shell gatesyn --version) flavours=$(SYNTH_FLAVOURS) effort=$(SYNTH_EFFORT) $(SYNTH_PARAMETERS)
 
 $(SYNTH_DIR)/synth.stamp: FORCE
 	@$(STAMP) $@ --text "$(SYNTH_SETTINGS)" $(SYNTH_INPUTS)
@@ -46,9 +49,9 @@ $(SYNTH_DIR)/synth.stamp: FORCE
 # grade's checks set SYNTH_NETLIST to its own netlist, which has a rule below.
 $(SYNTH_DIR)/requester.v: $(SYNTH_DIR)/synth.stamp
 	@rm -f $@
-	@echo "synthesis: $(SYNTH_FLAVOURS), $(SYNTH_JOBS) threads"
+	@echo "synthesis: $(SYNTH_FLAVOURS), effort $(SYNTH_EFFORT), $(SYNTH_JOBS) threads"
 	@gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl out=$(SYNTH_DIR) threads=$(SYNTH_JOBS) \
-	    flavours="$(SYNTH_FLAVOURS)" $(SYNTH_PARAMETERS) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    flavours="$(SYNTH_FLAVOURS)" effort=$(SYNTH_EFFORT) $(SYNTH_PARAMETERS) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 30 $(SYNTH_DIR)/synth.log; echo "synthesis: FAIL"; exit 1; }
 	@grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log | sed 's/^Note: //'
 
@@ -59,7 +62,7 @@ $(SYNTH_DIR)/units.stamp: FORCE
 $(SYNTH_UNITS): $(SYNTH_DIR)/units.stamp
 	@rm -f $@
 	@mkdir -p $(dir $@)
-	@gatesyn tools/synth.tcl out=$(dir $@) threads=$(SYNTH_JOBS) flavours="$(SYNTH_FLAVOURS)" keep=units \
+	@gatesyn tools/synth.tcl out=$(dir $@) threads=$(SYNTH_JOBS) flavours="$(SYNTH_FLAVOURS)" effort=$(SYNTH_EFFORT) keep=units \
 	    $(SYNTH_PARAMETERS) > $(dir $@)synth.log 2>&1 \
 	  || { tail -n 30 $(dir $@)synth.log; echo "synthesis by unit: FAIL"; exit 1; }
 
