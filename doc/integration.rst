@@ -35,7 +35,11 @@ types. The descriptor wrapper ``ram_256x128`` keeps the ports of a 256x128
 RAM and holds two ``fakeram_256x64``, so a chip-level memory list or test
 plan must name the 256x64 macro, not the 256x128 of the statement of work
 (design specification, section 6). The reset synchronizers instantiate
-ASAP7 cells, so the kit's cell models must be compiled as well.
+ASAP7 cells, so the kit's cell models must be compiled as well. Under
+Verilator the kit's ``DFFASRHQNx1`` model lets the second synchronizer stage
+take the first stage's new value at the same edge, so each domain leaves
+reset one clock edge earlier than in silicon or an event-driven simulator,
+and ``rq_credit_init``, ``CYCLES`` and event times come one cycle early.
 
 The ports are connected as listed below.
 

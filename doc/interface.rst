@@ -228,8 +228,11 @@ issues it as one or more requests. Each memory request ends at the end of
 the range or at the next address that is a multiple of the maximum size,
 whichever comes first. The maximum size is ``MAX_PAYLOAD`` for MWr and
 ``MAX_READ`` for MRd. Both divide 4096, so no request crosses a 4 KB
-boundary. The requests of one descriptor repeat leave in address order, and
-all carry the same seed.
+boundary. A write of ``SIZES`` applies to requests that the threads prepare
+after it. A request prepared before it, also one still waiting for its
+grant, keeps the earlier sizes. Write ``SIZES`` while the threads are
+stopped where every request must follow it. The requests of one descriptor
+repeat leave in address order, and all carry the same seed.
 
 Within a request that starts at byte address ``s`` and ends before byte
 address ``e``, ``first_be`` enables the bytes of the first dword at or above
@@ -336,8 +339,9 @@ lower_addr       ``lower_addr`` equals bits 6:0 of the next byte address
 
 A completion then returns ``4 * dwords - lower_addr[1:0]`` bytes for MRd,
 limited to the bytes still expected. The bytes still expected fall by that
-number and the next address rises by it. For MRd, more payload dwords than
-the bytes still expected need is an overrun.
+number and the next address rises by it. For MRd, a completion of more
+than ``ceil((lower_addr[1:0] + bytes still expected) / 4)`` dwords is an
+overrun.
 
 6.3 End of a request
 --------------------
@@ -356,9 +360,10 @@ The payload of MRd and IORd completions with status SC is compared byte by
 byte with ``pattern(seed, address)`` of the tag's static entry. A byte is
 compared only if its dword lane is enabled in ``rc_dw_en`` and its byte
 address lies in the request's range, so bytes outside the first and last
-byte enables are ignored. A completion beat that is compared counts as one
-checked beat (register ``CPL_BEATS``), whether it matched or not. CfgRd0
-payload is not compared and is not counted.
+byte enables are ignored. Every beat of an MRd or IORd completion with
+status SC to a busy tag counts as one checked beat (register
+``CPL_BEATS``), also one with no byte in the request's range, whether it
+matched or not. CfgRd0 payload is not compared and is not counted.
 
 6.5 Timeout
 -----------
@@ -421,12 +426,15 @@ Bits       Field       Description
 95:64      byte_mask   Payload: one bit a byte lane, set where a byte differed
 127:96     address     Bits 31:0 of the byte address of lane 0 of the beat (a
                        multiple of 32) for a payload fault, else of the
-                       request's start address
+                       request's start address, and zero for an unexpected
+                       completion
 ========== =========== ==========================================================
 
 A completion fault event is made for each beat in which any check of 6.2 or
-6.4 failed. Header failures are reported on the first beat only. The core
-cycle counter starts at zero when core logic leaves reset.
+6.4 failed. Header failures and an overrun are reported together, on the
+first beat only. Bits 21:16 and ``byte_mask`` are zero in timeout and
+unexpected-completion events. The core cycle counter starts at zero when
+core logic leaves reset.
 
 7.2 Event path
 --------------
@@ -479,17 +487,22 @@ at descriptor ``THREAD_START[t]``, repeat 0. The thread offers at most one
 request every second cycle. When the thread stops at a descriptor with
 ``stop`` set, hardware clears its ``THREAD_ENABLE`` bit and sets its
 ``THREAD_DONE`` bit. When software clears the bit, the thread stops before
-its next request. A request already granted is always issued whole.
+its next request. The clear takes effect before the write is answered. No
+request of the thread is granted after the answer, and those granted before
+it are issued whole.
 
 The issue arbiter grants one request each cycle, round robin among threads
 that have a request, a free tag if the request is non-posted, and the
 credits it needs. A write keeps the grant for all of its beats. With two or
 more runnable threads and enough credits and tags, a request beat is
-offered every cycle.
+offered every cycle. A ``DESC_MEM`` read takes one descriptor fetch cycle,
+so while the threads use a descriptor every cycle (descriptors of one
+request each) each read costs one request beat.
 
 A descriptor written through the staging registers and ``DESC_COMMIT`` is
 seen by a thread whole, either as it was before the commit or as it is
-after it.
+after it. The thread sees the new contents at the latest from the fifth
+visit to the descriptor that it begins after the commit has been answered.
 
 10. Registers
 =============
@@ -501,15 +514,18 @@ The block answers one AXI4-Lite access at a time. Both channels of a write
 must be presented before it is accepted. Registers are 32 bits wide, and
 writes honour ``s_axil_wstrb``. An address that is not listed reads as zero
 and ignores writes, with response OKAY. ``s_axil_awready``, ``s_axil_wready``
-and ``s_axil_arready`` are low while configuration or core logic is in
-reset.
+and ``s_axil_arready`` are low while configuration logic is in reset, and
+from at most 4 ``cfg_clk`` cycles after ``core_rst_n`` falls until core
+logic has left reset.
 
 10.2 Register map
 -----------------
 
-The registers are listed below. RW registers reset to zero unless a reset
-value is given. RO counters are 32 bits, wrap, and are cleared by the core
-reset.
+The registers are listed below. Every register of the map is a core
+register. RW registers reset to zero unless a reset value is given. RO
+counters are 32 bits, wrap, and are cleared by the core reset. Bits that a
+register does not define read as zero and ignore writes. ``TIMEOUT.limit``
+reads as written, and ``DESC_COMMIT`` reads as zero.
 
 ========= =================== ==== =================================================
 Address   Name                Type Description
@@ -566,9 +582,11 @@ core_rst_n     Every core register returns to its reset value: threads stop,
                emptied.
                ``rq_valid`` is low and ``rc_*`` beats are ignored while core
                logic is in reset. Descriptor memory contents are kept. An
-               AXI4-Lite access accepted before the reset and not yet answered
-               is answered with SLVERR. ``ev_*`` keeps an offered event until
-               it is accepted.
+               AXI4-Lite access that core logic had not completed when the
+               reset came is answered with SLVERR. One that it had completed
+               can still be answered with OKAY up to 4 ``cfg_clk`` cycles
+               after ``core_rst_n`` falls. ``ev_*`` keeps an offered event
+               until it is accepted.
 cfg_rst_n      The AXI4-Lite slave returns to idle and drops any response
                not yet given. Core registers and traffic are unchanged.
 trc_rst_n      ``ev_valid`` goes low and the event FIFO is emptied. Events
@@ -611,9 +629,16 @@ tag                                   captured by the time the scan visits the
                                       tag (6.5); otherwise it is unexpected
 ``DESC_COMMIT`` and a fetch of the    The fetch sees the whole old or the whole
 same descriptor                       new descriptor
-``DESC_MEM`` read and a fetch         Both complete; the order is free
+``DESC_MEM`` read and a fetch         Both complete, in either order, and
+                                      while the threads use a descriptor every
+                                      cycle the read costs one request beat
+                                      (9)
 Software write of ``THREAD_ENABLE``   A set bit wins over a stop in the same
 and the thread's own stop             cycle only if the bit was clear before
+Software clear of ``THREAD_ENABLE``   Either can come first once the thread's
+and the thread's own stop             last request has been granted, and
+                                      ``THREAD_DONE`` is set only if the stop
+                                      came first
 Events in the same cycle              Checker event first, then timeout event
 Tag release and tag allocation        A tag released in a cycle may be handed
                                       out from the next cycle on, but not while
@@ -869,8 +894,9 @@ reset (6.5) lasts 5.2 to 6.1 ms at the reset value of ``TIMEOUT``.
 
 The block checks a completion beat on ``rc_*`` every cycle. With two or
 more runnable threads and enough credits and tags, it also offers a request
-beat on ``rq_*`` every cycle (9). That is one 256-bit beat a cycle each way,
-307.2 Gb/s at 1.2 GHz.
+beat on ``rq_*`` every cycle, less the beat that each ``DESC_MEM`` read costs
+while the threads use a descriptor every cycle (9). That is one 256-bit beat
+a cycle each way, 307.2 Gb/s at 1.2 GHz.
 
 16.3 Minimum reset length
 -------------------------

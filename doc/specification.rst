@@ -127,7 +127,8 @@ two runnable threads fill every cycle. With descriptors of one request
 each, two threads need one descriptor a cycle, so a freed buffer entry must
 be refilled within six cycles of the grant that freed it. The fetch path
 from grant to usable entry is budgeted at five cycles. An AXI4-Lite read of
-the descriptor memory takes one fetch cycle, and the third entry absorbs it.
+the descriptor memory takes one fetch cycle, and the third entry absorbs it
+while the threads use less than one descriptor a cycle.
 
 The issue arbiter grants one request a cycle, round robin among the threads
 that have a request, a free tag (non-posted requests only) and the credits
