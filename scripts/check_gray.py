@@ -5,6 +5,7 @@
 
 import argparse
 import csv
+import os
 import sys
 from pathlib import Path
 
@@ -12,9 +13,13 @@ from pathlib import Path
 # be settling when the pointer changes again.
 DELAY_LIMIT_PS = 800.0
 
-# Half the core_clk period, so that the arrival windows of two successive
-# pointer values stay apart at the synchronizers.
-SPREAD_LIMIT_PS = 500.0
+# The core_clk period comes from CORE_CLK_PERIOD_PS, as the functional SDC
+# takes it, 1000 ps when unset; the report's core_clk rows must agree.
+DEFAULT_CORE_PERIOD_PS = 1000.0
+
+# The spread limit is half the core_clk period, so that the arrival windows
+# of two successive pointer values stay apart at the synchronizers.
+SPREAD_SHARE = 0.5
 
 # The reset indication must reach its synchronizer before any bit of the
 # cleared pointer, so that the far side is in reset before it can act on
@@ -32,11 +37,10 @@ ASYNC_MARGIN_PS = 250.0
 POINTER_WIDTH = 7
 
 # Pointer bus, its launching clock, the reset indication that leaves one
-# edge of that clock ahead of the cleared pointer, and the receiving clock's
-# period in ps
+# edge of that clock ahead of the cleared pointer, and the receiving clock
 BUSES = (
-    ("write_gray", "core_clk", "core_reset", 1250.0),
-    ("read_gray", "trc_clk", "trace_reset", 1000.0),
+    ("write_gray", "core_clk", "core_reset", "trc_clk"),
+    ("read_gray", "trc_clk", "trace_reset", "core_clk"),
 )
 
 COLUMNS = ["kind", "group", "bit", "clock", "period_ps", "launch",
@@ -89,17 +93,48 @@ def group_rows(groups, name, kind, clock, path):
     return rows
 
 
-def check_corner(label, path):
+def core_period_ps():
+    """The core_clk period that the functional SDC takes."""
+    text = os.environ.get("CORE_CLK_PERIOD_PS", "").strip()
+    if not text:
+        return DEFAULT_CORE_PERIOD_PS
+    try:
+        period = float(text)
+    except ValueError as error:
+        raise CheckError(f"CORE_CLK_PERIOD_PS={text} is no number") from error
+    if period <= 0.0:
+        raise CheckError(f"CORE_CLK_PERIOD_PS={text} is not positive")
+    return period
+
+
+def clock_periods(groups, path, core_period):
+    """Period of each launching clock, from its pointer rows; core_clk's
+    must be the one that the SDC takes."""
+    periods = {}
+    for bus, clock, _, _ in BUSES:
+        values = {row["period_ps"] for row in groups.get(bus, [])}
+        if len(values) != 1:
+            raise CheckError(f"{path}: {bus} rows give {len(values)} periods of {clock}, not one")
+        periods[clock] = values.pop()
+    if abs(periods["core_clk"] - core_period) > 0.5:
+        raise CheckError(f"{path}: core_clk period {periods['core_clk']:.1f} ps, but CORE_CLK_PERIOD_PS gives "
+                         f"{core_period:.1f} ps")
+    return periods
+
+
+def check_corner(label, path, core_period):
     """Summary lines and failures of one corner."""
     groups = read_report(path)
     expected = {bus for bus, _, _, _ in BUSES} | {indication for _, _, indication, _ in BUSES}
     unknown = sorted(set(groups) - expected)
     if unknown:
         raise CheckError(f"{path}: unknown groups {unknown}")
+    periods = clock_periods(groups, path, core_period)
+    spread_limit = SPREAD_SHARE * core_period
 
     lines = []
     failures = []
-    for bus, clock, indication, receive_period in BUSES:
+    for bus, clock, indication, receiver in BUSES:
         bits = group_rows(groups, bus, "pointer", clock, path)
         numbers = sorted(row["bit"] for row in bits)
         if numbers != list(range(POINTER_WIDTH)):
@@ -114,18 +149,18 @@ def check_corner(label, path):
         earliest = min(bits, key=lambda row: row["early_arrival_ps"])
         lead = reset["period_ps"] + earliest["early_arrival_ps"] - reset["late_arrival_ps"]
         async_lead = lead - reset["period_ps"]
-        async_limit = -(receive_period - ASYNC_MARGIN_PS)
+        async_limit = -(periods[receiver] - ASYNC_MARGIN_PS)
 
         bus_failures = []
         if worst["late_delay_ps"] > DELAY_LIMIT_PS:
             bus_failures.append(f"worst delay {worst['late_delay_ps']:.1f} ps over {DELAY_LIMIT_PS:.0f} ps")
-        if spread > SPREAD_LIMIT_PS:
-            bus_failures.append(f"spread {spread:.1f} ps over {SPREAD_LIMIT_PS:.0f} ps")
+        if spread > spread_limit:
+            bus_failures.append(f"spread {spread:.1f} ps over {spread_limit:.1f} ps")
         if lead <= LEAD_LIMIT_PS:
             bus_failures.append(f"lead {lead:.1f} ps, not above {LEAD_LIMIT_PS:.0f} ps")
         if async_lead <= async_limit:
             bus_failures.append(f"lead at an asynchronous assertion {async_lead:.1f} ps, "
-                                f"not above {async_limit:.0f} ps")
+                                f"not above {async_limit:.1f} ps")
 
         verdict = "FAIL" if bus_failures else "PASS"
         lines.append(f"{bus:<10} {label:<6} {worst['late_delay_ps']:8.1f} {worst['bit']:>4} {spread:8.1f} "
@@ -144,8 +179,10 @@ def main():
     output = [f"{'bus':<10} {'corner':<6} {'worst ps':>8} {'bit':>4} {'spread':>8} {'lead':>8} {'async':>8}  result"]
     failures = []
     try:
+        core_period = core_period_ps()
+        output.insert(0, f"core_clk {core_period:.1f} ps: spread limit {SPREAD_SHARE * core_period:.1f} ps")
         for label, path in (("SS", options.slow), ("FF", options.fast)):
-            lines, corner_failures = check_corner(label, path)
+            lines, corner_failures = check_corner(label, path, core_period)
             output += lines
             failures += corner_failures
     except CheckError as error:
