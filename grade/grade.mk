@@ -128,6 +128,10 @@ grade-checks: grade-layout
 	$(MAKE) --no-print-directory grade-cdc-jitter || { echo "make grade-checks: grade-cdc-jitter failed"; failed=1; }; \
 	exit $$failed
 
+# One own check on the grade's layout, such as make grade-check-gray-check
+grade-check-%: grade-layout
+	+@$(GRADE_CHECK_MAKE) $*
+
 grade-build: grade-src grade-synth grade-equiv-synth grade-layout grade-equiv-place grade-equiv grade-handoff
 
 grade-signoff-run:

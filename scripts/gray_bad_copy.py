@@ -7,8 +7,10 @@
 # moved 20 ps past a limit of scripts/check_gray.py that follows the
 # core_clk period, for the check's bad-input run.
 #
-#   spread      a write_gray bit other than the fastest has its late delay
-#               set to the fastest bit's plus half the period plus 20 ps
+#   spread      the slowest write_gray bit's late delay is set to the
+#               fastest bit's plus half the period plus 20 ps; where that
+#               would pass the SDC's 800 ps bound, the slowest is set 10 ps
+#               under the bound and the fastest brought down to match
 #   async_lead  trace_reset's late arrival is set to read_gray's earliest
 #               arrival plus the period less 250 ps plus 20 ps
 
@@ -20,6 +22,7 @@ from pathlib import Path
 
 PAST_PS = 20.0
 ASYNC_MARGIN_PS = 250.0
+DELAY_CAP_PS = 800.0 - 10.0
 
 
 def main():
@@ -44,9 +47,18 @@ def main():
             print("gray_bad_copy: fewer than two write_gray bits")
             return 1
         fastest = min(bits, key=lambda row: float(row["late_delay_ps"]))
-        moved = next(row for row in bits if row is not fastest)
-        moved["late_delay_ps"] = f"{float(fastest['late_delay_ps']) + options.period_ps / 2 + PAST_PS:.2f}"
-        what = f"write_gray bit {moved['bit']} late delay {moved['late_delay_ps']} ps"
+        slowest = max((row for row in bits if row is not fastest), key=lambda row: float(row["late_delay_ps"]))
+        spread = options.period_ps / 2 + PAST_PS
+        low = float(fastest["late_delay_ps"])
+        if low + spread > DELAY_CAP_PS:
+            low = DELAY_CAP_PS - spread
+        if low < 0.0:
+            print(f"gray_bad_copy: a spread of {spread:.1f} ps does not fit under {DELAY_CAP_PS:.0f} ps")
+            return 1
+        fastest["late_delay_ps"] = f"{low:.2f}"
+        slowest["late_delay_ps"] = f"{low + spread:.2f}"
+        what = (f"write_gray bits {fastest['bit']} and {slowest['bit']} late delays "
+                f"{fastest['late_delay_ps']} and {slowest['late_delay_ps']} ps")
     else:
         bits = [row for row in rows if row["group"] == "read_gray"]
         resets = [row for row in rows if row["group"] == "trace_reset"]
