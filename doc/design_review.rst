@@ -103,8 +103,9 @@ DR-21 A stray completion to a free tag captured    serious  A header is unexpect
                                                             (commits 52dc97b, d68406b, f253250).         hands out a tag held in S0
 DR-22 With many tags timing out at divider 1, the  serious  Timeouts queue in a ring of six with one     ``timeout``
       scan handles one timeout at a time and falls          lookup a cycle, and the scan stops stepping
-      behind its period: tag 240 timed out 1,062            only while six wait (commit 9490eff).
-      cycles after its request against two scans.
+      behind its period: tag 240 timed out 1,062            only while six wait (commit 9490eff), or at
+      cycles after its request against two scans.           a quarantine end while that tag's own event
+                                                            is outstanding (R4-1).
 ===== ============================================ ======== ============================================ ============================================
 
 A further case was checked and is not a fault: the shift mode's minimum
@@ -660,4 +661,42 @@ G-4   ``resets_core`` and ``resets_domains`` pass in the grade's bench at
       ``+period_ns=0.833 +trc_period_ns=1.25``, in the sign-off command's bench runs on g02's
       configuration. Every core reset of ``resets_core`` and every trace reset of
       ``resets_domains`` is 33.32 ns long, and the others are 33.32 ns or longer.
+===== ==========================================================================================
+
+8. Release 1.4 and release 2.1
+==============================
+
+Releases 1.4 and 2.1 carry the fixes of the two cases below
+(specification, section 19). Releases 1.0 to 1.3 and 2.0 carry the fault
+of R4-1, and release 2.0 was checked with the limits of R4-2.
+
+===== ============================================ ======== ============================================ ============================================
+Case  Failing case                                 Severity Fix                                          Test or run
+===== ============================================ ======== ============================================ ============================================
+R4-1  The timeout scan refuses the end of a        serious  The scan refuses a quarantine end only for   ``timeout_phase``, chained in the
+      quarantine while any timeout event is                 the visited tag's own timeout event, found   ``+test=timeout`` run (figure
+      outstanding. A run of timeouts at                     in the quarantine register, in the ring's    ``timeout_phase_cycles``)
+      ``TIMEOUT.divider = 1`` that meets a                  entries by their valid flags or in the three
+      quarantine end loses scan cycles with only            lookup stages (commit 04e7fff).
+      one or two events waiting, and at
+      ``THREADS`` 4 each tag's second timeout
+      drifts 4 to 44 cycles off its first one's
+      512-cycle phase. DR-22's fix left this
+      case.
+R4-2  The Gray pointer check fixes its spread      minor    Both limits from ``CORE_CLK_PERIOD_PS``, as  ``make gray-check-bad``: two copies of the
+      limit at 500 ps and ``read_gray``'s                   the functional SDC takes it (commit          report, one past each limit
+      receiving period at 1000 ps, so the 1.2 GHz           8d44b53)
+      grade is checked against 500 ps and -750 ps
+      instead of 416.5 ps and -583 ps.
+===== ============================================ ======== ============================================ ============================================
+
+The runs gave the results below.
+
+===== ==========================================================================================
+Case  Result
+===== ==========================================================================================
+R4-1  ``timeout_phase`` gives a worst phase difference of 44 cycles on release 1.3's scan and 0
+      on the fixed scan, also in the sign-off command's run on r22.
+R4-2  On g03 the check fails both copies (spread 436.5 ps over 416.5 ps, lead -603.0 ps not above
+      -583.0 ps), and the check of commit 0b80685 passes both.
 ===== ==========================================================================================

@@ -656,9 +656,10 @@ two cycles later
 ======================
 
 Release 1.1 is release 1.0 with ECO 1, which reports poisoned completions.
-Sections 1 to 12 describe release 1.0 and stand unchanged for it. In
-release 1.1 they hold with the changes of this section, and nothing else
-differs at the ports or registers.
+Sections 1 to 12 describe release 1.0, but for the end of a quarantine,
+which section 17 gives for releases 1.0 to 1.3 and 2.0. In release 1.1 they
+hold with the changes of this section, and nothing else differs at the
+ports or registers. Every later release keeps these changes.
 
 13.1 Completion header
 ----------------------
@@ -717,20 +718,19 @@ event on its first beat.
 
 Release 1.2 is release 1.1 with ECO 2, which clocks each SRAM port only in
 the cycles in which the port is enabled, to save the energy of idle macro
-clock edges. Sections 1 to 13 describe releases 1.0 and 1.1 and stand
-unchanged for them. In release 1.2 they hold as written, with the test
-behaviour of 14.2 added. ECO 2 changes no port, register, format or
-ordering rule.
+clock edges. Sections 1 to 13 describe releases 1.0 and 1.1. In release 1.2
+and every later release they hold as written, with the test behaviour of
+14.2 added. ECO 2 changes no port, register, format or ordering rule.
 
 14.1 Functional operation
 -------------------------
 
-A port that is not enabled took no action in release 1.1, and in release
-1.2 it also receives no clock edge. Every read, write and read at the edge
-of a write therefore ends as in release 1.1, and the outcomes of section 12
-stand, among them a fetch that meets ``DESC_COMMIT``, which sees the whole
-old or the whole new descriptor. The descriptor memory keeps its contents
-across a core reset, as 11.1 gives.
+A port that is not enabled takes no action in release 1.1, and in release
+1.2 and every later release it also receives no clock edge. Every read,
+write and read at the edge of a write therefore ends as in release 1.1,
+and the outcomes of section 12 stand, among them a fetch that meets
+``DESC_COMMIT``, which sees the whole old or the whole new descriptor. The
+descriptor memory keeps its contents across a core reset, as 11.1 gives.
 
 14.2 Test mode
 --------------
@@ -761,8 +761,8 @@ Release 1.3 is release 1.2 with ECO 3 and ECO 4. ECO 3 adds spare cells to
 the layout and changes nothing at the ports or registers. ECO 4 answers an
 access to an address that the register map does not list with SLVERR, and
 records it in a new register, ``ERROR_STATUS``. Sections 1 to 14 describe
-releases 1.0 to 1.2 and stand unchanged for them. In release 1.3 they hold
-with the changes of this section to sections 10, 11 and 12.
+releases 1.0 to 1.2. In release 1.3 and every later release they hold with
+the changes of this section to sections 10, 11 and 12.
 
 15.1 Access
 -----------
@@ -862,13 +862,13 @@ Set and clear of ``UNMAPPED``         They never meet, because one access is
 16. Revision for the 1.2 GHz grade
 ==================================
 
-Release 2.0 is a second speed grade of release 1.3, synthesized and laid
-out again for a 1.2 GHz core clock. Its function is release 1.3's, that of
-release 1.0 with ECOs 1, 2 and 4. Sections 1 to 15 describe releases 1.0
-to 1.3 and stand unchanged for them. In release 2.0 they hold as written for
-release 1.3, with the clocks of 16.1, the throughput of 16.2 and the reset
-length of 16.3. The ports, registers, formats and the outcomes of sections
-12 and 15.4 are those of release 1.3.
+Release 2.0 is a second speed grade of release 1.3, and release 2.1 of
+release 1.4, each synthesized and laid out again for a 1.2 GHz core clock.
+Their function is that of release 1.0 with ECOs 1, 2 and 4. Sections 1 to
+15 describe releases 1.0 to 1.3. In releases 2.0 and 2.1 they hold as
+written for releases 1.3 and 1.4 respectively, with the clocks of 16.1, the throughput
+of 16.2 and the reset length of 16.3. The ports, registers, formats and
+the outcomes of sections 12 and 15.4 are those of release 1.3.
 
 16.1 Clocks
 -----------
@@ -903,8 +903,8 @@ a cycle each way, 307.2 Gb/s at 1.2 GHz.
 
 Each reset must be held low for at least 40 ``core_clk`` periods (33.3 ns),
 which is 40 ``core_clk``, 20 ``cfg_clk`` and 26 ``trc_clk`` cycles (26.7).
-This length replaces the 40 ns of 11.2 in release 2.0, also for the rule of
-2.1 on ``test_mode``. At 1.0 GHz, 11.2 still holds as written.
+This length replaces the 40 ns of 11.2 in releases 2.0 and 2.1, also for
+the rule of 2.1 on ``test_mode``. At 1.0 GHz, 11.2 still holds as written.
 
 The length is set by the same chains as at 1.0 GHz. A reset clears its own
 domain at the first edge after it is asserted. Another domain learns of it
@@ -928,3 +928,16 @@ access must be answered with SLVERR. It takes 4 ``cfg_clk`` cycles, and
 33.3 ns is five times that, the margin that 40 ns gives over the same
 chain's 8 ns at 1.0 GHz. Each port accepts transfers again at most 8 cycles
 of its own clock after its reset input rises, as in 11.2.
+
+17. Release 1.4 and release 2.1
+===============================
+
+Release 1.4 is release 1.3, at 1.0 GHz, and release 2.1 is release 2.0,
+at 1.2 GHz (section 16), each with the timeout scan of 6.5 and 7.2. Their
+ports, registers, formats and ordering rules are those of releases 1.3 and
+2.0.
+
+In releases 1.0 to 1.3 and 2.0 the scan also stops at the end of a
+quarantine while the timeout event of any other tag waits. It then falls
+behind the period of 6.5, so timeouts and the ends of quarantines can come
+later than 6.5 gives. No event and no tag is lost.

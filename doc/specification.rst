@@ -25,7 +25,8 @@ registers is specified in the interface specification, and this document
 does not repeat it. Integration is described in the integration notes.
 
 The main figures of the block are listed below. Layout figures come from
-run r16, the latest layout run of the committed design.
+run r16, a layout of release 1.0, and those of releases 1.4 and 2.1 are
+given in section 19.3.
 
 =============================== ==================================================
 Figure                          Value
@@ -882,8 +883,8 @@ registers, the delay, bit spread and reset lead of the event FIFO's Gray
 pointer buses, and the placed design against the floorplan and scan plan.
 The block is flat, so no timing across a hierarchy is needed.
 
-The status of these checks on the committed design, from ``make signoff``
-on commit bf2f906 (layout run r20), is as follows. The sign-off command
+The status of these checks on release 1.0, from ``make signoff`` on
+commit bf2f906 (layout run r20), is as follows. The sign-off command
 gave SIGNOFF PASS with the locked limits compared.
 
 * All twelve testbench runs pass, and so do they on the synthesized and
@@ -906,18 +907,20 @@ gave SIGNOFF PASS with the locked limits compared.
   and 1.63 % of IR drop, and so does every own check, the views check
   included.
 
-The RTL was frozen at commit f253250 and has changed twice since, at
-7e5f441 for the review cases R2-4 and R2-5, and at 3e7ca73 for R3-1,
-which lowers ``rq_credit_init`` with the core reset itself
-(``doc/design_review.rst``).
+The RTL was frozen at commit f253250. It changed at 7e5f441 for the
+review cases R2-4 and R2-5, at 3e7ca73 for R3-1, which lowers
+``rq_credit_init`` with the core reset itself, at 775edcc, where the
+function of ECOs 1, 2 and 4 joins the sources, and at 04e7fff for R4-1
+(design review, sections 2, 3 and 8).
 A later RTL change needs a reason from a report, a review case or a failing
 test, and CI runs the coverage and mutant checks on every landing.
 
-ECO 1 (interface, section 13) leaves this RTL and testbench as they are
-and changes patched copies of them (``eco/eco1``). Its poisoned cases go
-into runs that already exist, so the twelve runs and their seeds are
-unchanged. Each event is checked against the testbench's checker model,
-and after each directed group the run checks the number of events and of
+ECO 1's poisoned cases (interface, section 13) go into runs that already
+exist, so the twelve runs and their seeds are unchanged. Release 1.1 was
+built from copies of the RTL and testbench patched with ECO 1's change and
+these cases (ECO 1's run record, e1), and the patches run at commit
+0b80685. Each event is checked against the testbench's checker model, and
+after each directed group the run checks the number of events and of
 events with bit 22, then ``EVENT_COUNT``, ``CPL_BEATS``, ``READS_DONE`` and
 ``TAGS_BUSY``. Every other completion drives ``rc_hdr[76]`` low on its
 first beat. The cases and their runs are given below.
@@ -947,9 +950,10 @@ Poisoned late completions to tags quarantined    ``timeout``
 after a timeout, unexpected without bit 22
 ================================================ ==================
 
-Under the ECO's configuration (``signoff/requester_eco1.toml``) all twelve
-runs pass, ``workload`` gives 256 Gb/s each way, coverage is 99.06 % of
-lines and 97.69 % of branches, and the mutant check catches 29 of 30 drawn
+For release 1.1, under ECO 1's configuration
+(``signoff/requester_eco1.toml``), all twelve runs pass, ``workload``
+gives 256 Gb/s each way, coverage is 99.06 % of lines and 97.69 % of
+branches, and the mutant check catches 29 of 30 drawn
 mutants and 19 of 20 in control logic. The two survivors are those of
 release 1.0, and no drawn mutant falls in the poisoned path. On release
 1.0's RTL, ``io_cfg`` and ``faults_events`` fail on the missing bit 22.
@@ -1177,11 +1181,13 @@ saving rests on the kit's views and is an estimate, and a compiled SRAM's
 idle clock energy is lower than these views'.
 
 Sections 1 to 15 stand for releases 1.0 and 1.1, and hold for release 1.2
-with the changes of this section. At the ports only the SRAM clocks in test
-mode change (interface, section 14). Like ECO 1, ECO 2 leaves the release's
-RTL and layout scripts as they are. Its RTL patch (``eco/eco2/rtl.patch``)
-applies after ECO 1's to a copy of the sources, and its layout is a script
-on release 1.1's final database.
+and every later release with the changes of this section. At the ports only
+the SRAM clocks in test mode change (interface, section 14). The gates
+stand in the RTL, and the main flow places them with the rest of the
+netlist (section 19.2). Release 1.2 itself was built as an RTL patch on a
+copy of the sources and a layout script on release 1.1's final database,
+which gave layout e2 (ECO 2's run record). Those scripts run at commit
+0b80685.
 
 16.1 Clock gates
 ----------------
@@ -1197,7 +1203,7 @@ gates are unchanged.
 A gate's enable is the port's own enable of the same cycle, the net that
 also drives the macro's ``ren_in``, ``wen_in`` or ``ce_in``, and its test
 enable is ``scan_en``, as at the block's other gates. Each SRAM wrapper
-gains a ``scan_en`` input for it. The gates are listed below.
+has a ``scan_en`` input for it. The gates are listed below.
 
 ====================================== ================================== ====================== ================= ==================================================
 Wrapper instances                      Gates                              Macro pins             Clocks            Enable registers
@@ -1217,10 +1223,10 @@ Wrapper instances                      Gates                              Macro 
 A gate passes an edge exactly when the macro's own enable lets that edge
 act, so nothing changes at the ports, in any register or in any SRAM read,
 write or read at the edge of a write. A read at the edge of a write to the
-same word still returns the old word (section 6). In release 1.2 each SRAM
-clock pin is fed through its gate, at the end of its repeater chain, in
-place of the rule of section 11.1 that no SRAM clock pin is fed past a
-clock gate.
+same word still returns the old word (section 6). In release 1.2 and every
+later release each SRAM clock pin is fed through its gate, at the end of
+its repeater chain, in place of the rule of section 11.1 that no SRAM clock
+pin is fed past a clock gate.
 
 16.2 Enable timing
 ------------------
@@ -1244,10 +1250,10 @@ tag_table_write, tag_state_write, event_fifo_write   0          about -44    30 
 event FIFO read on trc_clk, unscheduled              about 0    about -44    35          about 1,050   1,165
 ==================================================== ========== ============ =========== ============= ==============
 
-The macro's own enable pin keeps its setup to the gated edge as before. The
-enable's hold at the gate has a wide margin, because the gate's edge comes
-before the edge that launches the enable. The slack of each enable at SS and
-FF is given in ECO 2's run record.
+The macro's own enable pin keeps its setup to the gated edge. The enable's
+hold at the gate has a wide margin, because the gate's edge comes before
+the edge that launches the enable. The slack of each enable at SS and FF
+on release 1.2's layout e2 is given in ECO 2's run record.
 
 16.3 Skew schedule
 ------------------
@@ -1260,11 +1266,12 @@ the release's early offsets about 0.62 of their SS value at FF. A gated pin
 therefore lands earlier at FF than an ungated pin with the same SS offset,
 by roughly 0.2 of the gate's SS delay. Each FF value is derived from the
 delays of the gated path's cells, wires and gate, not from where the pins
-landed, and each group must land within 15 ps of it at FF. The values, with
-their derivation and reason, stand in ``eco/eco2/skew_schedule.csv``, which
-has the columns of the release's schedule. Every unscheduled macro clock
-pin, the event FIFO read pins among them, stays on its clock's tree, and
-its trim aims at the offset it had in release 1.1.
+landed, and each group must land within 15 ps of it at FF. The values,
+with their derivation and reason, stand in the schedule
+(``constraints/skew_schedule.csv``, and for the grade
+``grade/skew_schedule.csv``), each derived on its release's own layout
+(section 19.2). Every unscheduled macro clock pin, the event FIFO read pins
+among them, stays on its clock's tree through its gate.
 
 Hold at the macro data pins is thin at FF (design review, case E2-5), so no
 write pin may land later at FF than that margin allows.
@@ -1272,34 +1279,29 @@ write pin may land later at FF than that margin allows.
 16.4 Layout
 -----------
 
-The ECO synthesizes the patched copy and carries only the changed cones,
-which are the 20 gates, into release 1.1's final database. The 20 gates
-are placed beside their macro clock pins in the pin channels, with every
-start cell locked, and the touched nets are routed incrementally before the
-release's repair and fill. The release's final stage checks that each macro
-clock pin is driven through buffers from a test clock multiplexer, and its
-schedule trim follows buffer chains only. ECO 2 has its own final check,
-which traces each pin through its gate to the multiplexer, and its own
-re-tap step, which moves a gate's CLK to an earlier node of the tree and
-trims the chain in front of it. No timing exception is added. ECO 2's run
-record gives what the script did.
+The main flow places each gate beside its macro clock pin at placement and
+ends each scheduled chain at the gate's clock input (section 19.2).
+Release 1.2's layout e2 carried the 20 gates into release 1.1's final
+database as an ECO, with a final check and a re-tap step of its own,
+and added no timing exception (ECO 2's run record).
 
 16.5 Test
 ---------
 
-The scan chains are unchanged. With ``scan_en`` high every gate passes
-every edge, so in shift every macro is clocked on every ``scan_clk`` edge as
-in release 1.1. In test mode with ``scan_en`` low a port is clocked only
-where it is enabled. The gates' enables and outputs are observed only
-through the macros, which scan does not test, so scan finds no fault in a
-gate.
+The gates add no register to the scan chains. With ``scan_en`` high every
+gate passes every edge, so in shift every macro is clocked on every
+``scan_clk`` edge as in release 1.1. In test mode with ``scan_en`` low a
+port is clocked only where it is enabled. The gates' enables and outputs
+are observed only through the macros, which scan does not test, so scan
+finds no fault in a gate.
 
 16.6 Verification
 -----------------
 
-ECO 2 has no testbench patch, and its design file lists the same twelve
-runs. The tests, proofs and checks that cover it are listed below, each
-with the variant that shows it can fail.
+ECO 2 adds no testbench run, and the design file lists twelve runs. The
+tests, proofs and checks that cover it are listed below, each with the
+variant that shows it can fail. ECO 2's proofs and gate test stand outside
+the build and run at commit 0b80685.
 
 ============================================================ ======================== ==============================================
 Test, proof or check                                         Run by                   Seen to fail on
@@ -1317,45 +1319,46 @@ that runs gated and ungated wrappers side by side in the                        
 four-state simulator and in Verilator, with reads at the                              macros (``make eco2-gate-test-bad``)
 edge of writes, ``scan_en`` toggled and every macro clock
 pin counted against its enable
-The locked testbench's twelve runs on the patched RTL and on the sign-off command     its own checks
-the ECO 2 netlist, with 256 Gb/s each way, and its coverage
-and mutants, drawn on the patched RTL, under ECO 2's
-configuration (``signoff/requester_eco2.toml``)
-The project's own checks on the ECO 2 layout, those of       ``make signoff``         ``make pnr-check-slew-bad``,
-release 1.1 and the slew at every gate output and macro                               ``make eco2-clock-check-bad``
-clock pin in both modes at SS, TT and FF
+The testbench's twelve runs on the RTL and on the            the sign-off command     its own checks
+synthesized and final netlists, with 256 Gb/s each way, and
+its coverage and mutants, under the release's configuration
+The project's own checks on every layout: the slew at every  ``make signoff``         ``make pnr-check-slew-bad``,
+gate output and macro clock pin in both modes at SS, TT and                           ``make gated-clock-check-bad``,
+FF, the gated clock check, which traces each macro clock pin                          ``make ff-offsets-bad``
+through its gate to its test clock multiplexer, and the FF
+offsets against their derivation through the gates
 ============================================================ ======================== ==============================================
 
-The proofs closed by k-induction at step 7 for each wrapper kind, and the
-model proof at step 6. The gate test passed three seeds of 20,000 cycles in
-both simulators, with 286 to 353 reads at the edge of a write to the same
-word on the 128x64 alone, and each variant failed. Under ECO 2's
-configuration the twelve runs pass on the patched RTL and on both
-netlists, at 256 Gb/s each way, with 99.06% of lines and 97.69% of
-branches covered, and 28 of 30 mutants and 19 of 20 control mutants
-caught. The survivors are release 1.0's two and ``scan_en`` inverted at
-the test enable of one event FIFO read gate, which changes no output and
-which the gate test catches by its count of clock edges. ECO 2's run record
-gives these runs and the layout's figures. A design
-review reading of the change, with simulations of a scratch copy, found no
-fault (design review, section 5).
+For release 1.2 the proofs closed by k-induction at step 7 for each
+wrapper kind, and the model proof at step 6. The gate test passed three
+seeds of 20,000 cycles in both simulators, with 286 to 353 reads at the
+edge of a write to the same word on the 128x64 alone, and each variant
+failed. Under ECO 2's configuration the twelve runs pass on the patched RTL
+and on both netlists of e2, at 256 Gb/s each way, with 99.06% of lines and
+97.69% of branches covered, and 28 of 30 mutants and 19 of 20 control
+mutants caught. The survivors are release 1.0's two and ``scan_en``
+inverted at the test enable of one event FIFO read gate, which changes no
+output and which the gate test catches by its count of clock edges. ECO
+2's run record gives these runs and the layout's figures. A design review
+reading of the change, with simulations of a scratch copy, found no fault
+(design review, section 5).
 
 17. Revision for ECO 3 and ECO 4
 ================================
 
-Release 1.3 is release 1.2 with ECO 3 and ECO 4. Release 1.2's base layers
-are taken as fixed, so any later fix must be made in metal alone. ECO 3
-therefore adds spare cells to release 1.2's final database e2, giving
-layout e3, and changes no function. ECO 4 is the first metal-only fix,
-laid out on e3 as layout e4. It answers an AXI4-Lite access to an unlisted
-address with SLVERR and records it in ``ERROR_STATUS`` (interface, section
-15).
+Release 1.3 is release 1.2 with ECO 3 and ECO 4. ECO 3 adds a grid of
+spare cells and changes no function, so that a later fix can be made in
+metal alone. ECO 4 answers an AXI4-Lite access to an unlisted address with
+SLVERR and records it in ``ERROR_STATUS`` (interface, section 15).
 
 Sections 1 to 16 stand for releases 1.0 to 1.2, and hold for release 1.3
-with the changes of this section. Like ECOs 1 and 2, ECOs 3 and 4 leave the
-release's RTL and layout scripts as they are. ECO 4's RTL patch
-(``eco/eco4/rtl.patch``) applies after ECO 1's and ECO 2's to a copy of the
-sources. Each layout is a script on the final database before it.
+and every later release with the changes of this section. ECO 4's function
+stands in the RTL, and the main flow inserts ECO 3's spares in a stage of
+its own (section 19.2). Release 1.3 itself was built on the final database
+before it: ECO 3 added the spares to release 1.2's layout e2, giving
+layout e3, and ECO 4 made its RTL patch in metal alone on e3's spares,
+giving layout e4 (the run records of ECO 3 and ECO 4). Those scripts run
+at commit 0b80685.
 
 17.1 Spare cells
 ----------------
@@ -1364,11 +1367,11 @@ The spares stand in clusters on a regular grid over the whole standard-cell
 area, the pin channels included, at about one cluster for every 400 um2.
 The standard-cell area is the core's 23,343.2 um2 less the macros'
 4,962.5 um2, or about 18,380 um2, which gives 46 clusters on a grid of
-about 20 um. No point of a 20 um square is more than 14.1 um from its
-centre, so a register inside the grid has a cluster within about 14 um in
-a straight line. The grid and the distance are the plan's figures. The
-place of each cluster in e3 is given by the spare map of the ECO 3 run
-record, section 4.
+about 20 um (``flow/spares.tcl``). No point of a 20 um square is more than
+14.1 um from its centre, so a register inside the grid has a cluster within
+about 14 um in a straight line. The grid and the distance are the plan's
+figures. The place of each cluster in release 1.3's layout e3 is given by
+the spare map of the ECO 3 run record, section 4.
 
 Each cluster holds the cells below, all of the R flavour
 (``_ASAP7_75t_R``). The mix covers the inverters, buffers and two-level
@@ -1392,9 +1395,10 @@ Total           15      1.239
 
 The plan gave 16 cells to a cluster and 740 spares in all, but its mix
 holds 15 cells. The 46 clusters therefore hold 690 cells, about 1.27 % of
-e2's 54,459 placed instances, and take 57.0 um2 by the kit's cell sizes.
-Spares are counted apart from the block's placed instances, and they are
-left out of every size figure of this specification.
+the 54,459 placed instances of release 1.2's layout e2, and take 57.0 um2
+by the kit's cell sizes. Spares are counted apart from the block's placed
+instances, and they are left out of every size figure of this
+specification.
 
 Every spare input, the flop's CLK and D included, is tied low by its
 cluster's ``TIELOx1``, one tie net to a cluster, and every spare output is
@@ -1402,23 +1406,26 @@ left open. A tied flop's clock pin never toggles, so the spares draw only
 leakage. Spares are named by cluster and function in whole words, under the
 one name pattern ``spare_*``.
 
-The spares are placed after the fill has been taken out of e2, in free
-sites near each grid point, with every start cell locked so that no cell of
-e2 moves. The tie nets are then routed with every other wire held, and the
-fill is put back. No signal net of e2 may change.
+The main flow inserts the clusters between placement and the tree, each
+cell fixed on the free sites nearest its grid point, and the tree and the
+repairs work around them (section 19.2). In release 1.3 they were added to
+e2's routed database with no cell or signal net of e2 changed (ECO 3's run
+record).
 
-In e3 the farthest register is 16.6 um from its nearest cluster, and 99 %
-of the registers are within 14.4 um of one. The 217 registers farther than
-14 um stand at the core's edges and beside the macros, where the nearest
-cluster can be across a macro corner (ECO 3 run record, section 2).
+In release 1.3's layout e3 the farthest register is 16.6 um from its
+nearest cluster, and 99 % of the registers are within 14.4 um of one. The
+217 registers farther than 14 um stand at the core's edges and beside the
+macros, where the nearest cluster can be across a macro corner (ECO 3 run
+record, section 2).
 
 17.2 Pin channels
 -----------------
 
 The rule of section 9.2 keeps each pin channel's exclusive fence for the
 input registers of its pair's macros and the inverters behind them. In
-release 1.3 spares are admitted in the pin channels beside those
-registers, because a fix at a macro's inputs needs cells there.
+release 1.3 and every later release spares are admitted in the pin
+channels beside those registers, because a fix at a macro's inputs needs
+cells there.
 
 17.3 Checks
 -----------
@@ -1431,8 +1438,9 @@ Check                            Treatment of spares
 ================================ ==================================================
 Scan chains, scan shift          Spare flops are on no chain. They are listed,
                                  and are not reported as registers missing from
-                                 a chain. A spare flop in use must be named in
-                                 ECO 4's register map (section 17.4).
+                                 a chain. In release 1.3 the spare flops that
+                                 ECO 4 used were named in its register map
+                                 (section 17.4).
 Hold buffer area                 Spare ``HB1xp67`` cells are not counted as hold
                                  buffers in use.
 SLVT share                       Spares are counted among the instances.
@@ -1469,185 +1477,63 @@ zero, and its bit is merged into the answer in the cfg_clk half. Bit 0 of
 and ``unmapped_q`` are both set. The core half's read multiplexer is
 therefore unchanged, and so is the interface of section 15.
 
-The decode is registered because of the spares' drive. With a
-combinational decode, the next state of ``unmapped_q`` was 8 to 10 weak
-spare gates from ``access_word`` on a path of one core_clk cycle, and it
-missed setup at SS by up to 0.47 ns on the first layouts of e4. With the
-two registers, every cone of one cycle is 3 to 5 gates deep.
+The decode is registered because release 1.3 built it from spare cells,
+whose drive is weak. With a combinational decode, the next state of
+``unmapped_q`` was 8 to 10 spare gates from ``access_word`` on a path of
+one core_clk cycle, and it missed setup at SS by up to 0.47 ns on the first
+layouts of e4. With the two registers, every one-cycle cone of e4 is 3 to
+5 gates deep.
 
-The patch is made in metal alone on the spare cells. The patched RTL is
-synthesized, and its changed cones are mapped again onto the spare
-functions only. A net of the release's netlist is reused only where the
-SMT solver proves it equal to the term that it stands for, because
-signatures from simulation only propose a match. The nets below are
-reused.
-
-* The zero tests of ``access_word`` bits 13:8, 7:4 and 3:0
-* ``op_start`` and ``write_now``
-* Two copies of the answer's load term (configuration reset, ``BUS_WAIT``
-  and ``core_ack``), each answer register taking the copy nearest it
-* Copies of the core and configuration resets and of ``access_word`` bits
-* ``access_wdata[0]`` behind the release's own hold buffers, and
-  ``access_wstrb[0]``
-
-The plan's ``hit_memory``, ``hit_stage`` and ``hit_thread_first`` are not
-nets of the release's netlist, because synthesis merged them into write
-enables, so they are built from spares.
-
-Each mapped cell takes the nearest free spare of its kind, working from the
-registers back, and a used spare's inputs are taken off its cluster's tie
-net. A reused net with less than 150 ps of setup slack at SS is joined
-behind a spare buffer, which isolates it from the added load, and a spare
-that would drive more than 24 um of wire gets a spare buffer or inverter
-pair beside it. ECO 4 uses 53 spare cells and 3 spare flops from 9
-clusters, as the table below gives by use. The figures come from the
-spare assignment of the final e4 (``make eco4-map``).
-
-=============================== ============================================ =======
-Use                             Cells                                        Count
-=============================== ============================================ =======
-Logic of the patched cones      13 ``NAND2xp5``, 12 ``NOR2xp33``,            37
-                                9 ``INVx2``, 2 ``OAI22xp5``, 1 ``AOI22xp5``
-Isolation of reused nets        ``BUFx2``                                    5
-Repeaters                       2 ``BUFx2``, 2 pairs of ``INVx2``            6
-Hold delay                      ``HB1xp67``                                  5
-Registers                       ``DFFHQNx1``                                 3
-Total                                                                        56
-=============================== ============================================ =======
-
-The clusters used, with the spares taken from each, are ``spare_02`` (1),
-``spare_15`` (6), ``spare_17`` (4), ``spare_18`` (4), ``spare_20`` (4),
-``spare_21`` (9), ``spare_34`` (11), ``spare_35`` (12) and ``spare_44``
-(5), which leaves 634 spares free, 43 of them flops. The farthest used
-spare is 48.8 um from the logic that it joins. The five hold delay cells
-stand in front of the decode registers' outputs, since those paths were 57
-and 7 ps short of hold in shift mode at FF without them. One net
-(``_001_``) found no free spare buffer or inverter pair within 12 um and
-has no repeater.
-
-Each of the three flops is clocked from a leaf of its own clock's tree,
-chosen as below.
-
-* The test clock multiplexer reaches the leaf through buffers only, with no
-  clock gate between, so the flop sees every edge in which an access can
-  start.
-* No scheduled sink hangs on it, so the skew schedule of sections 11.2 and
-  16.3 is not disturbed.
-* Its registers keep 10 ps of hold at FF in both modes with the added load.
-
-The flops and their leaves are listed below. The cfg_clk tree has six
-leaves only, so the two cfg_clk flops stand 16.6 and 16.5 um from the
-nearest register on their leaf.
-
-================== ================ ========= ============================ =========
-Spare flop         Register         Clock     Leaf                         Registers
-================== ================ ========= ============================ =========
-``spare_21_flop``  ``unmapped_q``   core_clk  ``clknet_leaf_146__013049_`` 37
-``spare_35_flop``  ``unlisted_q``   cfg_clk   ``clknet_leaf_1__013052_``   17
-``spare_15_flop``  ``error_word_q`` cfg_clk   ``clknet_leaf_1__013052_``   17
-================== ================ ========= ============================ =========
-
-The committed register map (``eco/eco4/register_map.csv``) pairs each
-spare flop with its register of the patched RTL for the proofs and the
-scan check.
-
-No cell is added, removed, resized or moved, and the fill stays. Every
-shape on M5 and above stays as it is, and new wiring is on M2 to M4. The
-route changes 90 nets, which is the bound of ECO 4's goals, taken as the
-nets of its scratch route. They are listed below.
-
-============================================================ =====
-Nets                                                         Count
-============================================================ =====
-New nets of the patch                                        56
-Reused nets that gain a branch on M2 to M4, ending on a      20
-stretch of the net's own wire, with their e3 wires kept
-Tie nets of used clusters, routed again whole within their   9
-cluster, because the tie trunk runs over the pins that it
-ties and a used pin can only be freed so
-Old next-state nets of ``resp_q[1]`` and ``rdata_q[0]``,     2
-cut back from the moved D pin and routed again, since none
-of their wiring was left to branch from
-Reused nets with no stretch of M2 to M4 wire long enough to  3
-end a branch on, routed again whole (``net12594``, a copy
-of ``op_start``, ``net856``, a copy of an ``access_word``
-bit, and ``net11506``, the output of a hold buffer)
-Total                                                        90
-============================================================ =====
-
-On the final e4 the worst setup slack at SS is +110.2 ps in functional
-mode, and the worst hold slack at FF is +6.18 ps in functional
-and +5.73 ps in shift mode, with slew within the limit. The D pins of
-``resp_q[1]``, ``rdata_q[0]`` and ``unmapped_q`` each keep more than 100 ps
-of setup slack at SS. These figures come from the ``slack`` and
-``electrical`` groups of the whole sign-off run on the final e4. Power at
-TT and the cells' places are given in the ECO 4 run record.
+Release 1.3's layout e4 makes the change in metal alone, with the patched
+RTL's changed cones mapped onto 53 spare cells and 3 spare flops of e3
+(ECO 4's run record). On e4 the D pins of ``resp_q[1]``, ``rdata_q[0]`` and
+``unmapped_q`` each keep more than 100 ps of setup slack at SS, and the
+layout's sign-off figures are given in section 17.6. In releases 1.4 and
+2.1 the three registers and their logic are cells of the synthesized
+netlist like any other (section 19.2).
 
 17.5 Test
 ---------
 
-The three registers of ECO 4 are an exception to the scan plan of section
-12. They are on no scan chain, because the spare flops that hold them are
-not scan flops. The scan chains of release 1.2 are otherwise unchanged,
-and the unused spare flops are on none.
+``ERROR_STATUS`` and the two decode registers are on the scan chains like
+every other register (section 12, and section 19.2 for the chains of
+r22). The unused spare flops are on none. The spares are tied and drive
+nothing, so their faults have no effect on the function.
 
-Scan therefore loses the coverage listed below.
-
-================================================ =========================================
-Logic                                            Not detected by scan
-================================================ =========================================
-The flops of ``unmapped_q``, ``unlisted_q`` and  Their stuck-at faults, since no chain
-``error_word_q``                                 loads or observes them
-The gates of the three flops' next states (the   Their stuck-at faults, since their only
-decode of ``access_word``, and the set, clear    loads are the unscanned flops
-and reset of ``unmapped_q``)
-================================================ =========================================
-
-The gates between the three flops and ``resp_q`` and ``rdata_q`` feed
-scanned registers, but one input of each comes from a flop that no chain
-loads, and their coverage was not counted. The unused spares are tied and
-drive nothing, so their faults have no effect on the function.
+In release 1.3 the three registers were held by spare flops, which are not
+scan flops, so they were an exception to the scan plan of section 12. No
+chain loaded or observed them, and scan did not detect the stuck-at faults
+of the three flops and of the gates of their next states (ECO 4's run
+record).
 
 17.6 Verification
 -----------------
 
 The cases that the two ECOs raise, each with its test or run and its
-result, are listed in the design review, section 6. ECO 4's patch of the
-testbench adds the runs ``register_decode`` and ``unlisted_resets`` to the
-locked runs, under ECO 4's configuration (``signoff/requester_eco4.toml``).
-The tests, proofs and checks of ECO 4 are listed below, each with the
-variant that shows it can fail.
+result, are listed in the design review, section 6. The testbench holds
+ECO 4's directed tasks, ``register_decode`` in the ``io_cfg`` run and
+``unlisted_resets`` in the ``resets_domains`` run, and each can also run
+alone.
 
-============================================================ ======================== ==============================================
-Test, proof or check                                         Run by                   Seen to fail on
-============================================================ ======================== ==============================================
-Equivalence of e4's final netlist against the patched RTL,   ``make eco4-equiv``      no failing run recorded
-with the used spare flops renamed by the register map
-The next states of the five patched registers in the final   ``make eco4-proof``      two spares swapped in a copy of the map
-netlist against the resynthesized netlist's, proved by the                            (``make eco4-proof-bad``)
-SMT solver with the register map
-The testbench's runs on the patched RTL, gate-level          the sign-off command     eleven RTL variants of the decode, the
-simulation of the synthesized and final netlists, coverage   (``function`` group)     response and ``UNMAPPED``
-and mutants                                                                           (``make eco4-bench-bad``)
-The scan shift check on e4, with the used spare flops taken  ``make eco4-checks``     the same netlist without the register map
-as in use by the register map                                                         (``make eco4-scan-check-bad``)
-The project's own checks of ECO 2 on e4 (gated clocks, FF    ``make eco4-checks``     ``make eco4-clock-check-bad``,
-offsets, slew, pin channels)                                                          ``make eco4-ff-offsets-bad``
-============================================================ ======================== ==============================================
+Release 1.3 was verified on e4 under ECO 4's configuration
+(``signoff/requester_eco4.toml``). ECO 4's own proofs and checks, which
+pair the used spare flops with their registers by its register map, and
+eleven RTL variants of the decode, the response and ``UNMAPPED`` that the
+testbench must catch (``make eco4-bench-bad``) stand outside the build and
+run at commit 0b80685 (ECO 4's run record).
 
 In the ``make signoff`` run of commit 48e42a0, the function group under
 ECO 4's configuration passed 12 of 12 testbench runs and 24 of 24
 gate-level simulations (the synthesized and final netlists, four starts
 each), with 99.06 % of lines and 97.72 % of branches covered, and 28 of 30
 mutants and 19 of 20 control mutants caught. No drawn mutant fell in ECO
-4's logic, so the eleven variants of ``make eco4-bench-bad``, each of them
-caught, are ECO 4's own evidence that the testbench can fail. The
-surviving mutants are those listed for ECO 2 (section 16.6). The own SMT
-proof fails with two spares swapped in the map. In the same run the
-equivalence proof of the final e4 against the patched RTL and the own
-checks of ``make eco4-checks`` passed.
+4's logic, so the eleven variants, each of them caught, are the evidence
+that the testbench can fail on that logic. The surviving mutants are those
+listed for ECO 2 (section 16.6). In the same run the equivalence proof of
+the final e4 against the patched RTL and ECO 4's own checks passed.
 
-The sign-off figures of the two layouts are given below, from that run.
+The sign-off figures of release 1.2's layout e2 and of release 1.3's
+layouts e3 and e4 are given below, from that run.
 
 ===================== ============ ==================== ========================
 Figure                e2           e3                   e4
@@ -1662,27 +1548,23 @@ Power at TT           60.23 mW     60.23 mW             60.23 mW
 Static IR drop, VDD   0.79 %       0.79 %               0.79 %
 ===================== ============ ==================== ========================
 
-ECO 3's frozen check passes with the spares excepted by the pattern
-``spare_*``, and ECO 4's passes the base layers and the layers M5, M6, M7,
-V4, V5 and V6 with the used spare flops excepted from the clock tree. In
-that run the sign-off command gave SIGNOFF PASS under ECO 3's
-configuration; under ECO 4's every check of the layout passed, and the
-verdict was SIGNOFF FAIL only on a pending row left from the run before,
-under which nothing failed any more. With that row removed, the release
-run of ECO 4's configuration gave SIGNOFF PASS with nothing open, and
-release 1.3 is signed off (README, section 6). The run records of ECO 3 and ECO 4 give the
-layouts' figures and what was not checked.
+In that run the sign-off command gave SIGNOFF PASS under ECO 3's
+configuration, and under ECO 4's every check of the layout passed. The
+release run of ECO 4's configuration gave SIGNOFF PASS with nothing open,
+and release 1.3 is signed off (README, section 6). The run records of ECO
+3 and ECO 4 give the layouts' figures and what was not checked.
 
 18. Revision for the 1.2 GHz grade
 ==================================
 
-Release 2.0 is a second speed grade of the block: release 1.3's function
-with ``core_clk`` at 1.2 GHz, synthesized and laid out afresh in release
-1.0's outline, pins and pin order. Sections 1 to 17 stand for releases 1.0
-to 1.3, which keep their sources, layouts and sign-off, and hold for the
-grade with the changes of this section. Its limits are the specification's
-for the grade, its configuration ``signoff/requester_1200.toml``, and its
-build folder ``build/g1200``.
+The 1.2 GHz grade is a second speed grade of the block: the function of
+the 1.0 GHz release with ``core_clk`` at 1.2 GHz, synthesized and laid out
+afresh in release 1.0's outline, pins and pin order. Release 2.0 is the
+grade of release 1.3, and release 2.1 the grade of release 1.4 (section
+19). Sections 1 to 17 hold for the grade with the changes of this
+section. Its limits are the specification's for the grade, its
+configuration ``signoff/requester_1200.toml``, and its build folder
+``build/g1200``.
 
 18.1 Clocks and budgets
 -----------------------
@@ -1714,30 +1596,30 @@ write period.
 18.2 Source and synthesis
 -------------------------
 
-The grade's source is release 1.3's: ``rtl/`` with the RTL patches of
-ECOs 1, 2 and 4, as ``make eco4-src`` writes them, copied by ``make
-grade-src`` into ``build/g1200/src``. The plan allowed RTL stages after
-synthesis and placement where those fell short; they did not, and the
-grade has no RTL patch. Its bench is the release's locked bench with the
-bench patches of ECOs 1 and 4 and ``grade/bench.patch``, which only adds a
-plusarg for the trace clock's period; every run takes
-``+period_ns=0.833 +trc_period_ns=1.25``.
+The grade's source is ``rtl/``, ``tb/`` and ``model/``, copied by ``make
+grade-src`` into ``build/g1200/src``. The grade has no RTL patch: the plan
+allowed RTL stages after synthesis and placement where those fell short,
+and on release 2.0's layout they did not. Its bench is ``tb/`` with
+``grade/bench.patch``, which only adds a plusarg for the trace clock's
+period, and every run takes ``+period_ns=0.833 +trc_period_ns=1.25``.
+Release 2.0's RTL is release 1.3's, which differs from ``rtl/`` only in the
+timeout scan (section 19.1).
 
-Synthesis runs ``tools/synth.tcl`` at 833 ps with RVT, LVT and SLVT and
-the highest mapping effort. That gives 43,100 cells, 12,295 of them
-registers, and 11,565.5 um2 with the macros, against 11,627.5 um2 for ECO
-4's copy at 1.0 GHz with the default effort. ECO 2's 20 SRAM clock gates
-are in the netlist from the start.
+Synthesis runs at 833 ps with RVT, LVT and SLVT and the highest mapping
+effort, and the 20 SRAM clock gates are in the netlist from the start. For
+release 2.0 that gave 43,100 cells, 12,295 of them registers, and
+11,565.5 um2 with the macros, against 11,627.5 um2 for release 1.3's
+source at 1.0 GHz with the default effort.
 
 18.3 Area
 ---------
 
 The outline is release 1.0's, and the floorplan must start at 53% within
-1%, with every gate of the grade counted. The grade's floorplan starts at
-53.82% (7,599.7 um2 of cells after the scan swap, 4,962.5 um2 of macros,
-in a core of 23,343.2 um2), against 53.91% for release 1.0. Spares, the
-clock trees and repair cells come after the floorplan; the final figure is
-given in 18.6.
+1%, with every gate of the grade counted. Release 2.0's floorplan (g02)
+starts at 53.82% (7,599.7 um2 of cells after the scan swap, 4,962.5 um2 of
+macros, in a core of 23,343.2 um2), against 53.91% for release 1.0. Spares,
+the clock trees and repair cells come after the floorplan; the final
+figure of g02 is given in 18.6.
 
 18.4 Skew schedule
 ------------------
@@ -1745,43 +1627,31 @@ given in 18.6.
 ``grade/skew_schedule.csv`` holds the grade's schedule. A read group may
 be at most 85 ps early at SS, so that one landing within 15 ps of its
 target stays within 100 ps of nominal. At 833 ps the SS column stays at
-release 1.0's, -60 ps for the three read groups: on the grade's layout the
-worst read path out of a macro keeps +46.0 ps at SS, the descriptor's,
-and every path into a macro +302 ps or more, so more lead would only cost
-hold at FF on the macros' outputs. The FF column is derived through the
-gates as ECO 2's was (section 16.3), from the grade's own layout.
+release 1.0's, -60 ps for the three read groups: on release 2.0's layout
+g02 the worst read path out of a macro keeps +46.0 ps at SS, the
+descriptor's, and every path into a macro +302 ps or more, so more lead
+would only cost hold at FF on the macros' outputs. The FF column is
+derived through the gates (section 16.3) on layout g03.
 
 18.5 Layout
 -----------
 
-The grade runs the release's stages with its settings in
-``grade/settings.tcl`` and its rules in ``grade/grade.mk``. Three things
-differ from release 1.0's layout, and each is a step of the release's
-scripts that does nothing where its cause is absent, so that release 1.0's
-layout rebuilt with them is the same byte for byte.
-
-* Placement sets each SRAM clock gate on the sites beside its macro clock
-  pin, in the pin channel, and holds it there; the gates stand 0.7 to 3.9
-  um from their pins. The scheduled chain of a gated pin ends at the gate's
-  clock input, and its offset is measured at the macro pin, through the
-  gate. The clock check and trim pass through the gate.
-* A stage between placement and the tree inserts ECO 3's 46 spare clusters
-  on the grid of ``flow/spares.tcl``, 690 cells, fixed, every input on its
-  cluster's tie-low net, which the repairs may not touch. ``ERROR_STATUS``
-  and ECO 4's two decode registers are ordinary scan flops here.
-* The repairs size the ``test_mode`` tree as they size ``scan_en``'s: both
-  modes hold it constant, and it reaches the clock muxes and the reset
-  synchronizers' bypass across the strip.
-
-No timing exception is added.
+The grade runs the stages of the main flow with its own netlist, period
+and schedule, by the rules of ``grade/grade.mk``. The steps that differ
+from release 1.0's layout, the SRAM clock gates set at placement, the spare
+stage before the tree and ``test_mode``'s tree sized by the repairs, are
+steps of the main flow for releases 1.4 and 2.1 alike (section 19.2). On release
+2.0's layout g02 the gates stand 0.7 to 3.9 um from their pins. No timing
+exception is added.
 
 18.6 Results
 ------------
 
-The figures below come from layout g02 and the sign-off command's run of
-the grade's configuration on it with ``--record`` (grade run record,
-section 1). The interface slacks are those of the views check of g02's
-hand-off views, flat timing.
+The figures of release 2.0 below come from layout g02 and the sign-off
+command's run of the grade's configuration on it with ``--record`` (grade
+run record, section 1). The interface slacks are those of the views check
+of g02's hand-off views, flat timing. The figures of release 2.1 are given
+in section 19.3.
 
 =================================== ========================== ========================
 Figure                              Limit                      g02
@@ -1805,30 +1675,129 @@ Final utilization                   .                          58.3%
 =================================== ========================== ========================
 
 The ``rq_ready`` and ``rc_sop`` paths, which the plan's review found
-failing at 833 ps on release 1.0's layout, close in their first stage: the
-grade's synthesis and the layout's repair build ``rq_ready``'s enable tree
-of SLVT buffers and inverters (five stages to the output stage's skid
-registers), and ``rc_sop`` reaches the timeout scan's index register
-through five cells. No RTL stage was needed.
+failing at 833 ps on release 1.0's layout, close in their first stage on
+g02: the grade's synthesis and the layout's repair build ``rq_ready``'s
+enable tree of SLVT buffers and inverters (five stages to the output
+stage's skid registers), and ``rc_sop`` reaches the timeout scan's index
+register through five cells. No RTL stage was needed.
 
 18.7 Verification
 -----------------
 
-The grade's bench passes its twelve runs at ``+period_ns=0.833
-+trc_period_ns=1.25`` in the sign-off command's simulator, and the
-request, completion and two-thread figures are 307.32 Gb/s. Its coverage
-is 99.06% of lines and 97.49% of branches, and it catches 26 of 30
-mutants and 19 of 20 in control logic. Two survivors, in ``cpl_path`` and
-``tag_alloc``, are caught at 1.0 GHz: the bench fails a throughput window
-below 256 Gb/s, which at 833 ps admits 83% of the cycles, and the locked
-bench does not change for the grade. The reset runs pass on the
-synchronizer jitter model at the grade's periods. The grade's RTL is
-proved equal to its synthesized, placed and final netlists, and the
+For release 2.0 the grade's bench passes its twelve runs at
+``+period_ns=0.833 +trc_period_ns=1.25`` in the sign-off command's
+simulator, and the request, completion and two-thread figures are
+307.32 Gb/s. Its coverage is 99.06% of lines and 97.49% of branches, and
+it catches 26 of 30 mutants and 19 of 20 in control logic. Two survivors,
+in ``cpl_path`` and ``tag_alloc``, are caught at 1.0 GHz: the bench fails a
+throughput window below 256 Gb/s, which at 833 ps admits 83% of the
+cycles, and the locked bench does not change for the grade. The reset runs pass
+on the synchronizer jitter model at the grade's periods. Release 2.0's RTL
+is proved equal to its synthesized, placed and final netlists, and the
 project's own checks (floorplan and scan targets, scan shift of all 16
 chains, four-state reset simulation of the synthesized and final netlists,
 clock and schedule through the gates, the gated clock check, hold buffers,
 Vt mix, distances, Gray pointers, clock slew at the SRAM clock pins and the
-views check) pass on g02.
+views check) pass on g02. The Gray pointer check of g02 used the limits of
+1.0 GHz (section 19.1).
 
 The release run of the grade's configuration on g02 gave SIGNOFF PASS with
 nothing open, and release 2.0 is commit 7f97f50 (README, section 7).
+
+19. Release 1.4 and release 2.1
+===============================
+
+Release 1.4 is release 1.3's function with a fix of the timeout scan, at
+1.0 GHz, synthesized with RVT and LVT at the highest mapping effort and
+laid out afresh by the main flow in release 1.0's outline, pins and pin
+order (layout r22). Its configuration, ``signoff/requester.toml``, holds
+release 1.0's locked limits and the goal of at most 70 mW that release 1.2
+set. Release 2.1 is the same sources at 1.2 GHz, laid out by the grade's
+flow (section 18) as layout g03 under ``signoff/requester_1200.toml``.
+Sections 1 to 17 hold for both releases, and section 18 for release 2.1,
+with the changes of this section.
+
+19.1 Sources
+------------
+
+The RTL, testbench and reference model hold release 1.0's design with the
+function of ECOs 1, 2 and 4 (sections 13, 16 and 17) folded in. The SRAM
+clock gates stand in ``rtl/sram_clock_gate.sv`` and the SRAM wrappers, and
+the SLVERR decode and ``ERROR_STATUS`` in ``cfg_axil``. Release 1.4
+applies no patch, and release 2.1 only the
+grade's bench patch (section 18.2). Two things are new against releases
+1.3 and 2.0.
+
+* The timeout scan refuses the end of a quarantine only while the visited
+  tag's own timeout event is outstanding, decided in the quarantine
+  register, waiting in the ring of six or in one of the three lookup stages
+  (section 5). With other tags' events outstanding the scan keeps its
+  512-cycle period at ``TIMEOUT.divider = 1``, which the ``timeout_phase``
+  part of the ``timeout`` run checks.
+* The Gray pointer check takes its spread limit, half the core_clk period,
+  and ``read_gray``'s asynchronous lead limit, one core_clk period less
+  250 ps, from ``CORE_CLK_PERIOD_PS`` as the functional SDC does (1,000 ps
+  when unset): 500 ps and -750 ps at 1.0 GHz, 416.5 ps and -583 ps at
+  1.2 GHz.
+
+Releases 1.0 to 1.3 and 2.0 carry the timeout scan fault. In them a
+quarantine end is refused while the timeout event of any other tag waits,
+so the scan falls behind its period. Nothing is lost, but timeouts and
+quarantine ends come late (design review, case R4-1). Release 2.0 was
+checked against the Gray pointer limits of 1.0 GHz (case R4-2).
+
+19.2 Layout
+-----------
+
+Floorplan and placement are release 1.0's (section 9), with the steps
+below.
+
+* Placement sets each of the 20 SRAM clock gates on the sites beside its
+  macro clock pin, in the pin channel, and holds it there.
+* A stage between placement and the tree inserts ECO 3's 46 clusters, 690
+  spares (section 17.1), each cell fixed on the free sites nearest its grid
+  point with its inputs on its cluster's tie-low net, which the repairs may
+  not touch.
+* The scheduled chain of each gated pin ends at its gate's clock input,
+  and its offset is measured at the macro pin, through the gate. The clock
+  check and trim pass through the gate.
+* The repairs size the ``test_mode`` tree as they size ``scan_en``'s: both
+  modes hold it constant, and it reaches the clock muxes and the reset
+  synchronizers' bypass across the strip.
+
+The SS column of the skew schedule is ECO 2's, -60 ps for the three read
+groups and 0 for the writes, and its FF column is derived through the gates
+(section 16.3), on r22 for release 1.4 and on g03 for release 2.1.
+``ERROR_STATUS`` and the two decode registers are ordinary flops of the
+synthesized netlist, scanned like every other. On r22 the scan swap takes
+12,297 flops into 16 chains: 14 on core_clk of 850 or 851 flops, 97 on
+cfg_clk and 290 on trc_clk.
+
+19.3 Results
+------------
+
+The figures below come from each layout and the sign-off command's run of
+its release's configuration on it.
+
+======================================== ========================================== ==========================================
+Figure                                   r22, release 1.4                           g03, release 2.1
+======================================== ========================================== ==========================================
+Worst setup slack at SS                  +76.9 ps, ``rc_valid`` to the checker's S0 +6.2 ps, ``rc_hdr[58]`` to ``offer_held``
+                                         tag register                               (a port path)
+Worst hold slack                         +7.4 ps                                    +6.3 ps
+Power at TT, workload                    60.6 mW                                    72.39 mW
+Starting utilization                     53.92%                                     53.94%
+Cell area after the scan swap            7,624.4 um2                                .
+Synthesized cells                        43,308                                     43,319
+Placed instances                         54,799 (690 spares)                        .
+SLVT share of instances                  3.3%                                       .
+Hold buffers                             4.94% of cell area                         .
+core_clk insertion delay at SS           273.5 to 303.1 ps (mean 285.1 ps)          .
+core_clk register skew at SS             29.6 ps                                    .
+Scheduled offsets, SS and FF             within 5.4 ps of intended                  .
+Spares from their grid points            every one within 3.33 um                   .
+Spare clusters in pin channels           .                                          14
+Request and completion throughput        256 and 256 Gb/s                           307.32 Gb/s each way
+Two threads                              256 Gb/s                                   307.32 Gb/s
+``timeout_phase`` worst phase difference 0 cycles                                   .
+======================================== ========================================== ==========================================
