@@ -358,8 +358,11 @@ proc check_gated_macro_clocks {label gates} {
       lappend failed "$pin: gate enable is not the net of [dict get $row enable_pin]"
       continue
     }
+    # A repair may give a gate its own branch of the scan enable tree, so a
+    # net that carries scan_en through buffers or pairs of inverters counts.
     set test [[$gate findITerm SE] getNet]
-    if {[is_null $test] || ![dict exists $scan_nets [$test getName]]} {
+    if {[is_null $test] || (![dict exists $scan_nets [$test getName]]
+        && [net_signal $test] ne "$::flow(scan_enable_port) 0")} {
       lappend failed "$pin: gate test enable is on no scan enable net"
       continue
     }

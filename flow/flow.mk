@@ -387,8 +387,10 @@ $(GATES_CSV): $(NETLIST) scripts/eco2_gates.py scripts/netlist.py
 # Every macro clock pin through its own gate to its clock's test mux, and
 # the same check failing with one pin wired past its gate
 GATED_CLOCK_DIR = $(PNR_DIR)/checks/gated_clock
-GATED_BREAK_PIN = u_tag_table_ram_0.u_macro/rclk
-gated_clock_check = REPORT_DB=$(FINAL_ODB) ECO_GATES=$(GATES_CSV) BREAK_PIN=$(1) \
+GATED_BREAK_PIN  = u_tag_table_ram_0.u_macro/rclk
+GATED_BREAK_TEST = u_tag_table_ram_1.u_read_gate.u_icg
+GATED_TEST_PIN   = u_tag_table_ram_1.u_macro/rclk
+gated_clock_check = REPORT_DB=$(FINAL_ODB) ECO_GATES=$(GATES_CSV) BREAK_PIN=$(1) BREAK_TEST=$(3) \
                       $(LAYOUT_RUN) scripts/gated_clock_check.tcl > $(GATED_CLOCK_DIR)/$(2).log 2>&1
 
 .PHONY: gated-clock-check gated-clock-check-bad
@@ -404,7 +406,13 @@ gated-clock-check-bad: gated-clock-check
 	fi
 	@grep -F '$(GATED_BREAK_PIN)' $(GATED_CLOCK_DIR)/bad.log | grep -v 'for the failing run\| through ' | head -n 3 | grep . \
 	  || { tail -n 20 $(GATED_CLOCK_DIR)/bad.log; echo "gated-clock-check-bad: FAIL, the check ended without naming $(GATED_BREAK_PIN)"; exit 1; }
-	@echo "gated-clock-check-bad: PASS, the check failed with $(GATED_BREAK_PIN) off its gate"
+	@if $(call gated_clock_check,,bad_test,$(GATED_BREAK_TEST)); then \
+	  tail -n 5 $(GATED_CLOCK_DIR)/bad_test.log; \
+	  echo "gated-clock-check-bad: FAIL, the check passed with $(GATED_BREAK_TEST) on the inverted scan enable"; exit 1; \
+	fi
+	@grep -F '$(GATED_TEST_PIN): gate test enable is on no scan enable net' $(GATED_CLOCK_DIR)/bad_test.log \
+	  || { tail -n 20 $(GATED_CLOCK_DIR)/bad_test.log; echo "gated-clock-check-bad: FAIL, the check ended without naming $(GATED_TEST_PIN)"; exit 1; }
+	@echo "gated-clock-check-bad: PASS, the check failed with $(GATED_BREAK_PIN) off its gate and with $(GATED_BREAK_TEST) on the inverted scan enable"
 
 # The schedule's FF column against its derivation through the gates, and
 # a copy with one FF offset 5 ps off, which must fail
