@@ -47,6 +47,9 @@ e3    ECO 3 on e2: 690 spare cells            final     +116.3       0     +5.2 
 e4    ECO 4 on e3: metal-only fix on spares   final     +110.2       0     +5.7         n/r        0     n/r
 g01   1.2 GHz grade, first layout             final     +17.4        0     +5.4         0          0     8648 um2, 58%
 g02   g01, test_mode tree, spare ties held    final     +22.3        0     +6.5         0          0     8644 um2, 58%
+r22   release 1.4: ECOs in the sources, scan  final     +76.9        0     +7.4         0          0     8596 um2, 58%
+      repaired, laid out afresh
+g03   release 2.1: r22's sources at 1.2 GHz   final     +6.2         0     +6.3         0          0     8653 um2, 58%
 ===== ======================================= ========= ============ ===== ============ ========== ===== ==================
 
 A dot means the run changed the routing only, so its timing and area are
@@ -65,6 +68,10 @@ metal alone on e3's spares; their area was not recorded, and the spares
 add 57.0 um2 of cells to e2's. g01 and g02 are the 1.2 GHz grade, laid
 out afresh from its own synthesis at 833 ps; their slacks are at that
 period, from the sign-off command, and their area includes the spares.
+r22 and g03 are releases 1.4 and 2.1, laid out afresh from the sources
+that hold the ECOs' function and the repaired timeout scan, at 1.0 GHz
+and 833 ps; their slacks are the sign-off command's and their area
+includes the spares.
 
 2. Records
 ==========
@@ -95,5 +102,7 @@ period, from the sign-off command, and their area includes the spares.
 * ``eco4_metal_fix.rst``: ECO 4 on e3, the patch onto the spares, the
   registered decode, wiring cuts and branches, attempts and figures.
 * ``g1200_speed_grade.rst``: the 1.2 GHz grade, layouts g01 and g02.
+* ``r22_g03_fresh_layouts.rst``: releases 1.4 and 2.1, layouts r22 and
+  g03, the timeout scan and Gray pointer check repairs.
 * ``signoff_runs.rst``: the whole sign-off runs on r15, r18, r19, r20, e1,
   e2, e3 and e4.

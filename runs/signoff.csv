@@ -1,52 +1,54 @@
 name,figure,value
 requester,bench_completion_gbps,256
-requester,bench_cycles,6562
+requester,bench_cycles,6572
 requester,bench_event_alternate_share,1
 requester,bench_large_write_wait_cycles,38
 requester,bench_request_gbps,256
+requester,bench_timeout_phase_cycles,0
 requester,bench_toggle_alternate_request_gbps,128
 requester,bench_toggle_random_request_gbps,128.847
 requester,bench_two_threads_cfg_reset_request_gbps,256
 requester,bench_two_threads_read_request_gbps,256
 requester,bench_two_threads_request_gbps,256
 requester,bench_two_threads_two_groups_request_gbps,256
-requester,cell_area_um2,8518.82
+requester,cell_area_um2,8595.68
 requester,core_area_um2,23343.2
 requester,die_area_um2,24149.2
 requester,excepted_endpoints,60
 requester,exceptions,15
-requester,hold_slack_ns,0.005359
+requester,hold_slack_ns,0.007427
 requester,max_delays_ns,1.8
 requester,period_ns,1
-requester,power_mw,110.429
-requester,setup_slack_ns,0.116299
-requester,synth_cells,44009
-requester,timed_endpoints,51966
-requester,wire_length_um,452091
+requester,power_mw,60.6
+requester,setup_slack_ns,0.076883
+requester,synth_cells,43308
+requester,timed_endpoints,52076
+requester,wire_length_um,449102
 requester_1200,bench_completion_gbps,307.323
 requester_1200,bench_cycles,6572
 requester_1200,bench_event_alternate_share,1
 requester_1200,bench_large_write_wait_cycles,38
 requester_1200,bench_request_gbps,307.323
+requester_1200,bench_timeout_phase_cycles,0
 requester_1200,bench_toggle_alternate_request_gbps,153.661
 requester_1200,bench_toggle_random_request_gbps,152.645
 requester_1200,bench_two_threads_cfg_reset_request_gbps,307.323
 requester_1200,bench_two_threads_read_request_gbps,307.323
 requester_1200,bench_two_threads_request_gbps,307.323
 requester_1200,bench_two_threads_two_groups_request_gbps,307.323
-requester_1200,cell_area_um2,8644.16
+requester_1200,cell_area_um2,8652.81
 requester_1200,core_area_um2,23343.2
 requester_1200,die_area_um2,24149.2
 requester_1200,excepted_endpoints,60
 requester_1200,exceptions,15
-requester_1200,hold_slack_ns,0.006486
+requester_1200,hold_slack_ns,0.006254
 requester_1200,max_delays_ns,1.8
 requester_1200,period_ns,0.833
-requester_1200,power_mw,72.3502
-requester_1200,setup_slack_ns,0.022257
-requester_1200,synth_cells,43088
-requester_1200,timed_endpoints,52044
-requester_1200,wire_length_um,458373
+requester_1200,power_mw,72.3884
+requester_1200,setup_slack_ns,0.006214
+requester_1200,synth_cells,43319
+requester_1200,timed_endpoints,52076
+requester_1200,wire_length_um,461012
 requester_eco1,bench_completion_gbps,256
 requester_eco1,bench_cycles,6562
 requester_eco1,bench_event_alternate_share,1
