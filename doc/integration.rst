@@ -14,10 +14,24 @@ the chip's two link ports. It stands in the strip between the PCIe
 controller to the south and the trace memory controller to the north, and
 uses metal up to M7. It holds twelve SRAM macros of the kit: four
 ``fakeram_256x64`` for the descriptor memory, six ``fakeregfile_128x64``
-and two ``fakeregfile_64x64``. Its function, ports, registers and formats
-are given in the interface specification, and its design in the design
-specification. These notes give what the chip needs to place, connect,
-clock, power and time the block from its views alone.
+and two ``fakeregfile_64x64``. Each of their 20 clock pins is fed through
+a clock gate (``ICGx8DC``) beside it, so that a macro is clocked only in
+the cycles in which its port is enabled. The block's function, ports,
+registers and formats are given in the interface specification, and its
+design in the design specification. These notes give what the chip needs
+to place, connect, clock, power and time the block from its views alone.
+
+The block also holds 690 spare cells for a later metal-only fix, in 46
+clusters of 15 on a grid over the whole standard-cell area, 14 of the
+clusters in the pin channels (design specification, section 17.1). Each
+spare input is tied low by its cluster's tie cell and each output is
+open, so an unused spare draws only leakage. The spares are among the
+54,799 placed instances of r22.
+
+Sections 1 to 10 describe release 1.4, the block at 1.0 GHz as layout
+r22. Section 14 describes release 2.1, the same design at 1.2 GHz as
+layout g03. Both have release 1.0's outline, pins and pin order. Sections
+11 to 13 and 14.5 record the earlier releases.
 
 2. Instantiation
 ================
@@ -50,15 +64,29 @@ Ports                                   Connect to
 ``rq_*``, ``rq_credit_*``               controller request interface, credit
                                         returns and the credit initialization
                                         handshake (section 5.2)
-``rc_*``                                controller completion interface
+``rc_*``                                controller completion interface, with the
+                                        poisoned bit on ``rc_hdr[76]``
 ``s_axil_*``, ``cfg_clk``,              configuration bus, on the clock of section 4
 ``cfg_rst_n``
 ``ev_*``, ``trc_clk``, ``trc_rst_n``    trace memory controller
 ``scan_clk``, ``test_mode``,            chip test controller; ``test_mode`` and
 ``scan_en``, ``scan_in[15:0]``,         ``scan_en`` low in functional operation
-``scan_out[15:0]``                      (section 10)
+``scan_out[15:0]``                      (section 9)
 ``VDD``, ``VSS``                        the block's M7 straps (section 8)
 ======================================= =============================================
+
+The controller must drive ``rc_hdr[76]`` with the completion's poisoned
+bit (EP), or hold it low. The block captures it in a port register of its
+own, like the other ``rc_*`` inputs, and reports a poisoned completion to
+a busy tag in bit 22 of a completion fault event, which trace software
+must decode (interface, section 13).
+
+On the configuration bus, a read or write of a word address that the
+register map does not list is answered with SLVERR, for example at
+``THREAD_START[t]`` for ``t`` of 4 and above, and drivers must expect it
+there. Such an access sets ``UNMAPPED``, bit 0 of ``ERROR_STATUS`` at
+0x0038, which a write of one to bit 0 with ``s_axil_wstrb[0]`` high
+clears, as does a core reset (interface, section 15).
 
 3. Views
 ========
@@ -117,36 +145,36 @@ it may be more pessimistic than OpenSTA's but not more optimistic than the
 allowance. The check also compares every LEF pin with the final DEF's pin
 of the same name in layer and rectangle, and reads each plain SDC in a
 fresh OpenSTA session, where it must give the committed SDC's worst
-slacks within 0.01 ps.
+slacks within 0.002 ps.
 
 The allowance of each row is the sum of three terms, computed from the
-Liberty file of each run:
+Liberty file of each run (the ranges are those of r22's files):
 
 * the interpolation error of the model's tables, h²/8 times each table's
   curvature over the 10 to 20 ps of slew that the port drivers give and
-  over the first load interval, where the outputs' 4 fF lies (0 to 0.45 ps);
+  over the first load interval, where the outputs' 4 fF lies (0 to 0.8 ps);
 * the clock latency that the model folds into each arc, taken as the
   steepest slope of a clock tree path against its input slew times 5 ps
   of slew difference between the flat port net and the model's lumped
-  pin (1.2 to 1.9 ps);
+  pin (1.2 to 2.3 ps);
 * 1 ps for the port drive cells, whose delay the two timers compute apart.
 
-It comes to 2.2 to 3.3 ps a row. The 5 ps of slew and the 1 ps are
-assumed, not measured. On layout r20 the router's flat timing is within
-2.4 ps of OpenSTA's in shift mode at SS and within 5.7 ps elsewhere, and
-at no row were the models more than 2.5 ps more optimistic than OpenSTA.
+It comes to 2.2 to 4.1 ps a row. The 5 ps of slew and the 1 ps are
+assumed, not measured. On layout r22 the router's flat timing is within
+11.6 ps of OpenSTA's. Wherever the two differ by more than 3 ps, at the
+``s_axil``, ``ev`` and ``rq`` inputs, the router is the more pessimistic.
+At no row is a model more than 2.7 ps more optimistic than OpenSTA.
 
-OpenSTA disables the rising-edge arc of the ``ICGx1`` clock gate, which
+OpenSTA disables the rising-edge arc of the kit's clock gates, which
 carries no condition, whenever another arc of the same pins has a true
-condition. In shift mode ``scan_en`` holds the gate's test enable high,
-so OpenSTA passed only the falling edge and left the registers behind the
-26 clock gates untimed. The views check's OpenSTA sessions therefore read
-the clock gate's arcs without their conditions, and fail if a gate passes
-only one clock edge. The router times these registers, as does the
-sign-off command. Before this was found, the router looked up to 49.5 ps
-more pessimistic than OpenSTA at the ``scan`` outputs' hold in shift mode
-(``runs/r21_views_pessimism.rst``). A chip-level OpenSTA run in shift mode
-needs the same care.
+condition. In shift mode ``scan_en`` holds each gate's test enable high,
+so OpenSTA would pass only the falling edge and leave the registers
+behind the gates untimed. The views check's OpenSTA sessions therefore
+read the clock gates' arcs without their conditions, and fail if a gate
+passes only one clock edge. The router times these registers, as does the
+sign-off command. Run record r21 ("r21: clock gates in the views check's
+OpenSTA timing", section 3) gives the cause. A chip-level OpenSTA run in
+shift mode needs the same care.
 
 The check does not cover the following: only the worst slack of each
 interface is compared, so a wrong arc on a pin that is not the worst
@@ -155,7 +183,9 @@ not compared; the models leave out exceptions with ``-through`` or
 ``-to``, such as the bounds on the reset paths; and no router has reached
 the opened pins of the LEF at a top. ``make views-check-bad`` shows the
 check failing on a Liberty copy with one arc 50 ps slower and a LEF copy
-with one pin moved by 48 nm (``runs/checks.rst``).
+with one pin moved by 48 nm ("Own checks: failures on bad input", section
+1). On r22 it fails at the slower ``rc_valid`` setup arc and at the moved
+``rq_valid`` pin.
 
 4. Clocks
 =========
@@ -175,10 +205,13 @@ trc_clk     800 MHz   trace memory controller clock, asynchronous to both
 scan_clk    100 MHz   shift only
 =========== ========= ===========================================================
 
-Paths between core_clk and cfg_clk are timed inside the block, and its
-cfg_clk tree is delayed at its root to the insertion delay of core_clk.
-The chip must therefore bring both clocks to the block's pins with their
-rising edges aligned, and count any skew between the two pins against the
+Paths between core_clk and cfg_clk are timed inside the block. The
+block's cfg_clk tree is delayed at its root by buffers until its mean insertion
+delay meets that of core_clk as the tree is built, and on r22 the cfg_clk
+registers arrive 34.8 ps before the mean core_clk register at SS and
+22.9 ps at FF (section 4.2), which the block's timing includes. The chip
+must therefore bring both clocks to the block's pins with their rising
+edges aligned, and count any skew between the two pins against the
 block's timing. trc_clk is synchronized wherever it meets core_clk, so
 its phase at the pin is free. The constraints drive every input, the
 clock pins included, from a BUFx4_ASAP7_75t_R, so the chip's tree must
@@ -187,44 +220,49 @@ deliver an edge at least as fast as that cell's into the pin.
 4.2 Latency inside the block
 ----------------------------
 
-The block's own trees place the registers about 266 ps after the clock
-pin at SS and 171 ps at FF, within a skew of about 29 ps among the
-unscheduled registers that no clock gate drives. The Liberty views fold this latency into every
-arc, so the chip times the block's ports against its own clock at the
-block's pin and must not add it again. The measured figures of the
-release layout are these:
+The block's own trees place the core_clk registers about 285 ps after the
+clock pin at SS and 181 ps at FF, within 29.6 ps of each other at SS and
+19.1 ps at FF, the registers behind the logic's clock gates included. The
+Liberty views fold this latency into every arc, so the chip times the
+block's ports against its own clock at the block's pin and must not add
+it again. The arrivals at the registers of each clock, without the SRAM
+clock pins of section 4.3, are given below from ``make pnr-check-clock``
+on layout r22.
 
 ========= ====== ======================= ======================= =========
 Clock     Corner Registers, mean (ps)    Registers, range (ps)   Count
 ========= ====== ======================= ======================= =========
-core_clk  SS     266.0                   243.7 to 293.0          11,897
-core_clk  FF     171.3                   158.8 to 184.6          11,897
-cfg_clk   SS     259.9                   258.2 to 261.3          97
-cfg_clk   FF     164.7                   163.8 to 165.7          97
-trc_clk   SS     257.2                   255.3 to 258.4          292
-trc_clk   FF     163.1                   161.4 to 164.6          292
+core_clk  SS     285.1                   273.5 to 303.1          11,912
+core_clk  FF     181.2                   170.6 to 189.7          11,912
+cfg_clk   SS     250.3                   249.4 to 251.6          99
+cfg_clk   FF     158.3                   157.2 to 159.7          99
+trc_clk   SS     242.3                   240.2 to 244.0          292
+trc_clk   FF     152.3                   150.6 to 153.9          292
 ========= ====== ======================= ======================= =========
 
 In the Liberty views the latency shows in every arc, which counts from
-the block's clock pin. At the tables' first index, the clock-to-output
-delay of ``rq_valid`` is 506 to 561 ps at SS and 289 to 321 ps at FF, and
-``rc_valid`` needs 108 to 131 ps of setup and 131 to 135 ps of hold at SS
-(20 to 32 ps and 107 ps at FF), as the 266 ps of tree at SS moves the
-sampling edge later. The core_clk range includes the registers behind
-clock gates. The
-figures come from ``make pnr-check-clock`` in the ``make signoff`` run of
-commit bf2f906 (layout r20).
+the block's clock pin. At the tables' first index, over rise and fall and
+over its two arcs, the clock-to-output delay of ``rq_valid`` is 472 to
+633 ps at SS and 270 to 365 ps at FF. ``rc_valid`` needs 162 to 163 ps of
+setup and 135 to 144 ps of hold at SS (38 to 42 ps and 109 ps at FF), as
+the 285 ps of tree at SS moves the sampling edge later. These arcs are
+read from r22's ``requester_ss.lib`` and ``requester_ff.lib``.
 
 4.3 Skew schedule
 -----------------
 
-Five groups of SRAM clock pins are clocked early or late on purpose, so
-that the SRAM loops close at 1 GHz. The schedule is
-``constraints/skew_schedule.csv``: each group's offset from the mean
-arrival at the unscheduled registers, at SS and at FF, with its reason.
-The schedule lies wholly inside the block and changes no port's timing.
-The chip needs it only to read the block's flat timing, where a group's
-early clock shows as negative skew on the paths into its macros.
+Six groups of SRAM clock pins have scheduled offsets. The three read
+groups are clocked 60 ps early at SS, so that the SRAM read loops close
+at 1 GHz, and the three write groups at the nominal arrival. The schedule
+is ``constraints/skew_schedule.csv``, which gives each group's offset from
+the mean arrival at the core_clk registers, at SS and at FF, with its
+reason. Each offset is measured at the macro clock pins, behind the clock
+gates, and the FF column is derived through the gates on r22. On r22 the mean
+arrival of each group lies within 3.4 ps of its offset at both corners
+(``make pnr-check-clock``). The schedule lies wholly inside the block and
+changes no port's timing. The chip needs it only to read the block's flat
+timing, where a group's early clock shows as negative skew on the paths
+into its macros.
 
 5. Resets and start-up
 ======================
@@ -268,7 +306,8 @@ the reset. At power-up, software can end the quarantine early as section
 The pins are placed by interface on three edges, as listed below. The pins
 are 24 nm wide and 0.4 um deep, on the routing tracks. Each interface
 places its handshake and control pins first, together, and then its buses.
-``requester.pins.csv`` gives each pin's edge, layer and centre.
+``requester.pins.csv`` gives the edge, layer and centre of each of the
+1,068 signal pins.
 
 ========================================= ====== ======= ======================
 Ports                                     Edge   Layer   Span from west (um)
@@ -316,7 +355,7 @@ Interface                           Clock     Max          Min         Mode
 ``rq_*`` out                        core_clk  400 ps       -20 ps      func
 ``s_axil_*`` in and out             cfg_clk   1.0 ns       0 ps        func
 ``ev_ready`` in, ``ev_*`` out       trc_clk   560 ps       0 ps        func
-``scan_out[*]`` out                 its chain 0 ps         0 ps        func
+``scan_out[*]`` out                 its chain 500 ps       0 ps        func
                                     clock
 every port                          scan_clk  4.0 ns       0 ps        shift
 =================================== ========= ============ =========== =======
@@ -324,14 +363,14 @@ every port                          scan_clk  4.0 ns       0 ps        shift
 Every input is taken to be driven by a BUFx4_ASAP7_75t_R, and every output
 to drive 4 fF. A stronger load or a weaker driver must be checked against
 the Liberty views. ``rq_ready`` and ``ev_ready`` drive their output stage's
-advance directly, to some 400 register enables in an estimated 500 ps, so
-they use most of what their 450 ps and 560 ps budgets leave and have no
-margin for a later arrival.
+advance directly, to many register enables, so their setup slack in
+section 7.3 is all the margin they have for a later arrival.
 
 In func mode ``scan_in`` is not timed, because ``scan_en`` is low and no
 flop samples it. Each ``scan_out`` follows the last flop of its chain in
-every mode, so it keeps a nominal output delay on that chain's clock:
-core_clk for chains 0 to 13, cfg_clk for chain 14 and trc_clk for chain 15.
+every mode, so in func mode it keeps an output budget of half a core_clk
+period on that chain's clock, which is core_clk for chains 0 to 13,
+cfg_clk for chain 14 and trc_clk for chain 15.
 
 7.2 Clock uncertainty
 ---------------------
@@ -344,30 +383,30 @@ budgeted by the chip.
 7.3 Slack at the boundary
 -------------------------
 
-The worst slack of each interface on the release layout, from the flat
-timing of the final netlist and SPEF with the committed constraints, is
-given below with the same figure from the Liberty views. The views check
-(section 3.1) compares the two at every interface, corner and mode.
+The worst slack of each interface on layout r22, from the flat timing of
+the final netlist and SPEF with the committed constraints, is given below
+with the same figure from the Liberty views. The views check (section
+3.1) compares the two at every interface, corner and mode.
 
 ============== ================================ ================================
 Interface      Setup at SS, flat / model (ps)   Hold at FF, flat / model (ps)
 ============== ================================ ================================
-``rq_*`` out   223.2 / 223.8                    35.1 / 35.1
-``rq_*`` in    137.3 / 136.9                    55.3 / 55.5
-``rc_*`` in    120.4 / 120.4                    46.4 / 46.7
-``s_axil`` in  452.4 / 450.6                    6.8 / 7.0
-``s_axil`` out 336.8 / 337.3                    136.9 / 137.4
-``ev_*`` in    212.8 / 209.0                    36.2 / 36.7
-``ev_*`` out   387.6 / 387.4                    61.9 / 62.3
-``scan_out``   164.0 / 164.6                    64.0 / 63.9
+``rq_*`` out   168.4 / 169.5                    38.4 / 38.3
+``rq_*`` in    95.5 / 95.5                      59.5 / 59.5
+``rc_*`` in    72.3 / 71.7                      48.1 / 48.2
+``s_axil`` in  473.3 / 461.4                    7.8 / 8.2
+``s_axil`` out 370.5 / 371.0                    143.4 / 143.8
+``ev_*`` in    131.9 / 131.1                    75.5 / 72.4
+``ev_*`` out   384.5 / 384.7                    62.0 / 62.3
+``scan_out``   101.0 / 101.4                    87.7 / 87.6
 ============== ================================ ================================
 
 The flat figures are OpenSTA's, in the functional mode. They come from
-``make views-check`` in the ``make signoff`` run of commit bf2f906 (layout
-r20), whose report ``build/checks/views/views.txt`` also holds the shift
-mode, both corners for each check and the router's flat timing. Every row
-passed. The largest difference from the router's flat timing was 2.96 ps
-against an allowance of 3.30 ps, at the ``scan`` outputs' setup in shift
+``make views-check`` on layout r22 at commit 81f7016, whose report
+``build/checks/views/views.txt`` also holds the shift mode, both corners
+for each check and the router's flat timing. Every row passed. The
+largest difference of a model from the router's flat timing is 3.86 ps
+against an allowance of 3.97 ps, at the ``ev`` outputs' setup in shift
 mode at SS.
 
 8. Power
@@ -377,43 +416,57 @@ mode at SS.
 ---------------
 
 The block's supply pins are its vertical M7 straps, 0.544 um wide, which
-run across the whole block. The straps of each net repeat every 10.8 um, and
-VDD and VSS alternate. The chip grid must connect to every strap, from M8.
+run across the whole block, 28 of VDD and 29 of VSS. The straps of each
+net repeat every 10.88 um, and VDD and VSS alternate. The chip grid must
+connect to every strap, from M8.
 
 8.2 Current and IR-drop share
 -----------------------------
 
 On the sustained workload run at TT, 0.7 V and 1 GHz, the block draws
-110.4 mW, or about 158 mA on each rail (sign-off power check of the
-``make signoff`` run of commit bf2f906). Of that, 88.3 mW is the macros'
-share, which rests on the specification's macro power (3 mW for each
-256x64, 3 mW for each 128x64 and 2 mW for each 64x64) and the kit's
-typical-only macro views, so the figure is an estimate.
+60.6 mW, or about 87 mA on each rail, within the block's goal of 70 mW
+(power check of the sign-off command's run of ``signoff/requester.toml``
+on layout r22). Of that, 38.5 mW is the macros' share, which rests on the
+specification's macro power (3 mW for each 256x64, 3 mW for each 128x64
+and 2 mW for each 64x64) and the kit's typical-only macro views, so the
+figure is an estimate. The saving of the SRAM clock gates rests on the
+kit's SRAM views, which charge each clock edge alike. A compiled SRAM's
+idle clock energy is lower, and its saving from the gates will be
+smaller, so the chip should budget the block from its own SRAMs' views.
 
 The block holds its static IR drop within 3 % of the supply on each rail,
-measured from its M7 pins. The sign-off analysis of layout r20 gave
-1.63 % on VDD and 1.41 % on VSS, the worst at the event FIFO
-macros near the east edge. The drop of the chip's grid from its bumps to
-these pins adds to the block's, so the chip's own IR-drop limit must leave
-the block its 3 % and keep the rest for the grid above it.
+measured from its M7 pins. The IR-drop check of the same run gives
+0.78 % (5.48 mV) on VDD, the worst at a leaf buffer of the core_clk tree
+near the south edge, at (265.8, 3.0) um, and 0.63 % (4.4 mV) on VSS, the
+worst at the core clock multiplexer, at (152.9, 20.0) um. The drop of the
+chip's grid from its bumps to these pins adds to the block's, so the
+chip's own IR-drop limit must leave the block its 3 % and keep the rest
+for the grid above it.
 
 9. Scan
 =======
 
 The block has 16 scan chains, stitched by location after placement.
-They hold 12,280 of the 12,286 registers. The six others are the reset
+They hold 12,297 of the 12,303 registers, ``ERROR_STATUS`` and the two
+registers of the address decode among them. The six others are the reset
 synchronizers' flops, whose asynchronous set has no scan equivalent in
-the kit. ``scan_clk`` drives every
+the kit. The spares' 46 flops are on no chain. ``scan_clk`` drives every
 register through the three trees while ``test_mode`` is high, and
-``scan_en`` selects shift. The chains are listed below.
+``scan_en`` selects shift. The chains of r22 are listed below.
 
 ============ ========== ======================
 Chains       Clock      Length (flops)
 ============ ========== ======================
-0 to 13      core_clk   849 or 850 each
-14           cfg_clk    95
+0 to 13      core_clk   850 or 851 each
+14           cfg_clk    97
 15           trc_clk    290
 ============ ========== ======================
+
+``scan_en`` is also the test enable of the SRAM clock gates. In shift
+each gate is open, so each macro is clocked on all ``scan_clk`` edges
+with whatever the chains hold at its enables, addresses and data. In test
+mode with ``scan_en`` low, a macro is clocked only at the edges of cycles
+that enable it (interface, section 14.2).
 
 The scan flops have only an inverting output, so the value seen at
 ``scan_out`` after a shift is inverted once for each flop of the chain.
@@ -431,202 +484,169 @@ The chip should allow for the following.
   a 10 % derate at both corners, so the block's internal closure and its
   Liberty views rest on that derate. The port arcs do not pass through a
   macro, because every port has a register behind it.
-* Power and IR drop rest on the specification's macro power, not on a
-  measured figure.
-* The skew offsets at FF are measured on each layout and held to the
-  schedule within the tolerance of the clock check, not designed per
-  corner.
+* Power and IR drop rest on the specification's macro power and the kit's
+  SRAM views, not on a measured figure.
+* The FF column of the skew schedule is derived from the layout's paths
+  through the clock gates and held to the schedule within the tolerance
+  of the clock check, not designed per corner.
 * The block has no ATPG patterns. The scan chains were shifted in
-  simulation only.
+  simulation only. The SRAMs and their clock gates are not tested by
+  scan.
 * Crosstalk and electromigration were not analysed. The kit has no
   antenna rules, so no antenna check applies.
 
 11. Release 1.1
 ===============
 
-Release 1.1 is release 1.0 with ECO 1, which reports poisoned completions
-(interface, section 13). It is laid out as an ECO on release 1.0's routed
-layout r20, so the outline, the pins and their order, the supply straps,
-the placement of every cell of r20 and the clock tree stay as they are
-(``runs/eco1_poisoned.rst``). The chip sees the changes below.
-
-* ``rc_hdr[76]`` is read. In release 1.0 it was unconnected inside the
-  block and had no arc. In release 1.1 it has a port register of its own
-  beside its pin, like every other ``rc_*`` input, with the ``rc_*``
-  budget of section 7.1, and the controller must drive it with the
-  completion's poisoned bit, or low.
-* Bit 22 of a completion fault event is set for a poisoned completion to a
-  busy tag. Bits 31:23 stay zero. Trace software must decode it.
-* ``make eco1-handoff``, which ``make signoff`` runs, builds the same set
-  of views as section 3 into ``build/eco1/handoff/`` from the ECO's final
-  database. The LEF's pins and straps are those of release 1.0. The GDS,
-  netlist, SPEF, Liberty files and plain SDC files are new, and the
-  Liberty files have setup and hold arcs on ``rc_hdr[76]``.
-* Six registers join the scan chains of ``core_clk``, so chains 0 to 13
-  hold 849 to 853 flops each, and the chains hold 12,286 of the 12,292
-  registers.
-
-The worst slack of each interface in release 1.1 is given below, as in
-section 7.3, from ``make eco1-checks`` on the ECO's layout (views check,
-functional mode).
-
-============== ================================ ================================
-Interface      Setup at SS, flat / model (ps)   Hold at FF, flat / model (ps)
-============== ================================ ================================
-``rq_*`` out   223.2 / 223.8                    35.0 / 35.0
-``rq_*`` in    137.4 / 137.0                    55.4 / 55.7
-``rc_*`` in    114.3 / 114.4                    46.6 / 46.9
-``s_axil`` in  452.4 / 450.6                    6.8 / 7.0
-``s_axil`` out 336.8 / 337.3                    136.9 / 137.4
-``ev_*`` in    212.9 / 209.2                    36.2 / 36.7
-``ev_*`` out   387.5 / 387.2                    61.9 / 62.3
-``scan_out``   164.0 / 164.6                    63.8 / 63.8
-============== ================================ ================================
-
-The ``rc_*`` inputs lose 6.1 ps of setup slack at SS. The worst of them
-is ``rc_sop`` in both releases, and in release 1.1 its paths reach the
-timeout scan's registers through logic that the ECO replaced. Every row
-passed the views check.
+Release 1.1 is release 1.0 (layout r20) with ECO 1, laid out as an ECO on
+r20's routed database as layout e1, with r20's outline, pins and pin
+order, supply straps, cell placement and clock tree. At the boundary it
+reads ``rc_hdr[76]`` as the completion's poisoned bit, through a port
+register of its own with the ``rc_*`` budget, and sets bit 22 of a
+completion fault event for a poisoned completion to a busy tag
+(interface, section 13). Six registers joined the core_clk scan chains.
+Its figures are given in the run record "e1: ECO 1 on release 1.0,
+poisoned completions", section 4. Release 1.1 carries the timeout scan
+fault that release 1.4 mends (interface, section 17), and its layout,
+views and checks build at commit 0b80685.
 
 12. Release 1.2
 ===============
 
-Release 1.2 is release 1.1 with ECO 2, which clocks each of the 20 SRAM
-clock pins only in the cycles in which its port is enabled (specification,
-section 16, and interface, section 14). It is laid out as an ECO on release
-1.1's routed layout e1, so the outline, the pins and their order, the
-supply straps and the placement of every cell of e1 stay as they are. Only
-the clock chains in front of the SRAM clock pins change
-(``runs/eco2_sram_clock_gating.rst``). The chip sees the changes below.
-
-* Power for the chip's budget is 60.23 mW at TT with the workload, against
-  110.45 mW in release 1.1, of which the macros take 38.46 mW (34 mW of it
-  the specification's given macro power). The saving rests on the kit's
-  SRAM views, which charge every clock edge alike, so it is an estimate. A
-  compiled SRAM's idle clock energy is lower, and its saving from the gates
-  will be smaller, so the chip should budget the block from its own SRAMs'
-  views.
-* Static IR drop at VDD falls from 1.63% to 0.79% with the lower macro
-  power. The supply pins and straps are unchanged.
-* ``make eco2-handoff``, which ``make signoff`` runs, builds the views of
-  section 3 into ``build/eco2/handoff/`` from the ECO's final database. The
-  LEF's pins and straps are those of release 1.0. The GDS, netlist, SPEF,
-  Liberty files and plain SDC files are new.
-* The SRAM clocks pass through clock gates inside the block. In shift mode
-  every gate is open, so every macro is clocked on every ``scan_clk`` edge
-  as before. In test mode with ``scan_en`` low a macro is clocked only in
-  cycles that enable it. The scan chains are unchanged. No port changes,
-  and the scheduled SRAM clock offsets keep their SS values; at FF the
-  read groups land about 10 ps earlier than in release 1.1.
-
-The worst slack of each interface in release 1.2 is given below, as in
-section 7.3, from ``make eco2-checks`` on the ECO's layout (views check,
-functional mode).
-
-============== ================================ ================================
-Interface      Setup at SS, flat / model (ps)   Hold at FF, flat / model (ps)
-============== ================================ ================================
-``rq_*`` out   230.9 / 230.3                    38.5 / 38.5
-``rq_*`` in    134.8 / 134.8                    58.7 / 58.4
-``rc_*`` in    135.2 / 135.3                    43.1 / 43.0
-``s_axil`` in  452.0 / 450.5                    7.1 / 7.0
-``s_axil`` out 338.5 / 337.3                    137.0 / 137.5
-``ev_*`` in    209.1 / 208.5                    36.7 / 36.9
-``ev_*`` out   388.5 / 387.4                    61.9 / 62.2
-``scan_out``   163.0 / 162.4                    60.9 / 60.8
-============== ================================ ================================
-
-Every row passed the views check. The ``rc_*`` inputs show 20.9 ps more
-setup slack than in release 1.1, with no change to their logic. Of that,
-17.5 ps comes from release 1.1's figure, taken on an e1 build that was
-replaced before sign-off, and 3.4 ps from ECO 2's clock tree (ECO 2 run
-record, section 10).
+Release 1.2 is release 1.1 with ECO 2, laid out as an ECO on e1 as layout
+e2, which changed only the clock chains in front of the 20 SRAM clock
+pins. Each pin was given a clock gate, so that a macro is clocked only in
+the cycles in which its port is enabled, with ``scan_en`` as the gates'
+test enable (interface, section 14). No port changed. Power at TT with
+the workload fell from 110.45 mW to 60.23 mW, and the static IR drop on
+VDD from 1.63 % to 0.79 %. Its figures are given in the run record "e2:
+ECO 2 on release 1.1, SRAM clock gating", sections 4 and 5, and section
+10 traces its ``rc_*`` views figure. Release 1.2 carries the timeout scan
+fault that release 1.4 mends, and its layout, views and checks build at
+commit 0b80685.
 
 13. Release 1.3
 ===============
 
-Release 1.3 is release 1.2 with ECO 3, which adds spare cells, and ECO 4,
-a metal-only fix that answers unlisted AXI4-Lite addresses with SLVERR
-(specification, section 17, and interface, section 15). ECO 3 is laid out
-on release 1.2's routed layout e2 as layout e3, and ECO 4 on e3 as layout
-e4. The outline, the pins and their order, the supply straps, the cells of
-the clock tree and the placement of every cell of e2 stay as they are. The
-chip sees the changes below.
+Release 1.3 is release 1.2 with ECO 3 and ECO 4. ECO 3 added 690 spare
+cells in 46 clusters to e2 as layout e3, each cluster's place given by
+the spare map of the run record "e3: ECO 3 on release 1.2, spare cells",
+section 4. ECO 4 made a metal-only fix on e3's spares as layout e4, which
+answers a configuration access to an unlisted word address with SLVERR
+and records it in ``ERROR_STATUS`` at 0x0038 (interface, section 15). The
+outline, the pins and their order, the supply straps, the clock tree and
+the placement of e2's cells were kept, and no port changed. ECO 4's three
+registers, which hold ``UNMAPPED`` and the registered address decode,
+were built from spare flops and are on no scan chain. After ECO 4, 56
+spares are in use and 634 free. Power and the worst slack of each
+interface are given in the run record "e4: ECO 4 on ECO 3, a metal-only
+fix on spares", section 6. Release 1.3 carries the timeout scan fault
+that release 1.4 mends, and its layouts, views and checks build at commit
+0b80685.
 
-* The block holds 690 spare cells in 46 clusters of 15, on a grid of about
-  20 um over the whole standard-cell area, the pin channels included. The
-  place of each cluster is given by the spare map of the ECO 3 run record,
-  section 4. Every spare input is tied low by its cluster's tie cell and
-  every output is open, so an unused spare draws only leakage. The spares
-  are not counted in the block's placed instances.
-* A later metal-only fix uses the spares as ECO 4 does. Each mapped cell
-  takes the nearest free spare of its kind, whose inputs are taken off its
-  cluster's tie net, and new wiring is on M2 to M4. A reused net gains a
-  branch on its own wire where it has a stretch long enough, and is routed
-  again whole where it has not, as is the tie net of every cluster used.
-  Each cluster has one flop, which is not a scan flop, so a register made
-  from it is on no scan chain. After ECO 4, 56 spares are in use (53 cells
-  and 3 flops) and 634 are free, among them 43 flops.
-* Software sees the change of ECO 4. A read or write of a word address
-  that the register map does not list is answered with SLVERR, where
-  release 1.2 answered OKAY. Drivers must expect SLVERR there, for example
-  at ``THREAD_START[t]`` for ``t`` of 4 and above. Such an access sets
-  ``UNMAPPED``, bit 0 of ``ERROR_STATUS`` at 0x0038, which a write of one
-  to bit 0 with ``s_axil_wstrb[0]`` high clears, as does a core reset.
-* The views of section 3 are built again from e4's final database and
-  replace those of release 1.2. The LEF's pins and straps and the outline
-  are those of release 1.0, and no port changes. The GDS, netlist, SPEF,
-  Liberty files and plain SDC files are new.
-* The scan chains are those of release 1.2. ECO 4's three registers, which
-  hold ``UNMAPPED`` and the registered address decode, are on no chain.
-* Power for the chip's budget at TT with the workload is given in the ECO 4
-  run record, section "Figures", against 60.23 mW in release 1.2.
-
-The worst slack of each interface in release 1.3, from the views check of
-e4's hand-off views in functional mode, is given in the ECO 4 run record,
-section "Figures".
-
-14. Release 2.0: the 1.2 GHz grade
+14. Release 2.1: the 1.2 GHz grade
 ==================================
 
-Release 2.0 is a second speed grade of the block, with release 1.3's
-function, ports and registers, synthesized and laid out afresh for
-``core_clk`` at 1.2 GHz (specification, section 18, and interface, section
-16). The chip instantiates it as in section 2, in the same outline of
-310.8 x 77.7 um, with the same pins in the same order and the same M7
-supply straps. The 1.0 GHz releases and their views stay as they are; a
-chip uses one grade or the other in each instance.
+Release 2.1 is the 1.2 GHz speed grade of release 1.4. The same sources
+are synthesized with RVT, LVT and SLVT and laid out by the grade's flow
+for ``core_clk`` at 1.2 GHz as layout g03 (design specification, section
+18, and interface, section 16). The chip instantiates it as in section 2,
+in the same outline of 310.8 x 77.7 um, with the same pins in the same
+order and the same M7 supply straps, and uses one grade or the other in
+each instance. Sections 1 to 10 hold for release 2.1 with the changes of
+this section.
 
-* Clocks: ``core_clk`` 833 ps, ``cfg_clk`` 1,666 ps from the same source
-  divided by two with rising edges aligned, ``trc_clk`` 1,250 ps and
-  ``scan_clk`` 10 ns, as in section 4 otherwise. The chip's port budgets
-  of section 7.1 keep their absolute values; only the block's share of
-  each period is smaller.
-* Resets: each reset must be low for at least 40 ``core_clk`` periods,
-  33.3 ns (interface, section 16.3).
-* Views: ``make grade-handoff``, which ``make signoff`` runs, builds the
-  set of section 3 into ``build/g1200/handoff/`` from the grade's final
-  database: GDS, LEF, Liberty at SS and FF in the functional and shift
-  modes, netlist, SPEF, plain SDC for each mode and corner, the grade's
-  skew schedule and the pin order. Every file is new; the LEF's pins,
-  straps and outline are those of release 1.0. The views check of section
-  3.1 passes on them, and the grade's run record gives its interface
-  slacks.
-* Clock tree: the unscheduled ``core_clk`` registers arrive 260.4 to 298.7
-  ps after the clock port at SS, mean 277.2 ps. The SRAM read clocks are
-  scheduled 60 ps early at SS as in release 1.0, and their FF offsets are
-  those of ``grade/skew_schedule.csv``, derived through the SRAM clock
-  gates.
-* Scan: 16 chains as in section 9, with 12,289 flops; ``ERROR_STATUS`` and
-  ECO 4's decode registers are scan flops here.
-* Spares: 690 spare cells in 46 clusters, as in release 1.3, inserted
-  before the clock tree and fixed; a later metal-only fix can use them as
-  ECO 4 did.
+14.1 Clocks, resets and views
+-----------------------------
 
-Power for the chip's budget, on the sustained workload at TT, 0.7 V and
-1.2 GHz, is 72.35 mW, about 103 mA on each rail, of which 45.83 mW is the
-macros' given power (3.6 mW for each 256x64 and 128x64, 2.4 mW for each
-64x64), so the figure is an estimate. The static IR drop from the M7 pins
-is 0.89% on VDD and 0.76% on VSS, within the block's 3% (sign-off run of
-layout g02, grade run record, section 6). The chip's own IR-drop limit
-must leave the block its 3% as in section 8.2.
+The grade runs ``core_clk`` at 833 ps and ``cfg_clk`` at 1,666 ps, from
+the same source divided by two with rising edges aligned, ``trc_clk`` at
+1,250 ps and ``scan_clk`` at 10 ns, as in section 4 otherwise. The port
+budgets of section 7.1 keep their absolute values, so the block's share
+of each period is smaller, and the ``scan_out`` budget is half the
+grade's core_clk period, 416.5 ps. Each reset must be held low for at
+least 40 ``core_clk`` periods, 33.3 ns (interface, section 16.3).
+
+``make grade-handoff``, which ``make signoff`` runs, builds the views of
+section 3 into ``build/g1200/handoff/`` from g03's final database, with
+the grade's skew schedule ``grade/skew_schedule.csv``. Every file is the
+grade's own, and the LEF's pins, straps and outline are those of release
+1.4. The scan chains are those of section 9, 12,297 flops in 16 chains of
+the same lengths, and the spares those of section 1.
+
+14.2 Latency and skew schedule
+------------------------------
+
+The arrivals at the registers of each clock are given below, from the
+clock check (``pnr-check-clock``) of ``make grade-checks`` on layout g03.
+
+========= ====== ======================= ======================= =========
+Clock     Corner Registers, mean (ps)    Registers, range (ps)   Count
+========= ====== ======================= ======================= =========
+core_clk  SS     286.5                   273.2 to 300.3          11,912
+core_clk  FF     184.4                   172.0 to 191.3          11,912
+cfg_clk   SS     254.7                   253.5 to 256.2          99
+cfg_clk   FF     160.5                   159.6 to 161.5          99
+trc_clk   SS     273.0                   270.8 to 274.8          292
+trc_clk   FF     173.6                   172.2 to 175.4          292
+========= ====== ======================= ======================= =========
+
+At the tables' first index of the grade's Liberty views, over rise and
+fall and over its two arcs, the clock-to-output delay of ``rq_valid`` is
+436 to 560 ps at SS and 252 to 318 ps at FF. ``rc_valid`` needs 35 to
+46 ps of setup and 163 to 164 ps of hold at SS (-15 to -7 ps and 120 to
+125 ps at FF). The SS column of the grade's schedule is that of section
+4.3, and its FF column is derived through the gates on g03. On g03 the
+mean arrival of each group lies within 4.5 ps of its offset at both
+corners.
+
+14.3 Slack at the boundary
+--------------------------
+
+The worst slack of each interface on g03 is given below as in section
+7.3, from the views check of ``make grade-checks`` on layout g03 at
+commit 81f7016 with uncommitted changes in the working tree (report
+``build/g1200/checks/views/views.txt``).
+
+============== ================================ ================================
+Interface      Setup at SS, flat / model (ps)   Hold at FF, flat / model (ps)
+============== ================================ ================================
+``rq_*`` out   74.3 / 75.0                      37.1 / 37.0
+``rq_*`` in    18.4 / 18.4                      59.2 / 59.4
+``rc_*`` in    8.1 / 7.8                        52.9 / 52.6
+``s_axil`` in  208.1 / 203.5                    6.1 / 6.3
+``s_axil`` out 181.4 / 181.0                    95.7 / 96.1
+``ev_*`` in    21.1 / 19.8                      123.9 / 124.4
+``ev_*`` out   396.2 / 395.8                    61.9 / 62.1
+``scan_out``   108.2 / 108.5                    74.1 / 74.0
+============== ================================ ================================
+
+Every row passed, and the 1,070 LEF pins match the final DEF. The
+allowance comes to 2.2 to 3.4 ps a row, and the largest difference of a
+model from the router's flat timing is 1.40 ps against 2.80 ps, at the
+``s_axil`` outputs' setup in functional mode at SS. The router's flat
+timing is within 4.5 ps of OpenSTA's, and no model is more than 1.2 ps
+more optimistic than OpenSTA. The inputs keep little setup slack at SS,
+so the chip must hold them to the budgets of section 7.1.
+
+14.4 Power
+----------
+
+On the sustained workload run at TT, 0.7 V and 1.2 GHz, the block draws
+72.39 mW, or about 103 mA on each rail, of which 45.83 mW is the macros'
+share. The share rests on the macros' given power at 1.2 GHz (3.6 mW for
+each 256x64 and 128x64, 2.4 mW for each 64x64) and the kit's SRAM views,
+so the figure is an estimate. The static IR drop from the M7 pins is 0.97 %
+(6.8 mV) on VDD, the worst at an inverter near the south edge at
+(266.0, 1.9) um, and 0.69 % (4.81 mV) on VSS, the worst at a tag table
+macro (``u_tag_table_ram_2``), both within the block's 3 %. These figures
+come from the power and IR-drop checks of the sign-off command's run of
+``signoff/requester_1200.toml`` on layout g03. The chip's own IR-drop
+limit must leave the block its 3 % as in section 8.2.
+
+14.5 Release 2.0
+----------------
+
+Release 2.0 was the grade's first release, layout g02 with release 1.3's
+function and the timeout scan fault that release 2.1 mends, and the run
+record "g01 and g02: the 1.2 GHz grade (release 2.0)" gives its figures.
