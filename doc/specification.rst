@@ -1784,20 +1784,20 @@ Figure                                   r22, release 1.4                       
 ======================================== ========================================== ==========================================
 Worst setup slack at SS                  +76.9 ps, ``rc_valid`` to the checker's S0 +6.2 ps, ``rc_hdr[58]`` to ``offer_held``
                                          tag register                               (a port path)
-Worst hold slack                         +7.4 ps                                    +6.3 ps
+Worst hold slack                         +7.4 ps (func FF), +7.9 ps (shift FF)      +6.3 ps (func FF), +11.2 ps (shift FF)
 Power at TT, workload                    60.6 mW                                    72.39 mW
 Starting utilization                     53.92%                                     53.94%
-Cell area after the scan swap            7,624.4 um2                                .
+Cell area after the scan swap            7,624.4 um2                                7,629.4 um2
 Synthesized cells                        43,308                                     43,319
-Placed instances                         54,799 (690 spares)                        .
-SLVT share of instances                  3.3%                                       .
-Hold buffers                             4.94% of cell area                         .
-core_clk insertion delay at SS           273.5 to 303.1 ps (mean 285.1 ps)          .
-core_clk register skew at SS             29.6 ps                                    .
-Scheduled offsets, SS and FF             within 5.4 ps of intended                  .
-Spares from their grid points            every one within 3.33 um                   .
-Spare clusters in pin channels           .                                          14
+Placed instances                         54,799 (690 spares)                        55,297 (690 spares)
+SLVT share of instances                  3.3%                                       4.1%
+Hold buffers                             4.94% of cell area                         5.21% of cell area
+core_clk insertion delay at SS           273.5 to 303.1 ps (mean 285.1 ps)          273.2 to 300.3 ps (mean 286.5 ps)
+core_clk register skew at SS             29.6 ps                                    27.1 ps
+Scheduled offsets, SS and FF             within 3.4 ps of intended                  within 4.5 ps of intended
+Spares from their grid points            every one within 3.33 um                   every one within 2.97 um
+Spare clusters in pin channels           14                                         14
 Request and completion throughput        256 and 256 Gb/s                           307.32 Gb/s each way
 Two threads                              256 Gb/s                                   307.32 Gb/s
-``timeout_phase`` worst phase difference 0 cycles                                   .
+``timeout_phase`` worst phase difference 0 cycles                                   0 cycles
 ======================================== ========================================== ==========================================

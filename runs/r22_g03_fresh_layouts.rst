@@ -220,7 +220,7 @@ SLVT share                          n/r            3.3%           3.7%          
 Hold buffers at FF                  n/r            4.94%          5.54%          5.21%
 core_clk insertion at SS            n/r            273.5 to 303.1 260.4 to 298.7 273.2 to 300.3
                                                    ps             ps             ps
-Offsets from intended, SS and FF    n/r            within 5.4 ps  within 9.0 ps  within 4.5 ps
+Offsets from intended, SS and FF    n/r            within 3.4 ps  within 9.0 ps  within 4.5 ps
 Mutants caught, all and control     28/30, 19/20   28/30, 19/20   26/30, 19/20   26/30, 19/20
 Timeout phase, worst                not run        0 cycles       not run        0 cycles
 =================================== ============== ============== ============== ==============

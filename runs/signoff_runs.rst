@@ -765,3 +765,45 @@ The figures that the run wrote to ``runs/signoff.csv`` are those already
 committed, for all six configurations. Every own check passed on all six
 layouts, every failing copy (``-bad``) failed as it must, and the grade's
 reset runs on the synchronizer jitter model passed at its periods.
+
+18. Runs of releases 1.4 and 2.1, layouts r22 and g03
+=====================================================
+
+``signoff/requester.toml`` ran on r22 and ``signoff/requester_1200.toml``
+on g03 in the working tree, each twice (run record of r22 and g03,
+section 6). The first runs found nothing in the layouts. r22's lock check
+failed on the locked limits of a 2:1 derivative, which the project did not
+hold yet, and the record checks failed on the figures that were not yet
+recorded:
+
+.. code-block:: text
+
+   r22, first run (13 min 13 s):
+   FAIL  lock         1 of 2 items passed, 0 s
+   FAIL  record       23 of 26 items passed, 0 s
+   SIGNOFF FAIL requester (not signed off): 27 passed; failed: lock, record
+   g03, first run (12 min 20 s):
+   FAIL  record       25 of 26 items passed, 0 s
+   SIGNOFF FAIL requester_1200 (not signed off): 28 passed; failed: record
+
+With the limits copied (commit 3a8a02f), the second runs, with
+``--record`` at commit f08273c, passed:
+
+.. code-block:: text
+
+   r22 (12 min 29 s):
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        45 of 45 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed, 727 s
+   PASS  goals        5 of 5 items passed, 0 s
+   figures: ... power_mw=60.6 period_ns=1 setup_slack_ns=0.076883 hold_slack_ns=0.007427 ...
+   SIGNOFF PASS requester: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   g03 (12 min 56 s):
+   PASS  slack        45 of 45 items passed
+   PASS  mutants      2 of 2 items passed
+   figures: ... power_mw=72.388 period_ns=0.833 setup_slack_ns=0.006214 hold_slack_ns=0.006254 ...
+   SIGNOFF PASS requester_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Their figures replace r20's and g02's in ``runs/signoff.csv``; those of
+ECOs 1 to 4 stay as recorded.
