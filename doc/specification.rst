@@ -870,7 +870,12 @@ the handshake in ``credit_init``, is asserted with ``rq_credit_init`` high.
 A cut request is known to be gone only by the ``rq_sop`` of the next beat
 and by the script check of its header, and only the directed writes of
 ``credit_init`` restart the thread at another descriptor, where a replay of
-the cut header would fail.
+the cut header would fail. The ``timeout_phase`` case of the ``timeout`` run
+sends no completion, so it reaches neither of the timeout scan's stops (six
+events waiting, or a quarantine end while the tag's own event waits) nor a
+timeout event that meets a checker event, and its phase check is relative,
+so a scan that stepped at a wrong multiple of 512 cycles would pass it and
+only the bound of 528 cycles from request to timeout would catch that.
 
 Sign-off runs the testbench on the RTL and the netlists, with coverage and
 mutants, and checks equivalence, crossings, timing in both modes at both
