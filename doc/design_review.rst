@@ -698,5 +698,6 @@ Case  Result
 R4-1  ``timeout_phase`` gives a worst phase difference of 44 cycles on release 1.3's scan and 0
       on the fixed scan, also in the sign-off command's run on r22.
 R4-2  On g03 the check fails both copies (spread 436.5 ps over 416.5 ps, lead -603.0 ps not above
-      -583.0 ps), and the check of commit 0b80685 passes both.
+      -583.0 ps), and the check of commit 0b80685 passes both. Release 2.0's g02, rebuilt at
+      0b80685, passes the corrected limits (spread 37.5 ps, lead -164.0 ps at SS).
 ===== ==========================================================================================

@@ -85,6 +85,14 @@ brings the fastest down to keep the spread (commit fd7b14e). The layouts
 themselves pass: spread 73.3 ps and 7.2 ps, asynchronous lead -326.0 ps and
 -235.6 ps at SS on r22 and g03.
 
+Release 2.0's layout g02 was built again at commit 0b80685 in a clone of
+its own, byte for byte (DEF MD5 ``e631cf51``, netlist ``086728a3``), and
+the corrected check read its reports with ``CORE_CLK_PERIOD_PS`` at 833. It
+passes: ``write_gray`` spreads 37.5 ps against 416.5 ps, and the worst
+asynchronous lead, ``read_gray``'s, is -164.0 ps against -583.0 ps, both
+at SS. Release 2.0 was checked against the wrong limits, but its layout
+meets the right ones.
+
 4. Sources, synthesis and flow
 ==============================
 
