@@ -104,5 +104,5 @@ includes the spares.
 * ``g1200_speed_grade.rst``: the 1.2 GHz grade, layouts g01 and g02.
 * ``r22_g03_fresh_layouts.rst``: releases 1.4 and 2.1, layouts r22 and
   g03, the timeout scan and Gray pointer check repairs.
-* ``signoff_runs.rst``: the whole sign-off runs on r15, r18, r19, r20, e1,
-  e2, e3 and e4.
+* ``signoff_runs.rst``: the whole sign-off runs on r15, r18, r19, r20, e1
+  to e4, g01, g02, r22 and g03.

@@ -787,7 +787,7 @@ recorded:
    SIGNOFF FAIL requester_1200 (not signed off): 28 passed; failed: record
 
 With the limits copied (commit 3a8a02f), the second runs, with
-``--record`` at commit f08273c, passed:
+``--record``, r22's at commit 81f7016 and g03's at f08273c, passed:
 
 .. code-block:: text
 
@@ -807,3 +807,60 @@ With the limits copied (commit 3a8a02f), the second runs, with
 
 Their figures replace r20's and g02's in ``runs/signoff.csv``; those of
 ECOs 1 to 4 stay as recorded.
+
+19. Twelfth run, make signoff of releases 1.4 and 2.1, layouts r22 and g03
+==========================================================================
+
+``make signoff SIGNOFF_FLAGS=--record`` ran once from a clean clone of
+commit 6c7fcd6, placed beside the locked limits, and rebuilt both layouts
+from the RTL, ran the sign-off command on both configurations and the
+project's own checks on both layouts, in 39 minutes 59 seconds. Both
+layouts came out byte for byte as r22 and g03 (final DEF MD5 ``fa84ef38``
+and ``5b432eaa``, netlists ``75c36a55`` and ``273a69f0``), and the
+figures that the run wrote to ``runs/signoff.csv`` are those already
+committed.
+
+.. code-block:: text
+
+   equiv synth: PASS
+   equiv place: PASS
+   equiv final: PASS
+   equiv g1200_synth: PASS
+   equiv g1200_place: PASS
+   equiv g1200_final: PASS
+   SIGNOFF PASS requester: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS requester_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   gray-check-bad: PASS, the check failed on the spread and asynchronous lead copies
+   gated-clock-check-bad: PASS, the check failed with u_tag_table_ram_0.u_macro/rclk off its gate and with
+     u_tag_table_ram_1.u_read_gate.u_icg on the inverted scan enable
+   ff-offsets-bad: PASS, the check failed on a schedule 5 ps off its derivation
+
+Every own check passed on both layouts, every failing copy (``-bad``)
+failed as it must, and the reset runs on the synchronizer jitter model
+passed at both grades' periods.
+
+20. Release runs of releases 1.4 and 2.1
+========================================
+
+``signoff run signoff/requester.toml --release`` and ``signoff run
+signoff/requester_1200.toml --release`` then ran in the same clone on the
+same build, one after the other, in 11 minutes 45 seconds and 10 minutes
+40 seconds. They applied the release bars, under which an open item
+fails. Nothing was open:
+
+.. code-block:: text
+
+   requester:
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 673 s
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS requester: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   requester_1200:
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 602 s
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS requester_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record checks compared each run's 27 main figures with those recorded
+in section 18 and found each within its bound, and the goals held. Commit
+6c7fcd6 is release 1.4 and release 2.1.
